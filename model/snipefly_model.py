@@ -162,8 +162,9 @@ def zero_errors(P):
 def code_row(pixels, above, above_errors, stats, P, chooser=None):
     """Code one stripe row and update stats.
 
-    With a chooser, pixel x is chooser(x, corrected_prediction, k) instead of
-    pixels[x]; test image generators use it to aim at escape codes.
+    With a chooser, pixel x is chooser(x, corrected_prediction, k, bits)
+    instead of pixels[x], where bits is the code length so far. Test image
+    generators use it to aim at escape codes and overflow points.
     """
     error_max = (1 << error_bits(P)) - 1
     A_ = stats.A
@@ -224,7 +225,7 @@ def code_row(pixels, above, above_errors, stats, P, chooser=None):
         if chooser is None:
             value = pixels[x]
         else:
-            value = chooser(x, px, k)
+            value = chooser(x, px, k, bits)
         row[x] = value
 
         err = (value - px) & 0xFFFF
