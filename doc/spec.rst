@@ -5,7 +5,7 @@ Snipefly-ENC is one of the four identical encoder slices of a camera readout ASI
 
 The coding follows the regular mode of JPEG-LS (ITU-T T.87, clause A.4 to A.6: context modeling, bias correction, prediction error mapping and the length-limited Golomb code) with the changes listed in this document: a blended prediction replaces the median edge detector, contexts come from a summed gradient activity and three signs, and there is no run mode. The raw fallback follows the block fallback of "Design and Implementation of SoC-based Image Codec IP Cores" (section 3.1.3): a unit whose code would be larger than its raw size is sent raw and flagged in its header.
 
-The bit-exact behaviour is defined here and in the reference model (model/). Where the two disagree the model is wrong. The ports, registers and packet format that a user sees are given in the interface description (doc/interface.rst).
+The bit-exact behaviour is defined here and in the reference model (model/). Where the two disagree the model is wrong. The ports, registers and packet format that a user sees are given in the interface description.
 
 Stripes and the input format
 ----------------------------
@@ -219,7 +219,7 @@ The engine
 
 Each engine processes its two stripes interleaved. A pipeline stage holds a pixel of one stripe or a bubble, and the per-stripe state (neighbour registers, context valid bits, packer, packet state, replay) is duplicated and selected by the stripe bit that travels with the pixel. The pipeline never stalls, since the input has no backpressure.
 
-Row memory. Each stripe has a 128 x 64 row memory holding, per column, the pixel (bits 63 to 48) and the P saturated predictor errors (EB bits each, predictor 0 lowest). Pixel x reads column x + 1 of the row above (d), and b and c come from registers that follow the reads. Columns 0 and 1 for the next row are read in the free read cycles after the last pixel of a row. Each pixel causes two masked writes on the write port: the errors as soon as they are known, and the pixel from the stage that decides whether the row overflows. The late pixel write keeps the row above intact for a raw replay of a row that overflows at its last column. When both writes fall in one cycle (after a gap in ``pix_valid`` has moved one stripe's phase), the pixel is written and the error write waits one cycle in a holding register; the next cycle is always free because each kind of write comes at most every second cycle. An address is never read in the cycle that it is written.
+Row memory. Each stripe has a 128 x 64 row memory holding, per column, the pixel (bits 63 to 48) and the P saturated predictor errors (EB bits each, predictor 0 lowest). Pixel x reads column x + 1 of the row above (d), and b and c come from registers that follow the reads. Columns 0 and 1 for the next row are read in the free read cycles after the last pixel of a row. Each pixel causes two masked writes on the write port: the errors as soon as they are known, and the pixel from the stage that decides whether the row overflows. The late pixel write keeps the row above intact for a raw replay of a row that overflows at its last column. When both writes fall in one cycle (after a gap in ``pix_valid`` has moved one stripe's phase), the pixel is written and the error write waits one cycle in a holding register. The next cycle is always free, because each kind of write comes at most every second cycle. An address is never read in the cycle that it is written.
 
 Statistics memory and the loop. Each stripe has a 128 x 64 statistics memory holding A, B, C and N. The residual-to-statistics loop has two stages: pixel n reads C, A, N and B in the first and computes its residual, and the second stage updates the context. Pixel n + 1 of the same stripe reaches the first stage at least two cycles after pixel n, so it takes an update of the same context from the second stage's output registers. The memory read is issued ahead of the loop, and every update still in flight for that stripe (not yet readable from the memory) is forwarded by comparing context indices, the newest winning. Each pixel carries its stripe's 2-bit epoch. A stripe's 128 context valid bits clear when the first pixel of a new epoch reaches the statistics read, and an invalid context reads as the initial values. An update from an older epoch is neither forwarded to a newer pixel nor allowed to set a valid bit.
 
@@ -243,3 +243,208 @@ Resets
 ~~~~~~
 
 A pixel-domain reset alone empties the FIFOs, ends any packet without ``axis_tlast``, holds ``axis_tvalid`` low, and makes the distributor ignore the pixel bus until the first frame start that it can accept. A register-domain reset alone returns the registers to their reset values, which the pixel domain applies at its next frame start, and holds ``reg_ack`` low until it ends. The exact latencies are in the interface description.
+
+Size
+----
+
+The slice is planned at 50,000 cells after synthesis, about 9,500 of them flip-flops.
+
+==============================  =========  ==========  ======
+unit                            instances  cells each  cells
+==============================  =========  ==========  ======
+stripe distributor              1          2,000       2,000
+encoder engine                  4          9,000       36,000
+output merger                   1          8,000       8,000
+register block and crossings    1          1,500       1,500
+transport and test                                     2,500
+total                                                  50,000
+==============================  =========  ==========  ======
+
+Transport and test holds the registers on long crossings, the clock gates and the scan logic outside the units. ``PREDICTORS`` moves the engine size most and is the sizing parameter. It is 4 until the first synthesis sets it, within 3 to 5, to the value whose cell count comes nearest 50,000. The throughput of four pixels per cycle does not depend on it.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The block is a 4:1 rectangle with its long edges running east-west, and its core fills the outline. Utilization is measured as sign-off measures it on the final layout: all standard cells and taps (fill and decap aside) plus the macros, over the core area. The target is 54%. The first floorplan is sized from the planned cells and the growth expected after scan insertion:
+
+===============================================  ===========
+item                                             area (um2)
+===============================================  ===========
+9,500 scan flip-flops (SDFHx1, 0.3645 um2)       3,460
+40,500 other cells at about 0.075 um2            3,040
+clock tree, hold buffers, taps and repair        about 500
+standard cells                                   about 7,000
+20 memories of 8.36 x 33.6 um (280.9 um2 each)   5,618
+total                                            12,618
+===============================================  ===========
+
+The core then needs 12,618 / 0.54 = 23,370 um2, which at 4:1 is 305.7 by 76.4 um. On the kit's rows (0.27 um) and sites (0.054 um) the first floorplan takes 5,667 sites by 282 rows, 306.02 by 76.14 um (23,300 um2), which gives 54.2%. Every 100 um2 of cells moves the utilization by 0.43 points, so the outline is fixed from the final cell area of the first full pass.
+
+Data flows west to east: input and register block at the west end, engines 0 to 3 in order, then the FIFOs, the merger and the output stage at the east end.
+
+Macro row and channels
+~~~~~~~~~~~~~~~~~~~~~~
+
+All 20 memories stand upright (33.6 um north-south) in one row, flush with the north edge, from y = 42.54 um to the top. They form back-to-back pairs: the western memory of a pair is placed R0, with its pins facing west, and the eastern one MY, with its pins facing east. Every pin edge therefore faces a channel, and each channel between two pairs serves two memories.
+
+=================  ==================================================================  =====
+memory             nets at the pin edge                                                count
+=================  ==================================================================  =====
+row memory         64 read data, 64 write data, 2 mask, 14 address, 2 enable, 2 clock  148
+statistics memory  45 read data, 45 write data, 14 address, 2 enable, 2 clock          108
+output FIFO        64 read data, 64 write data, 14 address, 2 enable, 2 clock          146
+=================  ==================================================================  =====
+
+Each engine pair holds one row memory (R0) and one statistics memory (MY) of the same stripe, so every channel between engine pairs serves 148 + 108 = 256 nets. The channel between the two FIFO pairs serves 292, which sets the width. Signals leave a channel vertically on M3, M5 and M7 (pitches 36, 48 and 64 nm), which give 1/0.036 + 1/0.048 + 1/0.064 = 64 tracks per um. A 5 um channel has 321 tracks for about 290 nets, a use of 90% before the pin-access vias and the hold buffers at the channel mouth, which is too narrow. Channels are therefore at least 8 um wide (514 tracks, 57%). The first floorplan spreads the spare width evenly and gives eleven channels of 11.35 um.
+
+==========  ============================================  ===========
+pair        memories (R0, MY)                             west edge x
+==========  ============================================  ===========
+0, 1        engine 0: row and statistics of stripe 0, 1   25.4, 53.4
+2, 3        engine 1: stripes 2, 3                        81.5, 109.6
+4, 5        engine 2: stripes 4, 5                        137.6, 165.7
+6, 7        engine 3: stripes 6, 7                        193.8, 221.8
+8, 9        FIFOs 0 and 1, FIFOs 2 and 3                  249.9, 278.0
+==========  ============================================  ===========
+
+A pair is 16.72 um wide and the pitch is 28.07 um. The band from x = 0 to 14 um at the west end has no memory and holds the pin registers, the distributor and the register block. The last channel (x = 294.7 to 306.0 um) runs to the east edge. Each engine's logic lies in the south band below its four memories, and the merger lies below the FIFOs. The floorplan script snaps these positions to the site grid.
+
+Buses and long crossings
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The south band, 76.14 - 33.6 = 42.54 um high, holds no macro, so the east-west buses run in it unbroken. Per engine they are, from the tables of the micro-architecture, 72 FIFO write signals, 39 descriptor signals and 16 signals back from the merger (127), and 22 feed signals from the distributor plus the shared row and frame numbers (28). The heaviest cut, just west of the merger, carries 4 x 127 + 28 = 536 signals. The horizontal layers M2, M4 and M6 give 64 tracks per um, 2,720 across the band, so that cut uses a fifth of them. Signals also cross the macros on M5 to M7, because the memories block M1 to M4 only.
+
+A path longer than about 150 um carries no logic and is registered at both ends. The distributor is about 200 um from engine 3, and engine 0 is up to 250 um from the FIFOs. A transport register is added where placed timing shows a need.
+
+The output stage sits in the south-east corner, from about x = 270 um and below y = 20 um. From there each output register is within about 100 um of wire of its pin in both revisions, on the east edge and on the ECO's south edge (x = 204 to 306 um), so the ECO moves no output register and only rebuffers and reroutes the output nets.
+
+Pins
+~~~~
+
+====================  ====  ===================================================================================================================================================  =====
+edge                  pins  signals, from south to north or from west to east                                                                                                    layer
+====================  ====  ===================================================================================================================================================  =====
+west                  172   test_mode, scan_en, scan_in and scan_out (18), then pix_* and rst_pix_n around clk_pix at y = 38.07 um (69), then clk_reg, rst_reg_n and reg_* (85)  M4
+east                  150   axis_*, within the south band (y = 0 to 42 um)                                                                                                       M4
+south, after the ECO  150   axis_*, on the eastern third of the edge (x = 204 to 306 um)                                                                                         M5
+north                 0     none
+====================  ====  ===================================================================================================================================================  =====
+
+The west edge places 172 pins on 76 um, 0.44 um apart on average, and the east edge 150 on 42 um, 0.28 um apart, both far coarser than the M4 pitch of 48 nm. After the ECO, 150 pins lie on 102 um of the south edge, one per 0.68 um. Signals route on M1 to M7, and M8 and M9 carry only power.
+
+Clocks
+------
+
+``clk_pix`` enters at the middle of the west edge and runs east on an M6 trunk, just south of the macro row, to a balanced tree. Sign-off holds the registers on port paths to within 5% of the period or 30 ps of their mean clock arrival, whichever is larger. At ``clk_pix`` 5% is 56 ps, more than 30 ps, so the 5% figure binds (500 ps at ``clk_reg`` and in the shift mode). The ``pix_*`` registers at the west end and the ``axis_*`` registers at the east end, 290 um apart, all fall in this window, so the tree is balanced along the whole strip rather than by region.
+
+The memories need 50 ps of hold at every corner on their timed input pins:
+
+==================  =====================================================  =====  ==========
+memory              timed input pins                                       count  total
+==================  =====================================================  =====  ==========
+row memory          64 data, 64 mask, 14 address, 2 enable                 8      1,152
+statistics memory   45 data, 14 address, 2 enable (mask tied high)         8      488
+output FIFO         64 data, 14 address, 2 enable (mask tied high)         4      320
+total                                                                             1,960
+==================  =====================================================  =====  ==========
+
+At FF a register's clock-to-QN is about 40 ps, 23 ps short of the memory's hold with the typical-view derate and the hold uncertainty (50 x 1.1 + 8 = 63 ps). The memory clock pins are therefore driven from an early branch whose lead is set for hold at FF: about 40 ps there, which leaves about 17 ps for the derates on the clock paths. Buffer delays at FF are about 0.55 of those at SS, so the same branch leads by about 70 ps at SS. That lead is paid from the write path's setup slack at SS (see the timing budgets), and the hold buffers that remain are counted in the run records. The read path gains the same lead and keeps it as margin.
+
+``clk_reg`` has a small tree of its own at the west end, where all its registers lie.
+
+Clock gates are the kit's ICG behind ``clock_gate``, with ``scan_en`` on the test enable, so every gated register is clocked during scan shift. They are placed
+
+* per engine, on the pipeline valid,
+* per stripe state bank,
+* per merger lane,
+* on every clock pin of every memory (40), which is clocked only in its access cycles.
+
+Timing budgets
+--------------
+
+All budgets are at SS (0.63 V, 100 C) with 35 ps of setup uncertainty and a 5% derate, taken here as 5% of the period (56 ps). The kit's Liberty at SS gives the scan flip-flop SDFHx1 (LVT) a clock-to-QN of 78 ps (40 ps clock slew, 2.9 fF) and a setup of 25 ps (40 ps on both pins). The memory's view is typical only: a read of 218 ps and a setup and hold of 50 ps, each with the 10% derate.
+
+=============================  ==============================================  ======================
+path                           arithmetic                                      budget
+=============================  ==============================================  ======================
+stage of logic                 1,111 - 35 - 56 - 78 - 25                       about 915 ps
+memory read to register        1,111 - 35 - 56 - 218 x 1.1 - 25                755 ps of logic
+register to memory input       1,111 - 35 - 56 - 78 - 50 x 1.1 - 70 (lead)     817 ps of route
+residual-to-statistics loop    two stages                                      about 915 ps each
+pixel input                    1,111 - 445 - 35                                631 ps for buffers and setup
+pixel input, after the ECO     1,111 - 535 - 35                                541 ps
+stream output                  1,111 - 445 - 35                                631 ps from the clock
+stream output, after the ECO   1,111 - 580 - 35                                496 ps
+register port                  10,000 - 5,000 - 35, each way                   4,965 ps
+crossing                       set_max_delay, one ``clk_pix`` period           1,111 ps
+scan shift                     both clocks at 10 ns, scan ports 5 ns each way  4,965 ps
+=============================  ==============================================  ======================
+
+Port delays count from the mean clock arrival at the port registers, and their minimum is 0. ``axis_tready`` is an input of the stream and is built for the stream's after-ECO figure (580 ps, 496 ps left), the tighter reading. The crossing bound is ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold`` on every path between the two clocks and from ``rst_pix_n`` and ``rst_reg_n``. One ``clk_pix`` period keeps a held bus settled well before the synchronized request can enable its capture, at least two destination cycles after the request rises.
+
+Power grid
+----------
+
+Cells take power from the kit's M1 and M2 rails. The grid straps are on M8 (east-west) and M9 (north-south) only, and the block's supply pins are its M9 straps. The M9 straps cross the rails and are joined to them by via stacks at every crossing. Every memory has one VDD and one VSS M9 strap over it, stacked down to all 44 of that net's M4 stripes. M8 ties the M9 straps into a mesh, so that a strap fed from farther away draws from its neighbours.
+
+Memory power
+~~~~~~~~~~~~
+
+Sign-off adds 2.0 mW to each memory (the specification's estimate) on top of the power that the memory's Liberty gives its clock pins, 1.345 pJ per edge on ``rclk`` and ``wclk``. A free-running clock pin thus takes 2 x 1.345 pJ x 900 MHz = 2.42 mW, and a memory with both clocks free-running 2.0 + 4.84 = 6.84 mW. The memory clocks are gated to their access cycles. Each stripe's pixels arrive every second cycle, so the activity with pixels flowing is
+
+==================  ==========================================  ===========  ===========  ======
+memory              accesses                                    rclk         wclk         mW
+==================  ==========================================  ===========  ===========  ======
+row memory          one read per pixel, two writes per pixel    0.5 (1 raw)  1            5.6
+statistics memory   one read and one write per pixel            0.5          0.5          4.4
+output FIFO         one word per four pixels at most            0.25         0.25         3.2
+==================  ==========================================  ===========  ===========  ======
+
+During a raw replay the row memory reads in every cycle (6.8 mW). The 20 memories then take about 93 mW with coded rows and 103 mW with every row raw. The grid is sized for the free-running 6.84 mW per memory (137 mW for all 20) plus about 50 mW of logic, which the workload's power replaces after the first full pass. Sign-off computes power at the typical corner (0.7 V), so the grid carries up to 187 / 0.7 = 267 mA per rail, 0.87 mA per um of the block's width.
+
+Drop
+~~~~
+
+The specification allows a static drop of 3% per rail, 18.9 mV at the slow corner's 0.63 V (sign-off computes the drop at the typical corner, where 3% of 0.7 V is 21 mV). The levels above the block add their own drop, so the block takes 1% (6.3 mV) and leaves 2% (12.6 mV) to the chip grid and bumps down to its M9 pins. The estimate uses the kit's extraction figures (M1 31.3 and M2 29.7 ohm per um at 0.018 um, M4 0.43 ohm per square, M9 0.4 ohm per square as sign-off reads it) and the platform's single-cut via resistances of 17.2 ohm (V1 to V3), 11.8 ohm (V4, V5), 8.2 ohm (V6, V7) and 6.3 ohm (V8).
+
+Pitch. The rails carry the cell current east-west to the nearest M9 strap of their net. Where the logic is densest, taken as twice the average (50 mW on the 17,680 um2 outside the macros), a rail that serves 0.54 um of rows draws 4.4 uA per um. M1 and M2 together give 15.2 ohm per um, so a rail between straps L um apart drops 4.4 uA x 15.2 x L^2 / 8, and the stack under the strap, with at least 10 cuts on each level (8 ohm), adds 4.4 uA x L x 8 ohm. The two reach the block's 6.3 mV at L = 25 um. The straps over the memories are 8.36 um apart inside a pair and 4.18 + 11.35 + 4.18 = 19.7 um apart across a channel, where the rail path drops 3.2 + 0.7 = 3.9 mV. A channel wider than 17 um, and the west band, get straps of their own at no more than 19.7 um.
+
+Memory path. A memory at 6.84 mW draws 9.8 mA, about 0.22 mA on each of its 44 VDD stripes. A stripe is fed from the stack at its middle and drops 0.7 mV over the 3.3 um on each side of the strap (M4 at 4.5 ohm per um), and the stack from M4 to M9 with 10 cuts per level (4.6 ohm) adds 1.0 mV.
+
+Width. The M9 straps are 1.6 um wide, below the 1.805 um at which the technology requires two cuts for every via and the maximum of 2.0 um. M8 straps of the same width run at about the same pitch. Within the block, sign-off feeds every strap over its whole length, so the block's own drop is the larger of the two paths above, about 4 mV of the 6.3 mV share. The straps alone cannot bring the current in from the block's edges. Fed only at the north and south edges, a mesh of straps with pitch p and width w per net would drop 0.87 mA/um x 0.4 x (p / w) x 76.14 um / 8 = 3.3 mV x p / w, at least 6.6 mV since p / w is at least 2 with both nets on M9. A strap over a memory fed only at the north edge would drop 9.8 mA x 0.25 ohm/um x 33.6 um / 2 = 41 mV. The chip therefore feeds the straps from above (bumps or a redistribution layer on the pad layer) along their length. Over the macro row a strap carries 0.29 mA per um, so feed points at most 20 um apart keep its own drop within 4 mV of the chip's share.
+
+Test
+----
+
+The block has full scan with the kit's scan flip-flop SDFH, which has only a QN output, so the data inverts at every stage of a chain. Only the reset synchronizers are not scanned. Scan insertion stitches 8 chains by placement:
+
+=======  ===========  ==========================================================================================
+chain    clock        registers
+=======  ===========  ==========================================================================================
+0 to 6   ``clk_pix``  about 1,330 each, each covering a region of the strip and returning to the west edge
+7        ``clk_reg``  the register block and the ``clk_reg`` side of the crossings
+=======  ===========  ==========================================================================================
+
+Every chain stays in one clock domain, so no lockup latch is needed. No chain ends on the first stage of a synchronizer. Scan shifts at 100 MHz in the mode ``shift``, with both clocks at 10 ns, ``scan_en`` at 1 and ``test_mode`` at 1. ``test_mode`` makes each reset synchronizer pass its reset pin directly, so that the reset pins act at once during test. In functional operation both are held at 0.
+
+Clock-domain crossings
+----------------------
+
+=============================  ======================  =========================================================================
+crossing                       direction               scheme
+=============================  ======================  =========================================================================
+CONTROL copy (9 bits)          ``clk_reg`` to pixel    held bus, loaded the cycle before its request rises and held until the acknowledge returns, captured on the synchronized request
+CONTROL request                ``clk_reg`` to pixel    ``sync_cell``, four-phase
+CONTROL acknowledge            pixel to ``clk_reg``    ``sync_cell``, four-phase
+copy request after reset       pixel to ``clk_reg``    ``sync_cell``, held until the copy has arrived
+status event bits              pixel to ``clk_reg``    held bus, loaded the cycle before its request rises and held until the acknowledge returns, captured on the synchronized request
+status request                 pixel to ``clk_reg``    ``sync_cell``, four-phase
+status acknowledge             ``clk_reg`` to pixel    ``sync_cell``, four-phase
+``rst_pix_n``                  pin to ``clk_pix``      ``reset_sync``, asynchronous assert and synchronous release, bypassed by ``test_mode``
+``rst_reg_n``                  pin to ``clk_reg``      ``reset_sync``, as for ``rst_pix_n``
+=============================  ======================  =========================================================================
+
+Every path between the clocks has the bound given in the timing budgets. A synchronized reset that travels more than about 150 um is registered on its way like any other long crossing, and those stages are part of the release latency given in the interface description.
