@@ -1,0 +1,85 @@
+Snipefly-ENC integration notes
+==============================
+
+Snipefly-ENC is a flat hard block of 306.02 by 76.14 um in ASAP7, with its core filling the outline. It takes the pixel bus and the register port on its west edge and sends the coded stream from its east edge. The late I/O revision moves the stream to the south edge, and both revisions are delivered (see the last section). The floorplan, pin order and grid are derived in the specification.
+
+Views
+-----
+
+``make views`` builds the hand-off views of both revisions from the routed databases, the base revision in ``build/views/base/`` and the ECO revision in ``build/views/eco/``, under the same file names.
+
+==========================  ==================================================================================================
+file                        content
+==========================  ==================================================================================================
+``snipefly_enc.gds``        layout, streamed from the final database
+``snipefly_enc.lef``        abstract: outline, signal pins, the VDD and VSS M9 straps as supply pins, obstructions on M1 to M9
+``snipefly_enc_ss.lib``     timing model at SS (0.63 V, 100 C)
+``snipefly_enc_tt.lib``     timing model at TT (0.7 V, 25 C)
+``snipefly_enc_ff.lib``     timing model at FF (0.77 V, 0 C)
+``snipefly_enc.v``          final netlist, with scan and the clock tree
+``snipefly_enc.spef``       parasitics of the final layout (the kit has one set of extraction rules)
+``snipefly_enc_func.sdc``   constraints of the functional mode
+``snipefly_enc_shift.sdc``  constraints of the scan shift mode
+``snipefly_enc.chains``     scan chains in shift order, with their lengths
+==========================  ==================================================================================================
+
+Each Liberty file is written in a session with only its own corner loaded, from constraints without a driving cell on the ports, so that neither the slow clock-to-output nor the port driver enters the fast view. Every path through the memories rests on the kit's typical-only memory view with a 10% derate, so its timing is an estimate. The memories are the kit's ``fakeregfile_128x64``, which has an abstract but no layout, so the GDS holds empty references to it. For hold across the block's edge, flat timing of the chip with the netlist and SPEF is the reference, not the Liberty model.
+
+Placement and abutment
+----------------------
+
+The block is placed with its long edges running east-west. The adjacent slice abuts the north edge and the frame-statistics block abuts the south edge. The memory row is flush with the north edge and the standard cell rows reach the other edges, so the abutted edges must be checked with the kit's DRC deck on the merged GDS. The block uses every routing layer up to M7 for signals and M8 and M9 for its grid, so the chip routes nothing over it.
+
+Pins
+----
+
+==================  =====  ==========================================================================
+edge                pins   signals
+==================  =====  ==========================================================================
+west                172    ``clk_pix`` at the middle (y = 38.07 um), ``pix_*``, ``rst_*``, ``reg_*``, ``clk_reg``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+east                150    ``axis_*``, within 42 um of the south-east corner
+north, south        0      none (the ECO revision puts ``axis_*`` on the south edge)
+==================  =====  ==========================================================================
+
+West and east pins are on M4, south pins of the ECO revision on M5.
+
+Supply
+------
+
+The supply pins are the block's VDD and VSS straps on M9, 1.6 um wide, running north-south over the full height. There is a pair over every memory, and further pairs in the wider channels and at the west end, so that straps of one net are never more than 19.7 um apart. Identical slices stacked north-south line up strap for strap.
+
+The specification allows 3% of static drop per rail. The block takes 1% of it (6.3 mV at 0.63 V) from its M9 pins to its cells and leaves 2% (12.6 mV) to the chip's bumps and grid. Sign-off judges the block fed over the whole length of every strap. The straps cannot carry the block's current in from its edges, so the chip must feed them from above, at points no more than about 20 um apart along each strap over the memory row. The grid is sized for up to 187 mW at TT (267 mA per rail), most of it the memories' estimate. The block's power at its workload and its own drop are in its sign-off record.
+
+Clocks and resets
+-----------------
+
+``clk_pix`` runs at 900 MHz (1.111 ns) and ``clk_reg`` at 100 MHz (10 ns). They are asynchronous to each other, and the block synchronizes every crossing. In the scan shift mode both run at 10 ns. Each clock is assumed to be driven at its pin by a BUFx4_ASAP7_75t_R. The block's clock insertion delay is part of its Liberty view, and the chip balances its own tree to it.
+
+``rst_pix_n`` and ``rst_reg_n`` are active low with asynchronous assertion, and each may be asserted alone, at any time and in any order. Their release is synchronized inside the block. The number of cycles from release until the pixel bus and the register port accept a transfer is given in the interface description. ``test_mode`` and ``scan_en`` must be held at 0 in functional operation.
+
+Port budgets
+------------
+
+======================================  ========  ======  =========  =======
+ports                                   clock     base    after ECO  minimum
+======================================  ========  ======  =========  =======
+``pix_*`` (input delay)                 clk_pix   445 ps  535 ps     0
+``axis_*`` outputs (output delay)       clk_pix   445 ps  580 ps     0
+``axis_tready`` (input delay)           clk_pix   445 ps  580 ps     0
+``reg_*`` (input and output delay)      clk_reg   5 ns    5 ns       0
+``scan_in``, ``scan_out`` (shift mode)  by chain  5 ns    5 ns       0
+======================================  ========  ======  =========  =======
+
+Each delay is the part of the period used outside the block, counted from the mean clock arrival at the block's port registers. The budgets assume a BUFx4_ASAP7_75t_R driving every input, 4 fF on every output, 35 ps of setup and 8 ps of hold uncertainty, and a 5% derate. A minimum of 0 means that data from the chip must not change before that clock arrival, and that the chip's capture registers need no hold time beyond it. After the ECO, ``axis_tready`` is given the stream's figure of 580 ps, the larger of the two after-ECO input figures, which leaves the chip more of the period. The resets are asynchronous inputs, and ``test_mode`` and ``scan_en`` are constant in each mode.
+
+Test
+----
+
+The block has full scan in 8 chains: chains 0 to 6 on ``clk_pix`` and chain 7 on ``clk_reg``, each from ``scan_in[i]`` to ``scan_out[i]``. The kit's scan flip-flop has only an inverting output, so the data inverts at every stage, and the chain listing gives each chain's length and hence its polarity. Shift runs at 100 MHz with ``scan_en`` at 1, which also opens every clock gate, and ``test_mode`` at 1, which makes the reset pins act directly on the logic instead of through the reset synchronizers. Capture is timed by the functional constraints. The memories have no built-in self-test and are reached only through the functional paths.
+
+Late I/O revision
+-----------------
+
+The top-level revision moves the link framer into the eastern end of the frame-statistics block, below the slice. It awaits the package team's bump-map approval, so both revisions are delivered and the chip uses the one that matches the approved bump map.
+
+The ECO revision is made on the routed base database. It moves every ``axis_*`` pin, ``axis_tready`` included, to the eastern third of the south edge (150 pins on M5 between x = 204 and 306 um), and every other pin stays. Its budgets are the after-ECO column above. The clock tree is frozen, cycle behaviour is unchanged and proved equivalent to the frozen RTL, and at most 1,500 instances are added or moved. The ECO revision is delivered with its own views, the ECO script with its count of disturbed instances, and a comparison showing the clock tree unchanged.
