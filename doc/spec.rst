@@ -283,12 +283,12 @@ total                                            12,618
 
 The core then needs 12,618 / 0.54 = 23,370 um2, which at 4:1 is 305.7 by 76.4 um. On the kit's rows (0.27 um) and sites (0.054 um) the first floorplan takes 5,667 sites by 282 rows, 306.02 by 76.14 um (23,300 um2), which gives 54.2%. Every 100 um2 of cells moves the utilization by 0.43 points, so the outline is fixed from the final cell area of the first full pass.
 
-Data flows west to east: input and register block at the west end, engines 0 to 3 in order, then the FIFOs, the merger and the output stage at the east end.
+Data flows west to east, from the input and register block at the west end through engines 0 to 3 in order to the FIFOs, the merger and the output stage at the east end.
 
 Macro row and channels
 ~~~~~~~~~~~~~~~~~~~~~~
 
-All 20 memories stand upright (33.6 um north-south) in one row, flush with the north edge, from y = 42.54 um to the top. They form back-to-back pairs: the western memory of a pair is placed R0, with its pins facing west, and the eastern one MY, with its pins facing east. Every pin edge therefore faces a channel, and each channel between two pairs serves two memories.
+All 20 memories stand upright (33.6 um north-south) in one row, flush with the north edge, from y = 42.54 um to the top. They form back-to-back pairs. The western memory of a pair is placed R0, with its pins facing west, and the eastern one MY, with its pins facing east. Every pin edge therefore faces a channel, and each channel between two pairs serves two memories.
 
 =================  ==================================================================  =====
 memory             nets at the pin edge                                                count
@@ -298,7 +298,7 @@ statistics memory  45 read data, 45 write data, 14 address, 2 enable, 2 clock   
 output FIFO        64 read data, 64 write data, 14 address, 2 enable, 2 clock          146
 =================  ==================================================================  =====
 
-Each engine pair holds one row memory (R0) and one statistics memory (MY) of the same stripe, so every channel between engine pairs serves 148 + 108 = 256 nets. The channel between the two FIFO pairs serves 292, which sets the width. Signals leave a channel vertically on M3, M5 and M7 (pitches 36, 48 and 64 nm), which give 1/0.036 + 1/0.048 + 1/0.064 = 64 tracks per um. A 5 um channel has 321 tracks for about 290 nets, a use of 90% before the pin-access vias and the hold buffers at the channel mouth, which is too narrow. Channels are therefore at least 8 um wide (514 tracks, 57%). The first floorplan spreads the spare width evenly and gives eleven channels of 11.35 um.
+Each engine pair holds one row memory (R0) and one statistics memory (MY) of the same stripe, so every channel between engine pairs serves 148 + 108 = 256 nets. The channel between the two FIFO pairs serves 292, which sets the width. Signals leave a channel vertically on M3, M5 and M7 (pitches 36, 48 and 64 nm), which give 1/0.036 + 1/0.048 + 1/0.064 = 64 tracks per um. A 5 um channel has 321 tracks for about 290 nets. That is a use of 90% before the pin-access vias and the hold buffers at the channel mouth are counted, too much for the router. Channels are therefore at least 8 um wide (514 tracks, 57%). The first floorplan spreads the spare width evenly and gives eleven channels of 11.35 um.
 
 ==========  ============================================  ===========
 pair        memories (R0, MY)                             west edge x
@@ -351,7 +351,7 @@ output FIFO         64 data, 14 address, 2 enable (mask tied high)         4    
 total                                                                             1,960
 ==================  =====================================================  =====  ==========
 
-At FF a register's clock-to-QN is about 40 ps, 23 ps short of the memory's hold with the typical-view derate and the hold uncertainty (50 x 1.1 + 8 = 63 ps). The memory clock pins are therefore driven from an early branch whose lead is set for hold at FF: about 40 ps there, which leaves about 17 ps for the derates on the clock paths. Buffer delays at FF are about 0.55 of those at SS, so the same branch leads by about 70 ps at SS. That lead is paid from the write path's setup slack at SS (see the timing budgets), and the hold buffers that remain are counted in the run records. The read path gains the same lead and keeps it as margin.
+At FF a register's clock-to-QN is about 40 ps, 23 ps short of the memory's hold with the typical-view derate and the hold uncertainty (50 x 1.1 + 8 = 63 ps). The memory clock pins are therefore driven from an early branch whose lead is set for hold at FF. It is about 40 ps there, which leaves about 17 ps for the derates on the clock paths. Buffer delays at FF are about 0.55 of those at SS, so the same branch leads by about 70 ps at SS. That lead is paid from the write path's setup slack at SS (see the timing budgets), and the hold buffers that remain are counted in the run records. The read path gains the same lead and keeps it as margin.
 
 ``clk_reg`` has a small tree of its own at the west end, where all its registers lie.
 
@@ -365,7 +365,7 @@ Clock gates are the kit's ICG behind ``clock_gate``, with ``scan_en`` on the tes
 Timing budgets
 --------------
 
-All budgets are at SS (0.63 V, 100 C) with 35 ps of setup uncertainty and a 5% derate, taken here as 5% of the period (56 ps). The kit's Liberty at SS gives the scan flip-flop SDFHx1 (LVT) a clock-to-QN of 78 ps (40 ps clock slew, 2.9 fF) and a setup of 25 ps (40 ps on both pins). The memory's view is typical only: a read of 218 ps and a setup and hold of 50 ps, each with the 10% derate.
+All budgets are at SS (0.63 V, 100 C) with 35 ps of setup uncertainty and a 5% derate, taken here as 5% of the period (56 ps). The kit's Liberty at SS gives the scan flip-flop SDFHx1 (LVT) a clock-to-QN of 78 ps (40 ps clock slew, 2.9 fF) and a setup of 25 ps (40 ps on both pins). The memory has only a typical view, with a read of 218 ps and a setup and hold of 50 ps, each taken with the 10% derate, so the two memory rows of the table are estimates.
 
 =============================  ==============================================  ======================
 path                           arithmetic                                      budget
