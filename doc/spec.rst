@@ -315,7 +315,7 @@ A pair is 16.72 um wide and the pitch is 28.07 um. The band from x = 0 to 14 um 
 Buses and long crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The south band, 76.14 - 33.6 = 42.54 um high, holds no macro, so the east-west buses run in it unbroken. Per engine they are, from the tables of the micro-architecture, 72 FIFO write signals, 39 descriptor signals and 16 signals back from the merger (127), and 22 feed signals from the distributor, plus the row and frame numbers (28) common to all engines. The heaviest cut, just west of the merger, carries 4 x 127 + 28 = 536 signals. The horizontal layers M2, M4 and M6 give 64 tracks per um, 2,720 across the band, so that cut uses a fifth of them. Signals also cross the macros on M5 to M7, because the memories block M1 to M4 only.
+The south band, 76.14 - 33.6 = 42.54 um high, holds no macro, so the east-west buses run in it unbroken. Per engine they are, from the tables of the micro-architecture, 72 FIFO write signals, 39 descriptor signals and 16 signals back from the merger (127), and 22 feed signals from the distributor, plus the row and frame numbers (28) common to all engines. The heaviest cut, just west of the merger, carries 4 x 127 = 508 signals. The horizontal layers give 59 tracks per um (M2 six free tracks in each 0.27 um row, M4 and M6 pitches of 48 and 64 nm), 2,490 across the band, so that cut uses a fifth of them. Signals also cross the macros on M5 to M7, because the memories block M1 to M4 only.
 
 A path longer than about 150 um carries no logic and is registered at both ends. The distributor is about 200 um from engine 3, and engine 0 is up to 250 um from the FIFOs. A transport register is added where placed timing shows a need.
 
