@@ -46,7 +46,7 @@ West and east pins are on M4, south pins of the ECO revision on M5.
 Supply
 ------
 
-The supply pins are the block's VDD and VSS straps on M9, 1.6 um wide, running north-south over the full height. There is a pair over every memory, and further pairs in the wider channels and at the west end, so that straps of one net are never more than 19.7 um apart. Identical slices stacked north-south line up strap for strap.
+The supply pins are the block's VDD and VSS straps on M9, 1.6 um wide, running north-south over the full height. There is a pair over every memory, and further pairs in the wider channels and at the west end, so that straps of one net are never more than 19.7 um apart and the outermost lie within 9.9 um of the west and east edges. Identical slices stacked north-south line up strap for strap.
 
 The specification allows 3% of static drop per rail. The block takes 1% of it (6.3 mV at 0.63 V) from its M9 pins to its cells and leaves 2% (12.6 mV) to the chip's bumps and grid. Sign-off judges the block fed over the whole length of every strap. The straps cannot carry the block's current in from its edges, so the chip must feed them from above, at points no more than about 20 um apart along each strap over the memory row. The grid is sized for up to 187 mW at TT (267 mA per rail), most of it the memories' estimate. The block's power at its workload and its own drop are in its sign-off record.
 

@@ -410,7 +410,7 @@ Drop
 
 The specification allows a static drop of 3% per rail, 18.9 mV at the slow corner's 0.63 V (sign-off computes the drop at the typical corner, where 3% of 0.7 V is 21 mV). The levels above the block add their own drop, so the block takes 1% (6.3 mV) and leaves 2% (12.6 mV) to the chip grid and bumps down to its M9 pins. The estimate uses the kit's extraction figures (M1 31.3 and M2 29.7 ohm per um at 0.018 um, M4 0.43 ohm per square, M9 0.4 ohm per square as sign-off reads it) and the platform's single-cut via resistances of 17.2 ohm (V1 to V3), 11.8 ohm (V4, V5), 8.2 ohm (V6, V7) and 6.3 ohm (V8).
 
-Pitch. The rails carry the cell current east-west to the nearest M9 strap of their net. Where the logic is densest, taken as twice the average (50 mW on the 17,680 um2 outside the macros), a rail that serves 0.54 um of rows draws 4.4 uA per um. M1 and M2 together give 15.2 ohm per um, so a rail between straps L um apart drops 4.4 uA x 15.2 x L^2 / 8, and the stack under the strap, with at least 10 cuts on each level (8 ohm), adds 4.4 uA x L x 8 ohm. The two reach the block's 6.3 mV at L = 25 um. The straps over the memories are 8.36 um apart inside a pair and 4.18 + 11.35 + 4.18 = 19.7 um apart across a channel, where the rail path drops 3.2 + 0.7 = 3.9 mV. A channel wider than 17 um, and the west band, get straps of their own at no more than 19.7 um.
+Pitch. The rails carry the cell current east-west to the nearest M9 strap of their net. Where the logic is densest, taken as twice the average (50 mW on the 17,680 um2 outside the macros), a rail that serves 0.54 um of rows draws 4.4 uA per um. M1 and M2 together give 15.2 ohm per um, so a rail between straps L um apart drops 4.4 uA x 15.2 x L^2 / 8, and the stack under the strap, with at least 10 cuts on each level (8 ohm), adds 4.4 uA x L x 8 ohm. The two reach the block's 6.3 mV at L = 25 um. The straps over the memories are 8.36 um apart inside a pair and 4.18 + 11.35 + 4.18 = 19.7 um apart across a channel, where the rail path drops 3.2 + 0.7 = 3.9 mV. Straps of one net are kept at most 19.7 um apart, and the outermost ones within half that of the west and east edges, where a rail is fed from one side only. A wider channel and the west band therefore get straps of their own.
 
 Memory path. A memory at 6.84 mW draws 9.8 mA, about 0.22 mA on each of its 44 VDD stripes. A stripe is fed from the stack at its middle and drops 0.7 mV over the 3.3 um on each side of the strap (M4 at 4.5 ohm per um), and the stack from M4 to M9 with 10 cuts per level (4.6 ohm) adds 1.0 mV.
 
