@@ -14,7 +14,18 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload",
+                 "+test=noise",
+                 "+test=backpressure",
+                 "+test=overflow",
+                 "+test=gaps",
+                 "+test=framing",
+                 "+test=boundary",
+                 "+test=late_overflow",
+                 "+test=escape",
+                 "+test=control",
+                 "+test=resets",
+                 "+test=test_mode"]
   },
   "spec": "doc/spec.rst",
   "model": "model/snipefly_model.py",

@@ -1,0 +1,5 @@
+CASE_RUNS := workload noise backpressure overflow gaps framing boundary late_overflow escape control resets test_mode
+
+.PHONY: cases
+cases:
+	python3 tests/cases/generate.py $(CASE_RUNS)
