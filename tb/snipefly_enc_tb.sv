@@ -148,11 +148,13 @@ module snipefly_enc_tb;
     int position [8];
     bit tainted [8];
     bit pending_drop [8];
+    longint last_lost [8];
     int stream_start [8];
     int packets_checked = 0;
     int packets_exact = 0;
     int packets_raw_checked = 0;
     int packets_dropped = 0;
+    int late_drops = 0;
     int rows_delivered = 0;
 
     // output handshake
@@ -387,8 +389,12 @@ module snipefly_enc_tb;
         int offset;
         longint got;
         longint key;
+        bit lost_just_before;
+        bit covered;
 
         header = packet_words[stripe][0];
+        lost_just_before = 1'b0;
+        covered = pending_drop[stripe];
         frame = int'(header[60:45]);
         row = int'(header[44:33]);
         got = place(frame, row);
@@ -419,6 +425,14 @@ module snipefly_enc_tb;
             end
             pending_drop[stripe] = 1'b0;
         end
+        if (tainted[stripe] && position[stripe] > 0) begin
+            logic [63:0] previous;
+            previous = stream_mem[main_order[list][position[stripe] - 1]];
+            if (covered) begin
+                last_lost[stripe] = place(int'(previous[48:33]), int'(previous[32:21]));
+            end
+            lost_just_before = (place(int'(previous[48:33]), int'(previous[32:21])) == last_lost[stripe]);
+        end
         entry = stream_mem[main_order[list][position[stripe]]];
         if (place(int'(entry[48:33]), int'(entry[32:21])) != got) begin
             fail($sformatf("stripe %0d: expected the packet of frame %0d row %0d, got %s", stripe,
@@ -438,15 +452,39 @@ module snipefly_enc_tb;
                 fail($sformatf("malformed dropped packet %s (%016h)", describe(header), header));
                 return;
             end
+            if (row == 0 && !header[25] && (main_header[25] || (tainted[stripe] && !lost_just_before))) begin
+                fail($sformatf("dropped first row of an epoch without the epoch flag: %s", describe(header)));
+                return;
+            end
+            if (row == 0 && header[25] && !main_header[25] && !tainted[stripe]) begin
+                fail($sformatf("epoch flag on a dropped row where no epoch starts: %s", describe(header)));
+                return;
+            end
             $display("%s: stripe %0d frame %0d row %0d dropped", test_name, stripe, frame, row);
             packets_dropped++;
+            last_lost[stripe] = got;
             observed_overflow = 1'b1;
             tainted[stripe] = 1'b1;
             pending_drop[stripe] = 1'b1;
             return;
         end
 
+        // A frame start after a drop begins a new epoch, unless the drop was of the row just
+        // before it and so may have been found after that frame started.
         if (tainted[stripe] && !header[25]) begin
+            if (row == 0 && main_header[25]) begin
+                fail($sformatf("no epoch flag where the statistics reset: %s", describe(header)));
+                return;
+            end
+            if (row == 0 && !lost_just_before) begin
+                fail($sformatf("no new epoch after a drop found in the previous frame: %s", describe(header)));
+                return;
+            end
+            if (row == 0) begin
+                late_drops++;
+                $display("%s: stripe %0d frame %0d stays tainted by a drop of the previous frame's last row",
+                         test_name, stripe, frame);
+            end
             compare_raw(stripe, frame, row);
             rows_delivered++;
             return;
@@ -830,9 +868,9 @@ module snipefly_enc_tb;
             logic [95:0] op;
             op = reg_op_mem[i];
             case (op[95:88])
-                REG_WRITE: reg_access(1'b1, op[79:64], op[63:32], op[0], data);
+                REG_WRITE: reg_access(1'b1, op[79:64], op[63:32], op[80], data);
                 REG_READ: begin
-                    reg_access(1'b0, op[79:64], 32'd0, op[0], data);
+                    reg_access(1'b0, op[79:64], 32'd0, op[80], data);
                     if ((data & op[31:0]) != (op[63:32] & op[31:0])) begin
                         fail($sformatf("read of %04h: expected %08h (mask %08h) got %08h", op[79:64], op[63:32],
                                        op[31:0], data));
@@ -887,8 +925,9 @@ module snipefly_enc_tb;
                                main_order[list].size() - position[s], entry[48:33], entry[32:21]));
             end
         end
-        $display("%s: %0d packets checked, %0d exact, %0d raw after a drop, %0d dropped, longest stall %0d cycles",
-                 test_name, packets_checked, packets_exact, packets_raw_checked, packets_dropped, longest_stall);
+        $display("%s: %0d packets checked, %0d exact, %0d raw after a drop, %0d dropped, %0d late drops, longest stall %0d cycles",
+                 test_name, packets_checked, packets_exact, packets_raw_checked, packets_dropped, late_drops,
+                 longest_stall);
         $display("FIGURE cycles %0d", pix_cycle);
         if (test_name == "workload") begin
             $display("FIGURE pixels_per_cycle %0.4f", real'(rows_delivered) * 128.0 / real'(beats_driven));

@@ -90,8 +90,8 @@ class Run:
     def pixel_op(self, op, argument=0):
         self.pixel_ops.append((len(self.beats), op, argument))
 
-    def register_op(self, op, address=0, data=0, argument=0):
-        self.register_ops.append((op, address, data, argument))
+    def register_op(self, op, address=0, data=0, argument=0, back_to_back=False):
+        self.register_ops.append((op, int(back_to_back), address, data, argument))
 
     def mark(self):
         self.marks += 1
@@ -143,12 +143,12 @@ class Run:
     def write_control(self, value, back_to_back=False):
         """Writes CONTROL now; the next frame start waits until the copy has surely crossed."""
         self.at_register()
-        self.register_op(REG_WRITE, CONTROL, value, int(back_to_back))
+        self.register_op(REG_WRITE, CONTROL, value, back_to_back=back_to_back)
         self.control = value
         self.sync_mark = self.register_signal()
 
     def write(self, address, value, back_to_back=False):
-        self.register_op(REG_WRITE, address, value, int(back_to_back))
+        self.register_op(REG_WRITE, address, value, back_to_back=back_to_back)
 
     def check_status(self, overflow=None, framing=False):
         """Drains the output, then reads STATUS. overflow=None compares OVERFLOW with the drops seen."""
@@ -316,8 +316,8 @@ class Run:
 
         rows = [segment << 60 | number << 44 | row << 32 | beat for segment, number, row, beat in self.rows]
         pixel_ops = [beat << 64 | op << 56 | argument for beat, op, argument in self.pixel_ops]
-        register_ops = [op << 88 | address << 64 | data << 32 | argument
-                        for op, address, data, argument in self.register_ops]
+        register_ops = [op << 88 | flags << 80 | address << 64 | (data & 0xFFFFFFFF) << 32 | argument
+                        for op, flags, address, data, argument in self.register_ops]
         info = [len(self.beats), len(pixel_ops), len(register_ops), len(words), len(entries), len(rows),
                 2 * self.cycles + 20000, self.reg_phase_ps, int(self.test_mode), self.seed]
 
@@ -533,6 +533,9 @@ def run_control():
     run.register_op(REG_READ, CONTROL, CONTROL_RESET, 0xFFFFFFFF)
     run.write(STATUS, 0xFFFFFFFF)
     run.register_op(REG_READ, STATUS, 0, 0xFFFFFFFF)
+    run.write(CONTROL, CONTROL_RESET, back_to_back=True)
+    run.register_op(REG_READ, CONTROL, CONTROL_RESET, 0xFFFFFFFF, back_to_back=True)
+    run.register_op(REG_READ, 0x0004, 0, 0xFFFFFFFF, back_to_back=True)
 
     def image(number):
         return images.microscopy(6, 1000 + number)
