@@ -225,7 +225,10 @@ module snipefly_enc_tb;
         pix_high = realtime'($rtoi(period_ns * 500.0 + 0.5)) / 1000.0;
         pix_low = realtime'(period_ns) - pix_high;
 
-        case_folder = {"tests/cases/", test_name, "/"};
+        if (!$value$plusargs("cases=%s", case_folder)) begin
+            case_folder = "tests/cases";
+        end
+        case_folder = {case_folder, "/", test_name, "/"};
         $readmemh({case_folder, "run.hex"}, run_info);
         beat_count = int'(run_info[0]);
         pix_op_count = int'(run_info[1]);
@@ -276,7 +279,16 @@ module snipefly_enc_tb;
                 int'(row_mem[i][31:0]);
         end
         for (int s = 0; s < 8; s++) begin
+            collecting[s] = 1'b0;
+            packet_need[s] = 0;
+            position[s] = 0;
+            tainted[s] = 1'b0;
+            pending_drop[s] = 1'b0;
+            last_lost[s] = -1;
             stream_start[s] = -1;
+        end
+        for (int i = 0; i < 256; i++) begin
+            low_history[i] = 1'b0;
         end
         $display("%s: %0d beats, %0d pixel ops, %0d register ops, %0d expected words, %0d packets",
                  test_name, beat_count, pix_op_count, reg_op_count, expect_words, stream_count);
@@ -570,6 +582,7 @@ module snipefly_enc_tb;
             position[s] = 0;
             tainted[s] = 1'b0;
             pending_drop[s] = 1'b0;
+            last_lost[s] = -1;
             stream_start[s] = -1;
         end
         quiet_after_reset = 1'b1;

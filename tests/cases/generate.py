@@ -177,7 +177,7 @@ class Run:
         self.segments.append([])
         self.frame_number = 0
         if early_frame:
-            self.junk_rows(1, frame_start=True)
+            self.junk_beats(8, frame_start=True)
         self.idle(RELEASE_BOUND)
         self.pixel_op(PIX_ARM)
         return True
@@ -195,9 +195,9 @@ class Run:
             for t in range(BEATS_PER_ROW):
                 self.beat(self.rng.getrandbits(64), frame_start and row == 0 and t == 0, t == 0)
 
-    def junk_beats(self, count):
-        for _ in range(count):
-            self.beat(self.rng.getrandbits(64))
+    def junk_beats(self, count, frame_start=False):
+        for t in range(count):
+            self.beat(self.rng.getrandbits(64), frame_start and t == 0, frame_start and t == 0)
 
     def start(self):
         if self.started:
@@ -287,8 +287,8 @@ class Run:
                                 overrides.append((segment, start, packet))
         return main, overrides
 
-    def save(self):
-        folder = os.path.join(CASES, self.name)
+    def save(self, cases=CASES):
+        folder = os.path.join(cases, self.name)
         os.makedirs(folder, exist_ok=True)
         main, overrides = self.encode()
 
@@ -434,7 +434,7 @@ def run_gaps():
     run.frame(images.microscopy(8, 500), gaps=mixed)
     run.frame(images.noise(8, 501), gaps=single_cycle)
     run.frame(images.late_overflow(4, PREDICTORS, seed=502), gaps=mixed)
-    run.frame(images.escape_burst(8, PREDICTORS, seed=503), gaps=random_gaps)
+    run.frame(images.escape_burst(8, PREDICTORS, seed=947), gaps=random_gaps)
     run.frame(images.microscopy(8, 504), gaps=every_length)
     run.check_status(overflow=False)
     run.finish()
@@ -514,7 +514,7 @@ def run_late_overflow():
 
 def run_escape():
     run = Run("escape", seed=19, reg_phase_ps=3083)
-    for seed in (900, 901, 902):
+    for seed in (955, 952, 920):
         run.frame(images.escape_burst(8, PREDICTORS, seed=seed))
     run.check_status(overflow=False)
     run.finish()
@@ -657,11 +657,19 @@ RUNS = {
 def main(argv):
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
+    parser.add_argument("--folder", default=CASES, help="write the runs here instead")
+    parser.add_argument("--release", type=int, help="cycles from a pixel-domain reset to the next frame start")
+    parser.add_argument("--control-margin", type=int, help="cycles from a CONTROL write to the next frame start")
     arguments = parser.parse_args(argv)
+    global RELEASE_BOUND, CONTROL_MARGIN
+    if arguments.release is not None:
+        RELEASE_BOUND = arguments.release
+    if arguments.control_margin is not None:
+        CONTROL_MARGIN = arguments.control_margin
     for name in arguments.runs or RUNS:
         if name not in RUNS:
             parser.error("unknown run %s" % name)
-        RUNS[name]().save()
+        RUNS[name]().save(arguments.folder)
     return 0
 
 
