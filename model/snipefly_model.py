@@ -425,7 +425,7 @@ class SliceEncoder:
                     out.append(Packet(stripe, number, number_row, epoch=epoch, dropped=True))
                     self.trace[stripe, row] = RowTrace(result.bits, False, False, True,
                                                        result.overflow_column, result.escapes)
-                    if late and not self.tainted[stripe]:
+                    if late:
                         self.late_taint[stripe] = True
                     else:
                         self.tainted[stripe] = True

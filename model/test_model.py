@@ -39,6 +39,7 @@ def unit_predictions():
     equal(predictions(0, 0, 5, 0, 4)[3], 0, "plane clamps at 0")
     equal(predictions(65535, 65535, 0, 65535, 4)[3], 65535, "plane clamps at 65535")
     equal(predictions(0, 0, 0, 2, 5)[4], 1, "(b + d + 1) / 2 rounds down")
+    equal(predictions(0, 0, 0, 3, 5)[4], 2, "(b + d + 1) / 2 rounds an odd sum up")
     equal(predictions(0, 65535, 0, 65535, 5)[4], 65535, "(b + d + 1) / 2 at full scale")
 
 
@@ -104,6 +105,14 @@ def unit_update():
     stats.B[0], stats.C[0], stats.N[0] = -1, -128, 3
     stats.update(0, -7)
     equal(state(stats), (1031, -3, -128, 4), "C holds at -128")
+    stats = Statistics()
+    stats.C[0] = -127
+    stats.update(0, -10)
+    equal(stats.C[0], -128, "C reaches -128")
+    stats = Statistics()
+    stats.C[0] = 126
+    stats.update(0, 10)
+    equal(stats.C[0], 127, "C reaches 127")
 
 
 def unit_packets():
