@@ -123,16 +123,19 @@ class StripeDecoder:
         if packet.stripe != self.stripe:
             self._fail(packet, "packet of stripe %d" % packet.stripe)
         if packet.frame != self.frame:
-            if self.frame is not None and packet.frame != (self.frame + 1) % FRAME_MODULUS and not packet.epoch:
+            # a run of lost rows can reach into later frames, and only then may a frame lack row 0
+            if self.tainted:
+                pass
+            elif self.frame is not None and packet.frame != (self.frame + 1) % FRAME_MODULUS and not packet.epoch:
                 self._fail(packet, "stripe skipped a frame but starts no epoch")
-            if packet.row != 0:
+            elif packet.row != 0:
                 self._fail(packet, "frame does not begin at row 0")
             self.frame = packet.frame
             self.expected_row = 0
             self.above = [0] * STRIPE_COLUMNS
             self.above_errors = [(0,) * self.predictors] * STRIPE_COLUMNS
-        elif packet.epoch:
-            self._fail(packet, "epoch flag inside a frame")
+        if packet.epoch and packet.row != 0:
+            self._fail(packet, "epoch flag after row 0")
         if packet.row < self.expected_row:
             self._fail(packet, "row out of order")
         if packet.row > self.expected_row:

@@ -450,6 +450,16 @@ class SliceEncoder:
         return streams
 
 
+def merge_dropped_runs(packets):
+    """One stripe's packets with every dropped packet that follows a dropped packet joined to it."""
+    merged = []
+    for packet in packets:
+        if packet.dropped and merged and merged[-1].dropped:
+            continue
+        merged.append(packet)
+    return merged
+
+
 def selftest():
     import os
     sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))

@@ -12,7 +12,8 @@ import images  # noqa: E402
 from snipefly_decode import DecodeError, decode_stripe  # noqa: E402
 from snipefly_model import (  # noqa: E402
     RECIPROCAL, STRIPES, Control, Frame, Packet, SliceEncoder, Statistics, blend, code_row, code_words,
-    context_index, golomb, golomb_parameter, map_error, predictions, raw_words, stripe_row, zero_errors,
+    context_index, golomb, golomb_parameter, map_error, merge_dropped_runs, predictions, raw_words, stripe_row,
+    zero_errors,
 )
 
 
@@ -154,7 +155,36 @@ def unit_row():
     equal(stripe_row([list(range(1024))], 3, 0)[0], 384, "stripe 3 starts at slice column 384")
 
 
-UNIT_TESTS = [unit_predictions, unit_blend, unit_context, unit_code, unit_update, unit_packets, unit_row]
+def unit_decoder_rejects():
+    pixels = images.microscopy(4, 5)
+    clean = SliceEncoder(4).encode_frame(frame_of(pixels))[0]
+    dropped = SliceEncoder(4).encode_frame(frame_of(pixels, drops={(0, 1)}))[0]
+    equal(decode_stripe(clean, 4)[0, 3], stripe_row(pixels, 0, 3), "clean stream")
+    expect(dropped[2].raw and not clean[2].raw, "row after the drop is raw")
+
+    def rejected(packets, what):
+        try:
+            decode_stripe(packets, 4)
+        except DecodeError:
+            return
+        raise Failure("decoder accepted " + what)
+
+    rejected(dropped[:2] + clean[2:], "a coded row after a drop")
+    rejected(clean[:1] + [Packet(0, 0, 1, 32, raw=True, words=raw_words(stripe_row(pixels, 0, 1)))] + clean[2:],
+             "a raw row whose code fits")
+    rejected([Packet(0, 0, 0, clean[0].length, words=clean[0].words)] + clean[1:], "a stream without an epoch")
+    rejected(clean[:1] + clean[2:], "a missing row")
+    rejected(clean[:2] + [Packet(0, 1, 2, clean[2].length, words=clean[2].words)], "a frame starting at row 2")
+    flipped = [Packet.parse(p.header(), list(p.words)) for p in clean]
+    flipped[1].words[0] ^= 1 << 20
+    try:
+        expect(decode_stripe(flipped, 4)[0, 1] != stripe_row(pixels, 0, 1), "flipped payload bit decodes right")
+    except DecodeError:
+        pass
+
+
+UNIT_TESTS = [unit_predictions, unit_blend, unit_context, unit_code, unit_update, unit_packets, unit_row,
+              unit_decoder_rejects]
 
 
 # frame sequences, coded and decoded
@@ -181,7 +211,7 @@ def scenario_frames(name, P):
                 frame_of(images.flat(2, 32768), enable=0x01, reset=False)]
     if name == "drops":
         return [frame_of(images.microscopy(rows, 31), drops={(2, 5), (3, 0), (7, 11), (6, 3), (6, 4)}),
-                frame_of(images.microscopy(rows, 32), reset=False, drops={(0, 4)}),
+                frame_of(images.microscopy(rows, 32), reset=False, drops={(0, 4), (7, 0)}),
                 frame_of(images.microscopy(rows, 33), reset=False)]
     if name == "late_drops":
         return [frame_of(images.microscopy(6, 41), late_drops={(4, 5), (5, 5)}),
@@ -200,6 +230,8 @@ def scenario_frames(name, P):
                 frame_of(images.microscopy(3, 54), reset=False)]
     if name == "escape_burst":
         return [frame_of(images.escape_burst(8, P)), frame_of(images.flat(2, 100), reset=False)]
+    if name == "drops":
+        equal(stats["merged"], 2, "P%d stripes with merged drop runs" % P)
     if name == "late_overflow":
         return [frame_of(images.late_overflow(3, P))]
     if name == "wrap":
@@ -216,7 +248,7 @@ FIRST_FRAME = {"wrap": 65535}
 EXPECTED_EPOCHS = {
     "microscopy": {(0, s): True for s in range(8)} | {(1, s): True for s in range(8)}
     | {(2, s): False for s in range(8)} | {(3, s): False for s in range(8)},
-    "drops": {(1, s): s in (2, 3, 6, 7) for s in range(8)} | {(2, s): s == 0 for s in range(8)},
+    "drops": {(1, s): s in (2, 3, 6, 7) for s in range(8)} | {(2, s): s in (0, 7) for s in range(8)},
     "late_drops": {(1, 4): False, (1, 5): False, (1, 0): False, (2, 4): True, (2, 5): None,
                    (3, 5): True, (3, 1): False, (4, 1): True, (5, 1): False},
     "flat_ramp_enables": {(1, 0): False, (1, 1): None, (1, 2): False, (2, 2): False, (2, 3): True,
@@ -243,7 +275,7 @@ def check_scenario(name, P):
             streams[stripe].extend(packets)
         traces.append(encoder.trace)
 
-    stats = {"pixels": 0, "bits": 0, "packets": 0, "raw": 0, "dropped": 0, "escapes": 0}
+    stats = {"pixels": 0, "bits": 0, "packets": 0, "raw": 0, "dropped": 0, "escapes": 0, "merged": 0}
     for stripe in range(STRIPES):
         try:
             decoded = decode_stripe(streams[stripe], P, stripe)
@@ -263,6 +295,13 @@ def check_scenario(name, P):
                 if got != source:
                     raise Failure("P%d stripe %d frame %d row %d decodes wrong" % (P, stripe, index, row))
         equal(len(decoded), len(wanted), "P%d stripe %d rows decoded" % (P, stripe))
+        merged = merge_dropped_runs(streams[stripe])
+        if len(merged) != len(streams[stripe]):
+            try:
+                equal(decode_stripe(merged, P, stripe), decoded, "P%d stripe %d rows with merged drops" % (P, stripe))
+            except DecodeError as error:
+                raise Failure("P%d stripe %d with merged drops: %s" % (P, stripe, error))
+            stats["merged"] += 1
 
         frame_packets = {}
         for packet in streams[stripe]:
@@ -295,6 +334,8 @@ def check_scenario(name, P):
             expect(len(trace[stripe, 5].escapes) >= 6, "P%d stripe %d row 5 has %d escapes"
                    % (P, stripe, len(trace[stripe, 5].escapes)))
             expect(trace[stripe, 4].raw, "P%d stripe %d noise row not raw" % (P, stripe))
+    if name == "drops":
+        equal(stats["merged"], 2, "P%d stripes with merged drop runs" % P)
     if name == "late_overflow":
         for (stripe, row), trace in traces[0].items():
             equal(trace.overflow_column, 127, "P%d stripe %d row %d overflow column" % (P, stripe, row))
