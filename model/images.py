@@ -44,7 +44,7 @@ def microscopy(rows, seed, columns=SLICE_COLUMNS):
                 fy = ((y - ly) / lsy) ** 2
                 line = signal[y]
                 for x in range(x0, x1):
-                    line[x] += amplitude * math.exp(-0.5 * (fx2(x, lx, lsx) + fy))
+                    line[x] += amplitude * math.exp(-0.5 * (((x - lx) / lsx) ** 2 + fy))
 
     frame = []
     for y in range(rows):
@@ -56,10 +56,6 @@ def microscopy(rows, seed, columns=SLICE_COLUMNS):
             line.append(clip(background + level + shot + rng.gauss(0.0, read_noise)))
         frame.append(line)
     return frame
-
-
-def fx2(x, cx, sx):
-    return ((x - cx) / sx) ** 2
 
 
 def noise(rows, seed, columns=SLICE_COLUMNS):
