@@ -47,7 +47,7 @@ A frame has any number of rows up to 4,096. The row number in packet headers cou
 Framing errors
 ~~~~~~~~~~~~~~
 
-A beat with ``pix_row_start`` that is not beat 0 of a row (the row in progress is short), or a beat 256 of a row without ``pix_row_start`` (the row is long), is a framing error. The slice then closes the stripe rows in progress as dropped packets, sets FRAMING_ERROR, and discards input until the next frame start. A beat that shows a framing error and carries ``pix_frame_start`` is accepted as beat 0 of a new frame. A beat with ``pix_row_start`` but no ``pix_frame_start`` while input is being discarded is ignored, as is every beat before the first frame start after a reset.
+A beat with ``pix_row_start`` that is not beat 0 of a row (the row in progress is short), or a beat 256 of a row without ``pix_row_start`` (the row is long), is a framing error. The slice then closes the stripe rows in progress as dropped packets, sets FRAMING_ERROR, and discards input until the next frame start. A stripe row is in progress when it has received at least one but fewer than 128 of its pixels, so a row cut at beat 255 is complete in the even stripes and dropped in the odd ones, and a row cut after beat 0 is dropped in the even stripes only. A beat that shows a framing error and carries ``pix_frame_start`` is accepted as beat 0 of a new frame. A beat with ``pix_row_start`` but no ``pix_frame_start`` while input is being discarded is ignored, as is every beat before the first frame start after a reset.
 
 Output packets
 --------------

@@ -288,10 +288,11 @@ class Control:
 
 
 class Frame:
-    def __init__(self, pixels, control=None, cut_row=None, drops=None, late_drops=None):
+    def __init__(self, pixels, control=None, cut_row=None, drops=None, late_drops=None, cut_beat=None):
         self.pixels = pixels
         self.control = control if control is not None else Control()
         self.cut_row = cut_row
+        self.cut_beat = cut_beat
         self.drops = set(drops) if drops else set()
         self.late_drops = set(late_drops) if late_drops else set()
 
@@ -412,10 +413,14 @@ class SliceEncoder:
             for row in range(rows):
                 number_row = row & 0xFFF
                 if row == cut:
-                    out.append(Packet(stripe, number, number_row, epoch=epoch, dropped=True))
-                    self.trace[stripe, row] = RowTrace(0, False, False, True, None, [])
-                    self.tainted[stripe] = True
-                    break
+                    received = cut_pixels(frame.cut_beat, stripe)
+                    if received == 0:
+                        break
+                    if received < STRIPE_COLUMNS:
+                        out.append(Packet(stripe, number, number_row, epoch=epoch, dropped=True))
+                        self.trace[stripe, row] = RowTrace(0, False, False, True, None, [])
+                        self.tainted[stripe] = True
+                        break
                 pixels = stripe_row(frame.pixels, stripe, row)
                 result = code_row(pixels, above, above_errors, stats, P)
                 above = result.pixels
@@ -439,6 +444,8 @@ class SliceEncoder:
                     out.append(Packet(stripe, number, number_row, len(words), epoch=epoch, words=words))
                     self.trace[stripe, row] = RowTrace(result.bits, False, False, False, None, result.escapes)
                 epoch = False
+                if row == cut:
+                    break
             packets[stripe] = out
         return packets
 
@@ -448,6 +455,15 @@ class SliceEncoder:
             for stripe, out in self.encode_frame(frame).items():
                 streams[stripe].extend(out)
         return streams
+
+
+def cut_pixels(cut_beat, stripe):
+    """Pixels of the cut row that a stripe received; None stands for a cut well inside the row."""
+    if cut_beat is None:
+        return 1
+    if not 1 <= cut_beat < 2 * STRIPE_COLUMNS:
+        raise ValueError("a cut row has 1 to 255 beats")
+    return (cut_beat - stripe % 2 + 1) // 2
 
 
 def merge_dropped_runs(packets):
