@@ -181,6 +181,7 @@ module enc_merger (
     merger_output u_output (
         .clk         (clk),
         .reset       (reset),
+        .scan_en     (scan_en),
         .ready       (beat_ready),
         .low         (beat_low),
         .high        (beat_high),

@@ -1,6 +1,7 @@
 module merger_output (
     input  logic             clk,
     input  logic             reset,
+    input  logic             scan_en,
     input  logic [7:0]       ready,
     input  logic [7:0][63:0] low,
     input  logic [7:0][63:0] high,
@@ -16,31 +17,57 @@ module merger_output (
 );
 
     logic [7:0]   priority_mask;
-    logic [7:0]   masked;
-    logic [7:0]   candidates;
     logic [7:0]   grant;
-    logic         push;
+    logic [7:0]   others;
+    logic [7:0]   next_after_load;
+    logic [7:0]   next_when_idle;
+    logic [7:0]   mask_after_load;
+    logic [7:0]   mask_when_idle;
+    logic         output_load;
+    logic         output_clk;
+
     logic [127:0] beat_data;
     logic         beat_half;
     logic         beat_last;
     logic [2:0]   beat_stripe;
 
-    logic         skid_valid;
-    logic [127:0] skid_data;
-    logic         skid_half;
-    logic         skid_last;
-    logic [2:0]   skid_stripe;
-    logic         output_load;
+    function automatic logic [7:0] round_robin(input logic [7:0] request, input logic [7:0] mask);
+        logic [7:0] masked;
+        logic [7:0] candidates;
+        masked     = request & mask;
+        candidates = (masked != 8'h00) ? masked : request;
+        return candidates & (~candidates + 8'd1);
+    endfunction
 
-    // round robin over the lanes with a beat, starting after the last lane served
-    assign masked     = ready & priority_mask;
-    assign candidates = (masked != 8'h00) ? masked : ready;
-    assign grant      = candidates & (~candidates + 8'd1);
+    // the lane for the next beat is chosen a cycle ahead, so a granted lane always holds a ready beat
+    assign others          = ready & ~grant;
+    assign next_after_load = round_robin(others, priority_mask);
+    assign next_when_idle  = round_robin(ready, priority_mask);
+    assign mask_after_load = ~((next_after_load << 1) - 8'd1);
+    assign mask_when_idle  = ~((next_when_idle << 1) - 8'd1);
 
-    // the arbiter sees only the skid state, so axis_tready drives the output registers alone
-    assign push = !skid_valid && ready != 8'h00;
-    assign take = push ? grant : 8'h00;
+    // axis_tready reaches the output gate, the lane takes and the grant register
+    assign output_load = !axis_tvalid || axis_tready;
+    assign take        = output_load ? grant : 8'h00;
 
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            grant         <= 8'h00;
+            priority_mask <= 8'h00;
+        end else if (output_load) begin
+            grant <= next_after_load;
+            if (next_after_load != 8'h00) begin
+                priority_mask <= mask_after_load;
+            end
+        end else if (grant == 8'h00) begin
+            grant <= next_when_idle;
+            if (next_when_idle != 8'h00) begin
+                priority_mask <= mask_when_idle;
+            end
+        end
+    end
+
+    // beat of the granted lane
     always_comb begin
         beat_data   = 128'h0;
         beat_half   = 1'b0;
@@ -55,60 +82,37 @@ module merger_output (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            priority_mask <= 8'h00;
-        end else if (push) begin
-            priority_mask <= ~((grant << 1) - 8'd1);
-        end
-    end
+    // output register slice, clocked when it is empty or its beat is accepted
+    clock_gate u_output_gate (
+        .clk         (clk),
+        .enable      (output_load || reset),
+        .test_enable (scan_en),
+        .gated_clk   (output_clk)
+    );
 
-    // output register slice with one skid entry
-    assign output_load = !axis_tvalid || axis_tready;
-
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            skid_valid <= 1'b0;
-        end else if (skid_valid) begin
-            skid_valid <= !output_load;
-        end else begin
-            skid_valid <= push && !output_load;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (push) begin
-            skid_data   <= beat_data;
-            skid_half   <= beat_half;
-            skid_last   <= beat_last;
-            skid_stripe <= beat_stripe;
-        end
-    end
-
-    always_ff @(posedge clk) begin
+    always_ff @(posedge output_clk) begin
         if (reset) begin
             axis_tvalid <= 1'b0;
             axis_tlast  <= 1'b0;
             axis_tkeep  <= 16'h0;
             axis_tid    <= 3'd0;
-        end else if (output_load) begin
-            axis_tvalid <= skid_valid || push;
-            axis_tlast  <= skid_valid ? skid_last : beat_last;
-            axis_tkeep  <= {{8{!(skid_valid ? skid_half : beat_half)}}, 8'hFF};
-            axis_tid    <= skid_valid ? skid_stripe : beat_stripe;
+        end else begin
+            axis_tvalid <= grant != 8'h00;
+            axis_tlast  <= beat_last;
+            axis_tkeep  <= {{8{!beat_half}}, 8'hFF};
+            axis_tid    <= beat_stripe;
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (output_load) begin
-            axis_tdata <= skid_valid ? skid_data : beat_data;
-        end
+    always_ff @(posedge output_clk) begin
+        axis_tdata <= beat_data;
     end
 
 `ifndef SYNTHESIS
     held_beat : assert property (@(posedge clk) disable iff (reset)
         (axis_tvalid && !axis_tready) |=> axis_tvalid && $stable(axis_tdata) && $stable(axis_tlast) && $stable(axis_tkeep) && $stable(axis_tid));
     one_grant : assert property (@(posedge clk) disable iff (reset) $onehot0(grant));
+    granted_ready : assert property (@(posedge clk) disable iff (reset) (grant & ~ready) == 8'h00);
 `endif
 
 endmodule
