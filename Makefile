@@ -1,0 +1,94 @@
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_DIR := build/flow
+SIGNOFF := signoff/snipefly_enc.toml
+
+# flow settings
+SYNTH_PREDICTORS ?=
+PLACE_DENSITY ?= 0.65
+
+export FLOW_DIR PLACE_DENSITY
+export PREDICTORS := $(SYNTH_PREDICTORS)
+export PLATFORM_DIR := /opt/orfs/flow/platforms/asap7
+export FLOW_HOME := /opt/orfs/flow
+export DESIGN_JSON := design.json
+export LIB_DIR := $(FLOW_DIR)/lib
+export TMPDIR := /tmp
+
+OPENROAD := openroad -no_init -exit -threads 8
+RTL := $(shell python3 -c 'import glob, json; print(" ".join(f for p in json.load(open("design.json"))["files"] for f in sorted(glob.glob(p))))')
+
+.PHONY: all synth scan floorplan pdn global_place place check ci signoff early clean FORCE
+all: place
+
+synth: $(FLOW_DIR)/synth.v
+scan: $(FLOW_DIR)/scan.odb
+floorplan: $(FLOW_DIR)/floorplan.odb
+pdn: $(FLOW_DIR)/pdn.odb
+global_place: $(FLOW_DIR)/global_place.odb
+place: $(FLOW_DIR)/place.odb
+
+# a stage reruns when the hash of its inputs changes, not their dates
+define stamp
+$(FLOW_DIR)/$(1).stamp: $(2) FORCE
+	@mkdir -p $(FLOW_DIR)
+	@{ echo "$(3)"; cat $(2); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+$(eval $(call stamp,synth,design.json $(RTL) flow/synth.tcl,predictors=$(SYNTH_PREDICTORS)))
+$(eval $(call stamp,scan,$(FLOW_DIR)/synth.stamp flow/setup.tcl flow/scan.tcl))
+$(eval $(call stamp,floorplan,$(FLOW_DIR)/scan.stamp flow/setup.tcl flow/floorplan.tcl))
+$(eval $(call stamp,pdn,$(FLOW_DIR)/floorplan.stamp flow/setup.tcl flow/checks.tcl flow/pdn.tcl))
+$(eval $(call stamp,global_place,$(FLOW_DIR)/pdn.stamp flow/setup.tcl flow/checks.tcl flow/global_place.tcl flow/scan_chains.tcl constraints/func.sdc constraints/shift.sdc,density=$(PLACE_DENSITY)))
+$(eval $(call stamp,place,$(FLOW_DIR)/global_place.stamp flow/setup.tcl flow/checks.tcl flow/place.tcl constraints/func.sdc constraints/shift.sdc))
+
+# run-time copy of the slow corner's Liberty, unpacked for ABC
+$(LIB_DIR)/.unpacked:
+	@mkdir -p $(LIB_DIR)
+	for file in $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_{AO,OA,SIMPLE}_{L,R,SL}VT_SS_nldm_211120.lib.gz \
+	    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_{L,R,SL}VT_SS_nldm_220122.lib.gz; do \
+	  zcat $$file > $(LIB_DIR)/$$(basename $$file .gz); done
+	cp $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_{L,R,SL}VT_SS_nldm_220123.lib $(LIB_DIR)/
+	touch $@
+
+$(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.stamp | $(LIB_DIR)/.unpacked
+	yosys -q -l $(FLOW_DIR)/synth.log -c flow/synth.tcl
+	cat $(FLOW_DIR)/synth_units.rpt
+
+$(FLOW_DIR)/scan.odb: $(FLOW_DIR)/scan.stamp | $(FLOW_DIR)/synth.v
+	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(FLOW_DIR)/scan.log
+
+$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.stamp | $(FLOW_DIR)/scan.odb
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(FLOW_DIR)/floorplan.log
+
+$(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/pdn.stamp | $(FLOW_DIR)/floorplan.odb
+	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(FLOW_DIR)/pdn.log
+
+$(FLOW_DIR)/global_place.odb: $(FLOW_DIR)/global_place.stamp | $(FLOW_DIR)/pdn.odb
+	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(FLOW_DIR)/global_place.log
+
+$(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.stamp | $(FLOW_DIR)/global_place.odb
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(FLOW_DIR)/place.log
+
+# floorplan and scan targets held on a placed database
+PLACED ?= $(FLOW_DIR)/place.odb
+check: $(PLACED)
+	$(OPENROAD) scripts/check_floorplan.tcl $(PLACED)
+
+early: $(FLOW_DIR)/global_place.odb
+	signoff run $(SIGNOFF) --early $(FLOW_DIR)/global_place.odb
+
+ci:
+	signoff run $(SIGNOFF) --only lock,design,bench
+	$(MAKE) global_place
+	signoff run $(SIGNOFF) --early $(FLOW_DIR)/global_place.odb
+	$(MAKE) check PLACED=$(FLOW_DIR)/global_place.odb
+
+signoff: place
+	$(MAKE) check
+
+clean:
+	rm -rf $(FLOW_DIR)

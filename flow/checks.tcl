@@ -1,0 +1,107 @@
+# every supply pin on its net, and each net one connected grid; cells are
+# judged on their rails only once they are legally placed
+proc check_supplies {{cells placed}} {
+  set block [ord::get_db_block]
+  set open 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      set expected [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+      if {$net eq "NULL" || [$net getName] ne $expected} {
+        puts "check: [$inst getName]/[[$iterm getMTerm] getName] not on $expected"
+        incr open
+      }
+    }
+  }
+  if {$open} {
+    error "check: $open supply pins unconnected"
+  }
+  foreach net {VDD VSS} {
+    if {$cells eq "placed"} {
+      check_power_grid -net $net
+    } else {
+      check_power_grid -net $net -floorplanning
+    }
+  }
+}
+
+# macros inside the core, on the placement grid, apart from each other
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set site [[lindex [$block getRows] 0] getSite]
+  set boxes {}
+  set faults 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      puts "check: $name is not fixed"
+      incr faults
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      puts "check: $name lies outside the core"
+      incr faults
+    }
+    if {([$box xMin] - [$core xMin]) % [$site getWidth]} {
+      puts "check: $name is off the site grid"
+      incr faults
+    }
+    foreach {other other_box} $boxes {
+      if {[$box xMin] < [lindex $other_box 2] && [lindex $other_box 0] < [$box xMax] &&
+          [$box yMin] < [lindex $other_box 3] && [lindex $other_box 1] < [$box yMax]} {
+        puts "check: $name overlaps $other"
+        incr faults
+      }
+    }
+    lappend boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  if {$faults} {
+    error "check: $faults macro faults"
+  }
+}
+
+# every endpoint constrained in every mode
+proc check_endpoints {} {
+  global modes
+  set faults 0
+  foreach mode $modes {
+    set_mode $mode
+    sta::redirect_string_begin
+    check_setup -verbose -unconstrained_endpoints
+    set text [sta::redirect_string_end]
+    foreach line [split $text "\n"] {
+      if {[string trim $line] ne ""} {
+        puts "check: $mode: $line"
+        incr faults
+      }
+    }
+  }
+  if {$faults} {
+    error "check: unconstrained endpoints"
+  }
+}
+
+# slack and total negative slack of every mode and corner
+proc report_slack {stage} {
+  global flow_dir modes corners
+  set report [open $flow_dir/$stage.slack w]
+  foreach mode $modes {
+    foreach corner $corners {
+      set scene [sta::find_scene ${mode}_$corner]
+      foreach side {max min} {
+        set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+        set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+        set line [format "%-6s %-3s %-5s worst %8.1f ps  total %10.1f ps" \
+          $mode $corner [expr {$side eq "max" ? "setup" : "hold"}] $worst $total]
+        puts "slack: $line"
+        puts $report $line
+      }
+    }
+  }
+  close $report
+}

@@ -1,0 +1,31 @@
+source flow/setup.tcl
+source flow/checks.tcl
+read_db $flow_dir/floorplan.odb
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# cell rails on M1 and M2, stacked straight to M9 straps (north-south), which are
+# the block's supply pins; the pitch leaves a whole VDD and VSS strap over every
+# 8.36 um memory. An M8 strap would lie over rails of the other net and cut
+# their stacks, so M8 runs only over the memories.
+define_pdn_grid -name core -pins {M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M9 -width 0.6 -spacing 2.76 -pitch 6.72 -offset 0.6
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.078 0.078} -max_columns 2
+
+# memories: M8 straps (east-west) joined to the M9 straps, which stack down to
+# every M4 supply stripe; the cut pitches keep V6 and V8 at the deck's spacing
+define_pdn_grid -name memories -macro -cells fakeregfile_128x64 -halo {0 0 0 0}
+add_pdn_stripe -grid memories -layer M8 -width 1.2 -spacing 2.4 -pitch 7.2 -offset 1.0
+add_pdn_connect -grid memories -layers {M8 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid memories -layers {M4 M9} -cut_pitch {0.078 0.078} -max_columns 2
+
+pdngen
+check_supplies unplaced
+save pdn

@@ -1,0 +1,31 @@
+source flow/setup.tcl
+source flow/checks.tcl
+read_db $flow_dir/global_place.odb
+read_timing
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_routing_layers -signal M2-M7 -clock M4-M7
+estimate_parasitics -placement
+
+# port buffers, then slew, capacitance and fanout
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+repair_design -max_utilization 70
+
+# legal placement, then setup repair in every mode at both corners
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10 -max_utilization 70 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+check_macros
+check_supplies
+check_endpoints
+report_slack place
+foreach mode $modes {
+  foreach corner $corners {
+    report_checks -scenes ${mode}_$corner -path_delay max -group_path_count 5 \
+      -fields {slew capacitance fanout} -digits 1 > $flow_dir/place_${mode}_$corner.paths
+  }
+}
+save place

@@ -1,0 +1,120 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# clock of a flop: its CLK net traced back through clock gates to a port
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      error "scan: no driver on clock net [$net getName]"
+    }
+    set inst [$driver getInst]
+    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$inst findITerm $input] getNet]
+  }
+}
+
+# synchronizer stages, by the sync_cell instances that the netlist names
+set sync_leaves {}
+set netlist [open $flow_dir/synth.v]
+foreach line [split [read $netlist] "\n"] {
+  if {[regexp {^module \\sync_cell\$\S+\.([^.\s]+) } $line -> leaf]} {
+    lappend sync_leaves [string map {[ \\[ ] \\]} $leaf]
+  }
+}
+close $netlist
+set sync_pattern "(^|/)([join $sync_leaves |])/\[^/\]+$"
+
+# flops by clock, with their placed positions
+set domains {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  dict lappend domains [clock_port [$inst findITerm CLK]] [list $inst $x $y]
+}
+
+# serpentine within a band of rows: east along its lower half, back west along its upper half
+proc serpentine {flops} {
+  set flops [lsort -integer -index 2 $flops]
+  set half [expr {[llength $flops] / 2}]
+  set lower [lsort -integer -index 1 [lrange $flops 0 [expr {$half - 1}]]]
+  set upper [lsort -integer -decreasing -index 1 [lrange $flops $half end]]
+  return [concat $lower $upper]
+}
+
+# 7 chains on clk_pix in horizontal bands of equal length, 1 on clk_reg; each
+# starts and ends at the west edge, where the scan ports are
+set chains {}
+set pix [lsort -integer -index 2 [dict get $domains clk_pix]]
+set count [llength $pix]
+for {set chain 0} {$chain < 7} {incr chain} {
+  set first [expr {$chain * $count / 7}]
+  set last [expr {($chain + 1) * $count / 7 - 1}]
+  lappend chains clk_pix [serpentine [lrange $pix $first $last]]
+}
+lappend chains clk_reg [serpentine [dict get $domains clk_reg]]
+if {[dict size $domains] != 2} {
+  error "scan: flops on clocks [dict keys $domains]"
+}
+
+# no chain ends on a synchronizer stage: move the last other flop to the end
+set ordered {}
+foreach {clock flops} $chains {
+  set end [expr {[llength $flops] - 1}]
+  while {[regexp $sync_pattern [[lindex $flops $end 0] getName]]} {
+    incr end -1
+  }
+  lappend ordered $clock [concat [lreplace $flops $end $end] [list [lindex $flops $end]]]
+}
+
+# stitch: scan_in to SI, QN to the next SI, and the last QN to scan_out through a buffer
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+set report [open $flow_dir/scan_chains.txt w]
+set index 0
+foreach {clock flops} $ordered {
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  puts $report "chain $index $clock scan_in\[$index\] scan_out\[$index\] [llength $flops]"
+  foreach flop $flops {
+    set inst [lindex $flop 0]
+    [$inst findITerm SI] connect $net
+    set net [[$inst findITerm QN] getNet]
+    puts $report [$inst getName]
+  }
+  set port_net [[$block findBTerm "scan_out\[$index\]"] getNet]
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set tie [$iterm getInst]
+      $iterm disconnect
+      if {[llength [$tie getITerms]] > 0 && [[$tie findITerm [[$iterm getMTerm] getName]] getNet] eq "NULL"} {
+        set used 0
+        foreach other [$tie getITerms] {
+          if {[$other getNet] ne "NULL" && [[$other getMTerm] getSigType] eq "SIGNAL"} {
+            set used 1
+          }
+        }
+        if {!$used} {
+          odb::dbInst_destroy $tie
+        }
+      }
+    }
+  }
+  set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$index]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  lassign [[lindex $flops end 0] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "scan: chain $index on $clock, [llength $flops] flops"
+  incr index
+}
+close $report
+global_connect

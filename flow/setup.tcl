@@ -1,0 +1,101 @@
+set platform /opt/orfs/flow/platforms/asap7
+set flow_dir $::env(FLOW_DIR)
+set top snipefly_enc
+set_thread_count 8
+
+# kit views
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach vt {L R SL} {
+  lappend cell_lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set macro_lef $platform/lef/fakeregfile_128x64.lef
+set macro_lib $platform/lib/NLDM/fakeregfile_128x64.lib
+
+proc corner_libs {corner} {
+  global platform
+  set files {}
+  foreach vt {L R SL} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      lappend files {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_2201*.lib* $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_211120.lib*]
+    }
+  }
+  return $files
+}
+
+# modes and corners
+set modes {func shift}
+set corners {SS FF}
+
+proc read_views {} {
+  global tech_lef cell_lefs macro_lef macro_lib corners
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  read_lef $macro_lef
+  read_libraries
+}
+
+proc read_libraries {} {
+  global macro_lib corners
+  suppress_message STA 1212
+  suppress_message STA 1111
+  foreach corner $corners {
+    foreach lib [corner_libs $corner] {
+      read_liberty $lib
+    }
+  }
+  read_liberty $macro_lib
+}
+
+# every mode at every corner. The flow leaves scan_en free in shift, timed
+# from clk_pix, since an ICG held open passes no clock edge in OpenSTA and its
+# registers would go untimed; the free enable also times both flop inputs.
+proc read_timing {} {
+  global modes corners macro_lib platform
+  read_libraries
+  foreach mode $modes {
+    sta::redirect_string_begin
+    read_sdc -mode $mode constraints/$mode.sdc
+    set text [sta::redirect_string_end]
+    puts -nonewline $text
+    if {[regexp -line {^.*(WARNING|ERROR).*$} $text line]} {
+      error "check: constraints/$mode.sdc: $line"
+    }
+  }
+  foreach mode $modes {
+    foreach corner $corners {
+      define_scene ${mode}_$corner -mode $mode -liberty [concat [corner_libs $corner] $macro_lib]
+    }
+  }
+  set_mode shift
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay -clock clk_pix 0 [get_ports scan_en]
+  source $platform/setRC.tcl
+}
+
+proc save {stage} {
+  global flow_dir
+  write_db $flow_dir/$stage.odb
+}
+
+# pins by edge: the pixel clock in the middle of the west edge, the stream on the east edge
+proc place_ports {} {
+  set block [ord::get_db_block]
+  set height [expr {[[$block getDieArea] yMax] / double([$block getDbUnitsPerMicron])}]
+  set west {}
+  set east {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[string match axis_* $name]} {
+      lappend east $name
+    } elseif {$name ne "clk_pix"} {
+      lappend west $name
+    }
+  }
+  place_pin -pin_name clk_pix -layer M4 -location "0 [expr {$height / 2}]" -pin_size {0.024 0.024}
+  set_io_pin_constraint -pin_names $west -region left:*
+  set_io_pin_constraint -pin_names $east -region right:*
+  place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 0.2
+}
