@@ -1,11 +1,13 @@
 module engine_blend #(
     parameter int PREDICTORS = 4,
     localparam int ERROR_BITS = 48 / PREDICTORS,
-    localparam int SUM_BITS = ERROR_BITS + 2
+    localparam int SUM_BITS = ERROR_BITS + 2,
+    localparam int CANDIDATES = PREDICTORS == 5 ? 4 : 3
 ) (
     input  logic        pipeline_clk,
 
-    input  logic [PREDICTORS-1:0][15:0]         predictions_5,
+    input  logic [CANDIDATES-1:0][15:0]         candidates_5,
+    input  logic [1:0]                          median_choice_5,
     input  logic [PREDICTORS-1:0][SUM_BITS-1:0] error_sums_5,
 
     output logic [15:0] prediction_17
@@ -14,8 +16,10 @@ module engine_blend #(
     localparam int NUMERATOR_BITS = $clog2(255 * PREDICTORS * 65536);
     localparam int DIVISOR_BITS = $clog2(255 * PREDICTORS + 1);
 
-    logic [PREDICTORS-1:0][15:0] predictions_6;
-    logic [PREDICTORS-1:0][15:0] predictions_7;
+    logic [CANDIDATES-1:0][15:0] candidates_6;
+    logic [CANDIDATES-1:0][15:0] candidates_7;
+    logic [1:0]                  median_choice_6;
+    logic [1:0]                  median_choice_7;
     logic [PREDICTORS-1:0][7:0]  weights_7;
     logic [NUMERATOR_BITS-1:0]   numerator_9;
     logic [DIVISOR_BITS-1:0]     divisor_9;
@@ -30,18 +34,21 @@ module engine_blend #(
 
     // predictions wait for their weights
     always_ff @(posedge pipeline_clk) begin
-        predictions_6 <= predictions_5;
-        predictions_7 <= predictions_6;
+        candidates_6 <= candidates_5;
+        candidates_7 <= candidates_6;
+        median_choice_6 <= median_choice_5;
+        median_choice_7 <= median_choice_6;
     end
 
     engine_product #(
         .PREDICTORS (PREDICTORS)
     ) u_product (
-        .pipeline_clk  (pipeline_clk),
-        .weights_7     (weights_7),
-        .predictions_7 (predictions_7),
-        .numerator_9   (numerator_9),
-        .divisor_9     (divisor_9)
+        .pipeline_clk    (pipeline_clk),
+        .weights_7       (weights_7),
+        .candidates_7    (candidates_7),
+        .median_choice_7 (median_choice_7),
+        .numerator_9     (numerator_9),
+        .divisor_9       (divisor_9)
     );
 
     engine_divider #(

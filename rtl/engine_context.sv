@@ -1,27 +1,16 @@
 module engine_context (
     input  logic        pipeline_clk,
 
-    input  logic [15:0] west_4,
-    input  logic [15:0] north_4,
-    input  logic [15:0] northwest_4,
-    input  logic [15:0] northeast_4,
+    input  logic [2:0][16:0] gradients_5,
 
     output logic [6:0]  context_7
 );
 
-    logic [16:0] gradients_5 [3];
     logic [2:0]  signs_5;
     logic [17:0] activity;
     logic [17:0] activity_6;
     logic [2:0]  signs_6;
     logic [3:0]  level;
-
-    // stage 4: gradients d - b, b - c, c - a
-    always_ff @(posedge pipeline_clk) begin
-        gradients_5[0] <= 17'(northeast_4) - 17'(north_4);
-        gradients_5[1] <= 17'(north_4) - 17'(northwest_4);
-        gradients_5[2] <= 17'(northwest_4) - 17'(west_4);
-    end
 
     // stage 5: activity; |g| = (g xor sign) + sign, the signs added as carries
     assign signs_5 = {gradients_5[0][16], gradients_5[1][16], gradients_5[2][16]};

@@ -12,48 +12,51 @@ module engine_divider #(
 );
 
     localparam int STAGES = 8;
-    localparam int STEPS = 16 / STAGES;
+    localparam int WIDE = DIVISOR_BITS + 3;
 
     logic [DIVISOR_BITS-1:0] remainders [1:STAGES-1];
     logic [DIVISOR_BITS-1:0] divisors [1:STAGES-1];
     logic [15:0]             bits [1:STAGES];
 
-    // restoring division, STEPS quotient bits a stage; bits shifts the dividend out and the quotient in
+    // radix-4 restoring division, two quotient bits a stage from three trial subtractions
+    // in parallel; bits shifts the dividend out and the quotient in
     for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
-        logic [DIVISOR_BITS-1:0] remainder [STEPS + 1];
-        logic [15:0]             shifted [STEPS + 1];
+        logic [DIVISOR_BITS-1:0] remainder;
+        logic [15:0]             shifted;
         logic [DIVISOR_BITS-1:0] divisor;
+        logic [WIDE-1:0]         trial;
+        logic [WIDE-1:0]         single;
+        logic [WIDE-1:0]         double;
+        logic [WIDE-1:0]         triple;
+        logic [1:0]              digit;
+        logic [DIVISOR_BITS-1:0] next_remainder;
 
         // the quotient fits 16 bits, so the numerator's upper part starts below the divisor
         if (stage == 0) begin : g_first
-            assign remainder[0] = DIVISOR_BITS'(numerator_9[NUMERATOR_BITS-1:16]);
-            assign shifted[0] = numerator_9[15:0];
+            assign remainder = DIVISOR_BITS'(numerator_9[NUMERATOR_BITS-1:16]);
+            assign shifted = numerator_9[15:0];
             assign divisor = divisor_9;
         end else begin : g_next
-            assign remainder[0] = remainders[stage];
-            assign shifted[0] = bits[stage];
+            assign remainder = remainders[stage];
+            assign shifted = bits[stage];
             assign divisor = divisors[stage];
         end
 
-        for (genvar step = 0; step < STEPS; step++) begin : g_step
-            logic [DIVISOR_BITS:0]   trial;
-            logic [DIVISOR_BITS+1:0] difference;
-            logic                    fits;
+        assign trial = WIDE'({remainder, shifted[15:14]});
+        assign single = trial - WIDE'(divisor);
+        assign double = trial - WIDE'({divisor, 1'b0});
+        assign triple = trial - WIDE'(divisor) - WIDE'({divisor, 1'b0});
 
-            assign trial = {remainder[step], shifted[step][15]};
-            assign difference = (DIVISOR_BITS + 2)'(trial) - (DIVISOR_BITS + 2)'(divisor);
-            assign fits = !difference[DIVISOR_BITS + 1];
-            assign remainder[step + 1] = fits ? difference[DIVISOR_BITS-1:0] : trial[DIVISOR_BITS-1:0];
-            assign shifted[step + 1] = {shifted[step][14:0], fits};
-        end
+        assign digit = !triple[WIDE-1] ? 2'd3 : (!double[WIDE-1] ? 2'd2 : (!single[WIDE-1] ? 2'd1 : 2'd0));
+        assign next_remainder = DIVISOR_BITS'(!triple[WIDE-1] ? triple : (!double[WIDE-1] ? double : (!single[WIDE-1] ? single : trial)));
 
         always_ff @(posedge pipeline_clk) begin
-            bits[stage + 1] <= shifted[STEPS];
+            bits[stage + 1] <= {shifted[13:0], digit};
         end
 
         if (stage < STAGES - 1) begin : g_carry
             always_ff @(posedge pipeline_clk) begin
-                remainders[stage + 1] <= remainder[STEPS];
+                remainders[stage + 1] <= next_remainder;
                 divisors[stage + 1] <= divisor;
             end
         end

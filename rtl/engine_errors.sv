@@ -1,6 +1,7 @@
 module engine_errors #(
     parameter int PREDICTORS = 4,
-    localparam int ERROR_BITS = 48 / PREDICTORS
+    localparam int ERROR_BITS = 48 / PREDICTORS,
+    localparam int CANDIDATES = PREDICTORS == 5 ? 4 : 3
 ) (
     input  logic        clk,
     input  logic        reset,
@@ -15,7 +16,8 @@ module engine_errors #(
     input  logic        stripe_5,
     input  logic        row_first_5,
     input  logic [15:0] value_5,
-    input  logic [PREDICTORS-1:0][15:0] predictions_5,
+    input  logic [CANDIDATES-1:0][15:0] candidates_5,
+    input  logic [1:0]  median_choice_5,
 
     output logic        error_write,
     output logic        error_write_stripe,
@@ -26,18 +28,36 @@ module engine_errors #(
     localparam int USED_BITS = PREDICTORS * ERROR_BITS;
     localparam logic [ERROR_BITS-1:0] SATURATED = '1;
 
-    logic [USED_BITS-1:0] west_errors [2];
-    logic [6:0]           next_columns [2];
-    logic [USED_BITS-1:0] errors_5;
-    logic [6:0]           column_5;
+    logic [ERROR_BITS-1:0] candidate_errors [CANDIDATES];
+    logic [ERROR_BITS-1:0] median_error;
+    logic [USED_BITS-1:0]  errors_5;
+    logic [USED_BITS-1:0]  west_words [2];
+    logic [6:0]            next_columns [2];
+    logic [6:0]            column_5;
 
-    // saturated error magnitudes
-    for (genvar i = 0; i < PREDICTORS; i++) begin : g_predictor
+    // saturated error magnitude of each distinct prediction
+    for (genvar j = 0; j < CANDIDATES; j++) begin : g_candidate
+        logic [16:0] difference;
+        logic [15:0] reverse;
         logic [15:0] magnitude;
 
-        assign magnitude = value_5 >= predictions_5[i] ? value_5 - predictions_5[i] : predictions_5[i] - value_5;
-        assign errors_5[i * ERROR_BITS +: ERROR_BITS] = magnitude > 16'(SATURATED) ? SATURATED : ERROR_BITS'(magnitude);
-        assign west_errors_4[i] = row_first_4 ? '0 : west_errors[stripe_4][i * ERROR_BITS +: ERROR_BITS];
+        assign difference = 17'(value_5) - 17'(candidates_5[j]);
+        assign reverse = candidates_5[j] - value_5;
+        assign magnitude = difference[16] ? reverse : difference[15:0];
+        assign candidate_errors[j] = magnitude > 16'(SATURATED) ? SATURATED : ERROR_BITS'(magnitude);
+    end
+
+    // the median predictor's error is that of the candidate it chose
+    assign median_error = median_choice_5 == 2'd0 ? candidate_errors[0] : (median_choice_5 == 2'd1 ? candidate_errors[1] : candidate_errors[2]);
+
+    assign errors_5[ERROR_BITS-1:0] = median_error;
+
+    for (genvar i = 1; i < PREDICTORS; i++) begin : g_predictor
+        assign errors_5[i * ERROR_BITS +: ERROR_BITS] = candidate_errors[i - 1];
+    end
+
+    for (genvar i = 0; i < PREDICTORS; i++) begin : g_west
+        assign west_errors_4[i] = row_first_4 ? '0 : west_words[stripe_4][i * ERROR_BITS +: ERROR_BITS];
     end
 
     assign column_5 = row_first_5 ? 7'd0 : next_columns[stripe_5];
@@ -60,7 +80,7 @@ module engine_errors #(
     // errors of the west pixel, read by the next pixel of the stripe in stage 4
     for (genvar s = 0; s < 2; s++) begin : g_stripe
         logic                 stripe_clk;
-        logic [USED_BITS-1:0] west_error;
+        logic [USED_BITS-1:0] west_word;
         logic [6:0]           next_column;
 
         clock_gate u_stripe_gate (
@@ -71,11 +91,11 @@ module engine_errors #(
         );
 
         always_ff @(posedge stripe_clk) begin
-            west_error <= errors_5;
+            west_word <= errors_5;
             next_column <= column_5 + 7'd1;
         end
 
-        assign west_errors[s] = west_error;
+        assign west_words[s] = west_word;
         assign next_columns[s] = next_column;
     end
 

@@ -37,6 +37,7 @@ module engine_front #(
 
     localparam int ERROR_BITS = 48 / PREDICTORS;
     localparam int SUM_BITS = ERROR_BITS + 2;
+    localparam int CANDIDATES = PREDICTORS == 5 ? 4 : 3;
     localparam int LAST = 17;
 
     logic              pipeline_clk;
@@ -57,7 +58,9 @@ module engine_front #(
     logic [PREDICTORS-1:0][ERROR_BITS-1:0] northeast_errors_4;
     logic [PREDICTORS-1:0][ERROR_BITS:0]   north_error_sums_4;
     logic [PREDICTORS-1:0][ERROR_BITS-1:0] west_errors_4;
-    logic [PREDICTORS-1:0][15:0]           predictions_5;
+    logic [CANDIDATES-1:0][15:0]           candidates_5;
+    logic [1:0]                            median_choice_5;
+    logic [2:0][16:0]                      gradients_5;
     logic [PREDICTORS-1:0][SUM_BITS-1:0]   error_sums_5;
 
     logic [6:0]  next_columns [2];
@@ -142,7 +145,9 @@ module engine_front #(
         .northeast_errors_4 (northeast_errors_4),
         .north_error_sums_4 (north_error_sums_4),
         .west_errors_4      (west_errors_4),
-        .predictions_5      (predictions_5),
+        .candidates_5       (candidates_5),
+        .median_choice_5    (median_choice_5),
+        .gradients_5        (gradients_5),
         .error_sums_5       (error_sums_5)
     );
 
@@ -161,20 +166,18 @@ module engine_front #(
         .stripe_5           (stripe[5]),
         .row_first_5        (row_first[5]),
         .value_5            (value[5]),
-        .predictions_5      (predictions_5),
+        .candidates_5       (candidates_5),
+        .median_choice_5    (median_choice_5),
         .error_write        (error_write),
         .error_write_stripe (error_write_stripe),
         .error_write_column (error_write_column),
         .error_write_data   (error_write_data)
     );
 
-    // stages 4 to 6: context
+    // stages 5 and 6: context
     engine_context u_context (
         .pipeline_clk (pipeline_clk),
-        .west_4       (west_4),
-        .north_4      (north_4),
-        .northwest_4  (northwest_4),
-        .northeast_4  (northeast_4),
+        .gradients_5  (gradients_5),
         .context_7    (context_7)
     );
 
@@ -182,10 +185,11 @@ module engine_front #(
     engine_blend #(
         .PREDICTORS (PREDICTORS)
     ) u_blend (
-        .pipeline_clk  (pipeline_clk),
-        .predictions_5 (predictions_5),
-        .error_sums_5  (error_sums_5),
-        .prediction_17 (pixel_prediction)
+        .pipeline_clk    (pipeline_clk),
+        .candidates_5    (candidates_5),
+        .median_choice_5 (median_choice_5),
+        .error_sums_5    (error_sums_5),
+        .prediction_17   (pixel_prediction)
     );
 
     // output column, counted again per stripe rather than carried

@@ -12,13 +12,39 @@ module engine_weights #(
 
     localparam int EXPONENT_BITS = $clog2(SUM_BITS);
 
+    logic [SUM_BITS-1:1]      reaches [PREDICTORS];
+    logic [SUM_BITS-1:1]      common;
+    logic [EXPONENT_BITS-1:0] minimum;
     logic [EXPONENT_BITS-1:0] exponents_6 [PREDICTORS];
     logic [3:0]               fractions_6 [PREDICTORS];
-    logic [EXPONENT_BITS-1:0] minimum;
+    logic [EXPONENT_BITS-1:0] minimum_6;
 
-    // stage 5: leading one and the four bits below it
+    // stage 5: leading one, the four bits below it, and the least exponent;
+    // bit k of common is set when every sum reaches 2^k
+    always_comb begin
+        common = '1;
+        for (int i = 0; i < PREDICTORS; i++) begin
+            common = common & reaches[i];
+        end
+    end
+
+    always_comb begin
+        minimum = '0;
+        for (int k = 1; k < SUM_BITS; k++) begin
+            if (common[k]) begin
+                minimum = EXPONENT_BITS'(k);
+            end
+        end
+    end
+
     for (genvar i = 0; i < PREDICTORS; i++) begin : g_normalize
         logic [EXPONENT_BITS-1:0] exponent;
+
+        assign reaches[i][SUM_BITS-1] = error_sums_5[i][SUM_BITS-1];
+
+        for (genvar k = 1; k < SUM_BITS - 1; k++) begin : g_reach
+            assign reaches[i][k] = reaches[i][k + 1] || error_sums_5[i][k];
+        end
 
         always_comb begin
             exponent = '0;
@@ -35,16 +61,11 @@ module engine_weights #(
         end
     end
 
-    // stage 6: reciprocal, scaled to the largest weight
-    always_comb begin
-        minimum = exponents_6[0];
-        for (int i = 1; i < PREDICTORS; i++) begin
-            if (exponents_6[i] < minimum) begin
-                minimum = exponents_6[i];
-            end
-        end
+    always_ff @(posedge pipeline_clk) begin
+        minimum_6 <= minimum;
     end
 
+    // stage 6: reciprocal, scaled to the largest weight
     for (genvar i = 0; i < PREDICTORS; i++) begin : g_weight
         logic [7:0]               reciprocal;
         logic [EXPONENT_BITS-1:0] shift;
@@ -71,7 +92,7 @@ module engine_weights #(
             endcase
         end
 
-        assign shift = exponents_6[i] - minimum;
+        assign shift = exponents_6[i] - minimum_6;
 
         always_ff @(posedge pipeline_clk) begin
             weights_7[i] <= shift >= EXPONENT_BITS'(8) ? 8'd0 : reciprocal >> shift;
