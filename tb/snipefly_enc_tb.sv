@@ -101,6 +101,7 @@ module snipefly_enc_tb;
     realtime pix_high;
     realtime pix_low;
     int max_burst_override;
+    bit trace;
 
     logic [63:0] run_info [0:15];
     logic [79:0] beat_mem [0:BEAT_DEPTH-1];
@@ -219,6 +220,7 @@ module snipefly_enc_tb;
         if (!$value$plusargs("period_ns=%f", period_ns)) begin
             period_ns = 1.111;
         end
+        trace = $test$plusargs("trace");
         if (!$value$plusargs("max_burst=%d", max_burst_override)) begin
             max_burst_override = 0;
         end
@@ -405,6 +407,9 @@ module snipefly_enc_tb;
         bit covered;
 
         header = packet_words[stripe][0];
+        if (trace) begin
+            $display("%s: cycle %0d beat %0d packet %s", test_name, pix_cycle, beats_driven, describe(header));
+        end
         lost_just_before = 1'b0;
         covered = pending_drop[stripe];
         frame = int'(header[60:45]);
@@ -447,9 +452,24 @@ module snipefly_enc_tb;
         end
         entry = stream_mem[main_order[list][position[stripe]]];
         if (place(int'(entry[48:33]), int'(entry[32:21])) != got) begin
-            fail($sformatf("stripe %0d: expected the packet of frame %0d row %0d, got %s", stripe,
-                           entry[48:33], entry[32:21], describe(header)));
-            return;
+            int found;
+            found = -1;
+            for (int i = position[stripe]; i < main_order[list].size(); i++) begin
+                logic [63:0] later;
+                later = stream_mem[main_order[list][i]];
+                if (place(int'(later[48:33]), int'(later[32:21])) == got) begin
+                    found = i;
+                    break;
+                end
+            end
+            fail($sformatf("stripe %0d: expected the packet of frame %0d row %0d, got %s%s", stripe, entry[48:33],
+                           entry[32:21], describe(header), found >= 0 ? " (rows between lost without a dropped packet)"
+                                                                      : ""));
+            if (found < 0) begin
+                return;
+            end
+            position[stripe] = found;
+            entry = stream_mem[main_order[list][found]];
         end
         position[stripe]++;
         offset = int'(entry[20:0]);

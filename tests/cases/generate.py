@@ -245,7 +245,7 @@ class Run:
                 gap = gaps(row, t) if gaps else 0
                 self.beat(data, row == 0 and t == 0, t == 0, gap)
             if cut is not None and row == cut[0]:
-                frames.append(Frame(pixels[:row + 1], control, cut_row=row))
+                frames.append(Frame(pixels[:row + 1], control, cut_row=row, cut_beat=cut[1]))
                 return
             self.rows.append((segment, number, row, first_beat))
         frames.append(Frame(pixels, control))
@@ -469,6 +469,14 @@ def run_framing():
     # a frame cut in its first row
     run.frame(images.microscopy(2, 607), cut=(0, 7))
     run.frame(images.microscopy(8, 608))
+    run.check_status(overflow=False, framing=True)
+    run.clear_status(0x2)
+    # rows cut one beat before their end and one beat after their start, where only the odd
+    # and only the even stripes are in progress
+    run.frame(images.microscopy(6, 609), cut=(3, 255))
+    run.junk_rows(1)
+    run.frame(images.microscopy(6, 610), cut=(4, 1))
+    run.frame(images.microscopy(6, 611))
     run.check_status(overflow=False, framing=True)
     run.finish()
     return run
