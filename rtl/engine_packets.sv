@@ -1,0 +1,568 @@
+module engine_packets (
+    input  logic        clk,
+    input  logic        reset,
+    input  logic        pipeline_clk,
+
+    input  logic        feed_valid,
+    input  logic        feed_stripe,
+    input  logic        feed_row_first,
+    input  logic [11:0] row_number,
+    input  logic [15:0] frame_number,
+
+    input  logic        valid_22,
+    input  logic        abort_22,
+    input  logic        stripe_22,
+    input  logic [15:0] value_22,
+    input  logic [6:0]  column_22,
+    input  logic        row_first_22,
+    input  logic [1:0]  epoch_22,
+    input  logic        epoch_first_22,
+    input  logic [6:0]  length_22,
+    input  logic [16:0] code_22,
+
+    input  logic [6:0]  read_pointer0,
+    input  logic [6:0]  read_pointer1,
+    input  logic [1:0]  desc_release,
+
+    input  logic        sealed_valid,
+    input  logic        sealed_stripe,
+    input  logic        sealed_replay,
+    input  logic [1:0]  replay_seal_push,
+    input  logic [3:0]  replay_seal_index,
+    input  logic [1:0]  force_drop,
+
+    output logic        pack_valid,
+    output logic        pack_stripe,
+    output logic [5:0]  pack_fill,
+    output logic [6:0]  pack_length,
+    output logic [16:0] pack_code,
+    output logic [6:0]  pack_address,
+    output logic        pack_last,
+    output logic [1:0]  pack_tag,
+
+    output logic        write_valid,
+    output logic        write_stripe,
+    output logic [6:0]  write_column,
+    output logic [15:0] write_value,
+    output logic [1:0]  write_tag,
+
+    output logic        start_valid,
+    output logic        start_stripe,
+    output logic [6:0]  start_base,
+    output logic [1:0]  start_tag,
+    output logic [1:0]  start_index,
+    output logic        start_written,
+    output logic [1:0]  cancel,
+    output logic [1:0]  purge_code,
+    output logic [1:0]  purge_replay,
+    output logic [1:0]  purge_tag [2],
+
+    output logic        drop_valid,
+    output logic        drop_stripe,
+    output logic [1:0]  drop_epoch,
+    output logic        overflow_event,
+
+    output logic        desc_valid,
+    output logic        desc_stripe,
+    output logic [15:0] desc_frame,
+    output logic [11:0] desc_row,
+    output logic [5:0]  desc_length,
+    output logic        desc_raw,
+    output logic        desc_epoch,
+    output logic        desc_dropped
+);
+
+    localparam int GRACE = 8;
+
+    localparam logic [1:0] KIND_CODED = 2'd0;
+    localparam logic [1:0] KIND_RAW = 2'd1;
+    localparam logic [1:0] KIND_DROPPED = 2'd2;
+    localparam logic [1:0] KIND_JOINED = 2'd3;
+
+    localparam logic [1:0] MODE_CODED = 2'd0;
+    localparam logic [1:0] MODE_RAW = 2'd1;
+    localparam logic [1:0] MODE_LOST = 2'd2;
+
+    typedef struct packed {
+        logic [15:0] frame;
+        logic [11:0] row;
+        logic        epoch;
+        logic [1:0]  kind;
+        logic [5:0]  length;
+        logic        closed;
+        logic        credit;
+        logic        written;
+        logic        done;
+    } entry_t;
+
+    // row information queue per stripe, from the row's first beat to its descriptor
+    entry_t      ring [2][4];
+    logic [1:0]  ring_push [2];
+    logic [1:0]  ring_next [2];
+    logic [1:0]  ring_head [2];
+    logic [2:0]  ring_count [2];
+
+    // row state per stripe at the decision stage
+    logic [1:0]  in_row;
+    logic [1:0]  mode [2];
+    logic [11:0] count [2];
+    logic [6:0]  start [2];
+    logic [6:0]  base [2];
+    logic [1:0]  tags [2];
+    logic [1:0]  tainted;
+    logic [1:0]  row_epoch [2];
+    logic [1:0]  current [2];
+    logic [2:0]  credits [2];
+    logic [1:0]  waiting;
+    logic [1:0]  wait_index [2];
+    logic [1:0]  parked;
+    logic [1:0]  parked_credit;
+    entry_t      parked_entry [2];
+    logic [1:0]  seal_code_index [2];
+    logic [1:0]  seal_raw_index [2];
+    logic        issue_turn;
+
+    entry_t      ring_n [2][4];
+    logic [1:0]  ring_push_n [2];
+    logic [1:0]  ring_next_n [2];
+    logic [1:0]  ring_head_n [2];
+    logic [2:0]  ring_count_n [2];
+    logic [1:0]  in_row_n;
+    logic [1:0]  mode_n [2];
+    logic [11:0] count_n [2];
+    logic [6:0]  start_n [2];
+    logic [6:0]  base_n [2];
+    logic [1:0]  tags_n [2];
+    logic [1:0]  tainted_n;
+    logic [1:0]  row_epoch_n [2];
+    logic [1:0]  current_n [2];
+    logic [2:0]  credits_n [2];
+    logic [1:0]  waiting_n;
+    logic [1:0]  wait_index_n [2];
+    logic [1:0]  parked_n;
+    logic [1:0]  parked_credit_n;
+    entry_t      parked_entry_n [2];
+    logic [1:0]  seal_code_index_n [2];
+    logic [1:0]  seal_raw_index_n [2];
+    logic        issue_turn_n;
+
+    logic        pack_n;
+    logic        pack_last_n;
+    logic [6:0]  pack_address_n;
+    logic        start_n_valid;
+    logic [6:0]  start_base_n;
+    logic        start_written_n;
+    logic [1:0]  cancel_n;
+    logic [1:0]  purge_code_n;
+    logic [1:0]  purge_replay_n;
+    logic        drop_n;
+    logic        overflow_n;
+    logic        issue_n;
+    logic        issue_stripe_n;
+    entry_t      issue_entry_n;
+
+    logic [6:0]  read_pointers [2];
+    logic        last_22;
+
+    assign read_pointers[0] = read_pointer0;
+    assign read_pointers[1] = read_pointer1;
+    assign last_22 = column_22 == 7'd127;
+
+    always_comb begin
+        logic        pixel;
+        logic        drop;
+        logic        held;
+        logic        credit_ok;
+        logic        over;
+        logic        pushes;
+        logic        full;
+        logic        reserve_ok;
+        logic [1:0]  row_mode;
+        logic [11:0] row_count;
+        logic [6:0]  row_start;
+        logic [1:0]  index;
+        logic [11:0] finish;
+        logic [6:0]  high;
+        logic [5:0]  words;
+        logic [1:0]  ready;
+        logic [1:0]  pick;
+        logic        choose;
+
+        ring_n = ring;
+        ring_push_n = ring_push;
+        ring_next_n = ring_next;
+        ring_head_n = ring_head;
+        ring_count_n = ring_count;
+        in_row_n = in_row;
+        mode_n = mode;
+        count_n = count;
+        start_n = start;
+        base_n = base;
+        tags_n = tags;
+        tainted_n = tainted;
+        row_epoch_n = row_epoch;
+        current_n = current;
+        credits_n = credits;
+        waiting_n = waiting;
+        wait_index_n = wait_index;
+        parked_n = parked;
+        parked_credit_n = parked_credit;
+        parked_entry_n = parked_entry;
+        seal_code_index_n = seal_code_index;
+        seal_raw_index_n = seal_raw_index;
+        issue_turn_n = issue_turn;
+
+        pack_n = 1'b0;
+        pack_last_n = 1'b0;
+        pack_address_n = '0;
+        start_n_valid = 1'b0;
+        start_base_n = '0;
+        start_written_n = 1'b0;
+        cancel_n = '0;
+        purge_code_n = '0;
+        purge_replay_n = '0;
+        drop_n = 1'b0;
+        overflow_n = 1'b0;
+        issue_n = 1'b0;
+        issue_stripe_n = 1'b0;
+        issue_entry_n = '0;
+
+        for (int s = 0; s < 2; s++) begin
+            // credits come back; a dropped packet waiting for one takes it first
+            if (desc_release[s]) begin
+                if (waiting_n[s]) begin
+                    if (parked[s]) begin
+                        parked_credit_n[s] = 1'b1;
+                    end else begin
+                        ring_n[s][wait_index[s]].credit = 1'b1;
+                    end
+                    waiting_n[s] = 1'b0;
+                end else begin
+                    credits_n[s] = credits_n[s] + 3'd1;
+                end
+            end
+
+            // a packet's last word has reached the FIFO
+            if (sealed_valid && sealed_stripe == 1'(s)) begin
+                index = sealed_replay ? seal_raw_index[s] : seal_code_index[s];
+                ring_n[s][index].written = 1'b1;
+            end
+            if (replay_seal_push[s]) begin
+                seal_raw_index_n[s] = replay_seal_index[2 * s +: 2];
+            end
+
+            // row numbers are taken at the row's first beat
+            if (feed_valid && feed_row_first && feed_stripe == 1'(s) && ring_count[s] != 3'd4) begin
+                ring_n[s][ring_push[s]] = '{frame: frame_number, row: row_number, default: '0};
+                ring_push_n[s] = ring_push[s] + 2'd1;
+            end
+
+            // decision stage
+            pixel = valid_22 && stripe_22 == 1'(s);
+            drop = 1'b0;
+            held = 1'b0;
+            credit_ok = credits_n[s] != 3'd0 && !waiting_n[s];
+            row_mode = mode[s];
+            row_count = count[s];
+            row_start = start[s];
+            index = current[s];
+
+            if (pixel && row_first_22) begin
+                index = ring_next[s];
+                ring_next_n[s] = ring_next[s] + 2'd1;
+                current_n[s] = index;
+                row_mode = MODE_CODED;
+                row_count = '0;
+                row_start = base[s];
+                tags_n[s] = tags[s] + 2'd1;
+                row_epoch_n[s] = epoch_22;
+                in_row_n[s] = 1'b1;
+                ring_n[s][index].epoch = epoch_first_22;
+            end
+            if (pixel && epoch_first_22) begin
+                tainted_n[s] = 1'b0;
+            end
+
+            // the write queue cannot hold this row's waiting words any longer
+            if (force_drop[s] && in_row[s] && row_mode == MODE_CODED && !(pixel && row_first_22)) begin
+                purge_code_n[s] = 1'b1;
+                drop = 1'b1;
+                row_mode = MODE_LOST;
+            end
+
+            finish = row_count + 12'(length_22);
+            over = finish > 12'd2048 || tainted_n[s];
+            pushes = finish[11:6] != row_count[11:6] || (last_22 && finish[5:0] != 6'd0);
+            high = row_start + (last_22 ? 7'((finish - 12'd1) >> 6) : 7'(row_count[11:6]));
+            // a few words may wait in the write queue for the merger to read, but never the last of a row
+            full = pushes && 7'(high - read_pointers[s]) >= (last_22 ? 7'd64 : 7'(64 + GRACE));
+            reserve_ok = 7'(row_start + 7'd31 - read_pointers[s]) < 7'd64;
+            words = 6'((finish + 12'd63) >> 6);
+
+            if (pixel && row_mode == MODE_CODED) begin
+                if (over) begin
+                    // the row turns raw: 32 words and a descriptor are reserved at the packet start
+                    purge_code_n[s] = 1'b1;
+                    if (reserve_ok && credit_ok) begin
+                        row_mode = MODE_RAW;
+                        credits_n[s] = credits_n[s] - 3'd1;
+                        ring_n[s][index].kind = KIND_RAW;
+                        ring_n[s][index].length = 6'd32;
+                        ring_n[s][index].closed = 1'b1;
+                        ring_n[s][index].credit = 1'b1;
+                        base_n[s] = row_start + 7'd32;
+                        start_n_valid = 1'b1;
+                        start_base_n = row_start;
+                        start_written_n = column_22 != 7'd0;
+                    end else begin
+                        drop = 1'b1;
+                    end
+                end else if (full) begin
+                    purge_code_n[s] = 1'b1;
+                    drop = 1'b1;
+                end else if (last_22) begin
+                    if (credit_ok) begin
+                        credits_n[s] = credits_n[s] - 3'd1;
+                        ring_n[s][index].kind = KIND_CODED;
+                        ring_n[s][index].length = words;
+                        ring_n[s][index].closed = 1'b1;
+                        ring_n[s][index].credit = 1'b1;
+                        seal_code_index_n[s] = index;
+                        base_n[s] = row_start + 7'(words);
+                        pack_n = 1'b1;
+                        pack_last_n = 1'b1;
+                    end else begin
+                        purge_code_n[s] = 1'b1;
+                        drop = 1'b1;
+                    end
+                end else begin
+                    pack_n = 1'b1;
+                end
+                pack_address_n = row_start + 7'(row_count[11:6]);
+                row_count = finish;
+            end
+
+            if (pixel && last_22) begin
+                in_row_n[s] = 1'b0;
+                if (row_mode == MODE_RAW) begin
+                    ring_n[s][index].done = 1'b1;
+                end
+            end
+
+            // a framing error closes the row in progress
+            if (abort_22 && in_row[s]) begin
+                in_row_n[s] = 1'b0;
+                if (row_mode == MODE_CODED) begin
+                    purge_code_n[s] = 1'b1;
+                    drop = 1'b1;
+                end else if (row_mode == MODE_RAW) begin
+                    cancel_n[s] = 1'b1;
+                    purge_replay_n[s] = 1'b1;
+                    held = 1'b1;
+                    drop = 1'b1;
+                end
+            end
+
+            // a dropped row becomes a header-only packet, or joins the one still waiting for a descriptor
+            if (drop) begin
+                ring_n[s][index].closed = 1'b1;
+                ring_n[s][index].length = 6'd0;
+                ring_n[s][index].kind = KIND_DROPPED;
+                if (!held) begin
+                    if (waiting_n[s]) begin
+                        ring_n[s][index].kind = KIND_JOINED;
+                    end else if (credits_n[s] != 3'd0) begin
+                        credits_n[s] = credits_n[s] - 3'd1;
+                        ring_n[s][index].credit = 1'b1;
+                    end else begin
+                        waiting_n[s] = 1'b1;
+                        wait_index_n[s] = index;
+                    end
+                end
+                row_mode = MODE_LOST;
+                base_n[s] = row_start;
+                tainted_n[s] = 1'b1;
+                if (!abort_22) begin
+                    drop_n = 1'b1;
+                    overflow_n = 1'b1;
+                end
+            end
+
+            mode_n[s] = row_mode;
+            count_n[s] = row_count;
+            start_n[s] = row_start;
+        end
+
+        // descriptors in row order per stripe, one per cycle for the engine; a dropped packet that waits
+        // for a credit leaves the queue for its own register, so that the rows joining it take no room
+        for (int s = 0; s < 2; s++) begin
+            entry_t head;
+            head = ring_n[s][ring_head[s]];
+            pick[s] = 1'b0;
+            if (parked[s]) begin
+                ready[s] = parked_credit_n[s];
+                pick[s] = ring_count[s] != 3'd0 && head.closed && head.kind == KIND_JOINED;
+            end else begin
+                ready[s] = ring_count[s] != 3'd0 && head.closed && head.credit
+                           && (head.kind == KIND_DROPPED || (head.written && (head.kind == KIND_CODED || head.done)));
+                if (ring_count[s] != 3'd0 && head.closed && !head.credit && head.kind == KIND_DROPPED) begin
+                    parked_n[s] = 1'b1;
+                    parked_credit_n[s] = 1'b0;
+                    parked_entry_n[s] = head;
+                    pick[s] = 1'b1;
+                end
+                if (ring_count[s] != 3'd0 && head.closed && head.kind == KIND_JOINED) begin
+                    pick[s] = 1'b1;
+                end
+            end
+        end
+        choose = ready[1] && (!ready[0] || issue_turn);
+        if (ready[0] || ready[1]) begin
+            issue_n = 1'b1;
+            issue_stripe_n = choose;
+            if (parked[choose]) begin
+                issue_entry_n = parked_entry[choose];
+                parked_n[choose] = 1'b0;
+            end else begin
+                issue_entry_n = ring_n[choose][ring_head[choose]];
+                pick[choose] = 1'b1;
+            end
+            issue_turn_n = !choose;
+        end
+        for (int s = 0; s < 2; s++) begin
+            if (pick[s]) begin
+                ring_head_n[s] = ring_head[s] + 2'd1;
+            end
+            ring_count_n[s] = ring_count[s] + 3'(ring_push_n[s] != ring_push[s]) - 3'(pick[s]);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            for (int s = 0; s < 2; s++) begin
+                for (int i = 0; i < 4; i++) begin
+                    ring[s][i] <= '0;
+                end
+                ring_push[s] <= '0;
+                ring_next[s] <= '0;
+                ring_head[s] <= '0;
+                ring_count[s] <= '0;
+                mode[s] <= MODE_LOST;
+                count[s] <= '0;
+                start[s] <= '0;
+                base[s] <= '0;
+                row_epoch[s] <= '0;
+                current[s] <= '0;
+                credits[s] <= 3'd4;
+                wait_index[s] <= '0;
+                seal_code_index[s] <= '0;
+                seal_raw_index[s] <= '0;
+                tags[s] <= '0;
+            end
+            in_row <= '0;
+            tainted <= '0;
+            waiting <= '0;
+            parked <= '0;
+            parked_credit <= '0;
+            issue_turn <= 1'b0;
+        end else begin
+            ring <= ring_n;
+            ring_push <= ring_push_n;
+            ring_next <= ring_next_n;
+            ring_head <= ring_head_n;
+            ring_count <= ring_count_n;
+            in_row <= in_row_n;
+            mode <= mode_n;
+            count <= count_n;
+            start <= start_n;
+            base <= base_n;
+            tags <= tags_n;
+            tainted <= tainted_n;
+            row_epoch <= row_epoch_n;
+            current <= current_n;
+            credits <= credits_n;
+            waiting <= waiting_n;
+            wait_index <= wait_index_n;
+            parked <= parked_n;
+            parked_credit <= parked_credit_n;
+            parked_entry <= parked_entry_n;
+            seal_code_index <= seal_code_index_n;
+            seal_raw_index <= seal_raw_index_n;
+            issue_turn <= issue_turn_n;
+        end
+    end
+
+    // stage 23 controls
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            pack_valid <= 1'b0;
+            write_valid <= 1'b0;
+            start_valid <= 1'b0;
+            cancel <= '0;
+            purge_code <= '0;
+            purge_replay <= '0;
+            drop_valid <= 1'b0;
+            overflow_event <= 1'b0;
+            desc_valid <= 1'b0;
+        end else begin
+            pack_valid <= pack_n;
+            write_valid <= valid_22;
+            start_valid <= start_n_valid;
+            cancel <= cancel_n;
+            purge_code <= purge_code_n;
+            purge_replay <= purge_replay_n;
+            drop_valid <= drop_n;
+            overflow_event <= overflow_n;
+            desc_valid <= issue_n;
+        end
+    end
+
+    always_ff @(posedge pipeline_clk) begin
+        pack_stripe <= stripe_22;
+        pack_fill <= count[stripe_22][5:0] & {6{!row_first_22}};
+        pack_length <= length_22;
+        pack_code <= code_22;
+        pack_address <= pack_address_n;
+        pack_last <= pack_last_n;
+        pack_tag <= tags_n[stripe_22];
+        write_stripe <= stripe_22;
+        write_column <= column_22;
+        write_value <= value_22;
+        write_tag <= tags_n[stripe_22];
+        start_stripe <= stripe_22;
+        start_base <= start_base_n;
+        start_tag <= tags_n[stripe_22];
+        start_index <= current_n[stripe_22];
+        start_written <= start_written_n;
+        drop_stripe <= stripe_22;
+        drop_epoch <= row_epoch_n[stripe_22];
+    end
+
+    // a purge names its row by the row's tag
+    always_ff @(posedge clk) begin
+        purge_tag <= tags_n;
+    end
+
+    always_ff @(posedge clk) begin
+        if (issue_n) begin
+            desc_stripe <= issue_stripe_n;
+            desc_frame <= issue_entry_n.frame;
+            desc_row <= issue_entry_n.row;
+            desc_length <= issue_entry_n.kind == KIND_RAW ? 6'd32 : issue_entry_n.length;
+            desc_raw <= issue_entry_n.kind == KIND_RAW;
+            desc_epoch <= issue_entry_n.epoch;
+            desc_dropped <= issue_entry_n.kind == KIND_DROPPED;
+        end
+    end
+
+`ifndef SYNTHESIS
+    for (genvar s = 0; s < 2; s++) begin : g_check
+        ring_room : assert property (@(posedge clk) disable iff (reset)
+            !(feed_valid && feed_row_first && feed_stripe == 1'(s) && ring_count[s] == 3'd4));
+        credit_range : assert property (@(posedge clk) disable iff (reset) credits[s] <= 3'd4);
+        row_entry : assert property (@(posedge clk) disable iff (reset)
+            (valid_22 && stripe_22 == 1'(s) && row_first_22) |-> ring_next[s] != ring_push[s] || ring_count[s] == 3'd4);
+    end
+`endif
+
+endmodule

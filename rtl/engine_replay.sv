@@ -1,0 +1,215 @@
+module engine_replay (
+    input  logic        clk,
+    input  logic        reset,
+    input  logic        scan_en,
+
+    input  logic        start_valid,
+    input  logic [6:0]  start_base,
+    input  logic [1:0]  start_tag,
+    input  logic [1:0]  start_index,
+    input  logic        start_written,
+    input  logic        cancel,
+    input  logic [1:0]  cancel_tag,
+
+    input  logic        pixel_write,
+    input  logic [6:0]  pixel_column,
+    input  logic [1:0]  pixel_tag,
+    input  logic        error_write,
+    input  logic [6:0]  error_column,
+    input  logic        port_busy,
+
+    output logic        read_enable,
+    output logic [6:0]  read_column,
+    input  logic [63:0] read_data,
+
+    output logic        word_valid,
+    output logic [63:0] word_data,
+    output logic [6:0]  word_address,
+    output logic [1:0]  word_tag,
+    output logic        word_seal,
+    output logic [1:0]  word_index,
+    input  logic        word_taken
+);
+
+    logic        active;
+    logic [6:0]  base;
+    logic [1:0]  row_tag;
+    logic [1:0]  index;
+    logic        started;
+    logic [7:0]  column;
+    logic        queued;
+    logic [6:0]  queued_base;
+    logic [1:0]  queued_tag;
+    logic [1:0]  queued_index;
+    logic        queued_written;
+
+    logic [1:0]  write_tag;
+    logic [7:0]  written;
+
+    logic        arriving;
+    logic [1:0]  arriving_tag;
+    logic [6:0]  arriving_base;
+    logic [1:0]  arriving_index;
+    logic [1:0]  gathered;
+    logic [1:0]  pending;
+    logic [47:0] pixels;
+    logic [4:0]  word;
+    logic        hold;
+    logic [1:0]  hold_tag;
+
+    logic        run;
+    logic [7:0]  run_column;
+    logic [1:0]  run_tag;
+    logic [6:0]  run_base;
+    logic [1:0]  run_index;
+    logic        run_started;
+    logic        current_row;
+    logic        next_row;
+    logic        available;
+    logic        collides;
+    logic        room;
+    logic        finish;
+    logic        cancel_active;
+    logic        cancel_queued;
+    logic        keep;
+    logic        complete;
+
+    // the row being written: its tag and how many of its columns hold the new pixel
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            write_tag <= 1'b0;
+            written <= 8'd0;
+        end else if (pixel_write) begin
+            write_tag <= pixel_tag;
+            written <= {1'b0, pixel_column} + 8'd1;
+        end
+    end
+
+    // a start is served in its own cycle, since a row that overflows at its last column has no slot to spare
+    assign run = active || start_valid;
+    assign run_column = active ? column : 8'd0;
+    assign run_tag = active ? row_tag : start_tag;
+    assign run_base = active ? base : start_base;
+    assign run_index = active ? index : start_index;
+    assign run_started = active ? started : start_written;
+
+    // a column is read after this row's pixel write and before the next row's
+    assign current_row = write_tag == run_tag;
+    assign next_row = !current_row && run_started;
+    assign available = current_row ? run_column < written : next_row;
+    assign collides = (pixel_write && pixel_column == run_column[6:0]) || (error_write && error_column == run_column[6:0]);
+    assign pending = gathered + 2'(arriving);
+    assign room = !(pending == 2'd3 && hold && !word_taken);
+
+    assign read_enable = run && !cancel_active && run_column[7] == 1'b0 && available && !port_busy && !collides && room;
+    assign read_column = run_column[6:0];
+    assign finish = read_enable && run_column == 8'd127;
+
+    assign cancel_queued = cancel && queued && queued_tag == cancel_tag;
+    assign cancel_active = cancel && run && run_tag == cancel_tag;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            active <= 1'b0;
+            queued <= 1'b0;
+            started <= 1'b0;
+            column <= 8'd0;
+        end else if (!active) begin
+            // idle: a start runs from this cycle on
+            active <= start_valid && !cancel_active;
+            column <= 8'(read_enable);
+            started <= start_written || current_row;
+            base <= start_base;
+            row_tag <= start_tag;
+            index <= start_index;
+        end else if (cancel_active || finish) begin
+            active <= (queued && !cancel_queued) || start_valid;
+            queued <= 1'b0;
+            column <= 8'd0;
+            started <= queued ? queued_written : start_written;
+            base <= queued ? queued_base : start_base;
+            row_tag <= queued ? queued_tag : start_tag;
+            index <= queued ? queued_index : start_index;
+        end else begin
+            if (read_enable) begin
+                column <= column + 8'd1;
+            end
+            if (current_row) begin
+                started <= 1'b1;
+            end
+            if (start_valid) begin
+                queued <= 1'b1;
+            end else if (cancel_queued) begin
+                queued <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (start_valid) begin
+            queued_base <= start_base;
+            queued_tag <= start_tag;
+            queued_index <= start_index;
+            queued_written <= start_written;
+        end
+    end
+
+    // four pixels to a word, pixel 4j in bits 63 to 48; data of a cancelled row is dropped on arrival
+    assign keep = arriving && !(cancel && arriving_tag == cancel_tag);
+    assign complete = keep && gathered == 2'd3;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            arriving <= 1'b0;
+            gathered <= 2'd0;
+            word <= 5'd0;
+            hold <= 1'b0;
+        end else begin
+            arriving <= read_enable;
+            if (cancel_active || (arriving && !keep)) begin
+                gathered <= 2'd0;
+                word <= 5'd0;
+            end else if (keep) begin
+                gathered <= gathered + 2'd1;
+                word <= word + 5'(complete);
+            end
+            if (complete) begin
+                hold <= 1'b1;
+            end else if (word_taken || (cancel && hold_tag == cancel_tag)) begin
+                hold <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (read_enable) begin
+            arriving_tag <= run_tag;
+            arriving_base <= run_base;
+            arriving_index <= run_index;
+        end
+        if (keep) begin
+            pixels <= {pixels[31:0], read_data[63:48]};
+        end
+        if (complete) begin
+            word_data <= {pixels, read_data[63:48]};
+            word_address <= arriving_base + 7'(word);
+            word_seal <= word == 5'd31;
+            hold_tag <= arriving_tag;
+            word_index <= arriving_index;
+        end
+    end
+
+    assign word_valid = hold;
+    assign word_tag = hold_tag;
+
+`ifndef SYNTHESIS
+    // replay order, and no column read after the next row has written it
+    replay_before_next_row : assert property (@(posedge clk) disable iff (reset)
+        read_enable && next_row |-> run_column[6:0] >= written[6:0] && !written[7]);
+    replay_after_own_row : assert property (@(posedge clk) disable iff (reset)
+        read_enable && current_row |-> run_column < written);
+    hold_free : assert property (@(posedge clk) disable iff (reset)
+        complete |-> !hold || word_taken);
+`endif
+
+endmodule

@@ -1,0 +1,224 @@
+module engine_write_queue #(
+    parameter int DEPTH = 20,
+    parameter int SPARE = 8
+) (
+    input  logic        clk,
+    input  logic        reset,
+    input  logic        scan_en,
+
+    input  logic [1:0]  push_valid,
+    input  logic [63:0] push_data [2],
+    input  logic [1:0]  push_stripe,
+    input  logic [6:0]  push_address [2],
+    input  logic [1:0]  push_replay,
+    input  logic [1:0]  push_tag [2],
+    input  logic [1:0]  push_seal,
+
+    input  logic [1:0]  purge_code,
+    input  logic [1:0]  purge_replay,
+    input  logic [1:0]  purge_tag [2],
+    input  logic [6:0]  read_pointer0,
+    input  logic [6:0]  read_pointer1,
+    output logic [1:0]  force_drop,
+
+    output logic        fifo_write,
+    output logic [6:0]  fifo_address,
+    output logic [63:0] fifo_data,
+    output logic        sealed_valid,
+    output logic        sealed_stripe,
+    output logic        sealed_replay
+);
+
+    localparam int INDEX_BITS = $clog2(DEPTH);
+    localparam int COUNT_BITS = $clog2(DEPTH + 1);
+
+    typedef struct packed {
+        logic [63:0] data;
+        logic        stripe;
+        logic [6:0]  address;
+        logic        replay;
+        logic [1:0]  tag;
+        logic        seal;
+    } entry_t;
+
+    entry_t                  entries [DEPTH];
+    logic [DEPTH-1:0]        live;
+    logic [INDEX_BITS-1:0]   head;
+    logic [INDEX_BITS-1:0]   tail;
+    logic [COUNT_BITS-1:0]   count;
+
+    entry_t                  incoming [2];
+    entry_t                  banks [2];
+    logic [1:0]              push_live;
+    logic [INDEX_BITS-1:0]   second;
+    logic [DEPTH-1:0]        written;
+    logic [DEPTH-1:0]        purged;
+    logic [DEPTH-1:0]        upper;
+    logic [DEPTH-1:0]        blocked;
+    logic [DEPTH-1:0]        eligible;
+    logic [6:0]              read_pointers [2];
+    logic [1:0]              crowded;
+    logic [DEPTH-1:0]        candidates;
+    logic [DEPTH-1:0]        select;
+    logic                    found;
+    logic [INDEX_BITS-1:0]   position;
+    logic [DEPTH-1:0]        remaining;
+    logic [DEPTH-1:0]        later;
+    logic [DEPTH-1:0]        first;
+    logic [INDEX_BITS-1:0]   next_position;
+    logic [INDEX_BITS-1:0]   head_next;
+    logic [COUNT_BITS-1:0]   popped;
+    logic [1:0]              pushes;
+    entry_t                  chosen;
+
+    function automatic logic [INDEX_BITS-1:0] advance(logic [INDEX_BITS-1:0] index, int step);
+        int sum;
+        sum = int'(index) + step;
+        return INDEX_BITS'(sum >= DEPTH ? sum - DEPTH : sum);
+    endfunction
+
+    function automatic logic purge_hit(entry_t entry, logic [1:0] code, logic [1:0] replay, logic [1:0] tag0, logic [1:0] tag1);
+        logic stripe;
+        stripe = entry.stripe;
+        return (entry.replay ? replay[stripe] : code[stripe]) && entry.tag == (stripe ? tag1 : tag0);
+    endfunction
+
+    // two pushes a cycle: the first port fills the tail, the second the entry after it, so each bank has one input
+    for (genvar p = 0; p < 2; p++) begin : g_port
+        assign incoming[p] = '{data: push_data[p], stripe: push_stripe[p], address: push_address[p], replay: push_replay[p],
+                               tag: push_tag[p], seal: push_seal[p]};
+        assign push_live[p] = !purge_hit(incoming[p], purge_code, purge_replay, purge_tag[0], purge_tag[1]);
+    end
+
+    assign second = push_valid[0] ? advance(tail, 1) : tail;
+    assign pushes = 2'(push_valid[0]) + 2'(push_valid[1]);
+
+    for (genvar b = 0; b < 2; b++) begin : g_bank
+        assign banks[b] = (push_valid[0] && tail[0] == 1'(b)) ? incoming[0] : incoming[1];
+    end
+
+    for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+        logic entry_clk;
+
+        assign written[i] = (push_valid[0] && tail == INDEX_BITS'(i)) || (push_valid[1] && second == INDEX_BITS'(i));
+        assign purged[i] = purge_hit(entries[i], purge_code, purge_replay, purge_tag[0], purge_tag[1]);
+
+        // a code word beyond the unread region waits; only the current row's first words can
+        assign blocked[i] = !entries[i].replay && 7'(entries[i].address - read_pointers[entries[i].stripe]) >= 7'd64;
+
+        clock_gate u_entry_gate (
+            .clk         (clk),
+            .enable      (written[i]),
+            .test_enable (scan_en),
+            .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            entries[i] <= banks[i % 2];
+        end
+    end
+
+    assign read_pointers[0] = read_pointer0;
+    assign read_pointers[1] = read_pointer1;
+    assign eligible = live & ~blocked;
+
+    // the oldest eligible entry is written; dead and waiting entries before it are passed over
+    always_comb begin
+        for (int i = 0; i < DEPTH; i++) begin
+            upper[i] = i >= int'(head);
+        end
+        candidates = (eligible & upper) != '0 ? eligible & upper : eligible;
+        select = candidates & (~candidates + DEPTH'(1));
+        found = eligible != '0;
+        position = '0;
+        chosen = '0;
+        for (int i = 0; i < DEPTH; i++) begin
+            if (select[i]) begin
+                position = INDEX_BITS'(i);
+            end
+            chosen = entry_t'(chosen | (entries[i] & {$bits(entry_t){select[i]}}));
+        end
+        // the head moves up to the first entry still live after this write
+        remaining = live & ~select;
+        later = (remaining & upper) != '0 ? remaining & upper : remaining;
+        first = later & (~later + DEPTH'(1));
+        next_position = '0;
+        for (int i = 0; i < DEPTH; i++) begin
+            if (first[i]) begin
+                next_position = INDEX_BITS'(i);
+            end
+        end
+        head_next = remaining != '0 ? next_position : tail;
+        if (remaining == '0) begin
+            popped = count;
+        end else if (next_position >= head) begin
+            popped = COUNT_BITS'(next_position - head);
+        end else begin
+            popped = COUNT_BITS'(int'(next_position) + DEPTH - int'(head));
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            live <= '0;
+            head <= '0;
+            tail <= '0;
+            count <= '0;
+        end else begin
+            for (int i = 0; i < DEPTH; i++) begin
+                if (push_valid[0] && tail == INDEX_BITS'(i)) begin
+                    live[i] <= push_live[0];
+                end else if (push_valid[1] && second == INDEX_BITS'(i)) begin
+                    live[i] <= push_live[1];
+                end else if (select[i] || purged[i]) begin
+                    live[i] <= 1'b0;
+                end
+            end
+            head <= head_next;
+            tail <= advance(tail, int'(pushes));
+            count <= count - popped + COUNT_BITS'(pushes);
+        end
+    end
+
+    // FIFO write port, registered at the engine output
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            fifo_write <= 1'b0;
+        end else begin
+            fifo_write <= found;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        fifo_address <= {chosen.stripe, chosen.address[5:0]};
+        fifo_data <= chosen.data;
+    end
+
+    // waiting words may not crowd out a burst: near full, the row they belong to is dropped
+    for (genvar s = 0; s < 2; s++) begin : g_crowded
+        logic [DEPTH-1:0] mine;
+        for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+            assign mine[i] = entries[i].stripe == 1'(s);
+        end
+        assign crowded[s] = (live & blocked & mine) != '0 && count >= COUNT_BITS'(DEPTH - SPARE);
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            force_drop <= '0;
+        end else begin
+            force_drop <= crowded;
+        end
+    end
+
+    // a packet's last word is announced as it leaves for the output register, so its descriptor follows one cycle later
+    assign sealed_valid = found && chosen.seal;
+    assign sealed_stripe = chosen.stripe;
+    assign sealed_replay = chosen.replay;
+
+`ifndef SYNTHESIS
+    queue_room : assert property (@(posedge clk) disable iff (reset)
+        count - popped + COUNT_BITS'(pushes) <= COUNT_BITS'(DEPTH));
+`endif
+
+endmodule
