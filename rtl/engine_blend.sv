@@ -32,12 +32,13 @@ module engine_blend #(
         .weights_7    (weights_7)
     );
 
-    // predictions wait for their weights
+    // predictions wait for their weights, inverted in stage 6 so that no inverter sits between
+    // the kit's inverting flip-flops
     always_ff @(posedge pipeline_clk) begin
-        candidates_6 <= candidates_5;
-        candidates_7 <= candidates_6;
-        median_choice_6 <= median_choice_5;
-        median_choice_7 <= median_choice_6;
+        candidates_6 <= ~candidates_5;
+        candidates_7 <= ~candidates_6;
+        median_choice_6 <= ~median_choice_5;
+        median_choice_7 <= ~median_choice_6;
     end
 
     engine_product #(

@@ -20,6 +20,8 @@ module engine_divider #(
 
     // radix-4 restoring division, two quotient bits a stage from three trial subtractions
     // in parallel; bits shifts the dividend out and the quotient in
+    // the kit's flip-flop has only an inverted output, so the carried divisor and bits are
+    // held inverted in every other stage and pass between stages without an inverter
     for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
         logic [DIVISOR_BITS-1:0] remainder;
         logic [15:0]             shifted;
@@ -36,10 +38,14 @@ module engine_divider #(
             assign remainder = DIVISOR_BITS'(numerator_9[NUMERATOR_BITS-1:16]);
             assign shifted = numerator_9[15:0];
             assign divisor = divisor_9;
-        end else begin : g_next
+        end else if (stage % 2 == 1) begin : g_odd
+            assign remainder = remainders[stage];
+            assign shifted = ~bits[stage];
+            assign divisor = divisors[stage];
+        end else begin : g_even
             assign remainder = remainders[stage];
             assign shifted = bits[stage];
-            assign divisor = divisors[stage];
+            assign divisor = ~divisors[stage];
         end
 
         assign trial = WIDE'({remainder, shifted[15:14]});
@@ -51,13 +57,13 @@ module engine_divider #(
         assign next_remainder = DIVISOR_BITS'(!triple[WIDE-1] ? triple : (!double[WIDE-1] ? double : (!single[WIDE-1] ? single : trial)));
 
         always_ff @(posedge pipeline_clk) begin
-            bits[stage + 1] <= {shifted[13:0], digit};
+            bits[stage + 1] <= stage % 2 == 0 ? ~{shifted[13:0], digit} : {shifted[13:0], digit};
         end
 
         if (stage < STAGES - 1) begin : g_carry
             always_ff @(posedge pipeline_clk) begin
                 remainders[stage + 1] <= next_remainder;
-                divisors[stage + 1] <= divisor;
+                divisors[stage + 1] <= stage % 2 == 0 ? divisor : ~divisor;
             end
         end
     end

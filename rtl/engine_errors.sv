@@ -26,7 +26,6 @@ module engine_errors #(
 );
 
     localparam int USED_BITS = PREDICTORS * ERROR_BITS;
-    localparam logic [ERROR_BITS-1:0] SATURATED = '1;
 
     logic [ERROR_BITS-1:0] candidate_errors [CANDIDATES];
     logic [ERROR_BITS-1:0] median_error;
@@ -39,12 +38,20 @@ module engine_errors #(
     for (genvar j = 0; j < CANDIDATES; j++) begin : g_candidate
         logic [16:0] difference;
         logic [15:0] reverse;
-        logic [15:0] magnitude;
+        logic        negative;
 
         assign difference = 17'(value_5) - 17'(candidates_5[j]);
         assign reverse = candidates_5[j] - value_5;
-        assign magnitude = difference[16] ? reverse : difference[15:0];
-        assign candidate_errors[j] = magnitude > 16'(SATURATED) ? SATURATED : ERROR_BITS'(magnitude);
+        assign negative = difference[16];
+
+        if (ERROR_BITS < 16) begin : g_saturate
+            logic saturated;
+
+            assign saturated = negative ? reverse[15:ERROR_BITS] != '0 : difference[15:ERROR_BITS] != '0;
+            assign candidate_errors[j] = (negative ? reverse[ERROR_BITS-1:0] : difference[ERROR_BITS-1:0]) | {ERROR_BITS{saturated}};
+        end else begin : g_full
+            assign candidate_errors[j] = negative ? reverse : difference[15:0];
+        end
     end
 
     // the median predictor's error is that of the candidate it chose

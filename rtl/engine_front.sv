@@ -43,6 +43,12 @@ module engine_front #(
     logic              pipeline_clk;
     logic [LAST:1]     valid;
     logic [LAST:1]     abort;
+    logic              stripe_held [1:LAST];
+    logic [15:0]       value_held [1:LAST];
+    logic              row_first_held [1:LAST];
+    logic              frame_first_held [1:LAST];
+    logic              epoch_held [1:LAST];
+    logic [6:0]        contexts_held [8:LAST];
     logic              stripe [1:LAST];
     logic [15:0]       value [1:LAST];
     logic              row_first [1:LAST];
@@ -55,8 +61,9 @@ module engine_front #(
     logic [15:0] north_4;
     logic [15:0] northwest_4;
     logic [15:0] northeast_4;
+    logic [PREDICTORS-1:0][ERROR_BITS-1:0] north_errors_4;
+    logic [PREDICTORS-1:0][ERROR_BITS-1:0] northwest_errors_4;
     logic [PREDICTORS-1:0][ERROR_BITS-1:0] northeast_errors_4;
-    logic [PREDICTORS-1:0][ERROR_BITS:0]   north_error_sums_4;
     logic [PREDICTORS-1:0][ERROR_BITS-1:0] west_errors_4;
     logic [CANDIDATES-1:0][15:0]           candidates_5;
     logic [1:0]                            median_choice_5;
@@ -85,23 +92,44 @@ module engine_front #(
         end
     end
 
-    // feed registered on entry, then carried beside the datapath
+    // feed registered on entry, then carried beside the datapath; the kit's flip-flop has only an
+    // inverted output, so even stages hold the fields inverted and no inverter sits between stages
     always_ff @(posedge pipeline_clk) begin
-        stripe[1] <= feed_stripe;
-        value[1] <= feed_pixel;
-        row_first[1] <= feed_row_first;
-        frame_first[1] <= feed_frame_first;
-        epoch[1] <= feed_epoch;
+        stripe_held[1] <= feed_stripe;
+        value_held[1] <= feed_pixel;
+        row_first_held[1] <= feed_row_first;
+        frame_first_held[1] <= feed_frame_first;
+        epoch_held[1] <= feed_epoch;
         for (int stage = 2; stage <= LAST; stage++) begin
-            stripe[stage] <= stripe[stage - 1];
-            value[stage] <= value[stage - 1];
-            row_first[stage] <= row_first[stage - 1];
-            frame_first[stage] <= frame_first[stage - 1];
-            epoch[stage] <= epoch[stage - 1];
+            stripe_held[stage] <= ~stripe_held[stage - 1];
+            value_held[stage] <= ~value_held[stage - 1];
+            row_first_held[stage] <= ~row_first_held[stage - 1];
+            frame_first_held[stage] <= ~frame_first_held[stage - 1];
+            epoch_held[stage] <= ~epoch_held[stage - 1];
         end
-        contexts[8] <= context_7;
+        contexts_held[8] <= ~context_7;
         for (int stage = 9; stage <= LAST; stage++) begin
-            contexts[stage] <= contexts[stage - 1];
+            contexts_held[stage] <= ~contexts_held[stage - 1];
+        end
+    end
+
+    for (genvar stage = 1; stage <= LAST; stage++) begin : g_carried
+        if (stage % 2 == 1) begin : g_odd
+            assign stripe[stage] = stripe_held[stage];
+            assign value[stage] = value_held[stage];
+            assign row_first[stage] = row_first_held[stage];
+            assign frame_first[stage] = frame_first_held[stage];
+            assign epoch[stage] = epoch_held[stage];
+        end else begin : g_even
+            assign stripe[stage] = ~stripe_held[stage];
+            assign value[stage] = ~value_held[stage];
+            assign row_first[stage] = ~row_first_held[stage];
+            assign frame_first[stage] = ~frame_first_held[stage];
+            assign epoch[stage] = ~epoch_held[stage];
+        end
+
+        if (stage >= 8) begin : g_context
+            assign contexts[stage] = stage % 2 == 1 ? contexts_held[stage] : ~contexts_held[stage];
         end
     end
 
@@ -129,8 +157,9 @@ module engine_front #(
         .north_4            (north_4),
         .northwest_4        (northwest_4),
         .northeast_4        (northeast_4),
-        .northeast_errors_4 (northeast_errors_4),
-        .north_error_sums_4 (north_error_sums_4)
+        .north_errors_4     (north_errors_4),
+        .northwest_errors_4 (northwest_errors_4),
+        .northeast_errors_4 (northeast_errors_4)
     );
 
     // stage 4: predictors and error sums
@@ -142,8 +171,9 @@ module engine_front #(
         .north_4            (north_4),
         .northwest_4        (northwest_4),
         .northeast_4        (northeast_4),
+        .north_errors_4     (north_errors_4),
+        .northwest_errors_4 (northwest_errors_4),
         .northeast_errors_4 (northeast_errors_4),
-        .north_error_sums_4 (north_error_sums_4),
         .west_errors_4      (west_errors_4),
         .candidates_5       (candidates_5),
         .median_choice_5    (median_choice_5),

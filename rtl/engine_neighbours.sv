@@ -26,8 +26,9 @@ module engine_neighbours #(
     output logic [15:0] north_4,
     output logic [15:0] northwest_4,
     output logic [15:0] northeast_4,
-    output logic [PREDICTORS-1:0][ERROR_BITS-1:0] northeast_errors_4,
-    output logic [PREDICTORS-1:0][ERROR_BITS:0]   north_error_sums_4
+    output logic [PREDICTORS-1:0][ERROR_BITS-1:0] north_errors_4,
+    output logic [PREDICTORS-1:0][ERROR_BITS-1:0] northwest_errors_4,
+    output logic [PREDICTORS-1:0][ERROR_BITS-1:0] northeast_errors_4
 );
 
     logic [6:0]  next_columns [2];
@@ -74,9 +75,9 @@ module engine_neighbours #(
 
     // stage 3: neighbours with the edge and row 0 substitutions
     assign north_3 = top_3 ? 64'd0 : north_words[stripe_3];
-    assign northwest_3 = top_3 || row_first_3 ? north_3 : northwest_words[stripe_3];
+    assign northwest_3 = top_3 || row_first_3 ? north_3 : ~northwest_words[stripe_3];
     assign northeast_3 = top_3 || last_3 ? north_3 : row_read_data;
-    assign west_3 = row_first_3 ? north_3[63:48] : west_values[stripe_3];
+    assign west_3 = row_first_3 ? north_3[63:48] : ~west_values[stripe_3];
 
     always_ff @(posedge pipeline_clk) begin
         west_4 <= west_3;
@@ -87,8 +88,9 @@ module engine_neighbours #(
 
     for (genvar i = 0; i < PREDICTORS; i++) begin : g_predictor
         always_ff @(posedge pipeline_clk) begin
+            north_errors_4[i] <= north_3[i * ERROR_BITS +: ERROR_BITS];
+            northwest_errors_4[i] <= northwest_3[i * ERROR_BITS +: ERROR_BITS];
             northeast_errors_4[i] <= northeast_3[i * ERROR_BITS +: ERROR_BITS];
-            north_error_sums_4[i] <= (ERROR_BITS + 1)'(north_3[i * ERROR_BITS +: ERROR_BITS]) + (ERROR_BITS + 1)'(northwest_3[i * ERROR_BITS +: ERROR_BITS]);
         end
     end
 
@@ -121,11 +123,12 @@ module engine_neighbours #(
             top_row <= top_1;
         end
 
-        // at x = 127 the read returns column 0 for the next row
+        // at x = 127 the read returns column 0 for the next row; the copies are held inverted,
+        // as the kit's flip-flop has only an inverted output
         always_ff @(posedge neighbour_clk) begin
             north_word <= row_read_data;
-            northwest_word <= north_word;
-            west_value <= value_3;
+            northwest_word <= ~north_word;
+            west_value <= ~value_3;
         end
 
         assign next_columns[s] = next_column;

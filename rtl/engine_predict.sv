@@ -10,8 +10,9 @@ module engine_predict #(
     input  logic [15:0] north_4,
     input  logic [15:0] northwest_4,
     input  logic [15:0] northeast_4,
+    input  logic [PREDICTORS-1:0][ERROR_BITS-1:0] north_errors_4,
+    input  logic [PREDICTORS-1:0][ERROR_BITS-1:0] northwest_errors_4,
     input  logic [PREDICTORS-1:0][ERROR_BITS-1:0] northeast_errors_4,
-    input  logic [PREDICTORS-1:0][ERROR_BITS:0]   north_error_sums_4,
     input  logic [PREDICTORS-1:0][ERROR_BITS-1:0] west_errors_4,
 
     output logic [CANDIDATES-1:0][15:0]           candidates_5,
@@ -73,7 +74,7 @@ module engine_predict #(
     // error sums plus one, ready for the reciprocal
     for (genvar i = 0; i < PREDICTORS; i++) begin : g_predictor
         always_ff @(posedge pipeline_clk) begin
-            error_sums_5[i] <= SUM_BITS'(north_error_sums_4[i]) + SUM_BITS'(northeast_errors_4[i]) + SUM_BITS'(west_errors_4[i]) + SUM_BITS'(1);
+            error_sums_5[i] <= SUM_BITS'(west_errors_4[i]) + SUM_BITS'(north_errors_4[i]) + SUM_BITS'(northwest_errors_4[i]) + SUM_BITS'(northeast_errors_4[i]) + SUM_BITS'(1);
         end
     end
 

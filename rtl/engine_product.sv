@@ -15,7 +15,7 @@ module engine_product #(
 );
 
     localparam int ROWS = 5 * PREDICTORS;
-    localparam int PARTIAL = 4;
+    localparam int PARTIAL = 5;
 
     // each negative Booth row is written as its inverted magnitude with an inverted
     // sign bit at bit 17, which leaves -2^(17+2j) per row for this one constant
