@@ -20,7 +20,7 @@ export TMPDIR := /tmp
 OPENROAD := openroad -no_init -exit -threads 8
 RTL := $(shell python3 -c 'import glob, json; print(" ".join(f for p in json.load(open("design.json"))["files"] for f in sorted(glob.glob(p))))')
 
-.PHONY: all synth scan floorplan pdn global_place place check ci signoff early clean FORCE
+.PHONY: all synth scan floorplan pdn global_place place check ci ci-bench signoff early clean FORCE
 all: place
 
 synth: $(FLOW_DIR)/synth.v
@@ -76,16 +76,19 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.stamp | $(FLOW_DIR)/global_place.odb
 # floorplan and scan targets held on a placed database
 PLACED ?= $(FLOW_DIR)/place.odb
 check: $(PLACED)
-	$(OPENROAD) scripts/check_floorplan.tcl $(PLACED)
+	DATABASE=$(PLACED) $(OPENROAD) scripts/check_floorplan.tcl
 
 early: $(FLOW_DIR)/global_place.odb
 	signoff run $(SIGNOFF) --early $(FLOW_DIR)/global_place.odb
 
+# the bench runs beside the flow, which stops at global placement
 ci:
-	signoff run $(SIGNOFF) --only lock,design,bench
-	$(MAKE) global_place
+	$(MAKE) -j2 ci-bench global_place
 	signoff run $(SIGNOFF) --early $(FLOW_DIR)/global_place.odb
 	$(MAKE) check PLACED=$(FLOW_DIR)/global_place.odb
+
+ci-bench:
+	signoff run $(SIGNOFF) --only lock,design,bench
 
 signoff: place
 	$(MAKE) check

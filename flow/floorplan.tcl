@@ -93,6 +93,8 @@ puts [format "floorplan: channels of %.2f um" $channel]
 set keep_out 2.0
 set band [expr {round(($macro_y - $keep_out) * $dbu)}]
 set west_end [expr {round(($west_band + $channel - $keep_out) / $site)}]
+set site_master [[lindex [$block getRows] 0] getSite]
+set die [$block getDieArea]
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMax] <= $band} continue
@@ -104,6 +106,8 @@ foreach row [$block getRows] {
   odb::dbRow_create $block $name $row_site [lindex $origin 0] [lindex $origin 1] $orient HORIZONTAL \
     $west_end [$row_site getWidth]
 }
+odb::dbBlockage_create $block [expr {$west_end * [$site_master getWidth]}] $band \
+  [$die xMax] [$die yMax]
 
 # taps within the kit's 30 um rule in every row
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L

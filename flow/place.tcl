@@ -16,6 +16,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -max_utilization 70 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
 detailed_placement
 check_placement -verbose
+global_connect
 estimate_parasitics -placement
 
 check_macros

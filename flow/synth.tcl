@@ -29,7 +29,8 @@ foreach file [concat $liberty [list $memory_lib]] {
   read_liberty -overwrite -setattr liberty_cell -lib $file
 }
 
-read_slang -D SYNTHESIS --keep-hierarchy --compat=vcs --ignore-assertions \
+# register arrays stay flip-flops; every memory of the design is a macro
+read_slang -D SYNTHESIS --keep-hierarchy --compat=vcs --ignore-assertions --no-implicit-memories \
   --top $top {*}$includes {*}$parameters {*}$sources
 setattr -unset init
 hierarchy -check -top $top

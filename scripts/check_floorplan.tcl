@@ -1,0 +1,299 @@
+# usage: DATABASE=build/flow/place.odb openroad -exit scripts/check_floorplan.tcl
+set database $::env(DATABASE)
+read_db $database
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set faults 0
+proc fail {text} {
+  global faults
+  puts "FAIL $text"
+  incr faults
+}
+proc pass {text} {
+  puts "ok   $text"
+}
+proc um {value} {
+  global dbu
+  return [expr {$value / $dbu}]
+}
+
+# utilization as sign-off counts it: cells and taps, fill and decap aside, plus macros over the core
+set area 0.0
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
+  set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  } else {
+    lappend cells $inst
+  }
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {100.0 * $area / $core_area}]
+if {$utilization < 50.0 || $utilization > 58.0} {
+  fail [format "utilization %.1f%%, outside 50 to 58%%" $utilization]
+} else {
+  pass [format "utilization %.1f%% (target 54%%)" $utilization]
+}
+
+# outline 4:1, long edges east-west
+set ratio [expr {double([$die dx]) / [$die dy]}]
+if {abs($ratio - 4.0) > 0.02} {
+  fail [format "outline %.2f x %.2f um, ratio %.3f" [um [$die dx]] [um [$die dy]] $ratio]
+} else {
+  pass [format "outline %.2f x %.2f um, 4:1 east-west" [um [$die dx]] [um [$die dy]]]
+}
+
+# memories: 20 back-to-back pairs flush with the north edge, pins facing channels of 8 um or more
+if {[llength $macros] != 20} {
+  fail "[llength $macros] memories, 20 planned"
+}
+set edges {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box yMax] != [$die yMax]} {
+    fail "[$inst getName] not flush with the north edge"
+  }
+  set pin_x {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set pin_box [$iterm getBBox]
+    lappend pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  }
+  set pins_west [expr {abs([tcl::mathfunc::min {*}$pin_x] - [$box xMin]) < abs([tcl::mathfunc::max {*}$pin_x] - [$box xMax])}]
+  set orient [$inst getOrient]
+  if {($orient eq "R0") != $pins_west || $orient ni {R0 MY}} {
+    fail "[$inst getName] orientation $orient with pins on the [expr {$pins_west ? "west" : "east"}]"
+  }
+  lappend edges [list [$box xMin] [$box xMax] $pins_west [$inst getName]]
+}
+set edges [lsort -integer -index 0 $edges]
+set narrowest 1e9
+for {set i 0} {$i < [llength $edges]} {incr i} {
+  lassign [lindex $edges $i] x0 x1 pins_west name
+  if {$pins_west} {
+    if {$i % 2 != 0} {
+      fail "$name is not the western memory of a pair"
+    }
+    set space [expr {$i == 0 ? $x0 - [$die xMin] : $x0 - [lindex $edges [expr {$i - 1}] 1]}]
+  } else {
+    set partner [lindex $edges [expr {$i - 1}]]
+    if {$i % 2 != 1 || $x0 - [lindex $partner 1] > 0.1 * $dbu} {
+      fail "$name does not stand back to back with [lindex $partner 3]"
+    }
+    set space [expr {$i == [llength $edges] - 1 ? [$die xMax] - $x1 : [lindex $edges [expr {$i + 1}] 0] - $x1}]
+  }
+  set narrowest [expr {min($narrowest, [um $space])}]
+}
+if {$narrowest < 8.0} {
+  fail [format "a pin edge faces a channel of %.2f um" $narrowest]
+} else {
+  pass [format "memories in back-to-back pairs, pin channels at least %.2f um" $narrowest]
+}
+
+# keep-outs: no cell within 2 um of a memory
+set keep_out [expr {round(1.99 * $dbu)}]
+set intruders {}
+foreach inst $cells {
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set mbox [$macro getBBox]
+    if {[$box xMax] > [$mbox xMin] - $keep_out && [$box xMin] < [$mbox xMax] + $keep_out &&
+        [$box yMax] > [$mbox yMin] - $keep_out && [$box yMin] < [$mbox yMax] + $keep_out} {
+      lappend intruders [$inst getName]
+    }
+  }
+}
+if {[llength $intruders]} {
+  fail "[llength $intruders] cells inside the memories' keep-outs: [lrange $intruders 0 4]"
+} else {
+  pass "memory keep-outs clear"
+}
+
+# pin sides: stream on the east edge, everything else west, clk_pix mid-west
+set misplaced {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set box [$bterm getBBox]
+  set side [expr {[$box xMin] <= [$die xMin] ? "west" : ([$box xMax] >= [$die xMax] ? "east" : "other")}]
+  set wanted [expr {[string match axis_* $name] ? "east" : "west"}]
+  if {$side ne $wanted} {
+    lappend misplaced "$name ($side)"
+  }
+  foreach pin [$bterm getBPins] {
+    foreach shape [$pin getBoxes] {
+      if {[[$shape getTechLayer] getRoutingLevel] > 7} {
+        lappend misplaced "$name above M7"
+      }
+    }
+  }
+  if {$name eq "clk_pix" && abs([$box yCenter] - [$die yCenter]) > 1.0 * $dbu} {
+    lappend misplaced "clk_pix off the middle of the west edge"
+  }
+}
+if {[llength $misplaced]} {
+  fail "pins misplaced: [lrange $misplaced 0 9]"
+} else {
+  pass "pins on their edges, clk_pix mid-west"
+}
+
+# routing layers: signals up to M7 in the flow, power straps on M8 and M9 only
+set settings [exec cat {*}[glob flow/*.tcl]]
+if {![regexp {set_routing_layers -signal M2-M7} $settings] || [regexp {set_routing_layers -signal \S*-M[89]} $settings]} {
+  fail "the flow does not hold signals to M7"
+}
+set straps {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} continue
+      if {max([$wire getDX], [$wire getDY]) < 5 * $dbu} continue
+      dict incr straps [[$wire getTechLayer] getName]
+    }
+  }
+}
+set bad_layers [lsearch -all -inline -not -regexp [dict keys $straps] {^M[1289]$}]
+if {[llength $bad_layers] || ![dict exists $straps M9]} {
+  fail "power straps on layers [dict keys $straps]"
+} else {
+  pass "signals to M7, power straps on [dict keys $straps]"
+}
+
+# a whole VDD and VSS M9 strap over every memory
+set bare {}
+foreach macro $macros {
+  set mbox [$macro getBBox]
+  foreach net_name {VDD VSS} {
+    set covered 0
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} continue
+        if {[$wire xMin] >= [$mbox xMin] && [$wire xMax] <= [$mbox xMax] &&
+            [$wire yMin] <= [$mbox yMin] && [$wire yMax] >= [$mbox yMax]} {
+          set covered 1
+        }
+      }
+    }
+    if {!$covered} {
+      lappend bare "[$macro getName] $net_name"
+    }
+  }
+}
+if {[llength $bare]} {
+  fail "memories without a whole M9 strap: [lrange $bare 0 3]"
+} else {
+  pass "a VDD and a VSS M9 strap over every memory"
+}
+
+# scan chains: 8 from scan_in to scan_out, 7 on clk_pix and 1 on clk_reg, balanced within a clock
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return none
+    }
+    set inst [$driver getInst]
+    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$inst findITerm $input] getNet]
+  }
+}
+set scan_flops 0
+foreach inst $cells {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+# loads of a net, also through buffers that repair added
+proc loads {net} {
+  set found {}
+  set frontier [list $net]
+  for {set hop 0} {$hop < 8 && [llength $frontier]} {incr hop} {
+    set next {}
+    foreach hop_net $frontier {
+      foreach bterm [$hop_net getBTerms] {
+        lappend found "port:[$bterm getName]"
+      }
+      foreach iterm [$hop_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+          lappend next [[$inst findITerm Y] getNet]
+        } else {
+          lappend found $iterm
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $found
+}
+proc next_scan_flop {net} {
+  foreach load [loads $net] {
+    if {[string match "port:*" $load]} continue
+    if {[[$load getMTerm] getName] eq "SI" && [string match SDFH* [[[$load getInst] getMaster] getName]]} {
+      return [$load getInst]
+    }
+  }
+  return ""
+}
+set lengths {}
+set stitched 0
+for {set chain 0} {$chain < 8} {incr chain} {
+  set in [$block findBTerm "scan_in\[$chain\]"]
+  set out [$block findBTerm "scan_out\[$chain\]"]
+  if {$in eq "NULL" || $out eq "NULL"} {
+    fail "chain $chain has no scan ports"
+    continue
+  }
+  set net [$in getNet]
+  set length 0
+  set clocks {}
+  while {[set flop [next_scan_flop $net]] ne "" && $length <= $scan_flops} {
+    incr length
+    dict set clocks [clock_port [$flop findITerm CLK]] 1
+    set net [[$flop findITerm QN] getNet]
+  }
+  if {[lsearch -exact [loads $net] "port:scan_out\[$chain\]"] < 0} {
+    fail "chain $chain does not reach scan_out\[$chain\]"
+  }
+  set wanted [expr {$chain < 7 ? "clk_pix" : "clk_reg"}]
+  if {[dict keys $clocks] ne $wanted} {
+    fail "chain $chain on [dict keys $clocks], not $wanted"
+  }
+  dict lappend lengths $wanted $length
+  incr stitched $length
+}
+if {$stitched != $scan_flops} {
+  fail "chains hold $stitched of $scan_flops scan flip-flops"
+}
+set pix [dict get $lengths clk_pix]
+if {[tcl::mathfunc::max {*}$pix] - [tcl::mathfunc::min {*}$pix] > 1} {
+  fail "clk_pix chains unbalanced: $pix"
+}
+if {$faults == 0 || $stitched == $scan_flops} {
+  pass "8 chains (clk_pix $pix, clk_reg [dict get $lengths clk_reg]) hold all $scan_flops scan flip-flops"
+}
+
+if {$faults} {
+  puts "check_floorplan: $faults faults in $database"
+  exit 1
+}
+puts "check_floorplan: pass, $database"

@@ -1,0 +1,73 @@
+include = "signoff/snipefly_enc.limits.toml"
+design = "design.json"
+
+[vars]
+stage = "final"
+
+[files]
+synth = "build/flow/synth.v"
+odb = "build/flow/$stage.odb"
+gds = "build/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# budgets of the scan ports, and of the functional ports while shifting
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "shift"]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = "pix_*"
+modes = ["shift"]
+input_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = "axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after placement; scan_en and test_mode are held low in functional operation"
+
+# test mode first: its reset synchronizers pass the reset pins straight to the flops
+[[crossing]]
+scheme = "other"
+from = ["rst_pix_n", "rst_reg_n", "test_mode"]
+modes = ["shift"]
+reason = "in shift test_mode may bypass the reset synchronizers, and resets are held inactive while the chains shift"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_pix_n", "rst_reg_n"]
+modes = ["func"]
+reason = "each reset pin enters its own reset synchronizer (reset_sync)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs/u_control_link/request*", "u_regs/u_control_link/acknowledge*", "u_regs/u_control_link/ask*", "u_regs/u_status_link/request*", "u_regs/u_status_link/acknowledge*"]
+reason = "four-phase handshakes of the CONTROL copy and the status events, each bit through a sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs/u_control_link/held_control*", "u_regs/u_status_link/held_events*"]
+reason = "held buses, captured only while the synchronized request is high and the acknowledge low"
