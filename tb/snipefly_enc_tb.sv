@@ -101,6 +101,7 @@ module snipefly_enc_tb;
     realtime pix_high;
     realtime pix_low;
     int max_burst_override;
+    int window_override;
     bit trace;
 
     logic [63:0] run_info [0:15];
@@ -223,6 +224,9 @@ module snipefly_enc_tb;
         trace = $test$plusargs("trace");
         if (!$value$plusargs("max_burst=%d", max_burst_override)) begin
             max_burst_override = 0;
+        end
+        if (!$value$plusargs("window=%d", window_override)) begin
+            window_override = 0;
         end
         pix_high = realtime'($rtoi(period_ns * 500.0 + 0.5)) / 1000.0;
         pix_low = realtime'(period_ns) - pix_high;
@@ -726,7 +730,7 @@ module snipefly_enc_tb;
             ready_max_burst = int'(argument[47:40]);
             ready_min_high = int'(argument[39:32]);
             ready_start_chance = int'(argument[31:16]);
-            ready_window_limit = int'(argument[15:0]);
+            ready_window_limit = window_override > 0 ? window_override : int'(argument[15:0]);
         end
     endtask
 

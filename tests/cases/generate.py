@@ -15,7 +15,9 @@ ROOT = os.path.dirname(os.path.dirname(CASES))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import images  # noqa: E402
-from snipefly_model import SLICE_COLUMNS, STRIPE_COLUMNS, STRIPES, Control, Frame, SliceEncoder  # noqa: E402
+from snipefly_model import (  # noqa: E402
+    SLICE_COLUMNS, STRIPE_COLUMNS, STRIPES, Control, Frame, SliceEncoder, Statistics, code_row, zero_errors,
+)
 
 PREDICTORS = 4
 BEATS_PER_ROW = 2 * STRIPE_COLUMNS
@@ -379,6 +381,62 @@ def run_backpressure():
     return run
 
 
+def trained_statistics(frame):
+    """Each stripe's statistics after coding frame from a new epoch."""
+    result = []
+    for stripe in range(STRIPES):
+        start = stripe * STRIPE_COLUMNS
+        stats = Statistics()
+        above = [0] * STRIPE_COLUMNS
+        above_errors = zero_errors(PREDICTORS)
+        for line in frame:
+            row = code_row(line[start:start + STRIPE_COLUMNS], above, above_errors, stats, PREDICTORS)
+            above = row.pixels
+            above_errors = row.errors
+        result.append(stats)
+    return result
+
+
+def counted_rows(seed, totals, statistics, level=1000):
+    """A zero row, then two coded rows per stripe sized so that the stripe's payload words
+    over the frame add up to totals[stripe], starting from each stripe's statistics."""
+    rng = random.Random(seed)
+    frame = images.flat(3, level)
+    frame[0] = [0] * SLICE_COLUMNS
+    for stripe in range(STRIPES):
+        start = stripe * STRIPE_COLUMNS
+        stats = images.stats_copy(statistics[stripe])
+        above = [0] * STRIPE_COLUMNS
+        above_errors = zero_errors(PREDICTORS)
+        words = 0
+        for row in range(3):
+            if row == 0:
+                pixels = frame[0][start:start + STRIPE_COLUMNS]
+                result = code_row(pixels, above, above_errors, stats, PREDICTORS)
+                words += (result.bits + 63) // 64
+            else:
+                wanted = (totals[stripe] - words) // (3 - row)
+                spread = 20.0
+                for _ in range(2000):
+                    pixels = [images.clip(level + rng.gauss(0, spread)) for _ in range(STRIPE_COLUMNS)]
+                    trial = images.stats_copy(stats)
+                    result = code_row(pixels, above, above_errors, trial, PREDICTORS)
+                    got = 33 if result.overflow_column is not None else (result.bits + 63) // 64
+                    if got == wanted:
+                        break
+                    spread *= 1.03 if got < wanted else 1 / 1.03
+                else:
+                    raise RuntimeError("no row of %d words for stripe %d" % (wanted, stripe))
+                stats = trial
+                words += got
+                frame[row][start:start + STRIPE_COLUMNS] = pixels
+            above = result.pixels
+            above_errors = result.errors
+        if words != totals[stripe]:
+            raise RuntimeError("stripe %d has %d words, not %d" % (stripe, words, totals[stripe]))
+    return frame
+
+
 def run_overflow():
     run = Run("overflow", seed=14, reg_phase_ps=5287)
     run.allow_drops()
@@ -401,12 +459,35 @@ def run_overflow():
 
     # Stalls that end just after a frame's last row, so that some drops of a last row are
     # found after the next frame has started. The next frame carries the statistics over.
-    for attempt, (stall, end) in enumerate(((2, 0), (3, 0), (4, 0), (3, 96), (4, 96))):
+    for attempt, (stall, end) in enumerate(((2, 0), (4, 96))):
         run.frame(images.microscopy(6, 410 + attempt),
                   hooks={1: lambda: run.write_control(0x0FF), stall: run.tready_stall})
         run.frame(images.microscopy(6, 420 + attempt),
                   hooks={(0, end): run.tready_always, 2: lambda: run.write_control(0x1FF)})
     run.frame(images.microscopy(6, 430))
+    run.check_status(overflow=True)
+    run.clear_status()
+
+    # A stall from a frame's start fills each FIFO region with the frame's words, about 64 in
+    # all, so that in some stripe only the last word of the last row finds no room, after the
+    # next frame (carrying the statistics over) has started. The stripes are disabled for one
+    # frame, so that a frame of zero rows starts an epoch and trains context 0 to code a zero
+    # in one bit. The next frame then opens with a zero row, whose first word comes after 64
+    # pixels, and the stall ends at one of several beats of that row.
+    training = images.flat(4, 0)
+    statistics = trained_statistics(training)
+    for attempt, (base, resume) in enumerate(((59, 64), (58, 96), (60, 48))):
+        run.drain()
+        run.write_control(0x000)
+        run.frame(images.flat(1, 0))
+        run.write_control(0x0FF)
+        run.frame(training)
+        run.frame(counted_rows(440 + attempt, [base + stripe for stripe in range(STRIPES)], statistics),
+                  hooks={0: run.tready_stall})
+        following = images.microscopy(4, 450 + attempt)
+        following[0] = [0] * SLICE_COLUMNS
+        run.frame(following, hooks={(0, resume): run.tready_always, 1: lambda: run.write_control(0x1FF)})
+        run.frame(images.microscopy(2, 460 + attempt))
     run.check_status(overflow=True)
     run.clear_status()
     run.check_status(overflow=False)
