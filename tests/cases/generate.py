@@ -549,6 +549,11 @@ def run_framing():
     run.frame(images.microscopy(8, 606))
     run.check_status(overflow=False, framing=True)
     run.clear_status(0x2)
+    # the second of two raw rows cut while its replay waits for the first one's
+    run.frame(images.noise(3, 612), cut=(1, 250))
+    run.frame(images.microscopy(4, 613))
+    run.check_status(overflow=False, framing=True)
+    run.clear_status(0x2)
     # a frame cut in its first row
     run.frame(images.microscopy(2, 607), cut=(0, 7))
     run.frame(images.microscopy(8, 608))
@@ -603,10 +608,20 @@ def run_late_overflow():
     return run
 
 
+def bright_ramp(rows, step):
+    # rises to full scale at every stripe's last column, where the bias correction takes the
+    # corrected prediction past 65535
+    line = []
+    for stripe in range(STRIPES):
+        line.extend(65535 - (STRIPE_COLUMNS - 1 - x) * (step + stripe) for x in range(STRIPE_COLUMNS))
+    return [list(line) for _ in range(rows)]
+
+
 def run_escape():
     run = Run("escape", seed=19, reg_phase_ps=3083)
     for seed in (955, 952, 920):
         run.frame(images.escape_burst(8, PREDICTORS, seed=seed))
+    run.frame(bright_ramp(6, 3))
     run.check_status(overflow=False)
     run.finish()
     return run
