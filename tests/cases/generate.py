@@ -179,7 +179,10 @@ class Run:
         self.segments.append([])
         self.frame_number = 0
         if early_frame:
-            self.junk_beats(8, frame_start=True)
+            # frame starts 1, 4 and 8 cycles after the reset ends, all before the CONTROL copy
+            # can have crossed the clk_reg synchronizers
+            for t in range(8):
+                self.beat(self.rng.getrandbits(64), t in (0, 3, 7), t in (0, 3, 7))
         self.idle(RELEASE_BOUND)
         self.pixel_op(PIX_ARM)
         return True
@@ -197,9 +200,9 @@ class Run:
             for t in range(BEATS_PER_ROW):
                 self.beat(self.rng.getrandbits(64), frame_start and row == 0 and t == 0, t == 0)
 
-    def junk_beats(self, count, frame_start=False):
-        for t in range(count):
-            self.beat(self.rng.getrandbits(64), frame_start and t == 0, frame_start and t == 0)
+    def junk_beats(self, count):
+        for _ in range(count):
+            self.beat(self.rng.getrandbits(64))
 
     def start(self):
         if self.started:
