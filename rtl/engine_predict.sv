@@ -25,6 +25,8 @@ module engine_predict #(
     logic        west_not_below_north;
     logic        corner_above_west;
     logic        corner_above_north;
+    logic [17:0] plane_sum;
+    logic [17:0] plane_carry;
     logic [17:0] plane;
     logic [15:0] plane_clamped;
     logic [1:0]  median_choice;
@@ -50,7 +52,10 @@ module engine_predict #(
         end
     end
 
-    assign plane = 18'(west_4) + 18'(north_4) - 18'(northwest_4);
+    // a + b - c as a + b + ~c + 1, the increment in the free low bit of the carries
+    assign plane_sum = 18'(west_4) ^ 18'(north_4) ^ ~18'(northwest_4);
+    assign plane_carry = ((18'(west_4) & 18'(north_4)) | (18'(west_4) & ~18'(northwest_4)) | (18'(north_4) & ~18'(northwest_4))) << 1;
+    assign plane = plane_sum + (plane_carry | 18'd1);
     assign plane_clamped = plane[17] ? 16'd0 : (plane[16] ? 16'hffff : plane[15:0]);
 
     always_ff @(posedge pipeline_clk) begin
@@ -71,10 +76,34 @@ module engine_predict #(
         end
     end
 
-    // error sums plus one, ready for the reciprocal
+    // error sums plus one, ready for the reciprocal, in three carry-save levels; the west
+    // error comes last, through the stripe select
     for (genvar i = 0; i < PREDICTORS; i++) begin : g_predictor
+        logic [SUM_BITS-1:0] north;
+        logic [SUM_BITS-1:0] northwest;
+        logic [SUM_BITS-1:0] northeast;
+        logic [SUM_BITS-1:0] west;
+        logic [SUM_BITS-1:0] first_sum;
+        logic [SUM_BITS-1:0] first_carry;
+        logic [SUM_BITS-1:0] second_sum;
+        logic [SUM_BITS-1:0] second_carry;
+        logic [SUM_BITS-1:0] third_sum;
+        logic [SUM_BITS-1:0] third_carry;
+
+        assign north = SUM_BITS'(north_errors_4[i]);
+        assign northwest = SUM_BITS'(northwest_errors_4[i]);
+        assign northeast = SUM_BITS'(northeast_errors_4[i]);
+        assign west = SUM_BITS'(west_errors_4[i]);
+
+        assign first_sum = north ^ northwest ^ SUM_BITS'(1);
+        assign first_carry = ((north & northwest) | ((north | northwest) & SUM_BITS'(1))) << 1;
+        assign second_sum = first_sum ^ first_carry ^ northeast;
+        assign second_carry = ((first_sum & first_carry) | (first_sum & northeast) | (first_carry & northeast)) << 1;
+        assign third_sum = second_sum ^ second_carry ^ west;
+        assign third_carry = ((second_sum & second_carry) | (second_sum & west) | (second_carry & west)) << 1;
+
         always_ff @(posedge pipeline_clk) begin
-            error_sums_5[i] <= SUM_BITS'(west_errors_4[i]) + SUM_BITS'(north_errors_4[i]) + SUM_BITS'(northwest_errors_4[i]) + SUM_BITS'(northeast_errors_4[i]) + SUM_BITS'(1);
+            error_sums_5[i] <= third_sum + third_carry;
         end
     end
 

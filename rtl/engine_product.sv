@@ -17,16 +17,50 @@ module engine_product #(
     localparam int ROWS = 5 * PREDICTORS;
     localparam int PARTIAL = 5;
 
+    function automatic int rows_at(input int level);
+        int count;
+        count = ROWS;
+        for (int step = 0; step < level; step++) begin
+            count = count - count / 3;
+        end
+        return count;
+    endfunction
+
+    function automatic int levels();
+        int level;
+        level = 0;
+        while (rows_at(level) > PARTIAL) begin
+            level++;
+        end
+        return level;
+    endfunction
+
+    function automatic int offset(input int level);
+        int total;
+        total = 0;
+        for (int step = 0; step < level; step++) begin
+            total += rows_at(step);
+        end
+        return total;
+    endfunction
+
+    localparam int LEVELS = levels();
+    localparam int REDUCED = rows_at(LEVELS);
+
     // each negative Booth row is written as its inverted magnitude with an inverted
     // sign bit at bit 17, which leaves -2^(17+2j) per row for this one constant
     localparam logic [NUMERATOR_BITS-1:0] SIGN_CORRECTION = '0 - NUMERATOR_BITS'(85 * PREDICTORS * 131072);
 
     logic [15:0]               predictions [PREDICTORS];
-    logic [NUMERATOR_BITS-1:0] rows [ROWS];
-    logic [NUMERATOR_BITS-1:0] partial_7 [PARTIAL];
+    logic [NUMERATOR_BITS-1:0] rows [offset(LEVELS + 1)];
     logic [NUMERATOR_BITS-1:0] partial_8 [PARTIAL];
-    logic [NUMERATOR_BITS-1:0] final_rows_8 [PARTIAL + 1];
-    logic [NUMERATOR_BITS-1:0] sum_rows_8 [2];
+    logic [NUMERATOR_BITS-1:0] rounding;
+    logic [NUMERATOR_BITS-1:0] first_sums [2];
+    logic [NUMERATOR_BITS-1:0] first_carries [2];
+    logic [NUMERATOR_BITS-1:0] second_sum;
+    logic [NUMERATOR_BITS-1:0] second_carry;
+    logic [NUMERATOR_BITS-1:0] third_sum;
+    logic [NUMERATOR_BITS-1:0] third_carry;
     logic [DIVISOR_BITS-1:0]   divisor;
     logic [DIVISOR_BITS-1:0]   divisor_8;
 
@@ -62,14 +96,29 @@ module engine_product #(
         assign rows[5 * i + 4] = (weights_7[i][7] ? NUMERATOR_BITS'(predictions[i]) << 8 : '0) | NUMERATOR_BITS'({negative[3], 1'b0, negative[2], 1'b0, negative[1], 1'b0, negative[0]});
     end
 
-    engine_carry_save #(
-        .WIDTH   (NUMERATOR_BITS),
-        .INPUTS  (ROWS),
-        .OUTPUTS (PARTIAL)
-    ) u_products (
-        .rows_in  (rows),
-        .rows_out (partial_7)
-    );
+    // 3:2 compression of whole rows until PARTIAL remain; level l starts at offset(l), and
+    // carries out of the top bit are dropped, as the sum fits NUMERATOR_BITS
+    for (genvar level = 0; level < LEVELS; level++) begin : g_level
+        localparam int BASE = offset(level);
+        localparam int NEXT = offset(level + 1);
+        localparam int GROUPS = rows_at(level) / 3;
+
+        for (genvar g = 0; g < GROUPS; g++) begin : g_group
+            logic [NUMERATOR_BITS-1:0] first;
+            logic [NUMERATOR_BITS-1:0] second;
+            logic [NUMERATOR_BITS-1:0] third;
+
+            assign first = rows[BASE + 3 * g];
+            assign second = rows[BASE + 3 * g + 1];
+            assign third = rows[BASE + 3 * g + 2];
+            assign rows[NEXT + 2 * g] = first ^ second ^ third;
+            assign rows[NEXT + 2 * g + 1] = ((first & second) | (first & third) | (second & third)) << 1;
+        end
+
+        for (genvar r = 3 * GROUPS; r < rows_at(level); r++) begin : g_pass
+            assign rows[NEXT + r - GROUPS] = rows[BASE + r];
+        end
+    end
 
     always_comb begin
         divisor = '0;
@@ -80,29 +129,26 @@ module engine_product #(
 
     always_ff @(posedge pipeline_clk) begin
         for (int r = 0; r < PARTIAL; r++) begin
-            partial_8[r] <= partial_7[r];
+            partial_8[r] <= r < REDUCED ? rows[offset(LEVELS) + r] : '0;
         end
         divisor_8 <= divisor;
     end
 
-    // stage 8: add floor(D / 2) for rounding, which fits below the sign correction
-    for (genvar r = 0; r < PARTIAL; r++) begin : g_final
-        assign final_rows_8[r] = partial_8[r];
-    end
+    // stage 8: add floor(D / 2) for rounding, which fits below the sign correction, in three
+    // carry-save levels
+    assign rounding = SIGN_CORRECTION | NUMERATOR_BITS'(divisor_8 >> 1);
 
-    assign final_rows_8[PARTIAL] = SIGN_CORRECTION | NUMERATOR_BITS'(divisor_8 >> 1);
-
-    engine_carry_save #(
-        .WIDTH   (NUMERATOR_BITS),
-        .INPUTS  (PARTIAL + 1),
-        .OUTPUTS (2)
-    ) u_rounding (
-        .rows_in  (final_rows_8),
-        .rows_out (sum_rows_8)
-    );
+    assign first_sums[0] = partial_8[0] ^ partial_8[1] ^ partial_8[2];
+    assign first_carries[0] = ((partial_8[0] & partial_8[1]) | (partial_8[0] & partial_8[2]) | (partial_8[1] & partial_8[2])) << 1;
+    assign first_sums[1] = partial_8[3] ^ partial_8[4] ^ rounding;
+    assign first_carries[1] = ((partial_8[3] & partial_8[4]) | (partial_8[3] & rounding) | (partial_8[4] & rounding)) << 1;
+    assign second_sum = first_sums[0] ^ first_carries[0] ^ first_sums[1];
+    assign second_carry = ((first_sums[0] & first_carries[0]) | (first_sums[0] & first_sums[1]) | (first_carries[0] & first_sums[1])) << 1;
+    assign third_sum = second_sum ^ second_carry ^ first_carries[1];
+    assign third_carry = ((second_sum & second_carry) | (second_sum & first_carries[1]) | (second_carry & first_carries[1])) << 1;
 
     always_ff @(posedge pipeline_clk) begin
-        numerator_9 <= sum_rows_8[0] + sum_rows_8[1];
+        numerator_9 <= third_sum + third_carry;
         divisor_9 <= divisor_8;
     end
 
