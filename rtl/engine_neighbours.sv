@@ -55,7 +55,7 @@ module engine_neighbours #(
     assign top_1 = row_first_1 ? frame_first_1 : top_rows[stripe_1];
     assign last_1 = column_1 == 7'd127;
 
-    // stage 2: read column x + 1, or column 0 of the next row at x = 127
+    // stage 2: read column x + 1, or column 0 of the next row at x = 127; row 0 of a frame reads only that
     always_ff @(posedge clk) begin
         if (reset) begin
             row_read <= 1'b0;
