@@ -32,7 +32,7 @@ module enc_engine #(
     output logic        overflow_event
 );
 
-    localparam int QUEUE_DEPTH = 20;
+    localparam int QUEUE_DEPTH = 16;
 
     logic        row_read;
     logic        row_read_stripe;
@@ -71,6 +71,8 @@ module enc_engine #(
 
     logic [4:0]  in_flight;
     logic        pipeline_clk;
+    logic [6:0]  read_pointers [2];
+    logic [1:0]  releases;
 
     logic        valid_21;
     logic        abort_21;
@@ -83,6 +85,7 @@ module enc_engine #(
     logic [4:0]  k_21;
     logic [15:0] mapped_21;
 
+    logic [6:0]  length_21;
     logic        valid_22;
     logic        abort_22;
     logic        stripe_22;
@@ -196,6 +199,19 @@ module enc_engine #(
         .pixel_epoch        (pixel_epoch),
         .pixel_abort        (pixel_abort)
     );
+
+    // merger inputs, registered on entry after the long crossing
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            read_pointers[0] <= '0;
+            read_pointers[1] <= '0;
+            releases <= '0;
+        end else begin
+            read_pointers[0] <= read_pointer0;
+            read_pointers[1] <= read_pointer1;
+            releases <= desc_release;
+        end
+    end
 
     // back-end pipeline registers run while a pixel or an abort is in stages 17 to 22
     always_ff @(posedge clk) begin
@@ -344,6 +360,7 @@ module enc_engine #(
         .epoch_first_21 (epoch_first_21),
         .k_21           (k_21),
         .mapped_21      (mapped_21),
+        .length_21      (length_21),
         .valid_22       (valid_22),
         .abort_22       (abort_22),
         .stripe_22      (stripe_22),
@@ -366,6 +383,10 @@ module enc_engine #(
         .feed_row_first    (feed_row_first),
         .row_number        (row_number),
         .frame_number      (frame_number),
+        .stripe_21         (stripe_21),
+        .row_first_21      (row_first_21),
+        .column_21         (column_21),
+        .length_21         (length_21),
         .valid_22          (valid_22),
         .abort_22          (abort_22),
         .stripe_22         (stripe_22),
@@ -376,9 +397,9 @@ module enc_engine #(
         .epoch_first_22    (epoch_first_22),
         .length_22         (length_22),
         .code_22           (code_22),
-        .read_pointer0     (read_pointer0),
-        .read_pointer1     (read_pointer1),
-        .desc_release      (desc_release),
+        .read_pointer0     (read_pointers[0]),
+        .read_pointer1     (read_pointers[1]),
+        .desc_release      (releases),
         .sealed_valid      (sealed_valid),
         .sealed_stripe     (sealed_stripe),
         .sealed_replay     (sealed_replay),
@@ -524,8 +545,8 @@ module enc_engine #(
         .purge_code    (purge_code),
         .purge_replay  (purge_replay),
         .purge_tag     (purge_tag),
-        .read_pointer0 (read_pointer0),
-        .read_pointer1 (read_pointer1),
+        .read_pointer0 (read_pointers[0]),
+        .read_pointer1 (read_pointers[1]),
         .force_drop    (force_drop),
         .fifo_write    (fifo_write),
         .fifo_address  (fifo_address),

@@ -22,6 +22,7 @@ module engine_coder (
     output logic        row_first_22,
     output logic [1:0]  epoch_22,
     output logic        epoch_first_22,
+    output logic [6:0]  length_21,
     output logic [6:0]  length_22,
     output logic [16:0] code_22
 );
@@ -37,6 +38,7 @@ module engine_coder (
     assign quotient = mapped_21 >> k_21;
     assign escape = quotient >= 16'(ESCAPE_Q);
     assign length = escape ? 7'd64 : quotient[6:0] + 7'(k_21) + 7'd1;
+    assign length_21 = length;
 
     always_comb begin
         if (escape) begin

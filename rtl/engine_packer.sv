@@ -78,9 +78,13 @@ module engine_packer (
             .gated_clk   (stripe_clk)
         );
 
+        logic [63:0] stored;
+
         always_ff @(posedge stripe_clk) begin
-            partials[s] <= remainder;
+            stored <= remainder;
         end
+
+        assign partials[s] = stored;
     end
 
 endmodule

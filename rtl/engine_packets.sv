@@ -9,6 +9,11 @@ module engine_packets (
     input  logic [11:0] row_number,
     input  logic [15:0] frame_number,
 
+    input  logic        stripe_21,
+    input  logic        row_first_21,
+    input  logic [6:0]  column_21,
+    input  logic [6:0]  length_21,
+
     input  logic        valid_22,
     input  logic        abort_22,
     input  logic        stripe_22,
@@ -72,7 +77,7 @@ module engine_packets (
     output logic        desc_dropped
 );
 
-    localparam int GRACE = 8;
+    localparam int GRACE = 6;
 
     localparam logic [1:0] KIND_CODED = 2'd0;
     localparam logic [1:0] KIND_RAW = 2'd1;
@@ -84,8 +89,6 @@ module engine_packets (
     localparam logic [1:0] MODE_LOST = 2'd2;
 
     typedef struct packed {
-        logic [15:0] frame;
-        logic [11:0] row;
         logic        epoch;
         logic [1:0]  kind;
         logic [5:0]  length;
@@ -97,6 +100,12 @@ module engine_packets (
 
     // row information queue per stripe, from the row's first beat to its descriptor
     entry_t      ring [2][4];
+    logic [15:0] ring_frame [2][4];
+    logic [11:0] ring_row [2][4];
+    logic [15:0] parked_frame [2];
+    logic [11:0] parked_row [2];
+    logic [15:0] issue_frame_n;
+    logic [11:0] issue_row_n;
     logic [1:0]  ring_push [2];
     logic [1:0]  ring_next [2];
     logic [1:0]  ring_head [2];
@@ -163,6 +172,29 @@ module engine_packets (
 
     logic [6:0]  read_pointers [2];
     logic        last_22;
+    logic [1:0]  park_stripe;
+
+    logic [11:0] count_21;
+    logic [11:0] finish_21;
+    logic        last_21;
+    logic [11:0] finish_22;
+    logic        beyond_22;
+    logic        pushes_22;
+    logic [6:0]  high_offset_22;
+    logic [5:0]  words_22;
+
+    // stage 21: the stripe's bit count is never updated in the cycle its next pixel is here
+    assign count_21 = row_first_21 ? 12'd0 : count[stripe_21];
+    assign finish_21 = count_21 + 12'(length_21);
+    assign last_21 = column_21 == 7'd127;
+
+    always_ff @(posedge pipeline_clk) begin
+        finish_22 <= finish_21;
+        beyond_22 <= finish_21 > 12'd2048;
+        pushes_22 <= finish_21[11:6] != count_21[11:6] || (last_21 && finish_21[5:0] != 6'd0);
+        high_offset_22 <= last_21 ? 7'((finish_21 - 12'd1) >> 6) : 7'(count_21[11:6]);
+        words_22 <= 6'((finish_21 + 12'd63) >> 6);
+    end
 
     assign read_pointers[0] = read_pointer0;
     assign read_pointers[1] = read_pointer1;
@@ -187,6 +219,17 @@ module engine_packets (
         logic [1:0]  ready;
         logic [1:0]  pick;
         logic        choose;
+        logic        credit_back;
+        logic        written_back;
+        logic [1:0]  written_index;
+        entry_t      entry;
+        logic [1:0]  park_now;
+        logic [11:0] count_22;
+        logic [6:0]  start_22;
+        logic        over_22;
+        logic [6:0]  high_22;
+        logic        full_22;
+        logic        reserve_ok_22;
 
         ring_n = ring;
         ring_push_n = ring_push;
@@ -226,15 +269,28 @@ module engine_packets (
         issue_n = 1'b0;
         issue_stripe_n = 1'b0;
         issue_entry_n = '0;
+        issue_frame_n = '0;
+        issue_row_n = '0;
+        park_now = '0;
+
+        // the pixel's row arithmetic, once for its stripe; the parts that need only the bit count come from stage 21
+        count_22 = row_first_22 ? 12'd0 : count[stripe_22];
+        start_22 = row_first_22 ? base[stripe_22] : start[stripe_22];
+        over_22 = beyond_22 || (tainted[stripe_22] && !epoch_first_22);
+        high_22 = start_22 + high_offset_22;
+        // a few words may wait in the write queue for the merger to read, but never the last of a row
+        full_22 = pushes_22 && 7'(high_22 - read_pointers[stripe_22]) >= (last_22 ? 7'd64 : 7'(64 + GRACE));
+        reserve_ok_22 = 7'(start_22 + 7'd31 - read_pointers[stripe_22]) < 7'd64;
 
         for (int s = 0; s < 2; s++) begin
             // credits come back; a dropped packet waiting for one takes it first
+            credit_back = 1'b0;
             if (desc_release[s]) begin
                 if (waiting_n[s]) begin
                     if (parked[s]) begin
                         parked_credit_n[s] = 1'b1;
                     end else begin
-                        ring_n[s][wait_index[s]].credit = 1'b1;
+                        credit_back = 1'b1;
                     end
                     waiting_n[s] = 1'b0;
                 end else begin
@@ -243,17 +299,14 @@ module engine_packets (
             end
 
             // a packet's last word has reached the FIFO
-            if (sealed_valid && sealed_stripe == 1'(s)) begin
-                index = sealed_replay ? seal_raw_index[s] : seal_code_index[s];
-                ring_n[s][index].written = 1'b1;
-            end
+            written_back = sealed_valid && sealed_stripe == 1'(s);
+            written_index = sealed_replay ? seal_raw_index[s] : seal_code_index[s];
             if (replay_seal_push[s]) begin
                 seal_raw_index_n[s] = replay_seal_index[2 * s +: 2];
             end
 
             // row numbers are taken at the row's first beat
             if (feed_valid && feed_row_first && feed_stripe == 1'(s) && ring_count[s] != 3'd4) begin
-                ring_n[s][ring_push[s]] = '{frame: frame_number, row: row_number, default: '0};
                 ring_push_n[s] = ring_push[s] + 2'd1;
             end
 
@@ -277,7 +330,10 @@ module engine_packets (
                 tags_n[s] = tags[s] + 2'd1;
                 row_epoch_n[s] = epoch_22;
                 in_row_n[s] = 1'b1;
-                ring_n[s][index].epoch = epoch_first_22;
+            end
+            entry = ring[s][index];
+            if (pixel && row_first_22) begin
+                entry.epoch = epoch_first_22;
             end
             if (pixel && epoch_first_22) begin
                 tainted_n[s] = 1'b0;
@@ -290,14 +346,12 @@ module engine_packets (
                 row_mode = MODE_LOST;
             end
 
-            finish = row_count + 12'(length_22);
-            over = finish > 12'd2048 || tainted_n[s];
-            pushes = finish[11:6] != row_count[11:6] || (last_22 && finish[5:0] != 6'd0);
-            high = row_start + (last_22 ? 7'((finish - 12'd1) >> 6) : 7'(row_count[11:6]));
-            // a few words may wait in the write queue for the merger to read, but never the last of a row
-            full = pushes && 7'(high - read_pointers[s]) >= (last_22 ? 7'd64 : 7'(64 + GRACE));
-            reserve_ok = 7'(row_start + 7'd31 - read_pointers[s]) < 7'd64;
-            words = 6'((finish + 12'd63) >> 6);
+            finish = finish_22;
+            over = over_22;
+            pushes = pushes_22;
+            full = full_22;
+            reserve_ok = reserve_ok_22;
+            words = words_22;
 
             if (pixel && row_mode == MODE_CODED) begin
                 if (over) begin
@@ -306,11 +360,11 @@ module engine_packets (
                     if (reserve_ok && credit_ok) begin
                         row_mode = MODE_RAW;
                         credits_n[s] = credits_n[s] - 3'd1;
-                        ring_n[s][index].kind = KIND_RAW;
-                        ring_n[s][index].length = 6'd32;
-                        ring_n[s][index].closed = 1'b1;
-                        ring_n[s][index].credit = 1'b1;
-                        base_n[s] = row_start + 7'd32;
+                        entry.kind = KIND_RAW;
+                        entry.length = 6'd32;
+                        entry.closed = 1'b1;
+                        entry.credit = 1'b1;
+                        base_n[s] = start_22 + 7'd32;
                         start_n_valid = 1'b1;
                         start_base_n = row_start;
                         start_written_n = column_22 != 7'd0;
@@ -323,12 +377,12 @@ module engine_packets (
                 end else if (last_22) begin
                     if (credit_ok) begin
                         credits_n[s] = credits_n[s] - 3'd1;
-                        ring_n[s][index].kind = KIND_CODED;
-                        ring_n[s][index].length = words;
-                        ring_n[s][index].closed = 1'b1;
-                        ring_n[s][index].credit = 1'b1;
+                        entry.kind = KIND_CODED;
+                        entry.length = words;
+                        entry.closed = 1'b1;
+                        entry.credit = 1'b1;
                         seal_code_index_n[s] = index;
-                        base_n[s] = row_start + 7'(words);
+                        base_n[s] = start_22 + 7'(words);
                         pack_n = 1'b1;
                         pack_last_n = 1'b1;
                     end else begin
@@ -338,14 +392,14 @@ module engine_packets (
                 end else begin
                     pack_n = 1'b1;
                 end
-                pack_address_n = row_start + 7'(row_count[11:6]);
+                pack_address_n = start_22 + 7'(count_22[11:6]);
                 row_count = finish;
             end
 
             if (pixel && last_22) begin
                 in_row_n[s] = 1'b0;
                 if (row_mode == MODE_RAW) begin
-                    ring_n[s][index].done = 1'b1;
+                    entry.done = 1'b1;
                 end
             end
 
@@ -365,15 +419,15 @@ module engine_packets (
 
             // a dropped row becomes a header-only packet, or joins the one still waiting for a descriptor
             if (drop) begin
-                ring_n[s][index].closed = 1'b1;
-                ring_n[s][index].length = 6'd0;
-                ring_n[s][index].kind = KIND_DROPPED;
+                entry.closed = 1'b1;
+                entry.length = 6'd0;
+                entry.kind = KIND_DROPPED;
                 if (!held) begin
                     if (waiting_n[s]) begin
-                        ring_n[s][index].kind = KIND_JOINED;
+                        entry.kind = KIND_JOINED;
                     end else if (credits_n[s] != 3'd0) begin
                         credits_n[s] = credits_n[s] - 3'd1;
-                        ring_n[s][index].credit = 1'b1;
+                        entry.credit = 1'b1;
                     end else begin
                         waiting_n[s] = 1'b1;
                         wait_index_n[s] = index;
@@ -391,6 +445,21 @@ module engine_packets (
             mode_n[s] = row_mode;
             count_n[s] = row_count;
             start_n[s] = row_start;
+
+            // the row's entry once, then the flags that arrive on their own
+            for (int i = 0; i < 4; i++) begin
+                if (ring_push_n[s] != ring_push[s] && ring_push[s] == 2'(i)) begin
+                    ring_n[s][i] = '0;
+                end else if (index == 2'(i)) begin
+                    ring_n[s][i] = entry;
+                end
+                if (credit_back && wait_index[s] == 2'(i)) begin
+                    ring_n[s][i].credit = 1'b1;
+                end
+                if (written_back && written_index == 2'(i)) begin
+                    ring_n[s][i].written = 1'b1;
+                end
+            end
         end
 
         // descriptors in row order per stripe, one per cycle for the engine; a dropped packet that waits
@@ -409,6 +478,7 @@ module engine_packets (
                     parked_n[s] = 1'b1;
                     parked_credit_n[s] = 1'b0;
                     parked_entry_n[s] = head;
+                    park_now[s] = 1'b1;
                     pick[s] = 1'b1;
                 end
                 if (ring_count[s] != 3'd0 && head.closed && head.kind == KIND_JOINED) begin
@@ -422,13 +492,18 @@ module engine_packets (
             issue_stripe_n = choose;
             if (parked[choose]) begin
                 issue_entry_n = parked_entry[choose];
+                issue_frame_n = parked_frame[choose];
+                issue_row_n = parked_row[choose];
                 parked_n[choose] = 1'b0;
             end else begin
                 issue_entry_n = ring_n[choose][ring_head[choose]];
+                issue_frame_n = ring_frame[choose][ring_head[choose]];
+                issue_row_n = ring_row[choose][ring_head[choose]];
                 pick[choose] = 1'b1;
             end
             issue_turn_n = !choose;
         end
+        park_stripe = park_now;
         for (int s = 0; s < 2; s++) begin
             if (pick[s]) begin
                 ring_head_n[s] = ring_head[s] + 2'd1;
@@ -492,6 +567,25 @@ module engine_packets (
         end
     end
 
+    // row numbers, written once at the row's first beat
+    for (genvar s = 0; s < 2; s++) begin : g_numbers
+        for (genvar i = 0; i < 4; i++) begin : g_entry
+            always_ff @(posedge clk) begin
+                if (feed_valid && feed_row_first && feed_stripe == 1'(s) && ring_push[s] == 2'(i) && ring_count[s] != 3'd4) begin
+                    ring_frame[s][i] <= frame_number;
+                    ring_row[s][i] <= row_number;
+                end
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (park_stripe[s]) begin
+                parked_frame[s] <= ring_frame[s][ring_head[s]];
+                parked_row[s] <= ring_row[s][ring_head[s]];
+            end
+        end
+    end
+
     // stage 23 controls
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -546,8 +640,8 @@ module engine_packets (
     always_ff @(posedge clk) begin
         if (issue_n) begin
             desc_stripe <= issue_stripe_n;
-            desc_frame <= issue_entry_n.frame;
-            desc_row <= issue_entry_n.row;
+            desc_frame <= issue_frame_n;
+            desc_row <= issue_row_n;
             desc_length <= issue_entry_n.kind == KIND_RAW ? 6'd32 : issue_entry_n.length;
             desc_raw <= issue_entry_n.kind == KIND_RAW;
             desc_epoch <= issue_entry_n.epoch;

@@ -1,6 +1,6 @@
 module engine_write_queue #(
     parameter int DEPTH = 20,
-    parameter int SPARE = 8
+    parameter int SPARE = 6
 ) (
     input  logic        clk,
     input  logic        reset,
@@ -98,13 +98,24 @@ module engine_write_queue #(
     end
 
     for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-        logic entry_clk;
+        logic   entry_clk;
+        entry_t stored;
 
         assign written[i] = (push_valid[0] && tail == INDEX_BITS'(i)) || (push_valid[1] && second == INDEX_BITS'(i));
         assign purged[i] = purge_hit(entries[i], purge_code, purge_replay, purge_tag[0], purge_tag[1]);
 
-        // a code word beyond the unread region waits; only the current row's first words can
-        assign blocked[i] = !entries[i].replay && 7'(entries[i].address - read_pointers[entries[i].stripe]) >= 7'd64;
+        // a code word beyond the unread region waits; only the current row's first words can. The flag is
+        // a cycle old, which is safe because the read pointers only grow.
+        entry_t next_entry;
+        logic   beyond;
+
+        assign next_entry = written[i] ? banks[i % 2] : stored;
+
+        always_ff @(posedge clk) begin
+            beyond <= !next_entry.replay && 7'(next_entry.address - read_pointers[next_entry.stripe]) >= 7'd64;
+        end
+
+        assign blocked[i] = beyond;
 
         clock_gate u_entry_gate (
             .clk         (clk),
@@ -114,8 +125,10 @@ module engine_write_queue #(
         );
 
         always_ff @(posedge entry_clk) begin
-            entries[i] <= banks[i % 2];
+            stored <= banks[i % 2];
         end
+
+        assign entries[i] = stored;
     end
 
     assign read_pointers[0] = read_pointer0;
@@ -211,10 +224,19 @@ module engine_write_queue #(
         end
     end
 
-    // a packet's last word is announced as it leaves for the output register, so its descriptor follows one cycle later
-    assign sealed_valid = found && chosen.seal;
-    assign sealed_stripe = chosen.stripe;
-    assign sealed_replay = chosen.replay;
+    // a packet's last word is announced with its write, so its descriptor follows two cycles later
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            sealed_valid <= 1'b0;
+        end else begin
+            sealed_valid <= found && chosen.seal;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        sealed_stripe <= chosen.stripe;
+        sealed_replay <= chosen.replay;
+    end
 
 `ifndef SYNTHESIS
     queue_room : assert property (@(posedge clk) disable iff (reset)
