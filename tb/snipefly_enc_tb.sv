@@ -105,7 +105,9 @@ module snipefly_enc_tb;
     bit trace;
 
     logic [63:0] run_info [0:15];
-    logic [79:0] beat_mem [0:BEAT_DEPTH-1];
+    logic [63:0] beat_mem [0:BEAT_DEPTH-1];
+    logic [15:0] beat_mark [0:BEAT_DEPTH-1];
+    logic [47:0] mark_mem [0:BEAT_DEPTH-1];
     logic [95:0] pix_op_mem [0:OP_DEPTH-1];
     logic [95:0] reg_op_mem [0:OP_DEPTH-1];
     logic [63:0] expect_mem [0:EXPECT_DEPTH-1];
@@ -113,6 +115,7 @@ module snipefly_enc_tb;
     logic [63:0] row_mem [0:ROW_DEPTH-1];
 
     int beat_count;
+    int mark_count;
     int pix_op_count;
     int reg_op_count;
     int stream_count;
@@ -138,6 +141,8 @@ module snipefly_enc_tb;
 
     // checker state
     int segment = 0;
+    int reset_count = 0;
+    int ignored_segment = -1;
     bit pix_in_reset = 1'b1;
     int pix_reset_edges = 0;
     bit quiet_after_reset = 1'b0;
@@ -246,14 +251,25 @@ module snipefly_enc_tb;
         reg_phase_ps = int'(run_info[7]);
         test_mode = run_info[8][0];
         void'($urandom(int'(run_info[9])));
+        mark_count = int'(run_info[10]);
         if (beat_count > BEAT_DEPTH || pix_op_count > OP_DEPTH || reg_op_count > OP_DEPTH
                 || expect_words > EXPECT_DEPTH || stream_count > STREAM_DEPTH || row_count > ROW_DEPTH
+                || mark_count > BEAT_DEPTH
                 || beat_count == 0 || stream_count == 0) begin
             $display("ERROR %s: run files missing or too large", test_name);
             $display("BENCH FAIL");
             $finish;
         end
         $readmemh({case_folder, "beats.hex"}, beat_mem, 0, beat_count - 1);
+        for (int i = 0; i < beat_count; i++) begin
+            beat_mark[i] = '0;
+        end
+        if (mark_count > 0) begin
+            $readmemh({case_folder, "marks.hex"}, mark_mem, 0, mark_count - 1);
+        end
+        for (int i = 0; i < mark_count; i++) begin
+            beat_mark[int'(mark_mem[i][47:16])] = mark_mem[i][15:0];
+        end
         if (pix_op_count > 0) begin
             $readmemh({case_folder, "pixel_ops.hex"}, pix_op_mem, 0, pix_op_count - 1);
         end
@@ -347,6 +363,35 @@ module snipefly_enc_tb;
         return value;
     endfunction
 
+    function automatic bit same_packet(int stripe, int offset);
+        int length;
+        length = int'(expect_mem[offset][32:27]);
+        if (packet_words[stripe].size() != length + 1) begin
+            return 1'b0;
+        end
+        for (int w = 0; w <= length; w++) begin
+            if (packet_words[stripe][w] != expect_mem[offset + w]) begin
+                return 1'b0;
+            end
+        end
+        return 1'b1;
+    endfunction
+
+    // The first packet after a pixel-domain reset shows whether the frame start sent shortly
+    // after it was accepted (and must be coded exactly) or ignored.
+    function automatic void choose_outcome(int stripe);
+        int list;
+        bit accepted;
+        list = segment * 8 + stripe;
+        accepted = main_order[list].size() > 0 && same_packet(stripe, int'(stream_mem[main_order[list][0]][20:0]));
+        $display("%s: the frame start sent shortly after pixel-domain reset %0d was %0s", test_name, reset_count,
+                 accepted ? "accepted" : "ignored");
+        if (!accepted) begin
+            segment = ignored_segment;
+        end
+        ignored_segment = -1;
+    endfunction
+
     function automatic void compare_exact(int stripe, int offset);
         logic [63:0] header;
         logic [63:0] wanted;
@@ -410,6 +455,9 @@ module snipefly_enc_tb;
         bit lost_just_before;
         bit covered;
 
+        if (ignored_segment >= 0) begin
+            choose_outcome(stripe);
+        end
         header = packet_words[stripe][0];
         if (trace) begin
             $display("%s: cycle %0d beat %0d packet %s", test_name, pix_cycle, beats_driven, describe(header));
@@ -595,11 +643,15 @@ module snipefly_enc_tb;
     endfunction
 
     function automatic void start_segment();
-        segment++;
-        if (segment >= SEGMENTS) begin
-            fail("too many pixel-domain resets");
-            segment = SEGMENTS - 1;
+        logic [7:0] outcomes;
+        reset_count++;
+        if (reset_count > 4) begin
+            fail("more pixel-domain resets than the run expects");
+            reset_count = 4;
         end
+        outcomes = run_info[11 + reset_count][7:0];
+        segment = int'(outcomes[3:0]);
+        ignored_segment = outcomes[7:4] == 4'hF ? -1 : int'(outcomes[7:4]);
         for (int s = 0; s < 8; s++) begin
             collecting[s] = 1'b0;
             packet_words[s].delete();
@@ -710,12 +762,12 @@ module snipefly_enc_tb;
         pix_data = {$urandom, $urandom};
     endtask
 
-    task automatic drive_beat(logic [79:0] beat);
+    task automatic drive_beat(int index);
         @(negedge clk_pix);
         pix_valid = 1'b1;
-        pix_frame_start = beat[79];
-        pix_row_start = beat[78];
-        pix_data = beat[63:0];
+        pix_frame_start = beat_mark[index][15];
+        pix_row_start = beat_mark[index][14];
+        pix_data = beat_mem[index];
         beats_driven++;
     endtask
 
@@ -790,8 +842,8 @@ module snipefly_enc_tb;
             if (i == beat_count) begin
                 break;
             end
-            repeat (int'(beat_mem[i][77:64])) drive_idle();
-            drive_beat(beat_mem[i]);
+            repeat (int'(beat_mark[i][13:0])) drive_idle();
+            drive_beat(i);
         end
         drive_idle();
         pixel_done = 1'b1;

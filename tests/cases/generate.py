@@ -20,6 +20,7 @@ from snipefly_model import (  # noqa: E402
 )
 
 PREDICTORS = 4
+MASK64 = (1 << 64) - 1
 BEATS_PER_ROW = 2 * STRIPE_COLUMNS
 
 PIX_TREADY = 0x01
@@ -77,9 +78,10 @@ class Run:
         self.beats = []
         self.pixel_ops = []
         self.register_ops = []
-        self.segments = [[]]
+        self.segments = [{"frames": [], "number": 0}]
+        self.current = [0]
+        self.resets = [(0, None)]
         self.rows = []
-        self.frame_number = 0
         self.control = CONTROL_RESET
         self.marks = 0
         self.sync_mark = None
@@ -172,19 +174,32 @@ class Run:
         self.control = CONTROL_RESET
         self.sync_mark = self.register_signal()
 
-    def pixel_reset(self, cycles, early_frame=True):
-        """Resets the pixel domain alone at the current beat, then sends a frame start too early."""
+    def new_segment(self):
+        self.segments.append({"frames": [], "number": 0})
+        return len(self.segments) - 1
+
+    def pixel_reset(self, cycles, optional=None, delay=10):
+        """Resets the pixel domain alone at the current beat and sends frame starts too early.
+
+        With optional pixels, a frame starts 8 + delay cycles after the reset ends. The
+        interface gives no latency that would decide it, so the frame may be ignored, or
+        accepted and then coded exactly: the run's expected packets have both outcomes.
+        """
         self.pixel_op(PIX_RESET, cycles)
         self.cycles += cycles + 10
-        self.segments.append([])
-        self.frame_number = 0
-        if early_frame:
-            # frame starts 1, 4 and 8 cycles after the reset ends, all before the CONTROL copy
-            # can have crossed the clk_reg synchronizers
-            for t in range(8):
-                self.beat(self.rng.getrandbits(64), t in (0, 3, 7), t in (0, 3, 7))
-        self.idle(RELEASE_BOUND)
+        accepted = self.new_segment()
+        ignored = self.new_segment() if optional is not None else None
+        self.resets.append((accepted, ignored))
+        self.current = [accepted] if ignored is None else [accepted, ignored]
+        # frame starts 1, 4 and 8 cycles after the reset ends, all before the CONTROL copy
+        # can have crossed the clk_reg synchronizers
+        for t in range(8):
+            self.beat(self.rng.getrandbits(64), t in (0, 3, 7), t in (0, 3, 7))
         self.pixel_op(PIX_ARM)
+        if optional is not None:
+            self.idle(delay)
+            self.frame(optional, only=[accepted])
+        self.idle(RELEASE_BOUND)
         return True
 
     # pixel beats
@@ -211,7 +226,7 @@ class Run:
         if self.sync_mark is None:
             self.idle(RELEASE_BOUND)
 
-    def frame(self, pixels, gaps=None, cut=None, extra_beats=0, hooks=None):
+    def frame(self, pixels, gaps=None, cut=None, extra_beats=0, hooks=None, only=None):
         """Sends one frame and records it for the model.
 
         cut=(row, beats) ends the frame after that many beats of the row, so the
@@ -224,10 +239,16 @@ class Run:
         if self.sync_mark is not None:
             self.pixel_wait(self.sync_mark, CONTROL_MARGIN)
             self.sync_mark = None
-        frames = self.segments[-1]
-        segment = len(self.segments) - 1
-        number = self.frame_number
-        self.frame_number += 1
+        segments = only if only is not None else self.current
+        numbers = []
+        for segment in segments:
+            numbers.append(self.segments[segment]["number"])
+            self.segments[segment]["number"] += 1
+
+        def record(frame):
+            for segment in segments:
+                self.segments[segment]["frames"].append(frame)
+
         control = control_of(self.control)
         hooks = hooks or {}
         for row, line in enumerate(pixels):
@@ -239,7 +260,7 @@ class Run:
                 hook = hooks.get((row, t)) or (hooks.get(row) if t == 0 else None)
                 if hook is not None and hook():
                     if row > 0:
-                        frames.append(Frame(pixels[:row], control))
+                        record(Frame(pixels[:row], control))
                     return
                 if t == 0:
                     first_beat = len(self.beats)
@@ -250,10 +271,11 @@ class Run:
                 gap = gaps(row, t) if gaps else 0
                 self.beat(data, row == 0 and t == 0, t == 0, gap)
             if cut is not None and row == cut[0]:
-                frames.append(Frame(pixels[:row + 1], control, cut_row=row, cut_beat=cut[1]))
+                record(Frame(pixels[:row + 1], control, cut_row=row, cut_beat=cut[1]))
                 return
-            self.rows.append((segment, number, row, first_beat))
-        frames.append(Frame(pixels, control))
+            for segment, number in zip(segments, numbers):
+                self.rows.append((segment, number, row, first_beat))
+        record(Frame(pixels, control))
         self.junk_beats(extra_beats)
 
     def finish(self):
@@ -267,7 +289,8 @@ class Run:
         packets that differ when a stripe starts a fresh epoch at a later frame."""
         main = []
         overrides = []
-        for segment, frames in enumerate(self.segments):
+        for segment, record in enumerate(self.segments):
+            frames = record["frames"]
             encoder = SliceEncoder(PREDICTORS)
             streams = {stripe: [] for stripe in range(STRIPES)}
             for frame in frames:
@@ -316,18 +339,23 @@ class Run:
             words.append(packet.header())
             words.extend(packet.words)
         counts["words"] = len(words)
-        if len(words) >= 1 << 18 or len(self.beats) > 1 << 16 or len(self.segments) > 16:
+        if len(words) >= 1 << 18 or len(self.beats) > 1 << 16 or len(self.segments) > 15 or len(self.resets) > 5:
             raise ValueError("%s is too large for the testbench" % self.name)
 
         rows = [segment << 60 | number << 44 | row << 32 | beat for segment, number, row, beat in self.rows]
+        data = [beat & MASK64 for beat in self.beats]
+        marks = [index << 16 | beat >> 64 for index, beat in enumerate(self.beats) if beat >> 64]
         pixel_ops = [beat << 64 | op << 56 | argument for beat, op, argument in self.pixel_ops]
         register_ops = [op << 88 | flags << 80 | address << 64 | (data & 0xFFFFFFFF) << 32 | argument
                         for op, flags, address, data, argument in self.register_ops]
         info = [len(self.beats), len(pixel_ops), len(register_ops), len(words), len(entries), len(rows),
-                2 * self.cycles + 20000, self.reg_phase_ps, int(self.test_mode), self.seed]
+                2 * self.cycles + 20000, self.reg_phase_ps, int(self.test_mode), self.seed, len(marks)]
+        info += [0] * (11 - len(info))
+        info += [(0xF if ignored is None else ignored) << 4 | accepted for accepted, ignored in self.resets]
 
         write_hex(os.path.join(folder, "run.hex"), info, 16)
-        write_hex(os.path.join(folder, "beats.hex"), self.beats, 20)
+        write_hex(os.path.join(folder, "beats.hex"), data, 16)
+        write_hex(os.path.join(folder, "marks.hex"), marks, 12)
         write_hex(os.path.join(folder, "pixel_ops.hex"), pixel_ops, 24)
         write_hex(os.path.join(folder, "register_ops.hex"), register_ops, 24)
         write_hex(os.path.join(folder, "expect.hex"), words, 16)
@@ -680,47 +708,6 @@ def run_resets():
     def normal_tready():
         run.tready_bursts(max_burst=8, min_high=2, chance=6000, window=120)
 
-    # a pixel-domain reset after an even number of CONTROL writes
-    run.write_control(0x155)
-    run.write_control(0x0F3, back_to_back=True)
-    run.frame(image(0))
-    run.frame(image(1), hooks={(4, 77): lambda: run.pixel_reset(24)})
-    run.register_op(REG_READ, CONTROL, 0x0F3, 0xFFFFFFFF)
-    run.frame(image(2))
-    run.frame(image(3))
-
-    # after an odd number
-    run.write_control(0x13C)
-    run.frame(image(4))
-    run.frame(image(5), hooks={2: lambda: run.pixel_reset(3)})
-    run.register_op(REG_READ, CONTROL, 0x13C, 0xFFFFFFFF)
-    run.frame(image(6))
-
-    # a cleared OVERFLOW stays cleared through a pixel-domain reset
-    run.write_control(0x1FF)
-    run.frame(images.flat(6, 2000), hooks={1: run.tready_stall})
-    run.frame(images.flat(6, 2100), hooks={4: normal_tready})
-    run.frame(image(7))
-    run.check_status(overflow=True)
-    run.clear_status(0x1)
-    run.check_status(overflow=False)
-    run.frame(image(8), hooks={(3, 130): lambda: run.pixel_reset(10)})
-    run.at_register()
-    run.register_op(REG_IDLE, argument=40)
-    run.register_op(REG_STATUS, STATUS, 0)
-    run.frame(image(9))
-
-    # a clear of OVERFLOW while rows keep being dropped
-    def clear_in_stall():
-        run.at_register()
-        run.write(STATUS, 0x1)
-
-    run.frame(images.flat(6, 2200), hooks={1: run.tready_stall})
-    run.frame(images.flat(6, 2300), hooks={1: clear_in_stall})
-    run.frame(images.flat(6, 2400), hooks={1: normal_tready})
-    run.frame(image(10))
-    run.check_status(overflow=True)
-
     # register-domain resets alone: the held read waits for the reset's end, the next read
     # starts in the first cycle after it, and the pixel side takes the reset CONTROL
     run.write_control(0x0A5)
@@ -733,6 +720,46 @@ def run_resets():
     run.frame(image(14), hooks={3: lambda: run.register_reset(3, variant=2, address=CONTROL,
                                                               wanted=CONTROL_RESET)})
     run.frame(image(15))
+
+    # a clear of OVERFLOW while rows keep being dropped
+    def clear_in_stall():
+        run.at_register()
+        run.write(STATUS, 0x1)
+
+    run.frame(images.flat(6, 2200), hooks={1: run.tready_stall})
+    run.frame(images.flat(6, 2300), hooks={1: clear_in_stall})
+    run.frame(images.flat(6, 2400), hooks={1: normal_tready})
+    run.frame(image(10))
+    run.check_status(overflow=True)
+    run.clear_status(0x1)
+
+    # pixel-domain resets alone, after an even and after an odd number of CONTROL writes
+    run.write_control(0x155)
+    run.write_control(0x0F3, back_to_back=True)
+    run.frame(image(0))
+    run.frame(image(1), hooks={(4, 77): lambda: run.pixel_reset(24, optional=images.microscopy(2, 1150))})
+    run.register_op(REG_READ, CONTROL, 0x0F3, 0xFFFFFFFF)
+    run.frame(image(2))
+    run.write_control(0x13C)
+    run.frame(image(4))
+    run.frame(image(5), hooks={2: lambda: run.pixel_reset(3, optional=images.microscopy(1, 1151), delay=24)})
+    run.register_op(REG_READ, CONTROL, 0x13C, 0xFFFFFFFF)
+    run.frame(image(6))
+
+    # a cleared OVERFLOW stays cleared through a pixel-domain reset
+    run.write_control(0x1FF)
+    run.frame(images.flat(6, 2000), hooks={1: run.tready_stall})
+    run.frame(images.flat(6, 2100), hooks={4: normal_tready})
+    run.frame(image(7))
+    run.check_status(overflow=True)
+    run.clear_status(0x1)
+    run.check_status(overflow=False)
+    run.frame(image(8), hooks={(3, 130): lambda: run.pixel_reset(10, optional=images.microscopy(1, 1152),
+                                                                 delay=40)})
+    run.at_register()
+    run.register_op(REG_IDLE, argument=40)
+    run.register_op(REG_STATUS, STATUS, 0)
+    run.frame(image(9))
     run.check_status(overflow=False)
     run.finish()
     return run
@@ -742,7 +769,7 @@ def run_test_mode():
     run = Run("test_mode", seed=22, reg_phase_ps=6173, test_mode=True)
     run.register_op(REG_READ, CONTROL, CONTROL_RESET, 0xFFFFFFFF)
     run.frame(images.microscopy(4, 1200))
-    run.frame(images.noise(2, 1201), hooks={1: lambda: run.pixel_reset(5)})
+    run.frame(images.noise(2, 1201), hooks={1: lambda: run.pixel_reset(5, optional=images.microscopy(2, 1250), delay=20)})
     run.frame(images.microscopy(4, 1202), hooks={2: lambda: run.register_reset(4, variant=1, address=CONTROL,
                                                                                wanted=CONTROL_RESET)})
     run.write_control(0x0F0)
