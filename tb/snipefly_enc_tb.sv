@@ -180,6 +180,9 @@ module snipefly_enc_tb;
     int history_lows = 0;
     int stall_run = 0;
     int longest_stall = 0;
+    int transfer_run = 0;
+    int longest_transfers = 0;
+    int transfers = 0;
     bit stalled_before = 1'b0;
     logic [127:0] held_tdata;
     logic [15:0] held_tkeep;
@@ -738,6 +741,11 @@ module snipefly_enc_tb;
             end
             if (axis_tvalid && ready) begin
                 capture_beat();
+                transfers++;
+            end
+            transfer_run = axis_tvalid && ready ? transfer_run + 1 : 0;
+            if (transfer_run > longest_transfers) begin
+                longest_transfers = transfer_run;
             end
             stalled_before = axis_tvalid && !ready;
             held_tdata = axis_tdata;
@@ -1017,6 +1025,8 @@ module snipefly_enc_tb;
         $display("%s: %0d packets checked, %0d exact, %0d raw after a drop, %0d dropped, %0d late drops, longest stall %0d cycles",
                  test_name, packets_checked, packets_exact, packets_raw_checked, packets_dropped, late_drops,
                  longest_stall);
+        $display("%s: %0d beats in %0d cycles, at most %0d in consecutive cycles", test_name, transfers, pix_cycle,
+                 longest_transfers);
         $display("FIGURE cycles %0d", pix_cycle);
         if (test_name == "workload") begin
             $display("FIGURE pixels_per_cycle %0.4f", real'(rows_delivered) * 128.0 / real'(beats_driven));
