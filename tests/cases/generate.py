@@ -428,9 +428,12 @@ def trained_statistics(frame):
     return result
 
 
-def counted_rows(seed, totals, statistics, level=1000):
+def counted_rows(seed, totals, statistics, level=3000):
     """A zero row, then two coded rows per stripe sized so that the stripe's payload words
-    over the frame add up to totals[stripe], starting from each stripe's statistics."""
+    over the frame add up to totals[stripe], starting from each stripe's statistics.
+
+    Below the zero row only a pixel whose west neighbour is 0 falls in context 0, so the
+    first pixel is 1 and no other is 0, which leaves context 0 coding zeros in one bit."""
     rng = random.Random(seed)
     frame = images.flat(3, level)
     frame[0] = [0] * SLICE_COLUMNS
@@ -449,13 +452,16 @@ def counted_rows(seed, totals, statistics, level=1000):
                 wanted = (totals[stripe] - words) // (3 - row)
                 spread = 20.0
                 for _ in range(2000):
-                    pixels = [images.clip(level + rng.gauss(0, spread)) for _ in range(STRIPE_COLUMNS)]
+                    pixels = [max(1, images.clip(level + rng.gauss(0, spread))) for _ in range(STRIPE_COLUMNS)]
+                    if row == 1:
+                        pixels[0] = 1
                     trial = images.stats_copy(stats)
                     result = code_row(pixels, above, above_errors, trial, PREDICTORS)
                     got = 33 if result.overflow_column is not None else (result.bits + 63) // 64
-                    if got == wanted:
+                    if got == wanted and trial.A[0] <= trial.N[0]:
                         break
-                    spread *= 1.03 if got < wanted else 1 / 1.03
+                    if got != wanted:
+                        spread *= 1.03 if got < wanted else 1 / 1.03
                 else:
                     raise RuntimeError("no row of %d words for stripe %d" % (wanted, stripe))
                 stats = trial
@@ -507,7 +513,7 @@ def run_overflow():
     # pixels, and the stall ends at one of several beats of that row.
     training = images.flat(4, 0)
     statistics = trained_statistics(training)
-    for attempt, (base, resume) in enumerate(((59, 64), (58, 96), (60, 48))):
+    for attempt, (base, resume) in enumerate(((59, 64), (58, 96), (57, 48))):
         run.drain()
         run.write_control(0x000)
         run.frame(images.flat(1, 0))
