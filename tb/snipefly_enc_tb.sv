@@ -380,7 +380,7 @@ module snipefly_enc_tb;
         return 1'b1;
     endfunction
 
-    // The first packet after a pixel-domain reset shows whether the frame start sent shortly
+    // the first packet after a pixel-domain reset shows whether the frame start sent shortly
     // after it was accepted (and must be coded exactly) or ignored.
     function automatic void choose_outcome(int stripe);
         int list;
@@ -556,7 +556,7 @@ module snipefly_enc_tb;
             return;
         end
 
-        // A frame start after a drop begins a new epoch, unless the drop was of the row just
+        // a frame start after a drop begins a new epoch, unless the drop was of the row just
         // before it and so may have been found after that frame started.
         if (tainted[stripe] && !header[25]) begin
             if (row == 0 && main_header[25]) begin

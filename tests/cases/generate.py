@@ -50,7 +50,7 @@ CONTROL = 0x0000
 STATUS = 0x0004
 CONTROL_RESET = 0x1FF
 
-# Neither latency is numbered in the interface description, so both are taken well above the
+# neither latency is numbered in the interface description, so both are taken well above the
 # handshake lengths: a CONTROL copy is given 600 clk_pix cycles after its write is acknowledged,
 # and a frame start 1,000 cycles after a pixel-domain reset ends.
 CONTROL_MARGIN = 600
@@ -494,7 +494,7 @@ def run_overflow():
     run.check_status(overflow=True)
     run.clear_status()
 
-    # Stalls that end just after a frame's last row, so that some drops of a last row are
+    # stalls that end just after a frame's last row, so that some drops of a last row are
     # found after the next frame has started. The next frame carries the statistics over.
     for attempt, (stall, end) in enumerate(((2, 0), (4, 96))):
         run.frame(images.microscopy(6, 410 + attempt),
@@ -505,12 +505,9 @@ def run_overflow():
     run.check_status(overflow=True)
     run.clear_status()
 
-    # A stall from a frame's start fills each FIFO region with the frame's words, about 64 in
-    # all, so that in some stripe only the last word of the last row finds no room, after the
-    # next frame (carrying the statistics over) has started. The stripes are disabled for one
-    # frame, so that a frame of zero rows starts an epoch and trains context 0 to code a zero
-    # in one bit. The next frame then opens with a zero row, whose first word comes after 64
-    # pixels, and the stall ends at one of several beats of that row.
+    # a stall from a frame's start fills each FIFO region with about 64 words, so that in some
+    # stripe only the last words of the last row find no room, after the next frame has started;
+    # that frame opens with a zero row whose first word comes late, and the stall ends inside it
     training = images.flat(4, 0)
     statistics = trained_statistics(training)
     for attempt, (base, resume) in enumerate(((59, 64), (58, 96), (57, 48))):
