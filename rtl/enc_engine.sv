@@ -108,6 +108,8 @@ module enc_engine #(
     logic [16:0] pack_code;
     logic [6:0]  pack_address;
     logic        pack_last;
+    logic        pack_word;
+    logic        pack_flush;
     logic [1:0]  pack_tag;
 
     logic        write_valid;
@@ -413,6 +415,8 @@ module enc_engine #(
         .pack_code         (pack_code),
         .pack_address      (pack_address),
         .pack_last         (pack_last),
+        .pack_word         (pack_word),
+        .pack_flush        (pack_flush),
         .pack_tag          (pack_tag),
         .write_valid       (write_valid),
         .write_stripe      (write_stripe),
@@ -454,6 +458,8 @@ module enc_engine #(
         .pack_code     (pack_code),
         .pack_address  (pack_address),
         .pack_last     (pack_last),
+        .pack_word     (pack_word),
+        .pack_flush    (pack_flush),
         .pack_tag      (pack_tag),
         .word_valid    (word_valid),
         .word_data     (word_data),

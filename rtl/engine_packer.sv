@@ -9,6 +9,8 @@ module engine_packer (
     input  logic [16:0] pack_code,
     input  logic [6:0]  pack_address,
     input  logic        pack_last,
+    input  logic        pack_word,
+    input  logic        pack_flush,
     input  logic [1:0]  pack_tag,
 
     output logic        word_valid,
@@ -51,8 +53,9 @@ module engine_packer (
     assign remainder = complete ? low_word : high_word;
     assign tail = pack_last && finish[5:0] != 6'd0;
 
-    // the first port takes the finished word, or the flushed last word of a row when no word finished
-    assign fresh = pack_valid && (complete || tail);
+    // the first port takes the finished word, or the flushed last word of a row when no word finished; the
+    // decision stage has worked out both from the bit count
+    assign fresh = pack_valid && pack_word;
     assign fresh_data = complete ? high_word : remainder;
     assign fresh_seal = pack_last && !(complete && tail);
 
@@ -64,7 +67,7 @@ module engine_packer (
     assign word_stripe = pack_stripe;
 
     // the second port takes the flushed last word after a finished one
-    assign flush_valid = pack_valid && complete && tail;
+    assign flush_valid = pack_valid && pack_flush;
     assign flush_data = remainder;
     assign flush_address = pack_address + 7'd1;
 

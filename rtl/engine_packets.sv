@@ -43,6 +43,8 @@ module engine_packets (
     output logic [16:0] pack_code,
     output logic [6:0]  pack_address,
     output logic        pack_last,
+    output logic        pack_word,
+    output logic        pack_flush,
     output logic [1:0]  pack_tag,
 
     output logic        write_valid,
@@ -172,28 +174,36 @@ module engine_packets (
 
     logic [6:0]  read_pointers [2];
     logic        last_22;
+    logic [1:0]  row_begins;
     logic [1:0]  park_stripe;
 
     logic [11:0] count_21;
-    logic [11:0] finish_21;
+    logic [6:0]  low_21;
+    logic [5:0]  words_21;
+    logic        partial_21;
     logic        last_21;
     logic [11:0] finish_22;
     logic        beyond_22;
     logic        pushes_22;
+    logic        spans_22;
     logic [6:0]  high_offset_22;
     logic [5:0]  words_22;
 
-    // stage 21: the stripe's bit count is never updated in the cycle its next pixel is here
+    // stage 21: the stripe's bit count is never updated in the cycle its next pixel is here. A code is at most
+    // 64 bits, so it moves the word count by one at most.
     assign count_21 = row_first_21 ? 12'd0 : count[stripe_21];
-    assign finish_21 = count_21 + 12'(length_21);
+    assign low_21 = {1'b0, count_21[5:0]} + length_21;
+    assign words_21 = count_21[11:6] + 6'(low_21[6]);
+    assign partial_21 = low_21[5:0] != 6'd0;
     assign last_21 = column_21 == 7'd127;
 
     always_ff @(posedge pipeline_clk) begin
-        finish_22 <= finish_21;
-        beyond_22 <= finish_21 > 12'd2048;
-        pushes_22 <= finish_21[11:6] != count_21[11:6] || (last_21 && finish_21[5:0] != 6'd0);
-        high_offset_22 <= last_21 ? 7'((finish_21 - 12'd1) >> 6) : 7'(count_21[11:6]);
-        words_22 <= 6'((finish_21 + 12'd63) >> 6);
+        finish_22 <= {words_21, low_21[5:0]};
+        beyond_22 <= words_21 > 6'd32 || (words_21 == 6'd32 && partial_21);
+        spans_22 <= low_21[6];
+        pushes_22 <= low_21[6] || (last_21 && partial_21);
+        high_offset_22 <= 7'(last_21 && !partial_21 ? words_21 - 6'd1 : last_21 ? words_21 : count_21[11:6]);
+        words_22 <= words_21 + 6'(partial_21);
     end
 
     assign read_pointers[0] = read_pointer0;
@@ -306,7 +316,7 @@ module engine_packets (
             end
 
             // row numbers are taken at the row's first beat
-            if (feed_valid && feed_row_first && feed_stripe == 1'(s) && ring_count[s] != 3'd4) begin
+            if (row_begins[s] && ring_count[s] != 3'd4) begin
                 ring_push_n[s] = ring_push[s] + 2'd1;
             end
 
@@ -567,11 +577,21 @@ module engine_packets (
         end
     end
 
+    // a row's first beat, registered; the row and frame numbers hold until the next row's first beat
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            row_begins <= '0;
+        end else begin
+            row_begins[0] <= feed_valid && feed_row_first && !feed_stripe;
+            row_begins[1] <= feed_valid && feed_row_first && feed_stripe;
+        end
+    end
+
     // row numbers, written once at the row's first beat
     for (genvar s = 0; s < 2; s++) begin : g_numbers
         for (genvar i = 0; i < 4; i++) begin : g_entry
             always_ff @(posedge clk) begin
-                if (feed_valid && feed_row_first && feed_stripe == 1'(s) && ring_push[s] == 2'(i) && ring_count[s] != 3'd4) begin
+                if (row_begins[s] && ring_push[s] == 2'(i) && ring_count[s] != 3'd4) begin
                     ring_frame[s][i] <= frame_number;
                     ring_row[s][i] <= row_number;
                 end
@@ -618,6 +638,8 @@ module engine_packets (
         pack_code <= code_22;
         pack_address <= pack_address_n;
         pack_last <= pack_last_n;
+        pack_word <= pack_n && pushes_22;
+        pack_flush <= pack_last_n && spans_22 && finish_22[5:0] != 6'd0;
         pack_tag <= tags_n[stripe_22];
         write_stripe <= stripe_22;
         write_column <= column_22;
@@ -652,7 +674,7 @@ module engine_packets (
 `ifndef SYNTHESIS
     for (genvar s = 0; s < 2; s++) begin : g_check
         ring_room : assert property (@(posedge clk) disable iff (reset)
-            !(feed_valid && feed_row_first && feed_stripe == 1'(s) && ring_count[s] == 3'd4));
+            !(row_begins[s] && ring_count[s] == 3'd4));
         credit_range : assert property (@(posedge clk) disable iff (reset) credits[s] <= 3'd4);
         row_entry : assert property (@(posedge clk) disable iff (reset)
             (valid_22 && stripe_22 == 1'(s) && row_first_22) |-> ring_next[s] != ring_push[s] || ring_count[s] == 3'd4);
