@@ -477,7 +477,6 @@ module enc_engine #(
         engine_replay u_replay (
             .clk           (clk),
             .reset         (reset),
-            .scan_en       (scan_en),
             .start_valid   (start_valid && start_stripe == 1'(s)),
             .start_base    (start_base),
             .start_tag     (start_tag),

@@ -202,7 +202,7 @@ module engine_packets (
         beyond_22 <= words_21 > 6'd32 || (words_21 == 6'd32 && partial_21);
         spans_22 <= low_21[6];
         pushes_22 <= low_21[6] || (last_21 && partial_21);
-        high_offset_22 <= 7'(last_21 && !partial_21 ? words_21 - 6'd1 : last_21 ? words_21 : count_21[11:6]);
+        high_offset_22 <= {1'b0, last_21 && !partial_21 ? words_21 - 6'd1 : last_21 ? words_21 : count_21[11:6]};
         words_22 <= words_21 + 6'(partial_21);
     end
 
@@ -216,7 +216,6 @@ module engine_packets (
         logic        held;
         logic        credit_ok;
         logic        over;
-        logic        pushes;
         logic        full;
         logic        reserve_ok;
         logic [1:0]  row_mode;
@@ -224,7 +223,6 @@ module engine_packets (
         logic [6:0]  row_start;
         logic [1:0]  index;
         logic [11:0] finish;
-        logic [6:0]  high;
         logic [5:0]  words;
         logic [1:0]  ready;
         logic [1:0]  pick;
@@ -358,7 +356,6 @@ module engine_packets (
 
             finish = finish_22;
             over = over_22;
-            pushes = pushes_22;
             full = full_22;
             reserve_ok = reserve_ok_22;
             words = words_22;

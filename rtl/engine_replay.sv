@@ -1,7 +1,6 @@
 module engine_replay (
     input  logic        clk,
     input  logic        reset,
-    input  logic        scan_en,
 
     input  logic        start_valid,
     input  logic [6:0]  start_base,
@@ -77,7 +76,7 @@ module engine_replay (
     // the row being written: its tag and how many of its columns hold the new pixel
     always_ff @(posedge clk) begin
         if (reset) begin
-            write_tag <= 1'b0;
+            write_tag <= 2'd0;
             written <= 8'd0;
         end else if (pixel_write) begin
             write_tag <= pixel_tag;

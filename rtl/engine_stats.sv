@@ -84,7 +84,7 @@ module engine_stats (
     logic         stripe_19;
     logic [15:0]  value_19;
     logic [15:0]  prediction_19;
-    logic [16:0]  difference_19;
+    logic [15:0]  difference_19;
     logic [6:0]   context_19;
     logic [6:0]   column_19;
     logic         row_first_19;
@@ -116,10 +116,6 @@ module engine_stats (
     logic [6:0]   update_context;
     logic [1:0]   update_epoch;
     stats_t       update;
-    logic         late_valid;
-    logic         late_stripe;
-    logic [6:0]   late_context;
-    logic [1:0]   late_epoch;
     stats_t       late;
 
     // stage 17: epoch, valid bit and the read issued ahead of the loop
@@ -150,7 +146,6 @@ module engine_stats (
             valid_21 <= 1'b0;
             abort_21 <= 1'b0;
             update_valid <= 1'b0;
-            late_valid <= 1'b0;
         end else begin
             valid_18 <= valid_17;
             abort_18 <= abort_17;
@@ -161,7 +156,6 @@ module engine_stats (
             valid_21 <= valid_20;
             abort_21 <= abort_20;
             update_valid <= valid_20;
-            late_valid <= update_valid;
         end
     end
 
@@ -198,7 +192,7 @@ module engine_stats (
         stripe_19 <= stripe_18;
         value_19 <= value_18;
         prediction_19 <= prediction_18;
-        difference_19 <= {1'b0, value_18} - {1'b0, prediction_18};
+        difference_19 <= value_18 - prediction_18;
         context_19 <= context_18;
         column_19 <= column_18;
         row_first_19 <= row_first_18;
@@ -218,7 +212,7 @@ module engine_stats (
         end else if (corrected_19[16]) begin
             error_19 = value_19 + 16'd1;
         end else begin
-            error_19 = difference_19[15:0] - {{8{selected_19.c[7]}}, selected_19.c};
+            error_19 = difference_19 - {{8{selected_19.c[7]}}, selected_19.c};
         end
     end
 
@@ -254,9 +248,6 @@ module engine_stats (
         update_context <= context_20;
         update_epoch <= epoch_20;
         update <= next_20;
-        late_stripe <= update_stripe;
-        late_context <= update_context;
-        late_epoch <= update_epoch;
         late <= update;
         stripe_21 <= stripe_20;
         value_21 <= value_20;

@@ -61,7 +61,6 @@ module engine_write_queue #(
     logic [DEPTH-1:0]        candidates;
     logic [DEPTH-1:0]        select;
     logic                    found;
-    logic [INDEX_BITS-1:0]   position;
     logic [DEPTH-1:0]        remaining;
     logic [DEPTH-1:0]        later;
     logic [DEPTH-1:0]        first;
@@ -143,12 +142,8 @@ module engine_write_queue #(
         candidates = (eligible & upper) != '0 ? eligible & upper : eligible;
         select = candidates & (~candidates + DEPTH'(1));
         found = eligible != '0;
-        position = '0;
         chosen = '0;
         for (int i = 0; i < DEPTH; i++) begin
-            if (select[i]) begin
-                position = INDEX_BITS'(i);
-            end
             chosen = entry_t'(chosen | (entries[i] & {$bits(entry_t){select[i]}}));
         end
         // the head moves up to the first entry still live after this write
