@@ -40,7 +40,7 @@ port                   dir    width   clock      edge  function
 Pixel input
 -----------
 
-A row is 256 beats. Beat t of a row carries in lane e the pixel of column t/2 (integer division) of stripe 2e + (t mod 2). ``pix_frame_start`` marks beat 0 of a frame and ``pix_row_start`` beat 0 of every row, the first row of a frame included. Both are read only when ``pix_valid`` is high. The bus has no ready signal, and ``pix_valid`` may drop between any two beats for any number of cycles.
+A row is 256 beats. Beat t of a row carries in lane e the pixel of column t/2 (integer division) of stripe 2e + (t mod 2). ``pix_frame_start`` marks beat 0 of a frame and ``pix_row_start`` beat 0 of every row, the first row of a frame included. Both are read only when ``pix_valid`` is high, and a beat with ``pix_frame_start`` starts a row whether or not ``pix_row_start`` is set. The bus has no ready signal, and ``pix_valid`` may drop between any two beats for any number of cycles.
 
 A frame has any number of rows up to 4,096. The row number in packet headers counts rows from 0 at each frame start and wraps at 4,096.
 
@@ -48,6 +48,8 @@ Framing errors
 ~~~~~~~~~~~~~~
 
 A beat with ``pix_row_start`` that is not beat 0 of a row (the row in progress is short), or a beat 256 of a row without ``pix_row_start`` (the row is long), is a framing error. The slice then closes the stripe rows in progress as dropped packets, sets FRAMING_ERROR, and discards input until the next frame start. A stripe row is in progress when it has received at least one but fewer than 128 of its pixels, so a row cut at beat 255 is complete in the even stripes and dropped in the odd ones, and a row cut after beat 0 is dropped in the even stripes only. A beat that shows a framing error and carries ``pix_frame_start`` is accepted as beat 0 of a new frame. A beat with ``pix_row_start`` but no ``pix_frame_start`` while input is being discarded is ignored, as is every beat before the first frame start after a reset.
+
+The abort of the cut row takes one cycle of the pixel feed, which the distributor borrows by holding the new frame's first beat for one cycle. The borrowed cycle is returned at the next cycle with ``pix_valid`` low. A second frame start that cuts a row before that cycle has come is treated as a plain framing error: the beat is discarded and the slice waits for the next frame start.
 
 Output packets
 --------------
@@ -77,6 +79,15 @@ Backpressure
 
 ``axis_tready`` may be low at any time. A stripe row is dropped when its FIFO region is full. With every row raw, rows are never dropped while ``axis_tready`` is low for at most 120 cycles in every 256 and never for more than the longest continuous stall given below.
 
+Resets
+------
+
+Each reset is asserted asynchronously and released through its own two-stage synchronizer. ``test_mode`` makes both synchronizers pass their reset input straight through.
+
+Pixel domain. The pixel logic leaves reset at the third rising edge of ``clk_pix`` after ``rst_pix_n`` rises. It then asks the register domain for a fresh copy of CONTROL and accepts no frame start until that copy has arrived. With ``clk_reg`` running and the register domain out of reset, the copy arrives within 3 ``clk_reg`` plus 6 ``clk_pix`` periods (34 ``clk_pix`` cycles at the nominal clocks), and never before the fifth edge. While the register domain is in reset, the copy follows the end of that reset. A pixel-domain reset alone empties the FIFOs, ends a packet in flight without ``axis_tlast``, holds ``axis_tvalid`` low, and leaves the registers as they are.
+
+Register domain. ``reg_ack`` stays low while the register domain is in reset, and a request held across the end of the reset is acknowledged after the third ``clk_reg`` edge from ``rst_reg_n`` rising. A register-domain reset alone returns CONTROL and STATUS to their reset values. The register side then sends a fresh copy of CONTROL, which the pixel domain applies at its next frame start. A status event that the pixel domain found before or during the register reset, and that had not yet reached STATUS, is reported after the reset ends.
+
 Register port
 -------------
 
@@ -92,3 +103,13 @@ address    register    field                       reset     function
 =========  ==========  ==========================  ========  =============================================
 
 Bits not listed read 0.
+
+``reg_ack`` is high in the cycle after ``reg_req`` is first high, and never in two cycles in a row.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+* A CONTROL write applies to every frame start whose beat reaches the pins at least 6 ``clk_reg`` plus 10 ``clk_pix`` periods (about 71 ns at the nominal clocks) after the ``clk_reg`` edge that acknowledged the write. A frame start closer to the write than that uses either the old or the new value. A write made while an earlier copy is still crossing is followed by one more copy, so the newest value always arrives.
+* A write of 1 to a STATUS bit in the same ``clk_reg`` cycle as a new event for that bit leaves the bit set.
+* Events that come closer together than one crossing of the status handshake merge into one.
+* Packets of different stripes interleave on the output beat by beat in round-robin order among the lanes that have a beat ready. Their relative order is free, and only the order within one stripe is defined.
