@@ -26,6 +26,8 @@ module enc_engine #(
     output logic        desc_raw,
     output logic        desc_epoch,
     output logic        desc_dropped,
+    output logic [6:0]  commit_pointer0,
+    output logic [6:0]  commit_pointer1,
     input  logic [6:0]  read_pointer0,
     input  logic [6:0]  read_pointer1,
     input  logic [1:0]  desc_release,
@@ -122,7 +124,6 @@ module enc_engine #(
     logic        start_stripe;
     logic [6:0]  start_base;
     logic [1:0]  start_tag;
-    logic [1:0]  start_index;
     logic        start_written;
     logic [1:0]  cancel;
     logic [1:0]  purge_code;
@@ -150,11 +151,10 @@ module enc_engine #(
     logic [6:0]  replay_address [2];
     logic [1:0]  replay_tag [2];
     logic [1:0]  replay_seal;
-    logic [1:0]  replay_index [2];
     logic [1:0]  replay_taken;
     logic        replay_turn;
     logic        replay_pick;
-    logic [1:0]  replay_seal_push;
+    logic [1:0]  replay_opened;
 
     logic [1:0]  push_valid;
     logic [1:0]  push_stripe;
@@ -166,7 +166,6 @@ module enc_engine #(
 
     logic        sealed_valid;
     logic        sealed_stripe;
-    logic        sealed_replay;
 
     // front end: predictors, blend and context
     engine_front #(
@@ -404,9 +403,7 @@ module enc_engine #(
         .desc_release      (releases),
         .sealed_valid      (sealed_valid),
         .sealed_stripe     (sealed_stripe),
-        .sealed_replay     (sealed_replay),
-        .replay_seal_push  (replay_seal_push),
-        .replay_seal_index ({replay_index[1], replay_index[0]}),
+        .replay_opened     (replay_opened),
         .force_drop        (force_drop),
         .pack_valid        (pack_valid),
         .pack_stripe       (pack_stripe),
@@ -427,7 +424,6 @@ module enc_engine #(
         .start_stripe      (start_stripe),
         .start_base        (start_base),
         .start_tag         (start_tag),
-        .start_index       (start_index),
         .start_written     (start_written),
         .cancel            (cancel),
         .purge_code        (purge_code),
@@ -480,7 +476,6 @@ module enc_engine #(
             .start_valid   (start_valid && start_stripe == 1'(s)),
             .start_base    (start_base),
             .start_tag     (start_tag),
-            .start_index   (start_index),
             .start_written (start_written),
             .cancel        (cancel[s]),
             .cancel_tag    (purge_tag[s]),
@@ -498,11 +493,8 @@ module enc_engine #(
             .word_address  (replay_address[s]),
             .word_tag      (replay_tag[s]),
             .word_seal     (replay_seal[s]),
-            .word_index    (replay_index[s]),
             .word_taken    (replay_taken[s])
         );
-
-        assign replay_seal_push[s] = replay_taken[s] && replay_seal[s];
     end
 
     // write queue ports: code words on the first, the flushed last word or a replay word on the second
@@ -537,28 +529,34 @@ module enc_engine #(
     engine_write_queue #(
         .DEPTH (QUEUE_DEPTH)
     ) u_write_queue (
-        .clk           (clk),
-        .reset         (reset),
-        .scan_en       (scan_en),
-        .push_valid    (push_valid),
-        .push_data     (push_data),
-        .push_stripe   (push_stripe),
-        .push_address  (push_address),
-        .push_replay   (push_replay),
-        .push_tag      (push_tag),
-        .push_seal     (push_seal),
-        .purge_code    (purge_code),
-        .purge_replay  (purge_replay),
-        .purge_tag     (purge_tag),
-        .read_pointer0 (read_pointers[0]),
-        .read_pointer1 (read_pointers[1]),
-        .force_drop    (force_drop),
-        .fifo_write    (fifo_write),
-        .fifo_address  (fifo_address),
-        .fifo_data     (fifo_data),
-        .sealed_valid  (sealed_valid),
-        .sealed_stripe (sealed_stripe),
-        .sealed_replay (sealed_replay)
+        .clk             (clk),
+        .reset           (reset),
+        .scan_en         (scan_en),
+        .push_valid      (push_valid),
+        .push_data       (push_data),
+        .push_stripe     (push_stripe),
+        .push_address    (push_address),
+        .push_replay     (push_replay),
+        .push_tag        (push_tag),
+        .push_seal       (push_seal),
+        .purge_code      (purge_code),
+        .purge_replay    (purge_replay),
+        .purge_tag       (purge_tag),
+        .read_pointer0   (read_pointers[0]),
+        .read_pointer1   (read_pointers[1]),
+        .force_drop      (force_drop),
+        .start_valid     (start_valid),
+        .start_stripe    (start_stripe),
+        .start_base      (start_base),
+        .cancel          (cancel),
+        .replay_opened   (replay_opened),
+        .fifo_write      (fifo_write),
+        .fifo_address    (fifo_address),
+        .fifo_data       (fifo_data),
+        .sealed_valid    (sealed_valid),
+        .sealed_stripe   (sealed_stripe),
+        .commit_pointer0 (commit_pointer0),
+        .commit_pointer1 (commit_pointer1)
     );
 
 `ifndef SYNTHESIS

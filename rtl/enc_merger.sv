@@ -13,6 +13,8 @@ module enc_merger (
     input  logic [3:0]       desc_raw,
     input  logic [3:0]       desc_epoch,
     input  logic [3:0]       desc_dropped,
+    input  logic [3:0][6:0]  commit_pointer0,
+    input  logic [3:0][6:0]  commit_pointer1,
     output logic [3:0][6:0]  read_pointer0,
     output logic [3:0][6:0]  read_pointer1,
     output logic [3:0][1:0]  desc_release,
@@ -30,6 +32,7 @@ module enc_merger (
     logic [3:0]        descriptor_valid;
     logic [3:0]        descriptor_stripe;
     logic [3:0][36:0]  descriptor;
+    logic [7:0][6:0]   commit;
 
     logic [3:0]        read_enable;
     logic [3:0][6:0]   read_address;
@@ -55,9 +58,14 @@ module enc_merger (
         if (reset) begin
             write_enable     <= 4'h0;
             descriptor_valid <= 4'h0;
+            commit           <= '0;
         end else begin
             write_enable     <= fifo_write;
             descriptor_valid <= desc_valid;
+            for (int e = 0; e < 4; e++) begin
+                commit[2 * e]     <= commit_pointer0[e];
+                commit[2 * e + 1] <= commit_pointer1[e];
+            end
         end
     end
 
@@ -149,6 +157,7 @@ module enc_merger (
                 .read_grant      (read_grant[2 * e + s]),
                 .read_last       (read_last[2 * e + s]),
                 .read_pointer    (read_pointer[2 * e + s]),
+                .commit_pointer  (commit[2 * e + s]),
                 .arrive          (arrive[e][s]),
                 .arrive_last     (arrive_last[e]),
                 .arrive_data     (read_data[e]),

@@ -31,9 +31,7 @@ module engine_packets (
 
     input  logic        sealed_valid,
     input  logic        sealed_stripe,
-    input  logic        sealed_replay,
-    input  logic [1:0]  replay_seal_push,
-    input  logic [3:0]  replay_seal_index,
+    input  logic [1:0]  replay_opened,
     input  logic [1:0]  force_drop,
 
     output logic        pack_valid,
@@ -57,7 +55,6 @@ module engine_packets (
     output logic        start_stripe,
     output logic [6:0]  start_base,
     output logic [1:0]  start_tag,
-    output logic [1:0]  start_index,
     output logic        start_written,
     output logic [1:0]  cancel,
     output logic [1:0]  purge_code,
@@ -229,7 +226,6 @@ module engine_packets (
         logic        choose;
         logic        credit_back;
         logic        written_back;
-        logic [1:0]  written_index;
         entry_t      entry;
         logic [1:0]  park_now;
         logic [11:0] count_22;
@@ -306,12 +302,8 @@ module engine_packets (
                 end
             end
 
-            // a packet's last word has reached the FIFO
+            // a coded packet's last word has reached the FIFO
             written_back = sealed_valid && sealed_stripe == 1'(s);
-            written_index = sealed_replay ? seal_raw_index[s] : seal_code_index[s];
-            if (replay_seal_push[s]) begin
-                seal_raw_index_n[s] = replay_seal_index[2 * s +: 2];
-            end
 
             // row numbers are taken at the row's first beat
             if (row_begins[s] && ring_count[s] != 3'd4) begin
@@ -372,6 +364,7 @@ module engine_packets (
                         entry.closed = 1'b1;
                         entry.credit = 1'b1;
                         base_n[s] = start_22 + 7'd32;
+                        seal_raw_index_n[s] = index;
                         start_n_valid = 1'b1;
                         start_base_n = row_start;
                         start_written_n = column_22 != 7'd0;
@@ -463,7 +456,11 @@ module engine_packets (
                 if (credit_back && wait_index[s] == 2'(i)) begin
                     ring_n[s][i].credit = 1'b1;
                 end
-                if (written_back && written_index == 2'(i)) begin
+                if (written_back && seal_code_index[s] == 2'(i)) begin
+                    ring_n[s][i].written = 1'b1;
+                end
+                // a raw packet may leave once the commit pointer holds at its first word
+                if (replay_opened[s] && seal_raw_index[s] == 2'(i)) begin
                     ring_n[s][i].written = 1'b1;
                 end
             end
@@ -645,7 +642,6 @@ module engine_packets (
         start_stripe <= stripe_22;
         start_base <= start_base_n;
         start_tag <= tags_n[stripe_22];
-        start_index <= current_n[stripe_22];
         start_written <= start_written_n;
         drop_stripe <= stripe_22;
         drop_epoch <= row_epoch_n[stripe_22];
@@ -675,7 +671,14 @@ module engine_packets (
         credit_range : assert property (@(posedge clk) disable iff (reset) credits[s] <= 3'd4);
         row_entry : assert property (@(posedge clk) disable iff (reset)
             (valid_22 && stripe_22 == 1'(s) && row_first_22) |-> ring_next[s] != ring_push[s] || ring_count[s] == 3'd4);
+        // a raw row that a framing error closes has not sent its descriptor
+        raw_abort_queued : assert property (@(posedge clk) disable iff (reset)
+            abort_22 && in_row[s] && mode[s] == MODE_RAW |-> 3'(2'(current[s] - ring_head[s])) < ring_count[s]);
     end
+
+    // a raw descriptor leaves after the row's last pixel and after the commit pointer holds at its start
+    raw_issue : assert property (@(posedge clk) disable iff (reset)
+        issue_n && issue_entry_n.kind == KIND_RAW |-> issue_entry_n.done && issue_entry_n.written);
 `endif
 
 endmodule

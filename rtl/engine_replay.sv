@@ -5,7 +5,6 @@ module engine_replay (
     input  logic        start_valid,
     input  logic [6:0]  start_base,
     input  logic [1:0]  start_tag,
-    input  logic [1:0]  start_index,
     input  logic        start_written,
     input  logic        cancel,
     input  logic [1:0]  cancel_tag,
@@ -26,20 +25,17 @@ module engine_replay (
     output logic [6:0]  word_address,
     output logic [1:0]  word_tag,
     output logic        word_seal,
-    output logic [1:0]  word_index,
     input  logic        word_taken
 );
 
     logic        active;
     logic [6:0]  base;
     logic [1:0]  row_tag;
-    logic [1:0]  index;
     logic        started;
     logic [7:0]  column;
     logic        queued;
     logic [6:0]  queued_base;
     logic [1:0]  queued_tag;
-    logic [1:0]  queued_index;
     logic        queued_written;
 
     logic [1:0]  write_tag;
@@ -48,7 +44,6 @@ module engine_replay (
     logic        arriving;
     logic [1:0]  arriving_tag;
     logic [6:0]  arriving_base;
-    logic [1:0]  arriving_index;
     logic [1:0]  gathered;
     logic [1:0]  pending;
     logic [47:0] pixels;
@@ -60,7 +55,6 @@ module engine_replay (
     logic [7:0]  run_column;
     logic [1:0]  run_tag;
     logic [6:0]  run_base;
-    logic [1:0]  run_index;
     logic        run_started;
     logic        current_row;
     logic        next_row;
@@ -89,7 +83,6 @@ module engine_replay (
     assign run_column = active ? column : 8'd0;
     assign run_tag = active ? row_tag : start_tag;
     assign run_base = active ? base : start_base;
-    assign run_index = active ? index : start_index;
     assign run_started = active ? started : start_written;
 
     // a column is read after this row's pixel write and before the next row's
@@ -120,7 +113,6 @@ module engine_replay (
             started <= start_written || current_row;
             base <= start_base;
             row_tag <= start_tag;
-            index <= start_index;
         end else if (cancel_active || finish) begin
             active <= (queued && !cancel_queued) || start_valid;
             queued <= 1'b0;
@@ -128,7 +120,6 @@ module engine_replay (
             started <= queued ? queued_written : start_written;
             base <= queued ? queued_base : start_base;
             row_tag <= queued ? queued_tag : start_tag;
-            index <= queued ? queued_index : start_index;
         end else begin
             if (read_enable) begin
                 column <= column + 8'd1;
@@ -148,7 +139,6 @@ module engine_replay (
         if (start_valid) begin
             queued_base <= start_base;
             queued_tag <= start_tag;
-            queued_index <= start_index;
             queued_written <= start_written;
         end
     end
@@ -184,7 +174,6 @@ module engine_replay (
         if (read_enable) begin
             arriving_tag <= run_tag;
             arriving_base <= run_base;
-            arriving_index <= run_index;
         end
         if (keep) begin
             pixels <= {pixels[31:0], read_data[63:48]};
@@ -194,7 +183,6 @@ module engine_replay (
             word_address <= arriving_base + 7'(word);
             word_seal <= word == 5'd31;
             hold_tag <= arriving_tag;
-            word_index <= arriving_index;
         end
     end
 

@@ -21,12 +21,19 @@ module engine_write_queue #(
     input  logic [6:0]  read_pointer1,
     output logic [1:0]  force_drop,
 
+    input  logic        start_valid,
+    input  logic        start_stripe,
+    input  logic [6:0]  start_base,
+    input  logic [1:0]  cancel,
+    output logic [1:0]  replay_opened,
+
     output logic        fifo_write,
     output logic [6:0]  fifo_address,
     output logic [63:0] fifo_data,
     output logic        sealed_valid,
     output logic        sealed_stripe,
-    output logic        sealed_replay
+    output logic [6:0]  commit_pointer0,
+    output logic [6:0]  commit_pointer1
 );
 
     localparam int INDEX_BITS = $clog2(DEPTH);
@@ -69,6 +76,15 @@ module engine_write_queue #(
     logic [COUNT_BITS-1:0]   popped;
     logic [1:0]              pushes;
     entry_t                  chosen;
+
+    logic [6:0]              written_address;
+    logic                    written_replay;
+    logic                    written_seal;
+    logic [6:0]              frontier [2];
+    logic [6:0]              replay_next [2];
+    logic [1:0]              replay_open [2];
+    logic [1:0]              opened_early;
+    logic [6:0]              commit [2];
 
     function automatic logic [INDEX_BITS-1:0] advance(logic [INDEX_BITS-1:0] index, int step);
         int sum;
@@ -219,23 +235,92 @@ module engine_write_queue #(
         end
     end
 
-    // a packet's last word is announced with its write, so its descriptor follows two cycles later
+    // a coded packet's last word is announced with its write, so its descriptor follows two cycles later
     always_ff @(posedge clk) begin
         if (reset) begin
             sealed_valid <= 1'b0;
         end else begin
-            sealed_valid <= found && chosen.seal;
+            sealed_valid <= found && chosen.seal && !chosen.replay;
         end
     end
 
     always_ff @(posedge clk) begin
         sealed_stripe <= chosen.stripe;
-        sealed_replay <= chosen.replay;
+        written_address <= chosen.address;
+        written_replay <= chosen.replay;
+        written_seal <= chosen.seal;
     end
+
+    // commit pointers: the frontier follows the furthest word written, and an open replay holds the
+    // pointer at its next word. Both count from the registered write, so at the merger's entry
+    // registers the pointer passes a word two cycles after the word's write.
+    for (genvar s = 0; s < 2; s++) begin : g_commit
+        logic       mine;
+        logic       ahead;
+        logic       replay_mine;
+        logic       closing;
+        logic       starting;
+        logic [6:0] distance;
+
+        assign mine = fifo_write && sealed_stripe == 1'(s);
+        assign distance = written_address - frontier[s];
+        assign ahead = !distance[6];
+        assign replay_mine = mine && written_replay && replay_open[s] != 2'd0;
+        assign closing = replay_mine && written_seal;
+        assign starting = start_valid && start_stripe == 1'(s);
+
+        always_ff @(posedge clk) begin
+            if (reset) begin
+                frontier[s] <= '0;
+                replay_next[s] <= '0;
+                replay_open[s] <= '0;
+                opened_early[s] <= 1'b0;
+                replay_opened[s] <= 1'b0;
+                commit[s] <= '0;
+            end else begin
+                if (mine && ahead) begin
+                    frontier[s] <= written_address + 7'd1;
+                end
+
+                // a queued raw block starts where the open one ends, so only an idle replay takes the base
+                if (starting && replay_open[s] == 2'd0) begin
+                    replay_next[s] <= start_base;
+                end else if (replay_mine) begin
+                    replay_next[s] <= written_address + 7'd1;
+                end
+
+                // a cancel always closes the newest raw row
+                replay_open[s] <= replay_open[s] + 2'(starting) - 2'(closing) - 2'(cancel[s]);
+
+                // a raw descriptor may leave once the pointer has stepped back to its block
+                opened_early[s] <= starting;
+                replay_opened[s] <= opened_early[s];
+
+                commit[s] <= replay_open[s] != 2'd0 ? replay_next[s] : frontier[s];
+            end
+        end
+    end
+
+    assign commit_pointer0 = commit[0];
+    assign commit_pointer1 = commit[1];
 
 `ifndef SYNTHESIS
     queue_room : assert property (@(posedge clk) disable iff (reset)
         count - popped + COUNT_BITS'(pushes) <= COUNT_BITS'(DEPTH));
+
+    // at most two raw rows per stripe owe replay words, and only a cancelled row's last word comes late
+    for (genvar s = 0; s < 2; s++) begin : g_commit_check
+        open_range : assert property (@(posedge clk) disable iff (reset)
+            replay_open[s] <= 2'd2);
+        open_start : assert property (@(posedge clk) disable iff (reset)
+            start_valid && start_stripe == 1'(s) |-> replay_open[s] != 2'd2);
+        open_cancel : assert property (@(posedge clk) disable iff (reset)
+            cancel[s] |-> replay_open[s] != 2'd0);
+        replay_owed : assert property (@(posedge clk) disable iff (reset)
+            fifo_write && sealed_stripe == 1'(s) && written_replay |-> replay_open[s] != 2'd0 || $past(cancel[s]));
+        commit_window : assert property (@(posedge clk) disable iff (reset)
+            7'(frontier[s] - commit[s]) <= 7'd64);
+    end
 `endif
 
 endmodule

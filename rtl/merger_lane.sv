@@ -10,6 +10,7 @@ module merger_lane #(
     input  logic        read_grant,
     output logic        read_last,
     output logic [6:0]  read_pointer,
+    input  logic [6:0]  commit_pointer,
     input  logic        arrive,
     input  logic        arrive_last,
     input  logic [63:0] arrive_data,
@@ -37,6 +38,9 @@ module merger_lane #(
     logic        header_done;
     logic [5:0]  remaining;
     logic [1:0]  reserve;
+    logic        committed;
+    logic [6:0]  behind;
+    logic [6:0]  behind_next;
 
     logic        header_write;
     logic        header_last;
@@ -83,7 +87,7 @@ module merger_lane #(
     // fetch: the header is made here, the payload words are read from the FIFO
     assign header_write = !header_done && count != 3'd0 && reserve == 2'd0;
     assign header_last  = head_length == 6'd0;
-    assign read_want    = header_done && !reserve[1];
+    assign read_want    = header_done && !reserve[1] && committed;
     assign read_last    = remaining == 6'd1;
     assign issue        = header_write || read_grant;
     assign issue_last   = header_write ? header_last : read_last;
@@ -94,6 +98,11 @@ module merger_lane #(
 
     assign release_entry = finish;
 
+    // the word at the read pointer has been written when the commit pointer lies 1 to 64 words ahead;
+    // the flag is registered for the pointer after this cycle's grant, off the grant path
+    assign behind      = commit_pointer + ~read_pointer;
+    assign behind_next = commit_pointer + ~(read_pointer + 7'd1);
+
     always_ff @(posedge lane_clk) begin
         if (reset) begin
             write_index  <= 2'd0;
@@ -103,6 +112,7 @@ module merger_lane #(
             remaining    <= 6'd0;
             read_pointer <= 7'd0;
             reserve      <= 2'd0;
+            committed    <= 1'b0;
         end else begin
             if (push) begin
                 write_index <= write_index + 2'd1;
@@ -123,6 +133,7 @@ module merger_lane #(
             if (read_grant) begin
                 read_pointer <= read_pointer + 7'd1;
             end
+            committed <= read_grant ? !behind_next[6] : !behind[6];
 
             // a beat is taken only when both slots are reserved, so a take never meets an issue
             reserve <= beat_take ? 2'd0 : reserve + reserve_step;
@@ -179,6 +190,8 @@ module merger_lane #(
     take_ready : assert property (@(posedge clk) disable iff (reset) beat_take |-> beat_ready && !incoming && !issue);
     slot_free : assert property (@(posedge clk) disable iff (reset) incoming |-> !high_valid && !(low_valid && packet_end));
     lane_clocked : assert property (@(posedge clk) disable iff (reset) (arrive || beat_take) |-> reserve != 2'd0);
+    commit_ahead : assert property (@(posedge clk) disable iff (reset) 7'(commit_pointer - read_pointer) <= 7'd64);
+    read_committed : assert property (@(posedge clk) disable iff (reset) read_grant |-> 7'(commit_pointer - read_pointer) != 7'd0);
 `endif
 
 endmodule

@@ -57,6 +57,8 @@ module snipefly_enc #(
     logic [3:0]       desc_raw;
     logic [3:0]       desc_epoch;
     logic [3:0]       desc_dropped;
+    logic [3:0][6:0]  commit_pointer0;
+    logic [3:0][6:0]  commit_pointer1;
     logic [3:0][6:0]  read_pointer0;
     logic [3:0][6:0]  read_pointer1;
     logic [3:0][1:0]  desc_release;
@@ -144,6 +146,8 @@ module snipefly_enc #(
         .desc_raw         (desc_raw[0]),
         .desc_epoch       (desc_epoch[0]),
         .desc_dropped     (desc_dropped[0]),
+        .commit_pointer0  (commit_pointer0[0]),
+        .commit_pointer1  (commit_pointer1[0]),
         .read_pointer0    (read_pointer0[0]),
         .read_pointer1    (read_pointer1[0]),
         .desc_release     (desc_release[0]),
@@ -176,6 +180,8 @@ module snipefly_enc #(
         .desc_raw         (desc_raw[1]),
         .desc_epoch       (desc_epoch[1]),
         .desc_dropped     (desc_dropped[1]),
+        .commit_pointer0  (commit_pointer0[1]),
+        .commit_pointer1  (commit_pointer1[1]),
         .read_pointer0    (read_pointer0[1]),
         .read_pointer1    (read_pointer1[1]),
         .desc_release     (desc_release[1]),
@@ -208,6 +214,8 @@ module snipefly_enc #(
         .desc_raw         (desc_raw[2]),
         .desc_epoch       (desc_epoch[2]),
         .desc_dropped     (desc_dropped[2]),
+        .commit_pointer0  (commit_pointer0[2]),
+        .commit_pointer1  (commit_pointer1[2]),
         .read_pointer0    (read_pointer0[2]),
         .read_pointer1    (read_pointer1[2]),
         .desc_release     (desc_release[2]),
@@ -240,6 +248,8 @@ module snipefly_enc #(
         .desc_raw         (desc_raw[3]),
         .desc_epoch       (desc_epoch[3]),
         .desc_dropped     (desc_dropped[3]),
+        .commit_pointer0  (commit_pointer0[3]),
+        .commit_pointer1  (commit_pointer1[3]),
         .read_pointer0    (read_pointer0[3]),
         .read_pointer1    (read_pointer1[3]),
         .desc_release     (desc_release[3]),
@@ -247,29 +257,31 @@ module snipefly_enc #(
     );
 
     enc_merger u_merger (
-        .clk           (clk_pix),
-        .reset         (reset_pix),
-        .scan_en       (scan_en),
-        .fifo_write    (fifo_write),
-        .fifo_address  (fifo_address),
-        .fifo_data     (fifo_data),
-        .desc_valid    (desc_valid),
-        .desc_stripe   (desc_stripe),
-        .desc_frame    (desc_frame),
-        .desc_row      (desc_row),
-        .desc_length   (desc_length),
-        .desc_raw      (desc_raw),
-        .desc_epoch    (desc_epoch),
-        .desc_dropped  (desc_dropped),
-        .read_pointer0 (read_pointer0),
-        .read_pointer1 (read_pointer1),
-        .desc_release  (desc_release),
-        .axis_tvalid   (axis_tvalid),
-        .axis_tlast    (axis_tlast),
-        .axis_tdata    (axis_tdata),
-        .axis_tkeep    (axis_tkeep),
-        .axis_tid      (axis_tid),
-        .axis_tready   (axis_tready)
+        .clk             (clk_pix),
+        .reset           (reset_pix),
+        .scan_en         (scan_en),
+        .fifo_write      (fifo_write),
+        .fifo_address    (fifo_address),
+        .fifo_data       (fifo_data),
+        .desc_valid      (desc_valid),
+        .desc_stripe     (desc_stripe),
+        .desc_frame      (desc_frame),
+        .desc_row        (desc_row),
+        .desc_length     (desc_length),
+        .desc_raw        (desc_raw),
+        .desc_epoch      (desc_epoch),
+        .desc_dropped    (desc_dropped),
+        .commit_pointer0 (commit_pointer0),
+        .commit_pointer1 (commit_pointer1),
+        .read_pointer0   (read_pointer0),
+        .read_pointer1   (read_pointer1),
+        .desc_release    (desc_release),
+        .axis_tvalid     (axis_tvalid),
+        .axis_tlast      (axis_tlast),
+        .axis_tdata      (axis_tdata),
+        .axis_tkeep      (axis_tkeep),
+        .axis_tid        (axis_tid),
+        .axis_tready     (axis_tready)
     );
 
 endmodule
