@@ -206,9 +206,46 @@ module enc_merger (
     );
 
 `ifndef SYNTHESIS
+    // every read finds a word written in an earlier cycle and not read since
     for (genvar e = 0; e < 4; e++) begin : gen_check
+        logic [127:0] unread;
+
+        always_ff @(posedge clk) begin
+            if (reset) begin
+                unread <= '0;
+            end else begin
+                if (read_enable[e]) begin
+                    unread[read_address[e]] <= 1'b0;
+                end
+                if (write_enable[e]) begin
+                    unread[write_address[e]] <= 1'b1;
+                end
+            end
+        end
+
+        // every word from a lane's read pointer up to its commit pointer is written and unread
+        for (genvar s = 0; s < 2; s++) begin : gen_stripe
+            logic [6:0] ahead;
+            logic       covered;
+
+            assign ahead = commit[2 * e + s] - read_pointer[2 * e + s];
+
+            always_comb begin
+                covered = 1'b1;
+                for (int i = 0; i < 64; i++) begin
+                    if (7'(i) < ahead && !unread[{1'(s), 6'(read_pointer[2 * e + s] + 7'(i))}]) begin
+                        covered = 1'b0;
+                    end
+                end
+            end
+
+            commit_written : assert property (@(posedge clk) disable iff (reset) covered);
+        end
+
         read_after_write : assert property (@(posedge clk) disable iff (reset)
             !(read_enable[e] && write_enable[e] && read_address[e] == write_address[e]));
+        read_written : assert property (@(posedge clk) disable iff (reset)
+            read_enable[e] |-> unread[read_address[e]]);
     end
 `endif
 
