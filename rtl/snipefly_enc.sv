@@ -1,5 +1,5 @@
 module snipefly_enc #(
-    parameter int PREDICTORS = 4
+    parameter int PREDICTORS = 3
 ) (
     input  logic         clk_pix,
     input  logic         rst_pix_n,

@@ -19,7 +19,7 @@ from snipefly_model import (  # noqa: E402
     SLICE_COLUMNS, STRIPE_COLUMNS, STRIPES, Control, Frame, SliceEncoder, Statistics, code_row, zero_errors,
 )
 
-PREDICTORS = 4
+PREDICTORS = 3
 MASK64 = (1 << 64) - 1
 BEATS_PER_ROW = 2 * STRIPE_COLUMNS
 
