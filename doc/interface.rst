@@ -77,7 +77,7 @@ A coded payload is the row's Golomb code, most significant bit first, padded wit
 Backpressure
 ~~~~~~~~~~~~
 
-``axis_tready`` may be low at any time. A stripe row is dropped when its FIFO region is full. With every row raw, rows are never dropped while ``axis_tready`` is low for at most 120 cycles in every 256 and never for more than the longest continuous stall given below.
+``axis_tready`` may be low at any time. A stripe row is dropped when its FIFO region is full. With every row raw, no row is dropped while ``axis_tready`` is low for at most 120 cycles in every window of 256 cycles, including a single stall of 120 cycles. With coded rows the allowance is larger. The merger reads at most three payload words of a stripe beyond those that the sink has accepted.
 
 Resets
 ------

@@ -192,7 +192,7 @@ signal                 width  meaning
 Engine e to merger
 ~~~~~~~~~~~~~~~~~~~
 
-Registered at the engine's output and at the merger's input, and the same number of cycles on every signal, so that a descriptor never arrives before the last word of its packet has been written.
+Registered at the engine's output and at the merger's input, with the same number of cycles on every signal. The merger reads a word only below its stripe's commit pointer, which passes a word two cycles after that word's write has reached the FIFO memory, so a word is never read in the cycle in which it is written.
 
 =====================  =====  ==================  ==========================================================
 signal                 width  direction           meaning
@@ -210,6 +210,7 @@ signal                 width  direction           meaning
 ``desc_dropped``       1      engine to merger    header-only dropped packet (length 0)
 ``read_pointer``       2 x 7  merger to engine    per local stripe, words read so far, modulo 128
 ``desc_release``       2      merger to engine    per local stripe, one descriptor entry freed
+``commit_pointer``     2 x 7  engine to merger    per local stripe, every word before it has been written (end of the contiguous written prefix, modulo 128)
 =====================  =====  ==================  ==========================================================
 
 The merger holds four descriptor entries per stripe. The engine starts with four credits per stripe, spends one per descriptor and regains one per ``desc_release`` pulse. A stripe's packets are contiguous in its 64-word region in row order, so the merger reads a packet's words from its own read pointer onward. The delayed read pointer makes the engine's full check conservative, never wrong.
@@ -223,14 +224,14 @@ Row memory. Each stripe has a 128 x 64 row memory holding, per column, the pixel
 
 Statistics memory and the loop. Each stripe has a 128 x 64 statistics memory holding A, B, C and N. The residual-to-statistics loop has two stages: pixel n reads C, A, N and B in the first and computes its residual, and the second stage updates the context. Pixel n + 1 of the same stripe reaches the first stage at least two cycles after pixel n, so it takes an update of the same context from the second stage's output registers. The memory read is issued ahead of the loop, and every update still in flight for that stripe (not yet readable from the memory) is forwarded by comparing context indices, the newest winning. Each pixel carries its stripe's 2-bit epoch. A stripe's 128 context valid bits clear when the first pixel of a new epoch reaches the statistics read, and an invalid context reads as the initial values. An update from an older epoch is neither forwarded to a newer pixel nor allowed to set a valid bit.
 
-Packer and raw replay. Each stripe's packer appends codes to a 64-bit word and counts the row's bits. The stage that sees the count pass 2,048 bits, or that sees the stripe's epoch tainted by a drop, turns the row raw: the row's write pointer returns to the packet start, 32 words are reserved there (the row is dropped if they cannot be reserved), and the replay reads the row's pixels from the row memory in the free read cycles, four to a word, in column order. A column after the overflow point is read only after its pixel has been written, and every column is read before the next row's pixel write to it. The next row's words start after the 32 reserved ones, and its descriptor waits until the raw packet is sealed, so descriptors leave in row order. A raw packet is sealed when its last replay word is written and the row's last pixel has arrived with no framing error.
+Packer and raw replay. Each stripe's packer appends codes to a 64-bit word and counts the row's bits. The stage that sees the count pass 2,048 bits, or that sees the stripe's epoch tainted by a drop, turns the row raw: the row's write pointer returns to the packet start, 32 words are reserved there (the row is dropped if they cannot be reserved), and the replay reads the row's pixels from the row memory in the free read cycles, four to a word, in column order. A column after the overflow point is read only after its pixel has been written, and every column is read before the next row's pixel write to it. The next row's words start after the 32 reserved ones. A raw packet's descriptor leaves once the row's last pixel has arrived with no framing error, without waiting for the replay, and its words follow the replay under the commit pointer, which stops at the replay's next word while the replay runs. A raw row's space and descriptor credit are reserved when it turns raw, so it can no longer be dropped once its descriptor has left. Descriptors leave in row order, so a coded row after a raw row waits for the raw row's descriptor.
 
 Write queue. Both packers and both replays feed one queue per engine, which writes one word per cycle into the engine's FIFO region. Its depth covers the worst burst, escape codes on both stripes (one word per cycle) during a replay (one word per eight cycles), and an overflow of the queue is a design error caught by an assertion.
 
 The merger
 ~~~~~~~~~~
 
-The merger keeps one lane per stripe. A lane holds its descriptor queue (four entries) and a small word buffer filled from its engine's FIFO, whose read port serves that engine's two lanes in turn. A packet is sent after its descriptor has arrived, header first. A beat carries two words of one packet (the first in ``axis_tdata[63:0]``), ``axis_tkeep`` is 16'h00FF on a final half beat, and ``axis_tlast`` ends a packet. Lanes with a beat ready take the output in round-robin order beat by beat, so packets of different stripes interleave and ``axis_tid`` names the stripe. The output register slice holds ``axis_tvalid`` and the beat until ``axis_tready``.
+The merger keeps one lane per stripe. A lane holds its descriptor queue (four entries) and a small word buffer filled from its engine's FIFO, whose read port serves that engine's two lanes in turn. A packet is sent after its descriptor has arrived, header first, and each payload word once the commit pointer has passed it. A beat carries two words of one packet (the first in ``axis_tdata[63:0]``), ``axis_tkeep`` is 16'h00FF on a final half beat, and ``axis_tlast`` ends a packet. Lanes with a beat ready take the output in round-robin order beat by beat, so packets of different stripes interleave and ``axis_tid`` names the stripe. The output register slice holds ``axis_tvalid`` and the beat until ``axis_tready``.
 
 Register block and crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
