@@ -18,12 +18,12 @@ A finding is serious when the failing case corrupts coded data or misses a sign-
      - STATS_RESET is 1 and frames follow with no idle cycle. The first pixel of a frame shares a context with the last pixel of the previous frame, whose update is still in flight. Forwarding by context index gives it the old A, B, C and N, and the late write-back marks the context valid again, so the decoder, which starts from the initial values, goes wrong for the rest of the stripe. A drop found in the last row fails the same way.
      - serious
      - Every pixel carries its stripe's statistics epoch. The valid bits clear when the first pixel of a new epoch reaches the statistics read, and an update from an older epoch is neither forwarded to a newer pixel nor allowed to set a valid bit.
-     - epochs
+     - boundary
    * - R2
      - CONTROL crosses as a toggle-qualified bus. After two writes the toggle is back at its reset value, so a pixel-domain reset alone restores the reset CONTROL with no toggle to fetch the written one, and the stripes run on values that the register no longer shows. A register-domain reset alone never reaches the pixel side, and a toggle status handshake can raise a cleared OVERFLOW.
      - serious
      - CONTROL crosses under a four-phase request and acknowledge. It is sent after every write and after a register-domain reset, and the pixel side asks for a copy when its reset ends. Status uses a four-phase handshake that either reset returns to idle.
-     - reset_pix, reset_reg, control
+     - resets, control
    * - R3
      - A noisy row passes 2,048 bits at column 116, turns raw, and its header leaves at once. The sensor then ends the row after 250 beats. The dropped packet that a framing error calls for can no longer be sent, so the packet is short or carries pixels of the row before.
      - serious
@@ -48,17 +48,17 @@ A finding is serious when the failing case corrupts coded data or misses a sign-
      - One FIFO write port per engine serves both packers and both replays. Escape codes on both stripes, from fresh contexts meeting large residuals after a statistics reset, give one word per cycle, and a replay adds one every eight cycles, so 1.125 words per cycle arrive and about 15 words back up.
      - minor
      - A write queue per engine with stated arbitration, whose depth is derived from that burst. An overflow of the queue is an assertion failure.
-     - escape_replay
+     - escape
    * - R8
      - A 33-word packet takes 17 beats, so eight raw stripes need 136 of every 256 cycles. With ``axis_tready`` low half the time, a beat is lost per row and rows drop after about 16 rows.
      - minor
      - The tolerance is stated in beats: with every row raw, at most 120 cycles of ``axis_tready`` low in every 256.
-     - stall_bound, stall_over
+     - backpressure, overflow
    * - R9
      - With two reset synchronizer stages and synchronous-reset flip-flops, a frame start one cycle after ``rst_pix_n`` rises is discarded, and the slice waits a whole frame.
      - minor
      - The interface description states the release latency in ``clk_pix`` cycles. The runs put a frame start on each side of it, and a register access in the first cycle after ``rst_reg_n`` rises.
-     - reset_pix, reset_reg
+     - resets
    * - R10
      - A 50 ps lead of the memory clocks built from buffers shrinks to about 29 ps at FF, and with the 50 ps hold of the typical-only memory view the memory inputs miss hold by about 4 ps.
      - minor
@@ -78,19 +78,24 @@ A finding is serious when the failing case corrupts coded data or misses a sign-
      - A long output stall makes more packet descriptors than a queue holds. A flat image codes a row in 2 words, so a 64-word region holds 32 rows, and rows that are dropped use no FIFO word but still need a descriptor.
      - serious
      - A full descriptor queue counts as an overflow, and one dropped packet covers a run of consecutive lost rows. The frame and row numbers of the stripe's next packet show where the run ended.
-     - stall_over
+     - overflow
    * - S3
      - With STATS_RESET at 0 and frames back to back, a drop in the last row of a frame is found too late to reset the statistics of the next frame, so the next rows are coded against statistics that the receiver lacks.
      - serious
      - From a drop until the stripe's statistics are actually reset, its rows are sent raw. The taint follows the epoch, and the reset is owed only while the dropped row's epoch is current.
-     - stall_over, epochs
+     - overflow, boundary
    * - S4
      - The allowance of 120 stall cycles in 256 comes from the average bandwidth, not from buffer space. One continuous stall of 120 cycles at the wrong moment loses rows, because replayed raw words are overwritten sooner than the average suggests.
      - minor
-     - The interface description states the longest continuous stall beside the average limit, derived from the FIFO occupancy with the replay delay and escape bursts included.
-     - stall_bound
+     - A raw packet's header leaves at the row's last pixel and its words follow the replay under a commit pointer (row B1), so a raw row no longer holds its words for a row time. The interface description states that a single stall of 120 cycles within the average limit loses no row.
+     - backpressure
    * - S5
      - It was undefined whether a frame start that cuts a row short begins a new frame or is discarded with the rest of the input.
      - minor
      - Such a beat drops the short row, sets FRAMING_ERROR and is accepted as beat 0 of the new frame, with the statistics reset applied on that beat.
      - framing
+   * - B1
+     - Found by the backpressure run, not by reading. The first RTL sealed a raw packet only after its replay had written all 32 words. The replay runs for a row time at one word in eight cycles, so a raw row held half of its stripe's 64-word region before the merger could start on it. With every row raw, a stall of more than 16 cycles dropped rows.
+     - serious
+     - As the plan states, the header leaves once the row's last pixel has arrived with no framing error, and the words follow the replay. Each engine gives the merger a commit pointer per stripe, the end of the contiguous written prefix, and the merger reads only below it. A single 120-cycle stall now loses no row.
+     - backpressure
