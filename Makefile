@@ -75,8 +75,9 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.stamp | $(FLOW_DIR)/global_place.odb
 
 # floorplan and scan targets held on a placed database
 PLACED ?= $(FLOW_DIR)/place.odb
+EARLY ?= 0
 check: $(PLACED)
-	DATABASE=$(PLACED) $(OPENROAD) scripts/check_floorplan.tcl
+	DATABASE=$(PLACED) EARLY=$(EARLY) $(OPENROAD) scripts/check_floorplan.tcl
 
 early: $(FLOW_DIR)/global_place.odb
 	signoff run $(SIGNOFF) --early $(FLOW_DIR)/global_place.odb
@@ -85,7 +86,7 @@ early: $(FLOW_DIR)/global_place.odb
 ci:
 	$(MAKE) -j2 ci-bench global_place
 	signoff run $(SIGNOFF) --early $(FLOW_DIR)/global_place.odb
-	$(MAKE) check PLACED=$(FLOW_DIR)/global_place.odb
+	$(MAKE) check PLACED=$(FLOW_DIR)/global_place.odb EARLY=1
 
 ci-bench:
 	signoff run $(SIGNOFF) --only lock,design,bench

@@ -105,3 +105,30 @@ proc report_slack {stage} {
   }
   close $report
 }
+
+# worst endpoints of every scene, and the worst paths of the loops and ports that the plan budgets
+proc report_paths {stage} {
+  global flow_dir modes corners
+  set file $flow_dir/$stage.paths
+  set classes [list \
+    "statistics loop" [list -through [get_cells u_engine?/u_stats/*]] \
+    "memory reads" [list -from [get_pins -hierarchical */u_ram/rclk]] \
+    "pixel and stream inputs" [list -from [get_ports {pix_* axis_tready}]] \
+    "stream outputs" [list -to [get_ports axis_t*]]]
+  sta::redirect_file_begin $file
+  foreach mode $modes {
+    foreach corner $corners {
+      set scene ${mode}_$corner
+      puts "== $scene: worst endpoints"
+      report_checks -scenes $scene -path_delay max -group_path_count 10 -format end
+      if {$mode ne "func"} continue
+      puts "== $scene: worst path"
+      report_checks -scenes $scene -path_delay max -fields {slew capacitance fanout} -digits 1
+      foreach {name arguments} $classes {
+        puts "== $scene: $name"
+        report_checks -scenes $scene -path_delay max {*}$arguments -group_path_count 3 -format end
+      }
+    }
+  }
+  sta::redirect_file_end
+}

@@ -88,29 +88,17 @@ foreach pair $pairs {
 }
 puts [format "floorplan: channels of %.2f um" $channel]
 
-# beside the memories only the west band holds cells; the channels are left to
-# the wires into the memory pins, and rows end a keep-out away from the memories
+# rows end a keep-out away from the memories, and a placement blockage holds
+# global placement out of it too; taps within the kit's 30 um rule
 set keep_out 2.0
-set band [expr {round(($macro_y - $keep_out) * $dbu)}]
-set west_end [expr {round(($west_band + $channel - $keep_out) / $site)}]
-set site_master [[lindex [$block getRows] 0] getSite]
-set die [$block getDieArea]
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMax] <= $band} continue
-  set name [$row getName]
-  set origin [$row getOrigin]
-  set orient [$row getOrient]
-  set row_site [$row getSite]
-  odb::dbRow_destroy $row
-  odb::dbRow_create $block $name $row_site [lindex $origin 0] [lindex $origin 1] $orient HORIZONTAL \
-    $west_end [$row_site getWidth]
+foreach inst $macros {
+  set box [$inst getBBox]
+  set margin [expr {round($keep_out * $dbu)}]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [$box yMax]
 }
-odb::dbBlockage_create $block [expr {$west_end * [$site_master getWidth]}] $band \
-  [$die xMax] [$die yMax]
-
-# taps within the kit's 30 um rule in every row
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $keep_out -halo_width_y $keep_out
 
 place_ports
 save floorplan

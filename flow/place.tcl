@@ -13,7 +13,8 @@ repair_design -max_utilization 70
 # legal placement, then setup repair in every mode at both corners
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 10 -max_utilization 70 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+# the worst path first: a pass over every violating endpoint took too long at this size
+repair_timing -setup -setup_margin 10 -max_utilization 70 -repair_tns 0 -max_iterations 3000
 detailed_placement
 check_placement -verbose
 global_connect
@@ -23,10 +24,6 @@ check_macros
 check_supplies
 check_endpoints
 report_slack place
-foreach mode $modes {
-  foreach corner $corners {
-    report_checks -scenes ${mode}_$corner -path_delay max -group_path_count 5 \
-      -fields {slew capacitance fanout} -digits 1 > $flow_dir/place_${mode}_$corner.paths
-  }
-}
+report_paths place
 save place
+write_def $flow_dir/place.def

@@ -1,4 +1,5 @@
 # usage: DATABASE=build/flow/place.odb openroad -exit scripts/check_floorplan.tcl
+# EARLY=1 for a database before legalization and repair
 set database $::env(DATABASE)
 read_db $database
 set block [ord::get_db_block]
@@ -33,12 +34,21 @@ foreach inst [$block getInsts] {
     lappend cells $inst
   }
 }
+# before timing repair and the clock tree, the cells are taken with the growth that the floorplan allows
+set early [expr {[info exists ::env(EARLY)] && $::env(EARLY)}]
+set growth [expr {$early ? 1.15 : 1.0}]
+set macro_area 0.0
+foreach inst $macros {
+  set macro_area [expr {$macro_area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+}
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set utilization [expr {100.0 * $area / $core_area}]
+set measured [expr {100.0 * $area / $core_area}]
+set utilization [expr {100.0 * (($area - $macro_area) * $growth + $macro_area) / $core_area}]
+set text [format "utilization %.1f%%, %.1f%% with cell growth of %.2f (target 54%%)" $measured $utilization $growth]
 if {$utilization < 50.0 || $utilization > 58.0} {
-  fail [format "utilization %.1f%%, outside 50 to 58%%" $utilization]
+  fail "$text, outside 50 to 58%"
 } else {
-  pass [format "utilization %.1f%% (target 54%%)" $utilization]
+  pass $text
 }
 
 # outline 4:1, long edges east-west
@@ -96,23 +106,44 @@ if {$narrowest < 8.0} {
   pass [format "memories in back-to-back pairs, pin channels at least %.2f um" $narrowest]
 }
 
-# keep-outs: no cell within 2 um of a memory
+# keep-outs: no row and, once legalized, no cell within 2 um of a memory, and a
+# placement blockage over the keep-out for global placement
 set keep_out [expr {round(1.99 * $dbu)}]
+proc near {box mbox} {
+  global keep_out
+  return [expr {[$box xMax] > [$mbox xMin] - $keep_out && [$box xMin] < [$mbox xMax] + $keep_out &&
+                [$box yMax] > [$mbox yMin] - $keep_out && [$box yMin] < [$mbox yMax] + $keep_out}]
+}
 set intruders {}
-foreach inst $cells {
-  set box [$inst getBBox]
-  foreach macro $macros {
-    set mbox [$macro getBBox]
-    if {[$box xMax] > [$mbox xMin] - $keep_out && [$box xMin] < [$mbox xMax] + $keep_out &&
-        [$box yMax] > [$mbox yMin] - $keep_out && [$box yMin] < [$mbox yMax] + $keep_out} {
+foreach macro $macros {
+  set mbox [$macro getBBox]
+  foreach row [$block getRows] {
+    if {[near [$row getBBox] $mbox]} {
+      lappend intruders "row [$row getName]"
+    }
+  }
+  set covered 0
+  foreach blockage [$block getBlockages] {
+    set bbox [$blockage getBBox]
+    if {[$bbox xMin] <= [$mbox xMin] - $keep_out && [$bbox xMax] >= [$mbox xMax] + $keep_out &&
+        [$bbox yMin] <= [$mbox yMin] - $keep_out && [$bbox yMax] >= [$mbox yMax]} {
+      set covered 1
+    }
+  }
+  if {!$covered} {
+    lappend intruders "no blockage over [$macro getName]"
+  }
+  if {$early} continue
+  foreach inst $cells {
+    if {[near [$inst getBBox] $mbox]} {
       lappend intruders [$inst getName]
     }
   }
 }
 if {[llength $intruders]} {
-  fail "[llength $intruders] cells inside the memories' keep-outs: [lrange $intruders 0 4]"
+  fail "[llength $intruders] faults in the memories' keep-outs: [lrange $intruders 0 4]"
 } else {
-  pass "memory keep-outs clear"
+  pass "memory keep-outs clear[expr {$early ? " of rows, blockages in place" : ""}]"
 }
 
 # pin sides: stream on the east edge, everything else west, clk_pix mid-west
