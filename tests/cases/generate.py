@@ -525,6 +525,22 @@ def run_overflow():
     run.check_status(overflow=True)
     run.clear_status()
     run.check_status(overflow=False)
+
+    # a zero row of exactly two words whose last word takes the last free word of its region, with
+    # the merger stalled until that word has been decided. The lanes hold at least one payload word
+    # each, so 63 words ahead of the zero row leave it room, and no row may be dropped here.
+    run.allow_drops(False)
+    run.write_control(0x000)
+    run.frame(images.flat(1, 0))
+    run.write_control(0x0FF)
+    run.frame(training)
+    run.drain()
+    run.frame(counted_rows(447, [63] * STRIPES, statistics), hooks={0: run.tready_stall})
+    following = images.microscopy(3, 457)
+    following[0] = [0] * SLICE_COLUMNS
+    following[1] = [0] * SLICE_COLUMNS
+    run.frame(following, hooks={(1, 64): run.tready_always, 2: lambda: run.write_control(0x1FF)})
+    run.check_status(overflow=False)
     run.finish()
     return run
 
