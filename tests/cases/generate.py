@@ -572,6 +572,21 @@ def run_gaps():
     return run
 
 
+def queued_rows(seed):
+    """A row that overflows at its last column, then a row aimed half a range from every prediction,
+    which overflows near column 90."""
+    frame = images.late_overflow(1, PREDICTORS, seed=seed) + [[0] * SLICE_COLUMNS]
+    for stripe in range(STRIPES):
+        start = stripe * STRIPE_COLUMNS
+        stats = Statistics()
+        first = code_row(frame[0][start:start + STRIPE_COLUMNS], [0] * STRIPE_COLUMNS, zero_errors(PREDICTORS),
+                         stats, PREDICTORS)
+        second = code_row(None, first.pixels, first.errors, stats, PREDICTORS,
+                          chooser=lambda x, px, k, bits: (px + 0x8000) & 0xFFFF)
+        frame[1][start:start + STRIPE_COLUMNS] = second.pixels
+    return frame
+
+
 def run_framing():
     run = Run("framing", seed=16, reg_phase_ps=2467)
     run.write_control(0x0FF)
@@ -615,6 +630,15 @@ def run_framing():
     run.junk_rows(1)
     run.frame(images.microscopy(6, 610), cut=(4, 1))
     run.frame(images.microscopy(6, 611))
+    run.check_status(overflow=False, framing=True)
+    run.clear_status(0x2)
+    # a raw row cut just after its replay was queued behind the replay of a row that overflowed at its
+    # last column, which still runs at the cut; a dense coded row then fills the space of the cut row
+    run.write_control(0x1FF)
+    run.frame(queued_rows(614), cut=(1, 182))
+    rng = random.Random(616)
+    run.frame([[rng.randrange(8192) for _ in range(SLICE_COLUMNS)]])
+    run.frame(images.microscopy(4, 617))
     run.check_status(overflow=False, framing=True)
     run.finish()
     return run
