@@ -91,8 +91,9 @@ ci:
 ci-bench:
 	signoff run $(SIGNOFF) --only lock,design,bench
 
+# until the clock tree stage exists, the placed database is judged with the growth still to come
 signoff: place
-	$(MAKE) check
+	$(MAKE) check EARLY=1
 
 clean:
 	rm -rf $(FLOW_DIR)

@@ -111,7 +111,7 @@ proc report_paths {stage} {
   global flow_dir modes corners
   set file $flow_dir/$stage.paths
   set classes [list \
-    "statistics loop" [list -through [get_cells u_engine?/u_stats/*]] \
+    "statistics loop" [list -from [get_cells u_engine?/u_stats/*] -to [get_cells u_engine?/u_stats/*]] \
     "memory reads" [list -from [get_pins -hierarchical */u_ram/rclk]] \
     "pixel and stream inputs" [list -from [get_ports {pix_* axis_tready}]] \
     "stream outputs" [list -to [get_ports axis_t*]]]

@@ -1,5 +1,5 @@
 # usage: DATABASE=build/flow/place.odb openroad -exit scripts/check_floorplan.tcl
-# EARLY=1 for a database before legalization and repair
+# EARLY=1 for a database before the clock tree, with the growth that the floorplan allows still to come
 set database $::env(DATABASE)
 read_db $database
 set block [ord::get_db_block]
@@ -114,6 +114,14 @@ proc near {box mbox} {
   return [expr {[$box xMax] > [$mbox xMin] - $keep_out && [$box xMin] < [$mbox xMax] + $keep_out &&
                 [$box yMax] > [$mbox yMin] - $keep_out && [$box yMin] < [$mbox yMax] + $keep_out}]
 }
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set legal 1
+foreach inst $cells {
+  if {([lindex [$inst getLocation] 1] - [$core yMin]) % $row_height} {
+    set legal 0
+    break
+  }
+}
 set intruders {}
 foreach macro $macros {
   set mbox [$macro getBBox]
@@ -133,7 +141,7 @@ foreach macro $macros {
   if {!$covered} {
     lappend intruders "no blockage over [$macro getName]"
   }
-  if {$early} continue
+  if {!$legal} continue
   foreach inst $cells {
     if {[near [$inst getBBox] $mbox]} {
       lappend intruders [$inst getName]
@@ -143,7 +151,7 @@ foreach macro $macros {
 if {[llength $intruders]} {
   fail "[llength $intruders] faults in the memories' keep-outs: [lrange $intruders 0 4]"
 } else {
-  pass "memory keep-outs clear[expr {$early ? " of rows, blockages in place" : ""}]"
+  pass "memory keep-outs clear of rows[expr {$legal ? " and cells" : ", blockages in place"}]"
 }
 
 # pin sides: stream on the east edge, everything else west, clk_pix mid-west
@@ -223,6 +231,24 @@ if {[llength $bare]} {
   fail "memories without a whole M9 strap: [lrange $bare 0 3]"
 } else {
   pass "a VDD and a VSS M9 strap over every memory"
+}
+
+# threshold voltage mix: SLVT on at most 32% of the cells, taps aside
+set flavours {L 0 R 0 SL 0}
+foreach inst $cells {
+  if {[regexp {^TAPCELL} [[$inst getMaster] getName]]} continue
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavour]} {
+    dict incr flavours $flavour
+  }
+}
+set counted [expr {[dict get $flavours L] + [dict get $flavours R] + [dict get $flavours SL]}]
+set share [expr {100.0 * [dict get $flavours SL] / max(1, $counted)}]
+set text [format "SLVT on %.1f%% of %d cells (LVT %d, RVT %d, SLVT %d)" $share $counted \
+  [dict get $flavours L] [dict get $flavours R] [dict get $flavours SL]]
+if {$share > 32.0} {
+  fail "$text, more than 32%"
+} else {
+  pass $text
 }
 
 # scan chains: 8 from scan_in to scan_out, 7 on clk_pix and 1 on clk_reg, balanced within a clock

@@ -1,0 +1,16 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. Slack figures are in ps at the named corner, with ideal clocks and placement parasitics unless a record says otherwise. Figures through a memory rest on its typical-only view with the 10% derate, so they are estimates. Overflow and DRC counts need global and detailed routing, which no run has reached yet.
+
+========  ==========================  ================  ==============  ===============  ==========  ========  =====  ==========  ====================================
+run       netlist                     stage reached     WNS func SS     TNS func SS      hold FF     overflow  DRC    cell area   record
+========  ==========================  ================  ==============  ===============  ==========  ========  =====  ==========  ====================================
+1         stand-in, 20 memories       grid              not timed       not timed        not timed   n/a       n/a    3,939       grid_m8_over_rails.rst
+2         stand-in, 20 memories       placement         +4.8            0                -13.7       n/a       n/a    4,085       check_floorplan_moved_pin.rst, flow_checks.rst
+3         full RTL, P = 3, 4, 5       synthesis         n/a             n/a              n/a         n/a       n/a    20,058      synth_full_rtl.rst
+4         full RTL, P = 4             global placement  -2,742          -5,622,787       -10.0       n/a       n/a    20,058      global_place_memory_band.rst
+5         full RTL, P = 4             global placement  -2,837          -5,985,115       -14.1       n/a       n/a    20,058      global_place_memory_band.rst
+========  ==========================  ================  ==============  ===============  ==========  ========  =====  ==========  ====================================
+
+Cell area is in um2, standard cells after the scan swap, taps and memories aside.
