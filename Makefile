@@ -89,7 +89,7 @@ ci:
 	$(MAKE) check PLACED=$(FLOW_DIR)/global_place.odb EARLY=1
 
 ci-bench:
-	signoff run $(SIGNOFF) --only lock,design,bench
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j 6
 
 # until the clock tree stage exists, the placed database is judged with the growth still to come
 signoff: place
@@ -97,3 +97,7 @@ signoff: place
 
 clean:
 	rm -rf $(FLOW_DIR)
+
+# reference model check and the bench's generated cases
+include model/model.mk
+include tests/cases/cases.mk
