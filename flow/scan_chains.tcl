@@ -32,7 +32,7 @@ foreach line [split [read $netlist] "\n"] {
   }
 }
 close $netlist
-set sync_pattern "(^|/)([join $sync_leaves |])/\[^/\]+$"
+set sync_pattern "(^|\[/.\])([join $sync_leaves |])/\[^/\]+$"
 
 # flops by clock, with their placed positions
 set domains {}

@@ -37,7 +37,7 @@ hierarchy -check -top $top
 
 # coarse synthesis, then keep the units and wrappers as modules
 synth -top $top -run :fine
-foreach pattern {enc_* engine_* merger_* sram_1r1w_128x64* clock_gate* sync_cell* reset_sync*} {
+foreach pattern {enc_* engine_* merger_* regs_* sram_1r1w_128x64* clock_gate* sync_cell* reset_sync*} {
   setattr -mod -set keep_hierarchy 1 $pattern
 }
 synth -top $top -flatten -run coarse:fine -noabc

@@ -8,9 +8,12 @@ run       netlist                     stage reached     WNS func SS     TNS func
 ========  ==========================  ================  ==============  ===============  ==========  ========  =====  ==========  ====================================
 1         stand-in, 20 memories       grid              not timed       not timed        not timed   n/a       n/a    3,939       grid_m8_over_rails.rst
 2         stand-in, 20 memories       placement         +4.8            0                -13.7       n/a       n/a    4,085       check_floorplan_moved_pin.rst, flow_checks.rst
-3         full RTL, P = 3, 4, 5       synthesis         n/a             n/a              n/a         n/a       n/a    20,058      synth_full_rtl.rst
+3         full RTL, P = 3, 4, 5       synthesis         n/a             n/a              n/a         n/a       n/a    20,058      synth_full_rtl.rst (area at P = 4)
 4         full RTL, P = 4             global placement  -2,742          -5,622,787       -10.0       n/a       n/a    20,058      global_place_memory_band.rst
 5         full RTL, P = 4             global placement  -2,837          -5,985,115       -14.1       n/a       n/a    20,058      global_place_memory_band.rst
+6         full RTL, P = 4             placement         -482.9          -198,479         n/a         n/a       n/a    20,058      place_full_rtl.rst (stopped in repair)
+7         full RTL, P = 3             placement         +10.2           0                -13.8       n/a       n/a    19,982      place_full_rtl.rst
+8         full RTL, P = 3             global placement  failed          n/a              n/a         n/a       n/a    19,645      placement_regions.rst
 ========  ==========================  ================  ==============  ===============  ==========  ========  =====  ==========  ====================================
 
 Cell area is in um2, standard cells after the scan swap, taps and memories aside.

@@ -1,0 +1,42 @@
+Placement of the full RTL
+=========================
+
+``make place`` ran from synthesis to the placed database on commit 3d9f4d2, where PREDICTORS defaults to 3. Synthesis gave 122,227 cells (10,333 buffers aside) and 24,868 flip-flops, 19,645 um2 after the scan swap (19,982 um2 after repair, taps aside), and the floorplan is 466.56 by 116.64 um with channels of 25.93 um. The run took 30 min 46 s on 8 threads: synthesis 8 min, scan swap and floorplan 1 min, grid 3.5 min, global placement 4.6 min and the place stage 14 min.
+
+``repair_design`` fixed 373 slew and 2 capacitance violations with 1,236 buffers. ``repair_timing`` started from 285 failing endpoints in func at SS:
+
+.. code-block:: none
+
+   [INFO RSZ-0094] Found 285 endpoints with setup violations.
+          0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -166.769 |  -120736.8 |   -10145.1 |    285 | u_engine0/u_packets/desc_frame\[9\]_reg/D
+       final |       3 |     465 |       31 |      0 |     6 |    +0.0% |   10.188 |  -115000.0 |        0.0 |      0 | u_engine2/u_packets/desc_row\[10\]_reg/D
+   [INFO RSZ-0051] Resized 465 instances: 56 up, 0 up match, 0 down, 409 VT
+
+An earlier run on the engine back end as of commit c7346e9 had started at -816.6 ps, with 35 levels of logic from the merger's read pointer through the write queue's full check into the packet length, and ``repair_timing`` with a pass over all 1,872 failing endpoints made no progress in 13 minutes. With ``-repair_tns 0`` (worst path first) it reached -482.9 ps after 1,073 iterations and was stopped. The RTL then gained registers on that path, and the place stage keeps ``-repair_tns 0`` with at most 3,000 iterations.
+
+Slack after placement, in ps, with ideal clocks and placement parasitics (build/flow/place.slack):
+
+======  ======  ============  ===========  ============  ===========
+mode    corner  setup WNS     setup TNS    hold WNS      hold TNS
+======  ======  ============  ===========  ============  ===========
+func    SS      +10.2         0            +19.5         0
+func    FF      +398.1        0            -13.8         -634.3
+shift   SS      +630.4        0            +19.5         0
+shift   FF      +790.8        0            -13.8         -634.3
+======  ======  ============  ===========  ============  ===========
+
+Worst paths in func at SS (build/flow/place.paths):
+
+==============================================  =========================================================  ========
+class                                           endpoint                                                   slack
+==============================================  =========================================================  ========
+any                                             u_engine2/u_packets/desc_row[10]_reg/D                     +10.2
+memory read (from a memory's read clock)        u_engine2/u_front/u_neighbours/northeast_4[3]_reg/D        +582.9
+pixel and stream inputs                         u_merger/gen_engine[0].gen_stripe[0].u_lane/reserve[0]     +209.9
+stream outputs                                  axis_tkeep[3]                                              +431.0
+clock crossings (bound of 1,111 ps)             u_regs/u_control_link.u_acknowledge_sync/stage1_reg/D      +928.8
+==============================================  =========================================================  ========
+
+The memory paths rest on the typical-only view with the 10% derate, so they are estimates. The statistics loop was reported in this run through any cell of the loop, which picked up paths into the packet logic (+11.3 ps); the report now takes paths that start and end in the loop. Hold at FF is negative before the clock tree, as expected with ideal clocks, and is repaired after it. SLVT takes 0.4% of the cells (504 of 134,106), RVT 684.
+
+The check script passed the placed database with EARLY=1 (utilization 47.5% measured, 53.1% with the 15% growth still to come). The engines' logic is not in data-flow order beneath the memories (runs/placement_regions.rst).
