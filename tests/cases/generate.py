@@ -407,6 +407,10 @@ def run_backpressure():
         run.frame(images.noise(8, 310 + number))
     run.tready_periodic(period=64, low=30)
     run.frame(images.noise(8, 320))
+    # the whole allowance as one stall in every 256 cycles
+    run.tready_periodic(period=256, low=120)
+    for number in range(2):
+        run.frame(images.noise(8, 330 + number))
     run.check_status(overflow=False)
     run.finish()
     return run
