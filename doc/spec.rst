@@ -138,7 +138,8 @@ A stripe row is dropped, and closed as a header-only packet with the dropped fla
 
 * its next payload word would overwrite a word of its output FIFO region that the merger has not read,
 * the 32 words of a raw packet cannot be reserved in the region when the row turns raw,
-* no packet descriptor is free when the packet is sealed, or
+* no packet descriptor is free when the packet is sealed,
+* more than six of its code words would have to wait in the engine's write queue for unread words of the region to be read, or the queue comes within six entries of full while such words wait, or
 * a framing error ends the input while the row has received at least one but fewer than 128 of its pixels.
 
 Rows that are lost while a dropped packet is still waiting for a free descriptor join that packet, so one dropped packet covers a run of consecutive lost rows. Its header carries the first lost row, and the next packet of the stripe shows where the run ended. A drop other than by a framing error sets the sticky OVERFLOW flag.
