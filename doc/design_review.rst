@@ -99,3 +99,8 @@ A finding is serious when the failing case corrupts coded data or misses a sign-
      - serious
      - As the plan states, the header leaves once the row's last pixel has arrived with no framing error, and the words follow the replay. Each engine gives the merger a commit pointer per stripe, the end of the contiguous written prefix, and the merger reads only below it. A single 120-cycle stall now loses no row.
      - backpressure
+   * - B2
+     - Found by the first synthesis, not by reading. The plan's size estimate assumed about 9,000 cells and 2,000 flip-flops per engine. The engines came out at about 27,000 cells and 5,500 flip-flops each, and the slice at 122,227 cells at PREDICTORS = 3. The blend pipeline carries the pixel and its flags through 17 stages, the kit's flip-flop has only an inverted output, and the write queue, the 256 context valid bits and the per-stripe packet state are all flip-flops. The number of predictors moves the total by only 4% each.
+     - serious
+     - None in this revision. PREDICTORS is 3, the value nearest the plan, the outline is sized from the real cell area, and the miss stands in the pending list. Candidates for a later revision are a shorter blend (fewer carried fields), register-file storage for the write queue and the valid bits, and narrower queue entries.
+     - synthesis record
