@@ -262,7 +262,19 @@ transport and test                                     2,500
 total                                                  50,000
 ==============================  =========  ==========  ======
 
-Transport and test holds the registers on long crossings, the clock gates and the scan logic outside the units. ``PREDICTORS`` moves the engine size most and is the sizing parameter. It is 4 until the first synthesis sets it, within 3 to 5, to the value whose cell count comes nearest 50,000. The throughput of four pixels per cycle does not depend on it.
+Transport and test holds the registers on long crossings, the clock gates and the scan logic outside the units. ``PREDICTORS`` was to be the sizing parameter. The first synthesis (buffers and memories not counted) gave:
+
+==============================  ==========  ==========  ==========
+unit                            P = 3       P = 4       P = 5
+==============================  ==========  ==========  ==========
+engine (each)                   27,381      28,247      30,041
+output merger                   9,582       9,582       9,582
+distributor, registers, top     1,407       1,400       1,407
+total                           120,661     124,120     131,316
+flip-flops                      24,476      24,544      24,776
+==============================  ==========  ==========  ==========
+
+Each predictor moves the total by about 4%, far less than the gap to the plan, so ``PREDICTORS`` is 3, the value nearest 50,000. The miss is a finding of the design review (row B2). The throughput of four pixels per cycle does not depend on it. The floorplan below is sized from the real cell area.
 
 Floorplan
 ---------
