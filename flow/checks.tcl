@@ -1,28 +1,35 @@
-# every supply pin on its net, and each net one connected grid; cells are
-# judged on their rails only once they are legally placed
-proc check_supplies {{cells placed}} {
+# every supply pin on its net, and each net one connected grid (checked in
+# about 90 s a net, so once the grid is built and once cells are legal)
+proc check_supplies {grid} {
   set block [ord::get_db_block]
-  set open 0
+  set expected {VDD 0 VSS 0}
+  set supply_pins {}
   foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-      set type [[$iterm getMTerm] getSigType]
-      if {$type ni {POWER GROUND}} continue
-      set net [$iterm getNet]
-      set expected [expr {$type eq "POWER" ? "VDD" : "VSS"}]
-      if {$net eq "NULL" || [$net getName] ne $expected} {
-        puts "check: [$inst getName]/[[$iterm getMTerm] getName] not on $expected"
-        incr open
+    set master [$inst getMaster]
+    if {![dict exists $supply_pins $master]} {
+      set counts {VDD 0 VSS 0}
+      foreach mterm [$master getMTerms] {
+        switch [$mterm getSigType] {
+          POWER { dict incr counts VDD }
+          GROUND { dict incr counts VSS }
+        }
       }
+      dict set supply_pins $master $counts
+    }
+    dict for {net count} [dict get $supply_pins $master] {
+      dict incr expected $net $count
     }
   }
-  if {$open} {
-    error "check: $open supply pins unconnected"
+  foreach net {VDD VSS} {
+    set found [llength [[$block findNet $net] getITerms]]
+    if {$found != [dict get $expected $net]} {
+      error "check: [expr {[dict get $expected $net] - $found}] supply pins not on $net"
+    }
   }
   foreach net {VDD VSS} {
-    if {$cells eq "placed"} {
-      check_power_grid -net $net
-    } else {
-      check_power_grid -net $net -floorplanning
+    switch $grid {
+      floorplan { check_power_grid -net $net -floorplanning }
+      placed { check_power_grid -net $net }
     }
   }
 }

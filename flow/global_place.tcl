@@ -16,7 +16,7 @@ source flow/scan_chains.tcl
 estimate_parasitics -placement
 
 check_macros
-check_supplies unplaced
+check_supplies pins
 check_endpoints
 report_slack global_place
 save global_place

@@ -27,5 +27,5 @@ add_pdn_connect -grid memories -layers {M8 M9} -cut_pitch {0.114 0.114}
 add_pdn_connect -grid memories -layers {M4 M9} -cut_pitch {0.078 0.078} -max_columns 2
 
 pdngen
-check_supplies unplaced
+check_supplies floorplan
 save pdn

@@ -21,7 +21,7 @@ global_connect
 estimate_parasitics -placement
 
 check_macros
-check_supplies
+check_supplies placed
 check_endpoints
 report_slack place
 report_paths place

@@ -64,10 +64,10 @@ reason = "each reset pin enters its own reset synchronizer (reset_sync)"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs/u_control_link/request*", "u_regs/u_control_link/acknowledge*", "u_regs/u_control_link/ask*", "u_regs/u_status_link/request*", "u_regs/u_status_link/acknowledge*"]
+from = ["u_regs/u_control_link/request_reg", "u_regs/u_control_link/acknowledge_reg", "u_regs/u_control_link/ask_reg", "u_regs/u_status_link/request_reg", "u_regs/u_status_link/acknowledge_reg"]
 reason = "four-phase handshakes of the CONTROL copy and the status events, each bit through a sync_cell"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs/u_control_link/held_control*", "u_regs/u_status_link/held_events*"]
+from = ["u_regs/u_control_link/held_control", "u_regs/u_status_link/held_events"]
 reason = "held buses, captured only while the synchronized request is high and the acknowledge low"
