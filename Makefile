@@ -87,6 +87,7 @@ ci:
 	$(MAKE) -j2 ci-bench global_place
 	signoff run $(SIGNOFF) --early $(FLOW_DIR)/global_place.odb
 	$(MAKE) check PLACED=$(FLOW_DIR)/global_place.odb EARLY=1
+	$(MAKE) xcheck
 
 ci-bench:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j 6
@@ -101,3 +102,4 @@ clean:
 # reference model check and the bench's generated cases
 include model/model.mk
 include tests/cases/cases.mk
+include scripts/xcheck.mk
