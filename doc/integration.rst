@@ -1,7 +1,7 @@
 Snipefly-ENC integration notes
 ==============================
 
-Snipefly-ENC is a flat hard block of 306.02 by 76.14 um in ASAP7, with its core filling the outline. It takes the pixel bus and the register port on its west edge and sends the coded stream from its east edge. The late I/O revision moves the stream to the south edge, and both revisions are delivered (see the last section). The floorplan, pin order and grid are derived in the specification.
+Snipefly-ENC is a flat hard block of 466.56 by 116.64 um in ASAP7, with its core filling the outline except one row (0.27 um) along the south edge. The outline is sized from the first full synthesis and is fixed from the final cell area of the first full pass, so it may still change before the first routed release. It takes the pixel bus and the register port on its west edge and sends the coded stream from its east edge. The late I/O revision moves the stream to the south edge, and both revisions are delivered (see the last section). The floorplan, pin rules and grid are derived in the specification.
 
 Views
 -----
@@ -28,7 +28,7 @@ Each Liberty file is written in a session with only its own corner loaded, from 
 Placement and abutment
 ----------------------
 
-The block is placed with its long edges running east-west. The adjacent slice abuts the north edge and the frame-statistics block abuts the south edge. The memory row is flush with the north edge and the standard cell rows reach the other edges, so the abutted edges must be checked with the kit's DRC deck on the merged GDS. The block uses every routing layer up to M7 for signals and M8 and M9 for its grid, so the chip routes nothing over it.
+The block is placed with its long edges running east-west. The adjacent slice abuts the north edge and the frame-statistics block abuts the south edge. The memory row is flush with the north edge and the standard cell rows reach the other edges, so the abutted edges must be checked with the kit's DRC deck on the merged GDS. The block uses every routing layer up to M7 for signals, M8 over its memory row and M9 across the whole block for its grid, so the chip routes nothing over it.
 
 Pins
 ----
@@ -36,19 +36,19 @@ Pins
 ==================  =====  ==========================================================================
 edge                pins   signals
 ==================  =====  ==========================================================================
-west                172    ``clk_pix`` at the middle (y = 38.07 um), ``pix_*``, ``rst_*``, ``reg_*``, ``clk_reg``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-east                150    ``axis_*``, within 42 um of the south-east corner
+west                172    ``clk_pix`` at the middle (y = 58.32 um), ``pix_*``, ``rst_*``, ``reg_*``, ``clk_reg``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+east                150    ``axis_*``, within 83.04 um of the south-east corner
 north, south        0      none (the ECO revision puts ``axis_*`` on the south edge)
 ==================  =====  ==========================================================================
 
-West and east pins are on M4, south pins of the ECO revision on M5.
+West and east pins are on M4 and M6, at least 0.2 um apart, and south pins of the ECO revision on M5. Apart from ``clk_pix``, the order of the pins along an edge follows the placed logic and is given by the LEF view.
 
 Supply
 ------
 
-The supply pins are the block's VDD and VSS straps on M9, 1.6 um wide, running north-south over the full height. There is a pair over every memory, and further pairs in the wider channels and at the west end, so that straps of one net are never more than 19.7 um apart and the outermost lie within 9.9 um of the west and east edges. Identical slices stacked north-south line up strap for strap.
+The supply pins are the block's VDD and VSS straps on M9, 0.6 um wide, running north-south over the full height. The straps of each net are 6.72 um apart, with VSS centred at x = 0.6 + 6.72 k um and VDD at 3.96 + 6.72 k um (70 VSS and 69 VDD straps), so a whole strap of each net lies over every memory. Identical slices stacked north-south line up strap for strap.
 
-The specification allows 3% of static drop per rail. The block takes 1% of it (6.3 mV at 0.63 V) from its M9 pins to its cells and leaves 2% (12.6 mV) to the chip's bumps and grid. Sign-off judges the block fed over the whole length of every strap. The straps cannot carry the block's current in from its edges, so the chip must feed them from above, at points no more than about 20 um apart along each strap over the memory row. The grid is sized for up to 187 mW at TT (267 mA per rail), most of it the memories' estimate. The block's power at its workload and its own drop are in its sign-off record.
+The specification allows 3% of static drop per rail. The block takes 1% of it (6.3 mV at 0.63 V) from its M9 pins to its cells and leaves 2% (12.6 mV) to the chip's bumps and grid. Sign-off judges the block fed over the whole length of every strap. The straps cannot carry the block's current in from its edges, so the chip must feed them from above, at points no more than about 12 um apart along each strap over the memory row. The grid is sized for up to 257 mW at TT (367 mA per rail), 137 mW of it the memories' estimate and about 120 mW the logic's, scaled from the plan by the cell count. The drop figures in the specification are estimates until sign-off computes the drop on the routed database. The block's power at its workload and its own drop are in its sign-off record.
 
 Clocks and resets
 -----------------
@@ -82,4 +82,4 @@ Late I/O revision
 
 The top-level revision moves the link framer into the eastern end of the frame-statistics block, below the slice. It awaits the package team's bump-map approval, so both revisions are delivered and the chip uses the one that matches the approved bump map.
 
-The ECO revision is made on the routed base database. It moves every ``axis_*`` pin, ``axis_tready`` included, to the eastern third of the south edge (150 pins on M5 between x = 204 and 306 um), and every other pin stays. Its budgets are the after-ECO column above. The clock tree is frozen, cycle behaviour is unchanged and proved equivalent to the frozen RTL, and at most 1,500 instances are added or moved. The ECO revision is delivered with its own views, the ECO script with its count of disturbed instances, and a comparison showing the clock tree unchanged.
+The ECO revision is made on the routed base database. It moves every ``axis_*`` pin, ``axis_tready`` included, to the eastern third of the south edge (150 pins on M5 between x = 311.04 and 466.56 um), and every other pin stays. Its budgets are the after-ECO column above. The clock tree is frozen, cycle behaviour is unchanged and proved equivalent to the frozen RTL, and at most 1,500 instances are added or moved. The ECO revision is delivered with its own views, the ECO script with its count of disturbed instances, and a comparison showing the clock tree unchanged.

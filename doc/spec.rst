@@ -282,27 +282,26 @@ Floorplan
 Outline
 ~~~~~~~
 
-The block is a 4:1 rectangle with its long edges running east-west, and its core fills the outline. Utilization is measured as sign-off measures it on the final layout: all standard cells and taps (fill and decap aside) plus the macros, over the core area. The target is 54%. The first floorplan is sized from the planned cells and the growth expected after scan insertion:
+The block is a 4:1 rectangle with its long edges running east-west. The core fills the outline except one row (0.27 um) along the south edge, which keeps the vias of the lowest rail inside the die. Utilization is measured as sign-off measures it on the final layout: all standard cells and taps (fill and decap aside) plus the macros, over the core area. The target is 54%. The outline is sized from the first full synthesis (``PREDICTORS`` = 3, 122,227 cells), after the scan swap, with a growth of 15% for the clock tree, hold buffers and repair:
 
 ===============================================  ===========
 item                                             area (um2)
 ===============================================  ===========
-9,500 scan flip-flops (SDFHx1, 0.3645 um2)       3,460
-40,500 other cells at about 0.075 um2            3,040
-clock tree, hold buffers, taps and repair        about 500
-standard cells                                   about 7,000
+cells after the scan swap                        19,645
+growth, 15%                                      2,947
+standard cells                                   22,592
 20 memories of 8.36 x 33.6 um (280.9 um2 each)   5,618
-total                                            12,618
+total                                            28,210
 ===============================================  ===========
 
-The core then needs 12,618 / 0.54 = 23,370 um2, which at 4:1 is 305.7 by 76.4 um. On the kit's rows (0.27 um) and sites (0.054 um) the first floorplan takes 5,667 sites by 282 rows, 306.02 by 76.14 um (23,300 um2), which gives 54.2%. Every 100 um2 of cells moves the utilization by 0.43 points, so the outline is fixed from the final cell area of the first full pass.
+Taps are kept out of the sizing by lowering the target by 0.6 points, so the core needs 28,210 / 0.534 = 52,827 um2, which at 4:1 is 459.7 by 114.9 um. The height is rounded up to a whole number of 8-row steps (2.16 um), so that a memory flush with the north edge has its M4 pins on the M4 track grid. This gives 54 steps, 116.64 um, and a width of 466.56 um. The core is 466.56 by 116.37 um (54,294 um2), 431 rows of 8,640 sites. Tap cells stand every 25 um in each row, with an end cap at each row end, 6,277 cells of 0.029 um2 (183 um2) in all. The sized floorplan thus gives (22,592 + 183 + 5,618) / 54,294 = 52.3%, lower than the target because of the rounding of the height. The placed run of the full RTL (run 7 of the run table) measured 47.5% with 19,982 um2 of cells after repair, and 53.1% with the growth still applied. Every 100 um2 of cells moves the utilization by 0.18 points, so the outline is fixed from the final cell area of the first full pass, which needs the routed database.
 
 Data flows west to east, from the input and register block at the west end through engines 0 to 3 in order to the FIFOs, the merger and the output stage at the east end.
 
 Macro row and channels
 ~~~~~~~~~~~~~~~~~~~~~~
 
-All 20 memories stand upright (33.6 um north-south) in one row, flush with the north edge, from y = 42.54 um to the top. They form back-to-back pairs. The western memory of a pair is placed R0, with its pins facing west, and the eastern one MY, with its pins facing east. Every pin edge therefore faces a channel, and each channel between two pairs serves two memories.
+All 20 memories stand upright (33.6 um north-south) in one row, flush with the north edge, from y = 83.04 um to the top. They form back-to-back pairs. The western memory of a pair is placed R0, with its pins facing west, and the eastern one MY, with its pins facing east, 8.37 um east of its partner's west edge (the next whole site). Every pin edge therefore faces a channel, and each channel between two pairs serves two memories.
 
 =================  ==================================================================  =====
 memory             nets at the pin edge                                                count
@@ -312,47 +311,47 @@ statistics memory  45 read data, 45 write data, 14 address, 2 enable, 2 clock   
 output FIFO        64 read data, 64 write data, 14 address, 2 enable, 2 clock          146
 =================  ==================================================================  =====
 
-Each engine pair holds one row memory (R0) and one statistics memory (MY) of the same stripe, so every channel between engine pairs serves 148 + 108 = 256 nets. The channel between the two FIFO pairs serves 292, which sets the width. Signals leave a channel vertically on M3, M5 and M7 (pitches 36, 48 and 64 nm), which give 1/0.036 + 1/0.048 + 1/0.064 = 64 tracks per um. A 5 um channel has 321 tracks for about 290 nets. That is a use of 90% before the pin-access vias and the hold buffers at the channel mouth are counted, too much for the router. Channels are therefore at least 8 um wide (514 tracks, 57%). The first floorplan spreads the spare width evenly and gives eleven channels of 11.35 um.
+Each engine pair holds one row memory (R0) and one statistics memory (MY) of the same stripe, so every channel between engine pairs serves 148 + 108 = 256 nets. The channel between the two FIFO pairs serves 292, which sets the width. Signals leave a channel vertically on M3, M5 and M7 (pitches 36, 48 and 64 nm), which give 1/0.036 + 1/0.048 + 1/0.064 = 64 tracks per um. A 5 um channel has 321 tracks for about 290 nets. That is a use of 90% before the pin-access vias and the hold buffers at the channel mouth are counted, too much for the router. Channels are therefore at least 8 um wide (514 tracks, 57%). A pair is 8.37 + 8.36 = 16.73 um wide, and the floorplan spreads the width left after the 14 um west band and the ten pairs evenly over eleven channels, (466.56 - 14 - 10 x 16.73) / 11 = 25.93 um each. Such a channel has 1,660 tracks, so it also takes standard cells. Rows stop 2 um from each memory on its west, east and south sides, and a placement blockage covers the same keep-out so that global placement stays out of it too. The rows in a channel are thus about 22 um long.
 
 ==========  ============================================  ===========
 pair        memories (R0, MY)                             west edge x
 ==========  ============================================  ===========
-0, 1        engine 0: row and statistics of stripe 0, 1   25.4, 53.4
-2, 3        engine 1: stripes 2, 3                        81.5, 109.6
-4, 5        engine 2: stripes 4, 5                        137.6, 165.7
-6, 7        engine 3: stripes 6, 7                        193.8, 221.8
-8, 9        FIFOs 0 and 1, FIFOs 2 and 3                  249.9, 278.0
+0, 1        engine 0: row and statistics of stripe 0, 1   39.91, 82.62
+2, 3        engine 1: stripes 2, 3                        125.28, 167.94
+4, 5        engine 2: stripes 4, 5                        210.60, 253.26
+6, 7        engine 3: stripes 6, 7                        295.92, 338.58
+8, 9        FIFOs 0 and 1, FIFOs 2 and 3                  381.24, 423.90
 ==========  ============================================  ===========
 
-A pair is 16.72 um wide and the pitch is 28.07 um. The band from x = 0 to 14 um at the west end has no memory and holds the pin registers, the distributor and the register block. The last channel (x = 294.7 to 306.0 um) runs to the east edge. Each engine's logic lies in the south band below its four memories, and the merger lies below the FIFOs. The floorplan script snaps these positions to the site grid.
+The pair pitch is 16.73 + 25.93 = 42.66 um, and the floorplan script snaps each pair to the site grid (0.054 um). The band from x = 0 to 14 um at the west end has no memory and holds the pin registers, the distributor and the register block. The last channel (x = 440.63 to 466.56 um) runs to the east edge. Each engine's logic lies in the south band below its four memories, and the merger lies below the FIFOs. The flow does not yet hold the units to this order.
 
 Buses and long crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The south band, 76.14 - 33.6 = 42.54 um high, holds no macro, so the east-west buses run in it unbroken. Per engine they are, from the tables of the micro-architecture, 72 FIFO write signals, 39 descriptor signals and 16 signals back from the merger (127), and 22 feed signals from the distributor, plus the row and frame numbers (28) common to all engines. The heaviest cut, just west of the merger, carries 4 x 127 = 508 signals. The horizontal layers give 59 tracks per um (M2 six free tracks in each 0.27 um row, M4 and M6 pitches of 48 and 64 nm), 2,490 across the band, so that cut uses a fifth of them. Signals also cross the macros on M5 to M7, because the memories block M1 to M4 only.
+The south band, 116.64 - 33.6 = 83.04 um high, holds no macro, so the east-west buses run in it unbroken. Per engine they are, from the tables of the micro-architecture, 72 FIFO write signals, 39 descriptor signals and 16 signals back from the merger (127), and 22 feed signals from the distributor, plus the row and frame numbers (28) common to all engines. The heaviest cut, just west of the merger, carries 4 x 127 = 508 signals. The horizontal layers give 59 tracks per um (M2 six free tracks in each 0.27 um row, M4 and M6 pitches of 48 and 64 nm), about 4,900 across the band, so that cut uses about a tenth of them. Signals also cross the macros on M5 to M7, because the memories block M1 to M4 only.
 
-A path longer than about 150 um carries no logic and is registered at both ends. The distributor is about 200 um from engine 3, and engine 0 is up to 250 um from the FIFOs. A transport register is added where placed timing shows a need.
+A path longer than about 150 um carries no logic and is registered at both ends. The distributor, in the west band, is about 300 um from engine 3, and engine 0 is up to about 400 um from the FIFOs. A transport register is added where placed timing shows a need.
 
-The output stage sits in the south-east corner, from about x = 270 um and below y = 20 um. From there each output register is within about 100 um of wire of its pin in both revisions, on the east edge and on the ECO's south edge (x = 204 to 306 um), so the ECO moves no output register and only rebuffers and reroutes the output nets.
+The output stage sits in the south-east corner, from about x = 420 um and below y = 20 um. From there each output register is within about 130 um of wire of its pin in both revisions, on the east edge and on the ECO's south edge (x = 311.04 to 466.56 um), so the ECO moves no output register and only rebuffers and reroutes the output nets.
 
 Pins
 ~~~~
 
-====================  ====  ===================================================================================================================================================  =====
-edge                  pins  signals, from south to north or from west to east                                                                                                    layer
-====================  ====  ===================================================================================================================================================  =====
-west                  172   test_mode, scan_en, scan_in and scan_out (18), then pix_* and rst_pix_n around clk_pix at y = 38.07 um (69), then clk_reg, rst_reg_n and reg_* (85)  M4
-east                  150   axis_*, within the south band (y = 0 to 42 um)                                                                                                       M4
-south, after the ECO  150   axis_*, on the eastern third of the edge (x = 204 to 306 um)                                                                                         M5
+====================  ====  =========================================================================================  ======
+edge                  pins  signals                                                                                    layers
+====================  ====  =========================================================================================  ======
+west                  172   ``clk_pix`` at the middle (y = 58.32 um), all other pins but ``axis_*``                     M4, M6
+east                  150   ``axis_*``, within the south band (y = 0 to 83.04 um)                                       M4, M6
+south, after the ECO  150   ``axis_*``, on the eastern third of the edge (x = 311.04 to 466.56 um)                      M5
 north                 0     none
-====================  ====  ===================================================================================================================================================  =====
+====================  ====  =========================================================================================  ======
 
-The west edge places 172 pins on 76 um, 0.44 um apart on average, and the east edge 150 on 42 um, 0.28 um apart, both far coarser than the M4 pitch of 48 nm. After the ECO, 150 pins lie on 102 um of the south edge, one per 0.68 um. Signals route on M1 to M7, and M8 and M9 carry only power.
+``clk_pix`` is placed first. The pin placer places the other pins of each edge near the cells that they connect to, again after global placement, so their order follows the placed logic and is given by the block's LEF view. Pins on the west and east edges lie on the horizontal tracks of M4 and M6, and pins on the south edge on the vertical tracks of M5, at least 0.2 um apart. The west edge places 172 pins on 116.64 um, 0.68 um apart on average, and the east edge 150 on 83.04 um, 0.55 um apart, both far coarser than the M4 and M6 pitches of 48 and 64 nm. After the ECO, 150 pins lie on 155.52 um of the south edge, one per 1.04 um. Signals route on M1 to M7, and M8 and M9 carry only power.
 
 Clocks
 ------
 
-``clk_pix`` enters at the middle of the west edge and runs east on an M6 trunk, just south of the macro row, to a balanced tree. Sign-off holds the registers on port paths to within 5% of the period or 30 ps of their mean clock arrival, whichever is larger. At ``clk_pix`` 5% is 56 ps, more than 30 ps, so the 5% figure binds (500 ps at ``clk_reg`` and in the shift mode). The ``pix_*`` registers at the west end and the ``axis_*`` registers at the east end, 290 um apart, all fall in this window, so the tree is balanced along the whole strip rather than by region.
+``clk_pix`` enters at the middle of the west edge (y = 58.32 um) and runs east on an M6 trunk, just south of the macro row, to a balanced tree. Sign-off holds the registers on port paths to within 5% of the period or 30 ps of their mean clock arrival, whichever is larger. At ``clk_pix`` 5% is 56 ps, more than 30 ps, so the 5% figure binds (500 ps at ``clk_reg`` and in the shift mode). The ``pix_*`` registers at the west end and the ``axis_*`` registers at the east end, about 450 um apart, all fall in this window, so the tree is balanced along the whole strip rather than by region.
 
 The memories need 50 ps of hold at every corner on their timed input pins:
 
@@ -402,7 +401,9 @@ Port delays count from the mean clock arrival at the port registers, and their m
 Power grid
 ----------
 
-Cells take power from the kit's M1 and M2 rails. The grid straps are on M8 (east-west) and M9 (north-south) only, and the block's supply pins are its M9 straps. The M9 straps cross the rails and are joined to them by via stacks at every crossing. Every memory has one VDD and one VSS M9 strap over it, stacked down to all 44 of that net's M4 stripes. M8 ties the M9 straps into a mesh, so that a strap fed from farther away draws from its neighbours.
+Cells take power from the kit's M1 and M2 rails (0.018 um). The M9 straps run north-south over the full height, 0.6 um wide, with the straps of each net 6.72 um apart and a VDD strap 3.36 um east of each VSS strap (VSS centred at x = 0.6 + 6.72 k um, VDD at 3.96 + 6.72 k um). That gives 70 VSS and 69 VDD straps, which are the block's supply pins. The M9 straps cross the rails and are joined to every rail of their net by a via stack at each crossing. Because 6.72 + 0.6 um is less than a memory's 8.36 um width, a whole VDD and a whole VSS strap lie over every memory wherever it stands. Each of these straps is stacked down to all 44 of that net's M4 stripes in the memory.
+
+M8 carries straps only over the memories, east-west, 1.2 um wide with the straps of each net 7.2 um apart, joined to the M9 straps above the same memory. Over the cell rows an M8 strap would lie across rails of the other net and cut their stacks to M9, so the M9 straps there are tied to each other only through the rails and through the chip's grid above.
 
 Memory power
 ~~~~~~~~~~~~
@@ -417,18 +418,20 @@ statistics memory   one read and one write per pixel            0.5          0.5
 output FIFO         one word per four pixels at most            0.25         0.25         3.2
 ==================  ==========================================  ===========  ===========  ======
 
-During a raw replay the row memory reads in every cycle (6.8 mW). The 20 memories then take about 93 mW with coded rows and 103 mW with every row raw. The grid is sized for the free-running 6.84 mW per memory (137 mW for all 20) plus about 50 mW of logic, which the workload's power replaces after the first full pass. Sign-off computes power at the typical corner (0.7 V), so the grid carries up to 187 / 0.7 = 267 mA per rail, 0.87 mA per um of the block's width.
+During a raw replay the row memory reads in every cycle (6.8 mW). The 20 memories then take about 93 mW with coded rows and 103 mW with every row raw. The grid is sized for the free-running 6.84 mW per memory (137 mW for all 20) plus the logic. The plan's 50 mW of logic for 50,000 cells, scaled to the 122,227 cells of the first synthesis, gives about 120 mW, which the workload's power replaces after the first full pass. Sign-off computes power at the typical corner (0.7 V), so the grid carries up to 257 / 0.7 = 367 mA per rail, 0.79 mA per um of the block's width.
 
 Drop
 ~~~~
 
 The specification allows a static drop of 3% per rail, 18.9 mV at the slow corner's 0.63 V (sign-off computes the drop at the typical corner, where 3% of 0.7 V is 21 mV). The levels above the block add their own drop, so the block takes 1% (6.3 mV) and leaves 2% (12.6 mV) to the chip grid and bumps down to its M9 pins. The estimate uses the kit's extraction figures (M1 31.3 and M2 29.7 ohm per um at 0.018 um, M4 0.43 ohm per square, M9 0.4 ohm per square as sign-off reads it) and the platform's single-cut via resistances of 17.2 ohm (V1 to V3), 11.8 ohm (V4, V5), 8.2 ohm (V6, V7) and 6.3 ohm (V8).
 
-Pitch. The rails carry the cell current east-west to the nearest M9 strap of their net. Where the logic is densest, taken as twice the average (50 mW on the 17,680 um2 outside the macros), a rail that serves 0.54 um of rows draws 4.4 uA per um. M1 and M2 together give 15.2 ohm per um, so a rail between straps L um apart drops 4.4 uA x 15.2 x L^2 / 8, and the stack under the strap, with at least 10 cuts on each level (8 ohm), adds 4.4 uA x L x 8 ohm. The two reach the block's 6.3 mV at L = 25 um. The straps over the memories are 8.36 um apart inside a pair and 4.18 + 11.35 + 4.18 = 19.7 um apart across a channel, where the rail path drops 3.2 + 0.7 = 3.9 mV. Straps of one net are kept at most 19.7 um apart, and the outermost ones within half that of the west and east edges, where a rail is fed from one side only. A wider channel and the west band therefore get straps of their own.
+All drop figures below are estimates from the grid's geometry. The static drop itself is computed by sign-off on the routed database, which the flow does not build yet.
 
-Memory path. A memory at 6.84 mW draws 9.8 mA, about 0.22 mA on each of its 44 VDD stripes. A stripe is fed from the stack at its middle and drops 0.7 mV over the 3.3 um on each side of the strap (M4 at 4.5 ohm per um), and the stack from M4 to M9 with 10 cuts per level (4.6 ohm) adds 1.0 mV.
+Pitch. The rails carry the cell current east-west to the nearest M9 strap of their net. Where the logic is densest, taken as twice the average (120 mW on the 48,676 um2 outside the macros), a rail that serves 0.54 um of rows draws 3.8 uA per um. M1 and M2 together give 15.2 ohm per um, so a rail between straps L um apart drops 3.8 uA x 15.2 x L^2 / 8. The stack from M2 to the strap has two cuts on every level but V5, which has one, so it is 46 ohm, and it adds 3.8 uA x L x 46 ohm. The two reach the block's 6.3 mV at L = 20 um. The straps are 6.72 um apart, a pitch set by the rule of a whole strap of each net over every memory rather than by the drop, and there the rail path drops 0.3 + 1.2 = 1.5 mV. The outermost straps lie 0.6 um (VSS) and 3.96 um (VDD) from the west edge and 2.28 um (VSS) and 5.64 um (VDD) from the east edge, where a rail is fed from one side only and drops at most 0.9 + 1.0 = 1.9 mV.
 
-Width. The M9 straps are 1.6 um wide, below the 1.805 um at which the technology requires two cuts for every via and the maximum of 2.0 um. M8 straps of the same width run at about the same pitch. Within the block, sign-off feeds every strap over its whole length, so the block's own drop is the larger of the two paths above, about 4 mV of the 6.3 mV share. The straps alone cannot bring the current in from the block's edges. Fed only at the north and south edges, a mesh of straps with pitch p and width w per net would drop 0.87 mA/um x 0.4 x (p / w) x 76.14 um / 8 = 3.3 mV x p / w, at least 6.6 mV since p / w is at least 2 with both nets on M9. A strap over a memory fed only at the north edge would drop 9.8 mA x 0.25 ohm/um x 33.6 um / 2 = 41 mV. The chip therefore feeds the straps from above (bumps or a redistribution layer on the pad layer) along their length. Over the macro row a strap carries 0.29 mA per um, so feed points at most 20 um apart keep its own drop within 4 mV of the chip's share.
+Memory path. A memory at 6.84 mW draws 9.8 mA, about 0.22 mA on each of its 44 VDD stripes. The straps keep their pitch over the memory row, so a strap can stand anywhere across a memory, and where only one strap of a net lies over a memory it can be as close as 1.35 um to one end. A stripe fed there runs about 7 um to its far end and drops 0.22 mA / 8.26 um x 4.5 ohm per um x 7^2 / 2 = 2.9 mV (M4 at 4.5 ohm per um). The stack from M4 to M9 must have at least six cuts on each level (7.7 ohm), which adds 1.7 mV, so the path drops about 4.6 mV. With two cuts on each level and one on V5 (29 ohm) the stack alone would drop 6.4 mV.
+
+Width. The M9 straps are 0.6 um wide, below the 1.805 um at which the technology requires two cuts for every via. Within the block, sign-off feeds every strap over its whole length, so the block's own drop is the larger of the two paths above, about 4.6 mV of the 6.3 mV share. The straps alone cannot bring the current in from the block's edges. Fed only at the north and south edges, the straps would drop 0.79 mA/um x 0.4 ohm x (6.72 / 0.6) x 116.64 um / 8 = 52 mV. A strap over a memory fed only at the north edge would drop 9.8 mA x 0.67 ohm/um x 33.6 um / 2 = 110 mV. The chip therefore feeds the straps from above (bumps or a redistribution layer on the pad layer) along their length. Over the macro row a strap carries 0.29 mA per um, so feed points at most 12 um apart keep its own drop within 3.5 mV of the chip's share.
 
 Test
 ----
