@@ -76,13 +76,14 @@ foreach {clock flops} $chains {
   lappend ordered $clock [concat [lreplace $flops $end $end] [list [lindex $flops $end]]]
 }
 
-# stitch: scan_in to SI, QN to the next SI, and the last QN to scan_out through a buffer
+# stitch: scan_in to SI, QN to the next SI, and the last QN to scan_out through a
+# buffer; every stage inverts, which the chain file states for the shift test
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set report [open $flow_dir/scan_chains.txt w]
 set index 0
 foreach {clock flops} $ordered {
   set net [[$block findBTerm "scan_in\[$index\]"] getNet]
-  puts $report "chain $index $clock scan_in\[$index\] scan_out\[$index\] [llength $flops]"
+  puts $report "chain $index $clock scan_in\[$index\] scan_out\[$index\] [llength $flops] inverting"
   foreach flop $flops {
     set inst [lindex $flop 0]
     [$inst findITerm SI] connect $net

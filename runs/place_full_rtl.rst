@@ -40,3 +40,29 @@ clock crossings (bound of 1,111 ps)             u_regs/u_control_link.u_acknowle
 The memory paths rest on the typical-only view with the 10% derate, so they are estimates. The statistics loop was reported in this run through any cell of the loop, which picked up paths into the packet logic (+11.3 ps); the report now takes paths that start and end in the loop. Hold at FF is negative before the clock tree, as expected with ideal clocks, and is repaired after it. SLVT takes 0.4% of the cells (504 of 134,106), RVT 684.
 
 The check script passed the placed database with EARLY=1 (utilization 47.5% measured, 53.1% with the 15% growth still to come). The engines' logic is not in data-flow order beneath the memories (runs/placement_regions.rst).
+
+Run 9 repeated the place stage with the register block's link modules kept as modules and the supply checks of run 8's commit, on the same RTL (commit 3d9f4d2, 121,480 cells, 24,868 flip-flops, 19,548 um2 after the scan swap). Run 10 repeated global placement and placement once more after the chain file gained its inversion note, and gave the same slack as run 9. Its ``make place`` took 22 min 13 s from the grid onwards. Slack after placement of run 10, in ps:
+
+======  ======  ============  ===========  ============  ===========
+mode    corner  setup WNS     setup TNS    hold WNS      hold TNS
+======  ======  ============  ===========  ============  ===========
+func    SS      +9.4          0            +19.5         0
+func    FF      +400.7        0            -14.1         -834.8
+shift   SS      +527.3        0            +19.5         0
+shift   FF      +733.0        0            -14.1         -834.8
+======  ======  ============  ===========  ============  ===========
+
+Worst paths of run 10 in func at SS:
+
+==============================================  =========================================================  ========
+class                                           endpoint                                                   slack
+==============================================  =========================================================  ========
+any (from u_engine3/u_write_queue/head[2])      u_engine3/u_write_queue/count[4]_reg/D                     +9.4
+statistics loop (start and end in u_stats)      u_engine0/u_stats/stat_write_data[19]_reg/D                +102.6
+memory read (from a memory's read clock)        u_engine3/u_front/u_neighbours/northeast_4[8]_reg/D        +593.1
+pixel and stream inputs (axis_tready)           u_merger/gen_engine[0].gen_stripe[0].u_lane/reserve[0]     +218.1
+stream outputs                                  axis_tkeep[3]                                              +439.2
+clock crossings (bound of 1,111 ps)             u_regs/status[0]_reg/D                                     +894.1
+==============================================  =========================================================  ========
+
+In shift at SS the worst endpoint is the SE pin of register-domain flip-flops (+527.3 ps): the flow times scan_en from clk_pix in that mode, so those paths fall under the 1,111 ps crossing bound. Sign-off holds scan_en at 1 there instead. The check script passed run 10 with EARLY=1: utilization 47.4% measured and 52.9% with the growth still to come, SLVT on 0.3% of 133,206 cells (374), RVT 791, and 8 chains of 3,546 or 3,547 flip-flops on clk_pix and 41 on clk_reg.

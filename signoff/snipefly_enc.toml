@@ -69,5 +69,5 @@ reason = "four-phase handshakes of the CONTROL copy and the status events, each 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs/u_control_link/held_control", "u_regs/u_status_link/held_events"]
+from = ["u_regs/u_control_link/held_control[*]_reg", "u_regs/u_status_link/held_events[*]_reg"]
 reason = "held buses, captured only while the synchronized request is high and the acknowledge low"

@@ -1,0 +1,17 @@
+CI run time
+===========
+
+``.ci/run`` was run in a fresh clone (/tmp/ci_clone) with an empty HOME, CI=true and no stdin, on commit 8f2c501. It passed (exit status 0) in 23 min 38 s. The bench (``signoff run --only lock,design,bench``, lock not applicable outside the project's workspace) ran beside synthesis and took under a minute.
+
+==========================================  ==========
+step                                        time
+==========================================  ==========
+Liberty copy and synthesis                  8 min 22 s
+scan swap and floorplan                     0 min 52 s
+grid, with check_power_grid on both nets    3 min 51 s
+global placement and chain stitching        5 min 14 s
+``signoff run --early``                     4 min 20 s
+floorplan and scan check                    0 min 30 s
+==========================================  ==========
+
+``check_power_grid -floorplanning`` takes about 88 s a net on this grid, and the global placement stage ran it again although the grid had not changed. It now runs after the grid is built and after legalization only, and the stages between count the supply pins on each net, which saves about 3 minutes.
