@@ -11,12 +11,10 @@ set cell_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   if {[$master isBlock]} {
     lappend macros $inst
-    set macro_area [expr {[$master getWidth] / double($dbu)}]
   } else {
-    set cell_area [expr {$cell_area + $area}]
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   }
 }
 set macro_width [expr {[[[lindex $macros 0] getMaster] getWidth] / double($dbu)}]
@@ -30,8 +28,9 @@ set row_height 0.27
 set step [expr {8 * $row_height}]
 set height [expr {ceil(sqrt($core_area / 4.0) / $step) * $step}]
 set width [expr {4 * $height}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, outline %.2f x %.2f um" \
   $cell_area $macro_area $width $height]
+
 # one row of margin at the south edge keeps the lowest rail's vias inside the die
 initialize_floorplan -site asap7sc7p5t -die_area "0 0 $width $height" \
   -core_area "0 $row_height $width $height"

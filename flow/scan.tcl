@@ -18,7 +18,6 @@ foreach inst [$block getInsts] {
     dict set nets $pin [$iterm getNet]
     $iterm disconnect
   }
-  set location [$inst getLocation]
   odb::dbInst_destroy $inst
   set scan [odb::dbInst_create $block [$db findMaster SDFH${size}_ASAP7_75t_$vt] $name]
   dict for {pin net} $nets {

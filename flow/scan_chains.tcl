@@ -76,6 +76,34 @@ foreach {clock flops} $chains {
   lappend ordered $clock [concat [lreplace $flops $end $end] [list [lindex $flops $end]]]
 }
 
+# the RTL ties scan_out low through a buffer: remove that driver, and what fed
+# only it
+proc remove_drivers {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set inputs {}
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        lappend inputs [$pin getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      set loads 0
+      foreach load [$input getITerms] {
+        if {[$load isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads == 0 && [llength [$input getBTerms]] == 0} {
+        remove_drivers $input
+        odb::dbNet_destroy $input
+      }
+    }
+  }
+}
+
 # stitch: scan_in to SI, QN to the next SI, and the last QN to scan_out through a
 # buffer; every stage inverts, which the chain file states for the shift test
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
@@ -91,23 +119,7 @@ foreach {clock flops} $ordered {
     puts $report [$inst getName]
   }
   set port_net [[$block findBTerm "scan_out\[$index\]"] getNet]
-  foreach iterm [$port_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set tie [$iterm getInst]
-      $iterm disconnect
-      if {[llength [$tie getITerms]] > 0 && [[$tie findITerm [[$iterm getMTerm] getName]] getNet] eq "NULL"} {
-        set used 0
-        foreach other [$tie getITerms] {
-          if {[$other getNet] ne "NULL" && [[$other getMTerm] getSigType] eq "SIGNAL"} {
-            set used 1
-          }
-        }
-        if {!$used} {
-          odb::dbInst_destroy $tie
-        }
-      }
-    }
-  }
+  remove_drivers $port_net
   set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$index]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $port_net
