@@ -17,7 +17,7 @@ The RTL, the reference model, the testbench and the flow through placement are c
 | hold at FF | -14.1 ps before the clock tree (ideal clocks); repaired after the tree, which is not built yet | run 10 |
 | pixel input delay 445 ps, stream output delay 445 ps, register port 5 ns | in constraints/func.sdc against the mean clock arrival; worst input path +218.1 ps, output +439.2 ps | run 10 |
 | four pixels per cycle | 4.0 pixels per cycle in the workload run | `signoff run ... --only bench` |
-| about 50,000 cells | 121,480 cells at PREDICTORS = 3 (131,316 at 5), 24,868 flip-flops, buffers aside | runs/synth_full_rtl.rst, run 10 |
+| about 50,000 cells | 121,480 cells at PREDICTORS = 3 (125,089 at 4, 130,820 at 5), 24,868 flip-flops, buffers aside | runs/synth_full_rtl.rst, run 10 |
 | 20 memories | 20 `fakeregfile_128x64` behind `sram_1r1w_128x64` | |
 | 4:1 outline, long edges east-west, 54% utilization | 466.56 by 116.64 um, 47.4% placed (52.9% with the expected tree and repair growth) | run 10 |
 | pins: pixel, clock and register port west, output east | held by scripts/check_floorplan.tcl | run 10 |
