@@ -15,7 +15,8 @@ run       netlist                     stage reached     WNS func SS     TNS func
 7         full RTL, P = 3             placement         +10.2           0                -13.8       n/a       n/a    19,982      place_full_rtl.rst
 8         full RTL, P = 3             global placement  failed          n/a              n/a         n/a       n/a    19,645      placement_regions.rst
 9         full RTL, P = 3             placement         +9.4            0                -14.1       n/a       n/a    19,909      place_full_rtl.rst
-10        full RTL, P = 3             placement         +9.4            0                -14.1       n/a       n/a    19,909      place_full_rtl.rst, place.png
+10        full RTL, P = 3             placement         +9.4            0                -14.1       n/a       n/a    19,909      place_full_rtl.rst
+11        full RTL, P = 3             placement         +9.4            0                -14.1       n/a       n/a    19,908      place_full_rtl.rst, place.png
 ========  ==========================  ================  ==============  ===============  ==========  ========  =====  ==========  ====================================
 
 Cell area is in um2, standard cells with taps and memories aside, after the scan swap or at the stage reached.

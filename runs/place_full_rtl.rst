@@ -66,3 +66,5 @@ clock crossings (bound of 1,111 ps)             u_regs/status[0]_reg/D          
 ==============================================  =========================================================  ========
 
 In shift at SS the worst endpoint is the SE pin of register-domain flip-flops (+527.3 ps): the flow times scan_en from clk_pix in that mode, so those paths fall under the 1,111 ps crossing bound. Sign-off holds scan_en at 1 there instead. The check script passed run 10 with EARLY=1: utilization 47.4% measured and 52.9% with the growth still to come, SLVT on 0.3% of 133,206 cells (374), RVT 791, and 8 chains of 3,546 or 3,547 flip-flops on clk_pix and 41 on clk_reg.
+
+Run 11 (commit d103ad4) rebuilt from the scan swap after the stitching began to remove the buffer and tie cell that held scan_out low in the synthesized netlist, which run 10 had left without a load. It took 21 min 49 s from the scan swap to the placed database and gave the same slack and worst paths as run 10, with one cell less area (19,908 um2). The check script passed it with EARLY=1, and runs/place.png shows it: memories in black, engines 0 to 3 in blue, orange, green and red, the merger in purple, the distributor in brown and the register block in pink.
