@@ -41,7 +41,7 @@ The memory paths rest on the typical-only view with the 10% derate, so they are 
 
 The check script passed the placed database with EARLY=1 (utilization 47.5% measured, 53.1% with the 15% growth still to come). The engines' logic is not in data-flow order beneath the memories (runs/placement_regions.rst).
 
-Run 9 repeated the place stage with the register block's link modules kept as modules and the supply checks of run 8's commit, on the same RTL (commit 3d9f4d2, 121,480 cells, 24,868 flip-flops, 19,548 um2 after the scan swap). Run 10 repeated global placement and placement once more after the chain file gained its inversion note, and gave the same slack as run 9. Its ``make place`` took 22 min 13 s from the grid onwards. Slack after placement of run 10, in ps:
+Run 9 repeated the place stage with the register block's link modules kept as modules and the supply checks of run 8's commit, on the same RTL (commit 3d9f4d2, 121,480 cells, 24,868 flip-flops, 19,548 um2 after the scan swap). Run 10 repeated global placement and placement once more after the chain file gained its inversion note, and gave the same slack as run 9. Its ``make place`` took 22 min 13 s from global placement onwards. Slack after placement of run 10, in ps:
 
 ======  ======  ============  ===========  ============  ===========
 mode    corner  setup WNS     setup TNS    hold WNS      hold TNS
