@@ -12,17 +12,17 @@ The RTL, the reference model, the testbench and the flow through placement are c
 
 | target (specification) | measured | source |
 |---|---|---|
-| pixel clock 900 MHz (1.111 ns) at SS, 35 ps setup and 8 ps hold uncertainty, 5% OCV | placed WNS +9.4 ps in `func` at SS, TNS 0; ideal clocks, placement parasitics | runs/place_full_rtl.rst, run 10 (RTL of commit 3d9f4d2) |
-| register clock 100 MHz, scan shift 100 MHz | placed WNS +527.3 ps in `shift` at SS | run 10 |
-| hold at FF | -14.1 ps before the clock tree (ideal clocks); repaired after the tree, which is not built yet | run 10 |
-| pixel input delay 445 ps, stream output delay 445 ps, register port 5 ns | in constraints/func.sdc against the mean clock arrival; worst input path +218.1 ps, output +439.2 ps | run 10 |
+| pixel clock 900 MHz (1.111 ns) at SS, 35 ps setup and 8 ps hold uncertainty, 5% OCV | placed WNS +9.4 ps in `func` at SS, TNS 0; ideal clocks, placement parasitics | runs/place_full_rtl.rst, run 11 (commit d103ad4) |
+| register clock 100 MHz, scan shift 100 MHz | placed WNS +527.3 ps in `shift` at SS | run 11 |
+| hold at FF | -14.1 ps before the clock tree (ideal clocks); repaired after the tree, which is not built yet | run 11 |
+| pixel input delay 445 ps, stream output delay 445 ps, register port 5 ns | in constraints/func.sdc against the mean clock arrival; worst input path +218.1 ps, output +439.2 ps | run 11 |
 | four pixels per cycle | 4.0 pixels per cycle in the workload run | `signoff run ... --only bench` |
-| about 50,000 cells | 121,480 cells at PREDICTORS = 3 (125,089 at 4, 130,820 at 5), 24,868 flip-flops, buffers aside | runs/synth_full_rtl.rst, run 10 |
+| about 50,000 cells | 121,480 cells at PREDICTORS = 3 (125,089 at 4, 130,820 at 5), 24,868 flip-flops, buffers aside | runs/synth_full_rtl.rst, run 11 |
 | 20 memories | 20 `fakeregfile_128x64` behind `sram_1r1w_128x64` | |
-| 4:1 outline, long edges east-west, 54% utilization | 466.56 by 116.64 um, 47.4% placed (52.9% with the expected tree and repair growth) | run 10 |
-| pins: pixel, clock and register port west, output east | held by scripts/check_floorplan.tcl | run 10 |
+| 4:1 outline, long edges east-west, 54% utilization | 466.56 by 116.64 um, 47.4% placed (52.9% with the expected tree and repair growth) | run 11 |
+| pins: pixel, clock and register port west, output east | held by scripts/check_floorplan.tcl | run 11 |
 | signals on M1 to M7, power on M8 and M9 | grid on M8 and M9 only; routing not run | runs/grid_m8_over_rails.rst |
-| SLVT at most 32% of cells | 0.3% | run 10 |
+| SLVT at most 32% of cells | 0.3% | run 11 |
 | static IR drop at most 3% per rail | not measured: needs a routed database | |
 | both revisions signed off (base and after the I/O ECO) | not reached | signoff/pending |
 
