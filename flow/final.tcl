@@ -1,0 +1,30 @@
+source flow/setup.tcl
+source flow/checks.tcl
+set routed [expr {[info exists ::env(ROUTED)] ? $::env(ROUTED) : "route"}]
+read_db $flow_dir/$routed.odb
+
+# fill and decap in every gap of the rows, the placer matching each gap's Vt
+set fill_cells {}
+foreach vt {L R SL} {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${name}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+check_supplies placed
+
+save final
+write_def $flow_dir/final.def
+
+# netlist without fill, decap and taps
+set physical_cells {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+      lappend physical_cells [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_cells $flow_dir/final.v
