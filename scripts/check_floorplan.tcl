@@ -1,4 +1,4 @@
-# usage: DATABASE=build/flow/place.odb openroad -exit scripts/check_floorplan.tcl
+# usage: DATABASE=build/flow/final.odb openroad -exit scripts/check_floorplan.tcl
 # EARLY=1 for a database before the clock tree, with the growth that the floorplan allows still to come
 set database $::env(DATABASE)
 read_db $database
@@ -20,13 +20,14 @@ proc um {value} {
   return [expr {$value / $dbu}]
 }
 
-# utilization as sign-off counts it: cells and taps, fill and decap aside, plus macros over the core
+# utilization as sign-off counts it: cells and taps, fill and decap aside, plus macros over the core.
+# The kit's fill and decap cells are the ones of LEF class CORE SPACER.
 set area 0.0
 set macros {}
 set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
+  if {[$master getType] eq "CORE_SPACER"} continue
   set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     lappend macros $inst
@@ -44,7 +45,11 @@ foreach inst $macros {
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set measured [expr {100.0 * $area / $core_area}]
 set utilization [expr {100.0 * (($area - $macro_area) * $growth + $macro_area) / $core_area}]
-set text [format "utilization %.1f%%, %.1f%% with cell growth of %.2f (target 54%%)" $measured $utilization $growth]
+if {$early} {
+  set text [format "utilization %.1f%%, %.1f%% with cell growth of %.2f (target 54%%)" $measured $utilization $growth]
+} else {
+  set text [format "utilization %.1f%% (target 54%%)" $utilization]
+}
 if {$utilization < 50.0 || $utilization > 58.0} {
   fail "$text, outside 50 to 58%"
 } else {
@@ -235,11 +240,18 @@ if {[llength $bare]} {
 
 # threshold voltage mix: SLVT on at most 32% of the cells, taps aside
 set flavours {L 0 R 0 SL 0}
+set unread {}
 foreach inst $cells {
-  if {[regexp {^TAPCELL} [[$inst getMaster] getName]]} continue
-  if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavour]} {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_WELLTAP"} continue
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
     dict incr flavours $flavour
+  } else {
+    dict set unread [$master getName] 1
   }
+}
+if {[dict size $unread]} {
+  fail "threshold voltage not read from [dict keys $unread]"
 }
 set counted [expr {[dict get $flavours L] + [dict get $flavours R] + [dict get $flavours SL]}]
 set share [expr {100.0 * [dict get $flavours SL] / max(1, $counted)}]
