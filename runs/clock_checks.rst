@@ -76,6 +76,8 @@ and one cell of a made-up master ``ODD_CELL``                 not read
 
 The other checks (outline, memory pairs and channels, keep-outs, pin sides, layers, straps over the memories, Vt mix and the 8 chains) passed on all four databases. On ``cts.odb`` the SLVT share is 0.3% of 135,763 cells. The filled copy held 230,473 fill and decap cells, placed by ``filler_placement`` in a scratch session.
 
+The chain trace followed at most eight cells between two scan flip-flops, which hold repair on the routed database can exceed. A copy of ``cts.odb`` with ten ``BUFx2`` buffers put by odb into one link of chain 1 (``beat_data[1]_reg`` to ``beat_data[0]_reg``) broke the old trace (``FAIL chain 1 does not reach scan_out[1]``, ``chains hold 24858 of 24864 scan flip-flops``). The trace now goes 64 cells deep and passes that copy with all 24,864 scan flip-flops in the 8 chains.
+
 The clock tree adds about 1.7 points to the placed 47.4%, far less than the 15% of cell growth that the floorplan allows for. The check therefore fails the clock tree database at 49.1%, and the final database will pass only if repair adds about 500 um2 of cells. That is a miss of the outline against the 54% target, which the specification fixes from the final cell area of the first full pass. It stays a listed miss until that pass exists.
 
 Not run

@@ -290,11 +290,12 @@ foreach inst $cells {
     incr scan_flops
   }
 }
-# loads of a net, also through buffers that repair added
+# loads of a net, also through buffers that repair added. Hold repair can put
+# a long run of buffers into one link of a chain, so the walk goes 64 deep.
 proc loads {net} {
   set found {}
   set frontier [list $net]
-  for {set hop 0} {$hop < 8 && [llength $frontier]} {incr hop} {
+  for {set hop 0} {$hop < 64 && [llength $frontier]} {incr hop} {
     set next {}
     foreach hop_net $frontier {
       foreach bterm [$hop_net getBTerms] {
