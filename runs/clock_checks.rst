@@ -8,7 +8,7 @@ The script walks each clock from its port through buffers, inverters and clock g
 Clock tree database
 -------------------
 
-The clock tree stage's database (``cts.odb``, built on the placement of run 11, before timing repair) was copied to build/clockcheck and measured with placement parasitics, one session per corner (about 90 s each at two threads)::
+The first database of the clock tree stage (``cts.odb``, built on the placement of run 11 with the stage's first settings, before timing repair) was copied to build/clockcheck and measured with placement parasitics, one session per corner (about 90 s each at two threads)::
 
     DATABASE=build/clockcheck/cts.odb CORNER=SS REPORT=build/clockcheck/cts_SS.rpt openroad -no_init -exit -threads 2 scripts/clock_report.tcl
 
