@@ -20,8 +20,8 @@ export TMPDIR := /tmp
 OPENROAD := openroad -no_init -exit -threads 8
 RTL := $(shell python3 -c 'import glob, json; print(" ".join(f for p in json.load(open("design.json"))["files"] for f in sorted(glob.glob(p))))')
 
-.PHONY: all synth scan floorplan pdn global_place place check ci ci-bench signoff early clean FORCE
-all: place
+.PHONY: all synth scan floorplan pdn global_place place cts cts_repair global_route route eco final gds check ci ci-bench signoff early clean FORCE
+all: gds
 
 synth: $(FLOW_DIR)/synth.v
 scan: $(FLOW_DIR)/scan.odb
@@ -29,6 +29,17 @@ floorplan: $(FLOW_DIR)/floorplan.odb
 pdn: $(FLOW_DIR)/pdn.odb
 global_place: $(FLOW_DIR)/global_place.odb
 place: $(FLOW_DIR)/place.odb
+cts: $(FLOW_DIR)/cts.odb
+cts_repair: $(FLOW_DIR)/cts_repair.odb
+global_route: $(FLOW_DIR)/global_route.odb
+route: $(FLOW_DIR)/route.odb
+eco: $(FLOW_DIR)/eco.odb
+final: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/final.gds
+
+# the final stage reads the ECO's database, or the routed one with ROUTED=route
+ROUTED ?= eco
+export ROUTED
 
 # a stage reruns when the hash of its inputs changes, not their dates
 define stamp
@@ -44,6 +55,13 @@ $(eval $(call stamp,floorplan,$(FLOW_DIR)/scan.stamp flow/setup.tcl flow/floorpl
 $(eval $(call stamp,pdn,$(FLOW_DIR)/floorplan.stamp flow/setup.tcl flow/checks.tcl flow/pdn.tcl))
 $(eval $(call stamp,global_place,$(FLOW_DIR)/pdn.stamp flow/setup.tcl flow/checks.tcl flow/global_place.tcl flow/scan_chains.tcl constraints/func.sdc constraints/shift.sdc,density=$(PLACE_DENSITY)))
 $(eval $(call stamp,place,$(FLOW_DIR)/global_place.stamp flow/setup.tcl flow/checks.tcl flow/place.tcl constraints/func.sdc constraints/shift.sdc))
+$(eval $(call stamp,cts,$(FLOW_DIR)/place.stamp flow/setup.tcl flow/checks.tcl flow/cts.tcl constraints/func.sdc constraints/shift.sdc))
+$(eval $(call stamp,cts_repair,$(FLOW_DIR)/cts.stamp flow/setup.tcl flow/checks.tcl flow/tree_timing.tcl flow/cts_repair.tcl constraints/func.sdc constraints/shift.sdc))
+$(eval $(call stamp,global_route,$(FLOW_DIR)/cts_repair.stamp flow/setup.tcl flow/checks.tcl flow/tree_timing.tcl flow/global_route.tcl constraints/func.sdc constraints/shift.sdc))
+$(eval $(call stamp,route,$(FLOW_DIR)/global_route.stamp flow/setup.tcl flow/checks.tcl flow/detail_route.tcl))
+$(eval $(call stamp,eco,$(FLOW_DIR)/route.stamp flow/setup.tcl flow/checks.tcl flow/tree_timing.tcl flow/eco.tcl constraints/func.sdc))
+$(eval $(call stamp,final,$(FLOW_DIR)/$(ROUTED).stamp flow/setup.tcl flow/checks.tcl flow/final.tcl,routed=$(ROUTED)))
+$(eval $(call stamp,gds,$(FLOW_DIR)/final.stamp scripts/stream_gds.sh scripts/check_stream.py))
 
 # run-time copy of the slow corner's Liberty, unpacked for ABC
 $(LIB_DIR)/.unpacked:
@@ -73,6 +91,28 @@ $(FLOW_DIR)/global_place.odb: $(FLOW_DIR)/global_place.stamp | $(FLOW_DIR)/pdn.o
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.stamp | $(FLOW_DIR)/global_place.odb
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(FLOW_DIR)/place.log
 
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.stamp | $(FLOW_DIR)/place.odb
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_DIR)/cts.log
+
+$(FLOW_DIR)/cts_repair.odb: $(FLOW_DIR)/cts_repair.stamp | $(FLOW_DIR)/cts.odb
+	REPAIR_MODE=func $(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(FLOW_DIR)/cts_repair.log
+	REPAIR_MODE=shift $(OPENROAD) flow/cts_repair.tcl 2>&1 | tee -a $(FLOW_DIR)/cts_repair.log
+
+$(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/global_route.stamp | $(FLOW_DIR)/cts_repair.odb
+	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(FLOW_DIR)/global_route.log
+
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.stamp | $(FLOW_DIR)/global_route.odb
+	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(FLOW_DIR)/route.log
+
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.stamp | $(FLOW_DIR)/route.odb
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/eco.log
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.stamp | $(FLOW_DIR)/$(ROUTED).odb
+	$(OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_DIR)/final.log
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.stamp | $(FLOW_DIR)/final.odb
+	scripts/stream_gds.sh
+
 # floorplan and scan targets held on a placed database
 PLACED ?= $(FLOW_DIR)/place.odb
 EARLY ?= 0
@@ -92,9 +132,13 @@ ci:
 ci-bench:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j 6
 
-# until the clock tree stage exists, the placed database is judged with the growth still to come
-signoff: place
-	$(MAKE) check EARLY=1
+# the whole sign-off and the project's own checks on the final database
+signoff: gds
+	signoff run $(SIGNOFF) -j 8
+	$(MAKE) check PLACED=$(FLOW_DIR)/final.odb EARLY=0
+	$(MAKE) clock-report CLOCK_DATABASE=$(FLOW_DIR)/final.odb
+	$(MAKE) scan-flush SCAN_DATABASE=$(FLOW_DIR)/final.odb
+	$(MAKE) xcheck
 
 clean:
 	rm -rf $(FLOW_DIR)
@@ -103,3 +147,5 @@ clean:
 include model/model.mk
 include tests/cases/cases.mk
 include scripts/xcheck.mk
+include scripts/layout_checks.mk
+-include scripts/scan_flush.mk

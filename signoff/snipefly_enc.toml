@@ -71,3 +71,14 @@ reason = "four-phase handshakes of the CONTROL copy and the status events, each 
 scheme = "qualified"
 from = ["u_regs/u_control_link/held_control[*]_reg", "u_regs/u_status_link/held_events[*]_reg"]
 reason = "held buses, captured only while the synchronized request is high and the acknowledge low"
+
+# the register map uses bits 0 to 8 of a word; unused bits read 0 and are ignored on write
+[[allow]]
+what = "constant_output"
+names = ["reg_rdata[9]", "reg_rdata[10]", "reg_rdata[11]", "reg_rdata[12]", "reg_rdata[13]", "reg_rdata[14]", "reg_rdata[15]", "reg_rdata[16]", "reg_rdata[17]", "reg_rdata[18]", "reg_rdata[19]", "reg_rdata[20]", "reg_rdata[21]", "reg_rdata[22]", "reg_rdata[23]", "reg_rdata[24]", "reg_rdata[25]", "reg_rdata[26]", "reg_rdata[27]", "reg_rdata[28]", "reg_rdata[29]", "reg_rdata[30]", "reg_rdata[31]"]
+reason = "register bits 9 to 31 are unused and read 0 (interface description, register map)"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "register bits 9 to 31 are unused and writes to them are ignored (interface description, register map)"

@@ -1,0 +1,24 @@
+source flow/setup.tcl
+source flow/checks.tcl
+read_db $flow_dir/global_route.odb
+if {![grt::have_routes]} {
+  error "route: the database holds no global route"
+}
+
+detailed_route -output_drc $flow_dir/route_drc.rpt -output_maze $flow_dir/route_maze.log \
+  -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 \
+  -drc_report_iter_step 5 -verbose 1
+
+# diodes where the routed wires break the antenna rule, then a route of what moved
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas
+  detailed_route -output_drc $flow_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+    -droute_end_iter 64 -verbose 1
+  incr rounds
+}
+check_antennas -report_file $flow_dir/route_antennas.rpt
+if {![design_is_routed]} {
+  error "route: nets left unrouted"
+}
+save route

@@ -1,0 +1,40 @@
+source flow/setup.tcl
+source flow/checks.tcl
+source flow/tree_timing.tcl
+set ::clock_tree_built 1
+read_db $flow_dir/cts_repair.odb
+
+# signals on M2 to M7, the clock from M4; M1 and M2 carry the rails
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $flow_dir/global_route_congestion.rpt -verbose
+
+# timing on the routed estimate, functional mode at both corners
+read_timing_mode func global_routing
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+report_mode_slack global_route_before_repair func
+
+# slew and timing repair, rerouting what it touched
+repair_design -max_utilization 75
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/global_route_congestion_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -max_utilization 75 -repair_tns 0 -max_iterations 3000
+repair_timing -hold -hold_margin 5 -max_utilization 75
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/global_route_congestion_timing.rpt
+
+# antennas by diodes before the detailed route
+repair_antennas -iterations 5 -ratio_margin 10
+check_placement -verbose
+check_antennas -report_file $flow_dir/global_route_antennas.rpt
+global_connect
+estimate_parasitics -global_routing
+
+check_mode_endpoints func
+report_mode_slack global_route func
+report_mode_paths global_route func
+save global_route
