@@ -7,7 +7,7 @@ set mode $::env(REPAIR_MODE)
 set ::clock_tree_built 1
 read_db $flow_dir/[expr {$mode eq "func" ? "cts" : "cts_repair_func"}].odb
 read_timing_mode $mode placement
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_repair_cells
 set_routing_layers -signal M2-M7 -clock M4-M7
 report_mode_slack cts $mode
 

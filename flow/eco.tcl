@@ -6,7 +6,7 @@ source flow/tree_timing.tcl
 set ::clock_tree_built 1
 read_db $flow_dir/route.odb
 read_timing_mode func routed
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_repair_cells
 set_routing_layers -signal M2-M7 -clock M4-M7
 report_mode_slack eco_before func
 

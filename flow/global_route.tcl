@@ -12,7 +12,7 @@ global_route -congestion_iterations 50 -congestion_report_file $flow_dir/global_
 
 # timing on the routed estimate, functional mode at both corners
 read_timing_mode func global_routing
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_repair_cells
 report_mode_slack global_route_before_repair func
 
 # slew and timing repair, rerouting what it touched

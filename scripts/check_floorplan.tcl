@@ -290,7 +290,7 @@ foreach inst $cells {
     incr scan_flops
   }
 }
-# loads of a net, also through buffers that repair added. Hold repair can put
+# loads of a net, also through buffers and delay cells that repair added. Hold repair can put
 # a long run of buffers into one link of a chain, so the walk goes 64 deep.
 proc loads {net} {
   set found {}
@@ -304,7 +304,7 @@ proc loads {net} {
       foreach iterm [$hop_net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {[string match BUF* [[$inst getMaster] getName]]} {
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
           lappend next [[$inst findITerm Y] getNet]
         } else {
           lappend found $iterm
