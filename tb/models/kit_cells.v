@@ -40,3 +40,23 @@ module DFFASRHQNx1_ASAP7_75t_L (
     assign QN = ~state;
 
 endmodule
+
+module SDFHx1_ASAP7_75t_L (
+    output QN,
+    input  D,
+    input  SE,
+    input  SI,
+    input  CLK
+);
+
+    reg state;
+
+    // an edge to an unknown clock level gives an unknown state, so that a clock
+    // gate with an unknown enable is not taken for a working shift
+    always @(posedge CLK) begin
+        state <= (SE ? SI : D) ^ (CLK ^ CLK);
+    end
+
+    assign QN = ~state;
+
+endmodule
