@@ -148,4 +148,4 @@ include model/model.mk
 include tests/cases/cases.mk
 include scripts/xcheck.mk
 include scripts/layout_checks.mk
--include scripts/scan_flush.mk
+include scripts/scan_flush.mk

@@ -1,12 +1,13 @@
 source flow/setup.tcl
 source flow/checks.tcl
-set routed [expr {[info exists ::env(ROUTED)] ? $::env(ROUTED) : "route"}]
+set routed [expr {[info exists ::env(ROUTED)] ? $::env(ROUTED) : "eco"}]
 read_db $flow_dir/$routed.odb
 
-# fill and decap in every gap of the rows, the placer matching each gap's Vt
+# fill in every gap of the rows, the placer matching each gap's Vt; no decap,
+# since decap added after routing can break spacing to the wires
 set fill_cells {}
 foreach vt {L R SL} {
-  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  foreach name {FILLER FILLERxp5} {
     lappend fill_cells ${name}_ASAP7_75t_$vt
   }
 }
