@@ -351,7 +351,9 @@ north                 0     none
 Clocks
 ------
 
-``clk_pix`` enters at the middle of the west edge (y = 58.32 um) and runs east on an M6 trunk, just south of the macro row, to a balanced tree. Sign-off holds the registers on port paths to within 5% of the period or 30 ps of their mean clock arrival, whichever is larger. At ``clk_pix`` 5% is 56 ps, more than 30 ps, so the 5% figure binds (500 ps at ``clk_reg`` and in the shift mode). The ``pix_*`` registers at the west end and the ``axis_*`` registers at the east end, about 450 um apart, all fall in this window, so the tree is balanced along the whole strip rather than by region.
+``clk_pix`` enters at the middle of the west edge (y = 58.32 um). The flow's tree builder makes one balanced tree over the whole strip, with LVT buffers (BUFx8 to BUFx16f, BUFx24 at each root), clusters of up to 16 registers within 30 um, and clock wires on M4 to M7. The plan's M6 trunk along the strip is not built as such. Sign-off holds the registers on port paths to within 5% of the period or 30 ps of their mean clock arrival, whichever is larger. At ``clk_pix`` 5% is 56 ps, more than 30 ps, so the 5% figure binds (500 ps at ``clk_reg`` and in the shift mode). The ``pix_*`` registers at the west end and the ``axis_*`` registers at the east end, about 450 um apart, all fall in this window, so the tree is balanced along the whole strip rather than by region.
+
+The tree builder puts the 217 clock gates on a branch of their own, balanced against the registers' branch. A gated register is therefore reached through its gate and a small tree after it, and the gated branches set the skew (117 ps at SS and 76 ps at FF after the tree, run 16 in the run records).
 
 The memories need 50 ps of hold at every corner on their timed input pins:
 
@@ -364,7 +366,7 @@ output FIFO         64 data, 14 address, 2 enable (mask tied high)         4    
 total                                                                             1,960
 ==================  =====================================================  =====  ==========
 
-At FF a register's clock-to-QN is about 40 ps, 23 ps short of the memory's hold with the typical-view derate and the hold uncertainty (50 x 1.1 + 8 = 63 ps). The memory clock pins are therefore driven from an early branch whose lead is set for hold at FF. It is about 40 ps there, which leaves about 17 ps for the derates on the clock paths. Buffer delays at FF are about 0.55 of those at SS, so the same branch leads by about 70 ps at SS. That lead is paid from the write path's setup slack at SS (see the timing budgets), and the hold buffers that remain are counted in the run records. The read path gains the same lead and keeps it as margin.
+At FF a register's clock-to-QN is about 40 ps, 23 ps short of the memory's hold with the typical-view derate and the hold uncertainty (50 x 1.1 + 8 = 63 ps). The plan drives the memory clock pins from an early branch that leads the registers by about 40 ps at FF (about 70 ps at SS, since buffer delays at FF are about 0.55 of those at SS), paid from the write path's setup slack. As built, each memory clock pin is driven by its own ICGx4 gate on the tree builder's gate branch, with no buffer after it. The gates were upsized from the wrapper's ICGx1 in the clock tree stage, because ICGx1 gave the memory clock pins 154 ps of slew at TT against the 60 ps limit. The memory clocks lead the mean register by -20 to 25 ps at FF, not the planned 40 ps, so hold repair covers the memory inputs, and the run records count its cells. Hanging the gates higher up the tree by hand gave a lead but broke the slew limit on their clock pins.
 
 ``clk_reg`` has a small tree of its own at the west end, where all its registers lie.
 
@@ -436,13 +438,13 @@ Width. The M9 straps are 0.6 um wide, below the 1.805 um at which the technology
 Test
 ----
 
-The block has full scan with the kit's scan flip-flop SDFH, which has only a QN output, so the data inverts at every stage of a chain. Only the reset synchronizers are not scanned. Scan insertion stitches 8 chains by placement:
+The block has full scan with the kit's scan flip-flop SDFH, which has only a QN output, so the data inverts at every stage of a chain and a chain of odd length inverts end to end. Only the reset synchronizers are not scanned. Scan insertion stitches 8 chains by placement:
 
 =======  ===========  ==========================================================================================
 chain    clock        registers
 =======  ===========  ==========================================================================================
-0 to 6   ``clk_pix``  about 1,330 each, each covering a region of the strip and returning to the west edge
-7        ``clk_reg``  the register block and the ``clk_reg`` side of the crossings
+0 to 6   ``clk_pix``  3,546 each (chain 6: 3,547), each covering a region of the strip and returning to the west edge
+7        ``clk_reg``  41, the register block and the ``clk_reg`` side of the crossings
 =======  ===========  ==========================================================================================
 
 Every chain stays in one clock domain, so no lockup latch is needed. No chain ends on the first stage of a synchronizer. Scan shifts at 100 MHz in the mode ``shift``, with both clocks at 10 ns, ``scan_en`` at 1 and ``test_mode`` at 1. ``test_mode`` makes each reset synchronizer pass its reset pin directly, so that the reset pins act at once during test. In functional operation both are held at 0.

@@ -4,16 +4,17 @@ read_db $flow_dir/global_route.odb
 if {![grt::have_routes]} {
   error "route: the database holds no global route"
 }
+set_routing_layers -signal M2-M7 -clock M4-M7
 
 detailed_route -output_drc $flow_dir/route_drc.rpt -output_maze $flow_dir/route_maze.log \
-  -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 \
+  -droute_end_iter 64 \
   -drc_report_iter_step 5 -verbose 1
 
 # diodes where the routed wires break the antenna rule, then a route of what moved
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
   repair_antennas
-  detailed_route -output_drc $flow_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+  detailed_route -output_drc $flow_dir/route_drc.rpt \
     -droute_end_iter 64 -verbose 1
   incr rounds
 }

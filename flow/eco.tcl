@@ -33,6 +33,10 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [llength $changed] new or resized cells"
+if {![llength $changed]} {
+  save eco
+  exit
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -55,7 +59,7 @@ dict for {name net} $nets {
   }
 }
 global_route -end_incremental -congestion_report_file $flow_dir/eco_congestion.rpt
-detailed_route -output_drc $flow_dir/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+detailed_route -output_drc $flow_dir/eco_drc.rpt \
   -droute_end_iter 64 -verbose 1
 check_antennas -report_file $flow_dir/eco_antennas.rpt
 if {![design_is_routed]} {
