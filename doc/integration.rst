@@ -6,7 +6,7 @@ Snipefly-ENC is a flat hard block of 466.56 by 116.64 um in ASAP7, with its core
 Views
 -----
 
-``make views`` builds the hand-off views of both revisions from the routed databases, the base revision in ``build/views/base/`` and the ECO revision in ``build/views/eco/``, under the same file names.
+The hand-off views below are planned for both revisions, under the same file names. The flow does not write them yet: this pass delivers the final database, its DEF, netlist and GDS in ``build/flow/`` (``make gds``), and the timing views, LEF abstract, SPEF and chain file are open items of the pending list (row views).
 
 ==========================  ==================================================================================================
 file                        content

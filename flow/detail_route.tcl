@@ -6,6 +6,10 @@ if {![grt::have_routes]} {
 }
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# The pin placer centred clk_pix on the die edge and off the M4 tracks, and
+# the router found no path to it (DRT-0255). Put it inside, on a track.
+place_pin -pin_name clk_pix -layer M4 -location {0 58.32} -pin_size {0.048 0.024} -force_to_die_boundary
+
 detailed_route -output_drc $flow_dir/route_drc.rpt -output_maze $flow_dir/route_maze.log \
   -droute_end_iter 64 \
   -drc_report_iter_step 5 -verbose 1
