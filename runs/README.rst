@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run that decided something has a record in this folder. Slack figures are in ps at the named corner, with ideal clocks and placement parasitics unless a record says otherwise. Figures through a memory rest on its typical-only view with the 10% derate, so they are estimates. Overflow and DRC counts need global and detailed routing, which no run has reached yet.
+Each run that decided something has a record in this folder. Slack figures are in ps at the named corner, with ideal clocks and placement parasitics unless a record says otherwise. Figures through a memory rest on its typical-only view with the 10% derate, so they are estimates. From run 12 on, clocks are propagated through the built tree. Global route figures are on the router's estimate of the parasitics.
 
 ========  ==========================  ================  ==============  ===============  ==========  ========  =====  ==========  ====================================
 run       netlist                     stage reached     WNS func SS     TNS func SS      hold FF     overflow  DRC    cell area   record
@@ -17,6 +17,11 @@ run       netlist                     stage reached     WNS func SS     TNS func
 9         full RTL, P = 3             placement         +9.4            0                -14.1       n/a       n/a    19,909      place_full_rtl.rst
 10        full RTL, P = 3             placement         +9.4            0                -14.1       n/a       n/a    19,909      place_full_rtl.rst
 11        full RTL, P = 3             placement         +9.4            0                -14.1       n/a       n/a    19,908      place_full_rtl.rst, place.png
+12        full RTL, P = 3             clock tree        not repaired    n/a              n/a         n/a       n/a    n/a         clock_checks.rst (memory clock slew 154.5 ps at TT)
+13        full RTL, P = 3             clock tree        not repaired    n/a              n/a         n/a       n/a    n/a         clock_tree.rst (stopped)
+14        full RTL, P = 3             clock tree        not repaired    n/a              n/a         n/a       n/a    n/a         clock_tree.rst (stopped)
+15        full RTL, P = 3             tree repair       +12.1           0                -75.3       n/a       n/a    n/a         clock_tree.rst (stopped)
+16        full RTL, P = 3             global route      +4.6            0                +5.0        0         n/a    22,292      clock_tree.rst, route.rst (detailed route running)
 ========  ==========================  ================  ==============  ===============  ==========  ========  =====  ==========  ====================================
 
 Cell area is in um2, standard cells with taps and memories aside, after the scan swap or at the stage reached.

@@ -2,31 +2,52 @@
 
 Snipefly-ENC is one of the four encoder slices of a camera readout ASIC. It takes 1,024 columns of a 16-bit scientific CMOS sensor as four pixels per cycle of a 900 MHz pixel clock and codes them losslessly, as eight independent 128-column stripes, into one AXI4-Stream packet per stripe row. Four engines each code two interleaved stripes with a blend of causal predictors, JPEG-LS context modeling and bias correction, and a length-limited Golomb code, and a row whose code would be larger than its pixels is sent raw. The block is built flat in ASAP7 at the SS corner with 20 register-file macros.
 
-![Placed layout: memories along the north edge, engines 0 to 3 west to east, merger in the east](runs/place.png)
+![Placed layout of run 11: memories along the north edge, engines 0 to 3 west to east, merger in the east](runs/place.png)
 
 The specification is doc/spec.rst, what is seen at the ports and registers is doc/interface.rst, and the integration notes are doc/integration.rst. doc/design_review.rst holds the review of the plan and the test or run that covers each finding.
 
 ## Status
 
-The RTL, the reference model, the testbench and the flow through placement are complete. The design is not signed off: the clock tree, routing, GDS and the I/O ECO are not built yet, so every sign-off check that needs a routed database is listed in signoff/pending. The synthesized netlist is 2.4 times the planned size (see below).
+The RTL, the reference model, the testbench and the flow from synthesis to GDS are complete, and the first full pass (run 16 of the run records) has reached global route with timing met on the routed estimate. Its detailed route was in its first pass when this revision was committed, so there is no routed database, GDS or full sign-off run yet. The design is not signed off. Every check that fails or has not run on the final database is listed with its figure in signoff/pending, and the late I/O ECO revision is not built yet.
+
+RTL freeze: the RTL is frozen at commit 3d9f4d2, the RTL of the placement runs and of run 16. A later change to rtl/ needs a reason from a report, a review or a failing test.
 
 | target (specification) | measured | source |
 |---|---|---|
-| pixel clock 900 MHz (1.111 ns) at SS, 35 ps setup and 8 ps hold uncertainty, 5% OCV | placed WNS +9.4 ps in `func` at SS, TNS 0; ideal clocks, placement parasitics | runs/place_full_rtl.rst, run 11 (commit d103ad4) |
-| register clock 100 MHz, scan shift 100 MHz | placed WNS +527.3 ps in `shift` at SS | run 11 |
-| hold at FF | -14.1 ps before the clock tree (ideal clocks); repaired after the tree, which is not built yet | run 11 |
-| pixel input delay 445 ps, stream output delay 445 ps, register port 5 ns | in constraints/func.sdc against the mean clock arrival; worst input path +218.1 ps, output +439.2 ps | run 11 |
+| pixel clock 900 MHz (1.111 ns) at SS, 35 ps setup and 8 ps hold uncertainty, 5% OCV | func WNS +4.6 ps at SS, TNS 0, after the global route's repair (propagated clocks, routed estimate); sign-off timing not run | runs/route.rst, run 16 (commit fff4874) |
+| hold at FF | func +5.0 ps at FF after the global route's repair; shift +9.9 ps at FF after the tree's repair | runs/route.rst, runs/clock_tree.rst, run 16 |
+| register clock 100 MHz, scan shift 100 MHz | shift setup +512 ps at SS before the tree's repair; shift hold met at both corners after it | runs/clock_tree.rst, run 16 |
+| port delays of 445 ps (pixel and stream) and 5 ns (register port), counted from the mean clock arrival | port registers within -28 to +35 ps of the mean at SS against the 56 ps window (placement parasitics) | runs/clock_tree.rst, run 16 |
+| clock pin slew at most 60 ps at TT | 55.5 ps (a memory write clock), placement parasitics | runs/clock_tree.rst, run 16 |
 | four pixels per cycle | 4.0 pixels per cycle in the workload run | `signoff run ... --only bench` |
-| about 50,000 cells | 121,480 cells at PREDICTORS = 3 (125,089 at 4, 130,820 at 5), 24,868 flip-flops, buffers aside | runs/synth_full_rtl.rst, run 11 |
+| about 50,000 cells | 121,480 cells at PREDICTORS = 3 after synthesis (125,089 at 4, 130,820 at 5), 24,868 flip-flops, buffers aside; 149,985 placed cells after the tree and repair | runs/synth_full_rtl.rst; sign-off's placement check on the global route database of run 16 |
 | 20 memories | 20 `fakeregfile_128x64` behind `sram_1r1w_128x64` | |
-| 4:1 outline, long edges east-west, 54% utilization | 466.56 by 116.64 um, 47.4% placed (52.9% with the expected tree and repair growth) | run 11 |
-| pins: pixel, clock and register port west, output east | held by scripts/check_floorplan.tcl | run 11 |
-| signals on M1 to M7, power on M8 and M9 | grid on M8 and M9 only; routing not run | runs/grid_m8_over_rails.rst |
-| SLVT at most 32% of cells | 0.3% | run 11 |
-| static IR drop at most 3% per rail | not measured: needs a routed database | |
+| 4:1 outline, long edges east-west, 54% utilization | 466.56 by 116.64 um, 51.7% after the tree and repair (cells 22,292 um2, taps 183 um2, memories 5,618 um2 on a 54,294 um2 core) | sign-off's placement check on the global route database of run 16 |
+| pins: pixel, clock and register port west, output east | held by scripts/check_floorplan.tcl | runs/clock_checks.rst, run 16 |
+| signals on M1 to M7, power on M8 and M9 | global route on M2 to M7 with no overflow (M7 0.2% used); grid on M8 and M9 only | runs/route.rst, run 16 |
+| SLVT at most 32% of cells | 0.3% of 149,695 cells | scripts/check_floorplan.tcl on the repaired tree database of run 16 |
+| scan: 8 chains, 7 on `clk_pix` and 1 on `clk_reg` | 3,546 (chain 6: 3,547) and 41 flip-flops, a pattern shifted through every chain | runs/scan_flush.rst, on the repaired tree database of run 16 |
+| static IR drop at most 3% per rail | not measured: needs a routed database | signoff/pending |
+| routed clean on M1 to M7 | not reached: the detailed route was in its first pass | runs/route.rst |
 | both revisions signed off (base and after the I/O ECO) | not reached | signoff/pending |
 
 The cell count is far above the plan's 50,000 in every unit but the distributor and register block. The engines carry most of it (about 27,000 cells each against 9,000): a 17-stage blend pipeline with a Booth product and a radix-4 divider, 256 context valid bits, and a 16-entry write queue of 77-bit words per engine. `PREDICTORS` moves the total by only 4% per predictor, so it is set to 3, the value nearest the plan. The locked limits give a planned size of 100,000 cells, which is not the requirements' 50,000; both figures are in signoff/pending.
+
+### Outline for 54% utilization
+
+The outline is to be fixed from the final cell area of the first full pass. With no final database yet, the figure comes from the global route database of run 16, which has all of the tree and repair cells: 22,292 um2 of cells, 183 um2 of taps and 5,618 um2 of memories, 28,093 um2 in all. At 54% that needs a core of 52,023 um2. On a 4:1 outline whose core is one row (0.27 um) lower than the die, 4H (H - 0.27) = 52,023 um2 gives a die of 456.72 by 114.18 um, 52,146 um2. Rounded to whole steps of 2.16 um in height, so that the memories' M4 pins stay on the track grid, it is 457.92 by 114.48 um (52,423 um2), which gives 53.7%. The routed database will add the detailed route's changes, so the figure is to be computed again from it before it becomes a goal on die_area_um2.
+
+### Checks of our own
+
+The sign-off command makes every check that it names. These scripts cover what it does not, and each was seen to fail on a bad input (the run records say which):
+
+| script | what it holds | record |
+|---|---|---|
+| scripts/check_floorplan.tcl (`make check`) | outline, memory pairs and channels, keep-outs, pin sides, routing and grid layers, straps over the memories, utilization as the specification defines it, SLVT share at most 32%, the 8 scan chains | runs/clock_checks.rst |
+| scripts/clock_report.tcl (`make clock-report`) | insertion delay, skew, memory lead and port register spread per clock at SS, FF and TT, one corner per session; clock pin slew at TT | runs/clock_checks.rst, runs/clock_tree.rst |
+| scripts/scan_flush.sh (`make scan-flush`) | a pattern shifted through every scan chain of a database's netlist, four-state | runs/scan_flush.rst |
+| scripts/xcheck.sh (`make xcheck`) | no control output unknown after reset, four-state Icarus | runs/xcheck.rst |
+| scripts/stream_gds.sh, scripts/check_stream.py | the GDS holds every cell's layout (only the memory, which ships without one, may be empty) and the signal vias | runs/gds_stream.rst |
 
 ## Use
 
@@ -34,11 +55,15 @@ The tools are the machine's own: Yosys (with `read_slang`), OpenROAD, Verilator,
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, the flow through global placement, `signoff run --early` on that database, and the floorplan and scan check |
+| `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, the flow through global placement, `signoff run --early` on that database, the floorplan and scan check, and the four-state reset check |
 | `make model` | codes and decodes the model's test images at PREDICTORS 3, 4 and 5 and fails on any mismatch |
 | `make cases` | writes the testbench cases in tests/cases/ again from the model |
-| `make place` | synthesis, scan swap, floorplan, power grid, global and detailed placement, with a database after each stage in build/flow/ |
-| `make check` | holds the placed database to the floorplan and scan targets |
-| `make signoff` | runs the flow to its last stage and the checks that stage allows |
+| `make place` | synthesis, scan swap, floorplan, power grid, global and detailed placement |
+| `make route` | clock tree, repair after the tree (func, then shift), global route with repair, detailed route |
+| `make gds` | the ECO stage on the routed database, fill, the final database, DEF and netlist, and the GDS (`ROUTED=route` takes the routed database without the ECO) |
+| `make signoff` | everything above from a clean checkout, then the whole `signoff run` and the checks of our own on the final database; it runs outside CI |
+| `make check`, `make clock-report`, `make scan-flush`, `make xcheck` | the checks of our own, one at a time |
+
+Each stage saves a database in build/flow/ and runs again only when the content of its inputs changes. OpenROAD runs at 8 threads throughout.
 
 build/ is a working folder and is not part of the repository.
