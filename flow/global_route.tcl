@@ -4,15 +4,20 @@ source flow/tree_timing.tcl
 set ::clock_tree_built 1
 read_db $flow_dir/cts_repair.odb
 
-# signals on M2 to M7, the clock from M4; M1 and M2 carry the rails
+# timing views first, so that the router knows the clock nets
+read_timing_mode func placement
+set_repair_cells
+
+# signals on M2 to M7, the clock from M4; M1 and M2 carry the rails. The
+# detailed route of run 16 left most of its violations on M2 while M5 to M7
+# stayed nearly empty, so M2 and M3 keep more of their tracks free.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.15
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $flow_dir/global_route_congestion.rpt -verbose
-
-# timing on the routed estimate, functional mode at both corners
-read_timing_mode func global_routing
-set_repair_cells
+estimate_parasitics -global_routing
 report_mode_slack global_route_before_repair func
 
 # slew and timing repair, rerouting what it touched

@@ -34,4 +34,34 @@ Detailed route
 
 The first detailed route stopped 9 minutes into its first pass with DRT-0255 on ``clk_pix``. The pin placer had centred the pin on the west edge (x = -0.012 to 0.012 um) and 12 nm off the M4 tracks (DRT-0422 warned of it at the global route). The stage now moves the pin inside the die onto the nearest M4 track (``place_pin -force_to_die_boundary``, y = 58.332 um) before it routes. The pin placement in ``flow/setup.tcl`` is left as it was, since changing it would rebuild every stage from global placement. It stays open as the pending row clk_pix_pin.
 
-The router's first pass held about 34 GB at 30% and grew little after that. The machine has 47 GB, so a 40 GB swap file was added under /var/cache for this run.
+The second attempt passed the pin and ran its first pass (iteration 0) in 82.6 minutes of 8 threads (10 h 19 min of CPU), after 16 minutes of pin access and one of track assignment. Its memory grew to 34 GB at 30% of the pass and peaked at 45.9 GB, against the machine's 47 GB, so a 40 GB swap file was added under /var/cache during the run. The pass left 40,396 violations:
+
+===================  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+violation            M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+===================  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+cut spacing          0      0      0      0      0      387    0      334    0      15     0      4      0
+end of line          0      0      2,161  0      300    0      143    0      16     0      0      0      0
+metal spacing        153    0      812    0      1,249  0      497    0      277    0      629    0      2
+recheck              55     0      7,649  0      5,061  0      1,439  0      231    0      23     0      4
+short                0      1      2,304  64     939    8      358    34     157    0      19     4      4
+end-of-line keepout  0      0      13,158 0      1,027  0      660    0      185    0      29     0      4
+===================  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+==========  ===========
+layer       wire (um)
+==========  ===========
+M2          216,918
+M3          350,604
+M4          194,005
+M5          52,267
+M6          55,206
+M7          1,283
+total       870,286
+==========  ===========
+
+The pass placed 1,560,709 vias, 897,507 of them between M2 and M3. Two thirds of the violations lie on M2 (26,084) and M3 (8,576), while M5 to M7 carry 12% of the wire and M7 almost none. The second pass (iteration 1) had started when the run was stopped at 02:24, because at that rate the route could not have finished, been filled, streamed and signed off within the session.
+
+Next global route
+-----------------
+
+The violations point at the lower layers, where the global route allowed 35% use of M2 and 34% of M3 under the platform's flat 0.25 adjustment. The global route stage now keeps more of M2 (0.5) and M3 (0.35) free and less of M4 to M7 (0.15), so that wires move up to the nearly empty layers, and it reads the timing views before it routes, so that the clock nets are known to the router and kept on M4 to M7. Run 17 applies both to the database after the post-tree repair of run 16.

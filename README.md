@@ -8,7 +8,7 @@ The specification is doc/spec.rst, what is seen at the ports and registers is do
 
 ## Status
 
-The RTL, the reference model, the testbench and the flow from synthesis to GDS are complete, and the first full pass (run 16 of the run records) has reached global route with timing met on the routed estimate. Its detailed route was in its first pass when this revision was committed, so there is no routed database, GDS or full sign-off run yet. The design is not signed off. Every check that fails or has not run on the final database is listed with its figure in signoff/pending, and the late I/O ECO revision is not built yet.
+The RTL, the reference model, the testbench and the flow from synthesis to GDS are complete, and the first full pass (run 16 of the run records) has reached global route with timing met on the routed estimate. Its detailed route ran one pass (40,396 violations, mostly on M2 and M3) and was stopped, so there is no routed database, GDS or full sign-off run yet. Run 17 repeats the global route with more of M2 and M3 kept free and the clock nets known to the router. The design is not signed off. Every check that fails or has not run on the final database is listed with its figure in signoff/pending, and the late I/O ECO revision is not built yet.
 
 RTL freeze: the RTL is frozen at commit 3d9f4d2, the RTL of the placement runs and of run 16. A later change to rtl/ needs a reason from a report, a review or a failing test.
 
@@ -28,7 +28,7 @@ RTL freeze: the RTL is frozen at commit 3d9f4d2, the RTL of the placement runs a
 | SLVT at most 32% of cells | 0.3% of 149,695 cells | scripts/check_floorplan.tcl on the repaired tree database of run 16 |
 | scan: 8 chains, 7 on `clk_pix` and 1 on `clk_reg` | 3,546 (chain 6: 3,547) and 41 flip-flops, a pattern shifted through every chain | runs/scan_flush.rst, on the repaired tree database of run 16 |
 | static IR drop at most 3% per rail | not measured: needs a routed database | signoff/pending |
-| routed clean on M1 to M7 | not reached: the detailed route was in its first pass | runs/route.rst |
+| routed clean on M1 to M7 | not reached: the detailed route of run 16 was stopped after its first pass with 40,396 violations | runs/route.rst |
 | both revisions signed off (base and after the I/O ECO) | not reached | signoff/pending |
 
 The cell count is far above the plan's 50,000 in every unit but the distributor and register block. The engines carry most of it (about 27,000 cells each against 9,000): a 17-stage blend pipeline with a Booth product and a radix-4 divider, 256 context valid bits, and a 16-entry write queue of 77-bit words per engine. `PREDICTORS` moves the total by only 4% per predictor, so it is set to 3, the value nearest the plan. The locked limits give a planned size of 100,000 cells, which is not the requirements' 50,000; both figures are in signoff/pending.
