@@ -55,3 +55,8 @@ Port budgets after the tree
 ---------------------------
 
 OpenSTA's scenes, which the flow uses to time func and shift together, drop the reference pin of a port delay, so the first repair saw the pixel inputs launched from an ideal clock and 537 ps of false hold at ``u_distributor/beat_data[11]_reg/D``. The stages after the tree therefore load one mode at a time, with both corners, and the repair runs once per mode.
+
+Layout
+------
+
+``runs/cts_repair.png`` shows the database after the repair, drawn from its DEF by ``scripts/layout_image.py`` with cells coloured by unit (engines 0 to 3 blue, orange, green and red, merger purple, distributor brown, register block pink, other cells grey). The engines are not in data-flow order: parts of engines 0 and 1 lie in the middle of the strip, and the distributor's registers sit near the centre rather than at the west band (pending row unit_order).

@@ -2,7 +2,7 @@
 
 Snipefly-ENC is one of the four encoder slices of a camera readout ASIC. It takes 1,024 columns of a 16-bit scientific CMOS sensor as four pixels per cycle of a 900 MHz pixel clock and codes them losslessly, as eight independent 128-column stripes, into one AXI4-Stream packet per stripe row. Four engines each code two interleaved stripes with a blend of causal predictors, JPEG-LS context modeling and bias correction, and a length-limited Golomb code, and a row whose code would be larger than its pixels is sent raw. The block is built flat in ASAP7 at the SS corner with 20 register-file macros.
 
-![Placed layout of run 11: memories along the north edge, engines 0 to 3 west to east, merger in the east](runs/place.png)
+![Run 16 after the clock tree and its repair, cells coloured by unit: memories along the north edge, engines 0 (blue), 1 (orange), 2 (green) and 3 (red), merger (purple) in the east](runs/cts_repair.png)
 
 The specification is doc/spec.rst, what is seen at the ports and registers is doc/interface.rst, and the integration notes are doc/integration.rst. doc/design_review.rst holds the review of the plan and the test or run that covers each finding.
 
