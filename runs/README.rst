@@ -22,6 +22,7 @@ run       netlist                     stage reached     WNS func SS     TNS func
 14        full RTL, P = 3             clock tree        not repaired    n/a              n/a         n/a       n/a    n/a         clock_tree.rst (stopped)
 15        full RTL, P = 3             tree repair       +12.1           0                -75.3       n/a       n/a    n/a         clock_tree.rst (stopped)
 16        full RTL, P = 3             global route      +4.6            0                +5.0        0         n/a    22,292      clock_tree.rst, route.rst (detailed route stopped after one pass)
+17        full RTL, P = 3             global route      +5.2            0                +5.0        0         n/a    n/a         route.rst (new layer adjustments, from run 16's repaired tree)
 ========  ==========================  ================  ==============  ===============  ==========  ========  =====  ==========  ====================================
 
 Cell area is in um2, standard cells with taps and memories aside, after the scan swap or at the stage reached.

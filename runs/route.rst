@@ -65,3 +65,22 @@ Next global route
 -----------------
 
 The violations point at the lower layers, where the global route allowed 35% use of M2 and 34% of M3 under the platform's flat 0.25 adjustment. The global route stage now keeps more of M2 (0.5) and M3 (0.35) free and less of M4 to M7 (0.15), so that wires move up to the nearly empty layers, and it reads the timing views before it routes, so that the clock nets are known to the router and kept on M4 to M7. Run 17 applies both to the database after the post-tree repair of run 16.
+
+Run 17, global route
+~~~~~~~~~~~~~~~~~~~~
+
+=========  ==========================  ==========================
+layer      run 16 demand (usage)       run 17 demand (usage)
+=========  ==========================  ==========================
+M2         420,406 (35.2%)             352,406 (44.5%)
+M3         575,329 (34.1%)             564,231 (40.0%)
+M4         299,410 (23.0%)             360,426 (24.8%)
+M5         107,304 (8.1%)              120,357 (8.1%)
+M6         97,348 (9.7%)               99,865 (8.9%)
+M7         2,216 (0.2%)                1,987 (0.2%)
+total      1,502,013 (20.1%)           1,499,272 (20.4%)
+=========  ==========================  ==========================
+
+Usage is of the resources left after each run's adjustments. The router now found 2,789 clock nets. The new adjustments moved 68,000 of M2's demand to M4, with no overflow on any layer and the same wirelength (1,127,164 um), but they moved almost nothing to M5 to M7. Nothing is congested, so the router has no reason to climb, and the block's long nets run east-west, where M7 (vertical) serves none. Before repair, func at SS had -50.1 ps of setup (run 16: -49.4) and func at FF -3.5 ps of hold (run 16: -4.7), so the change costs no timing. Whether it lowers the detailed router's M2 violations is only known from the next detailed route.
+
+Repair then fixed 11 slew violations with 21 buffers, met setup with 415 resized cells and 16 buffers, and met hold on 122 endpoints with 108 cells: func +5.2 ps setup at SS, +5.0 ps hold at FF and +15.8 ps hold at SS on the routed estimate. The stage took 34 minutes at 8 threads. Its database (``build/flow/global_route.odb``) is where the next detailed route starts.
