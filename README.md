@@ -8,7 +8,7 @@ The specification is doc/spec.rst, what is seen at the ports and registers is do
 
 ## Status
 
-The RTL, the reference model, the testbench and the flow from synthesis to GDS are complete, and the first full pass (run 16 of the run records) has reached global route with timing met on the routed estimate. Its detailed route ran one pass (40,396 violations, mostly on M2 and M3) and was stopped, so there is no routed database, GDS or full sign-off run yet. Run 17 repeated the global route with more of M2 and M3 kept free and the clock nets known to the router, and met func timing on the routed estimate again (+5.2 ps setup at SS, +5.0 ps hold at FF); its detailed route has not run. The design is not signed off. Every check that fails or has not run on the final database is listed with its figure in signoff/pending, and the late I/O ECO revision is not built yet.
+The RTL, the reference model and the testbench are complete, and the flow is scripted from synthesis to GDS. The first full pass (run 16 of the run records) has reached global route with timing met on the routed estimate. Its detailed route ran one pass (40,396 violations, mostly on M2 and M3) and was stopped, so there is no routed database, GDS or full sign-off run yet. Run 17 repeated the global route with more of M2 and M3 kept free and the clock nets known to the router, and met func timing on the routed estimate again (+5.2 ps setup at SS, +5.0 ps hold at FF); its detailed route has not run. The stages from the detailed route on (ECO, fill, final database, GDS) have not yet run on the full design. The design is not signed off. Every check that has not run on a final database is listed with its figure in signoff/pending, except placement: the early run in CI passes that check, and a listed check that passes fails the run, so a whole run fails it openly until the final database exists. The late I/O ECO revision is not built yet.
 
 RTL freeze: the RTL is frozen at commit 3d9f4d2, the RTL of the placement runs and of run 16. A later change to rtl/ needs a reason from a report, a review or a failing test.
 
