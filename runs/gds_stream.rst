@@ -67,3 +67,5 @@ Not run
 - ``signoff run signoff/snipefly_enc.toml --only drc`` was not run. ``-D stage=`` moves only ``files.odb``, while ``files.gds`` is fixed at ``build/flow/final.gds``, so the check cannot be pointed at a development folder without writing into the flow's own folder.
 - No routed database has been streamed yet. The signal-via check has seen only the hand-routed net.
 - Fill goes in after detailed routing, as in the stock flow. The decap cells carry M1 obstructions, and decap added after routing can break spacing to the router's M1 access shapes. The sign-off routing check on the first routed ``final.odb`` will show this. If it does, decap goes in before detailed routing and only ``FILLER`` and ``FILLERxp5`` stay in this stage.
+
+Since these runs, the final stage reads ``eco`` unless ``ROUTED`` names another database, and it places ``FILLER`` and ``FILLERxp5`` only (all three flavours). Sign-off's routing check states that decap added after routing can break spacing to the wires, so decap was taken out before the first routed database rather than after it. The runs above, with decap, have not been repeated with fill alone.
