@@ -59,7 +59,7 @@ $(eval $(call stamp,cts,$(FLOW_DIR)/place.stamp flow/setup.tcl flow/checks.tcl f
 $(eval $(call stamp,cts_repair,$(FLOW_DIR)/cts.stamp flow/setup.tcl flow/checks.tcl flow/tree_timing.tcl flow/cts_repair.tcl constraints/func.sdc constraints/shift.sdc))
 $(eval $(call stamp,global_route,$(FLOW_DIR)/cts_repair.stamp flow/setup.tcl flow/checks.tcl flow/tree_timing.tcl flow/global_route.tcl constraints/func.sdc constraints/shift.sdc))
 $(eval $(call stamp,route,$(FLOW_DIR)/global_route.stamp flow/setup.tcl flow/checks.tcl flow/detail_route.tcl))
-$(eval $(call stamp,eco,$(FLOW_DIR)/route.stamp flow/setup.tcl flow/checks.tcl flow/tree_timing.tcl flow/eco.tcl constraints/func.sdc))
+$(eval $(call stamp,eco,$(FLOW_DIR)/route.stamp flow/setup.tcl flow/checks.tcl flow/tree_timing.tcl flow/eco_extract.tcl flow/eco.tcl constraints/func.sdc))
 $(eval $(call stamp,final,$(FLOW_DIR)/$(ROUTED).stamp flow/setup.tcl flow/checks.tcl flow/final.tcl,routed=$(ROUTED)))
 $(eval $(call stamp,gds,$(FLOW_DIR)/final.stamp scripts/stream_gds.sh scripts/check_stream.py))
 
@@ -105,7 +105,8 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.stamp | $(FLOW_DIR)/global_route.odb
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(FLOW_DIR)/route.log
 
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.stamp | $(FLOW_DIR)/route.odb
-	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/eco.log
+	$(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(FLOW_DIR)/eco.log
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee -a $(FLOW_DIR)/eco.log
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.stamp | $(FLOW_DIR)/$(ROUTED).odb
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_DIR)/final.log

@@ -5,7 +5,8 @@ source flow/checks.tcl
 source flow/tree_timing.tcl
 set ::clock_tree_built 1
 read_db $flow_dir/route.odb
-read_timing_mode func routed
+read_timing_mode func placement
+read_spef $flow_dir/route.spef
 set_repair_cells
 set_routing_layers -signal M2-M7 -clock M4-M7
 report_mode_slack eco_before func

@@ -1,0 +1,8 @@
+# Parasitics of the routed database for the ECO. extract_parasitics drops the
+# router's patch shapes from the block, so it runs in a session that saves no
+# database.
+source flow/setup.tcl
+read_db $flow_dir/route.odb
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $flow_dir/route.spef
