@@ -20,7 +20,7 @@ export TMPDIR := /tmp
 OPENROAD := openroad -no_init -exit -threads 8
 RTL := $(shell python3 -c 'import glob, json; print(" ".join(f for p in json.load(open("design.json"))["files"] for f in sorted(glob.glob(p))))')
 
-.PHONY: all synth scan floorplan pdn global_place place cts cts_repair global_route route eco final gds check ci ci-bench signoff early clean FORCE
+.PHONY: all synth scan floorplan pdn global_place place cts cts_repair global_route route eco final gds views check ci ci-bench signoff early clean FORCE
 all: gds
 
 synth: $(FLOW_DIR)/synth.v
@@ -36,6 +36,7 @@ route: $(FLOW_DIR)/route.odb
 eco: $(FLOW_DIR)/eco.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
+views: $(FLOW_DIR)/views/snipefly_enc.gds
 
 # the final stage reads the ECO's database, or the routed one with ROUTED=route
 ROUTED ?= eco
@@ -62,6 +63,7 @@ $(eval $(call stamp,route,$(FLOW_DIR)/global_route.stamp flow/setup.tcl flow/che
 $(eval $(call stamp,eco,$(FLOW_DIR)/route.stamp flow/setup.tcl flow/checks.tcl flow/tree_timing.tcl flow/eco_extract.tcl flow/eco.tcl constraints/func.sdc))
 $(eval $(call stamp,final,$(FLOW_DIR)/$(ROUTED).stamp flow/setup.tcl flow/checks.tcl flow/final.tcl,routed=$(ROUTED)))
 $(eval $(call stamp,gds,$(FLOW_DIR)/final.stamp scripts/stream_gds.sh scripts/check_stream.py))
+$(eval $(call stamp,views,$(FLOW_DIR)/gds.stamp flow/setup.tcl flow/views_checks.tcl flow/views_abstract.tcl flow/views.tcl constraints/func.sdc constraints/shift.sdc))
 
 # run-time copy of the slow corner's Liberty, unpacked for ABC
 $(LIB_DIR)/.unpacked:
@@ -114,6 +116,14 @@ $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.stamp | $(FLOW_DIR)/$(ROUTED).odb
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.stamp | $(FLOW_DIR)/final.odb
 	scripts/stream_gds.sh
 
+# hand-off views, one corner per session; the abstract session writes the SPEF that each corner reads
+$(FLOW_DIR)/views/snipefly_enc.gds: $(FLOW_DIR)/views.stamp | $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
+	$(OPENROAD) flow/views_abstract.tcl 2>&1 | tee $(FLOW_DIR)/views.log
+	VIEW_CORNER=SS $(OPENROAD) flow/views.tcl 2>&1 | tee -a $(FLOW_DIR)/views.log
+	VIEW_CORNER=TT $(OPENROAD) flow/views.tcl 2>&1 | tee -a $(FLOW_DIR)/views.log
+	VIEW_CORNER=FF $(OPENROAD) flow/views.tcl 2>&1 | tee -a $(FLOW_DIR)/views.log
+	cp $(FLOW_DIR)/final.gds $@
+
 # floorplan and scan targets held on a placed database
 PLACED ?= $(FLOW_DIR)/place.odb
 EARLY ?= 0
@@ -137,7 +147,8 @@ ci-bench:
 signoff: gds
 	signoff run $(SIGNOFF) -j 8
 	$(MAKE) check PLACED=$(FLOW_DIR)/final.odb EARLY=0
-	$(MAKE) clock-report CLOCK_DATABASE=$(FLOW_DIR)/final.odb
+	$(MAKE) views
+	$(MAKE) clock-report CLOCK_DATABASE=$(FLOW_DIR)/final.odb CLOCK_SPEF=$(FLOW_DIR)/views/snipefly_enc.spef
 	$(MAKE) scan-flush SCAN_DATABASE=$(FLOW_DIR)/final.odb
 	$(MAKE) xcheck
 
