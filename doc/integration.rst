@@ -6,7 +6,7 @@ Snipefly-ENC is a flat hard block of 466.56 by 116.64 um in ASAP7, with its core
 Views
 -----
 
-The hand-off views below are planned for both revisions, under the same file names. The flow does not write them yet: this pass delivers the final database, its DEF, netlist and GDS in ``build/flow/`` (``make gds``), and the timing views, LEF abstract, SPEF and chain file are open items of the pending list (row views).
+``make views`` writes the hand-off views below into ``build/flow/views/`` from the final database (``flow/views_abstract.tcl``, then ``flow/views.tcl`` once for each corner). The ECO revision is to get the same file names. Each file is checked as it is written: the Liberty and LEF models have a pin for every port, the LEF's supply pins are the M9 straps alone, the netlist and SPEF name every signal port, and the chain file holds every scan flip-flop once.
 
 ==========================  ==================================================================================================
 file                        content
@@ -23,7 +23,7 @@ file                        content
 ``snipefly_enc.chains``     scan chains in shift order, with their lengths
 ==========================  ==================================================================================================
 
-Each Liberty file is written in a session with only its own corner loaded, from constraints without a driving cell on the ports, so that neither the slow clock-to-output nor the port driver enters the fast view. Every path through the memories rests on the kit's typical-only memory view with a 10% derate, so its timing is an estimate. The memories are the kit's ``fakeregfile_128x64``, which has an abstract but no layout, so the GDS holds empty references to it. For hold across the block's edge, flat timing of the chip with the netlist and SPEF is the reference, not the Liberty model.
+Each Liberty file is written in a session with only its own corner loaded, from the functional constraints without a driving cell on the ports and with the SPEF of the final layout, so that neither the slow clock-to-output nor the port driver enters the fast view. The Liberty models list VDD and VSS as plain input pins. The constraint files are copies of the project's own, which call ``at_mean_arrival`` from the sign-off command's SDC library to count the port budgets from the built tree, so a chip team must give those delays as numbers from the clock report. Every path through the memories rests on the kit's typical-only memory view with a 10% derate, so its timing is an estimate. The memories are the kit's ``fakeregfile_128x64``, which has an abstract but no layout, so the GDS holds empty references to it. For hold across the block's edge, flat timing of the chip with the netlist and SPEF is the reference, not the Liberty model.
 
 Placement and abutment
 ----------------------
