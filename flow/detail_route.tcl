@@ -10,8 +10,12 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # the router found no path to it (DRT-0255). Put it inside, on a track.
 place_pin -pin_name clk_pix -layer M4 -location {0 58.32} -pin_size {0.048 0.024} -force_to_die_boundary
 
+# DROUTE_END_ITER below 64 stops after that many passes and saves the
+# database with its violations, for a sign-off run of a dirty route and for a
+# later route that starts from its wires
+set end_iteration $::env(DROUTE_END_ITER)
 detailed_route -output_drc $flow_dir/route_drc.rpt -output_maze $flow_dir/route_maze.log \
-  -droute_end_iter 64 \
+  -droute_end_iter $end_iteration \
   -drc_report_iter_step 5 -verbose 1
 
 # diodes where the routed wires break the antenna rule, then a route of what moved
@@ -19,7 +23,7 @@ set rounds 0
 while {[check_antennas] && $rounds < 3} {
   repair_antennas
   detailed_route -output_drc $flow_dir/route_drc.rpt \
-    -droute_end_iter 64 -verbose 1
+    -droute_end_iter $end_iteration -verbose 1
   incr rounds
 }
 check_antennas -report_file $flow_dir/route_antennas.rpt

@@ -6,3 +6,6 @@ read_db $flow_dir/route.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $flow_dir/route.spef
+if {![file exists $flow_dir/route.spef] || [file size $flow_dir/route.spef] == 0} {
+  error "eco: no parasitics written for the routed database"
+}
