@@ -84,3 +84,57 @@ total      1,502,013 (20.1%)           1,499,272 (20.4%)
 Usage is of the resources left after each run's adjustments. The router now found 2,789 clock nets. The new adjustments moved 68,000 of M2's demand to M4, with no overflow on any layer and the same wirelength (1,127,164 um), but they moved almost nothing to M5 to M7. Nothing is congested, so the router has no reason to climb, and the block's long nets run east-west, where M7 (vertical) serves none. Before repair, func at SS had -50.1 ps of setup (run 16: -49.4) and func at FF -3.5 ps of hold (run 16: -4.7), so the change costs no timing. Whether it lowers the detailed router's M2 violations is only known from the next detailed route.
 
 Repair then fixed 11 slew violations with 21 buffers, met setup with 415 resized cells and 16 buffers, and met hold on 122 endpoints with 108 cells: func +5.2 ps setup at SS, +5.0 ps hold at FF and +15.8 ps hold at SS on the routed estimate. The stage took 34 minutes at 8 threads. Its database (``build/flow/global_route.odb``) is where the next detailed route starts.
+
+Run 17, detailed route
+~~~~~~~~~~~~~~~~~~~~~~
+
+The detailed route of run 17 starts from the global route above with 8 threads. Pin access took 14.8 minutes and the first pass 81.0 minutes (10 h 9 min of CPU), with memory peaking at 45.3 GB. The first pass left 38,132 violations (run 16: 40,396) on 865,452 um of wire and 1,510,470 vias:
+
+===================  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+violation            M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+===================  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+cut spacing          0      0      0      0      364    0      239    0      25     0      12     0
+end of line          0      1,569  0      225    0      163    0      34     0      0      0      0
+metal spacing        157    713    0      1,170  0      532    0      227    0      621    0      2
+recheck              46     8,413  0      4,952  0      927    0      112    0      17     0      0
+short                0      2,462  89     1,030  11     352    24     135    0      16     8      9
+end-of-line keepout  0      11,646 0      808    0      697    0      262    0      48     0      14
+===================  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+==========  ===========  ===========
+layer       run 16 (um)  run 17 (um)
+==========  ===========  ===========
+M2          216,918      188,512
+M3          350,604      337,297
+M4          194,005      218,356
+M5          52,267       63,429
+M6          55,206       56,690
+M7          1,283        1,165
+==========  ===========  ===========
+
+The first attempt went on into the second pass, which ran at under half the pace of the first: 20% of it in 19.9 minutes, against 8.0 minutes for 20% of the first pass. The whole second pass would have taken about three hours, and the route could not have converged in the session. It was stopped, and the stage was run again with ``DROUTE_END_ITER=0``, which stops the router after its first pass and saves the database with its violations. The rerun gave the same 38,132 violations (the router repeats exactly at a fixed thread count) in 98.5 minutes. That database (``build/flow/route.odb``) is the dirty route of the first full sign-off run (``runs/signoff_first.rst``), with fill placed and no ECO stage.
+
+Where the violations are
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/route_markers.py`` bins the 30,190 markers of the router's report into 20 um tiles. They are spread over the whole logic area at 200 to 550 a tile, with no hot spot at the eastern end or in the channels between the memories, so no local fix would remove most of them. Three quarters of them are on M2 (end-of-line keep-out, recheck, shorts).
+
+``scripts/cell_density.tcl`` gives the cell area of each 20 um tile as a share of the area not under a memory, on the same placement (global route database of run 17):
+
+.. code-block:: text
+
+   cell density per 20.0 um tile (percent of the area not under a memory), west to east, north row first
+      100     1     2     5    40     2    35    11    33    25    25    36    23    31    21    32    19    60     9    39     0    57     7     4     0
+       80    13    24     9    57     -    50     -    49     -    45     -    37    55    43    66    28    99    19    61     -    68     -    17     2
+       60    41    50    55    61    52    60    57    52    60    57    76    57    52    71    53    66    66    54    47    54    61    73    54    12
+       40    56    48    57    63    55    51    54    56    56    55    78    58    53    73    65    53    56    59    64    65    50    59    49     6
+       20    15    28    28     5    31    47    50    46    52    47    56    56    51    52    63    49    50    49    53    57    52    65    33     0
+        0     0     0     0     0    10    44    42    44    46    30    47    50    44    51    53    48    51    51    43    42    48    27     8     0
+   tiles 138, under 15%: 24, over 60%: 22
+
+The placer packed the logic to its target density of 0.65 and left 24 of the 138 tiles nearly empty: the south-west corner, the western memory band and the eastern edge. The cells average 46% of the free area, but most of the logic sits at 50 to 78%, which is where ASAP7's M2 pin access binds. The routed picture (``runs/route.png``, M2 blue, M3 green, M4 red, M5 purple, M6 orange, M9 pink) shows the same: the empty corners carry only the M2 rails.
+
+Next detailed route
+~~~~~~~~~~~~~~~~~~~
+
+Two changes follow from this record. The placement density target is to come down from 0.65 to about the average cell density plus a margin (0.50), so that the logic spreads into the empty corners before the outline is shrunk to the 54% of the specification. The router is to go on from the saved dirty route in passes of its own (``DROUTE_END_ITER``), with each pass's database saved, since one pass at 8 threads takes up to three hours at this violation count and a session cannot hold a whole route.

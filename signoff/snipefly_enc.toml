@@ -1,6 +1,9 @@
 include = "signoff/snipefly_enc.limits.toml"
 design = "design.json"
 
+# 150,000 placed cells, flat
+patience = 3
+
 [vars]
 stage = "final"
 
