@@ -1,28 +1,29 @@
 Runs
 ====
 
-Each run that decided something has a record in this folder. Slack figures are in ps at the named corner, with ideal clocks and placement parasitics unless a record says otherwise. Figures through a memory rest on its typical-only view with the 10% derate, so they are estimates. From run 12 on, clocks are propagated through the built tree. Global route figures are on the router's estimate of the parasitics.
+Each run that decided something has a record in this folder. Slack figures are in ps at the named corner, with ideal clocks and placement parasitics unless a record says otherwise. Figures through a memory rest on its typical-only view with the 10% derate, so they are estimates. From run 12 on, clocks are propagated through the built tree. Global route figures are on the router's estimate of the parasitics. Run 17's figures are sign-off's, on the extracted route after one pass of the detailed router, whose violations stand in the DRC column.
 
-========  ==========================  ================  ==============  ===============  ==========  ========  =====  ==========  ====================================
-run       netlist                     stage reached     WNS func SS     TNS func SS      hold FF     overflow  DRC    cell area   record
-========  ==========================  ================  ==============  ===============  ==========  ========  =====  ==========  ====================================
-1         stand-in, 20 memories       grid              not timed       not timed        not timed   n/a       n/a    3,939       grid_m8_over_rails.rst
-2         stand-in, 20 memories       placement         +4.8            0                -13.7       n/a       n/a    4,085       check_floorplan_moved_pin.rst, flow_checks.rst
-3         full RTL, P = 3, 4, 5       synthesis         n/a             n/a              n/a         n/a       n/a    20,058      synth_full_rtl.rst (area at P = 4)
-4         full RTL, P = 4             global placement  -2,742          -5,622,787       -10.0       n/a       n/a    20,058      global_place_memory_band.rst
-5         full RTL, P = 4             global placement  -2,837          -5,985,115       -14.1       n/a       n/a    20,058      global_place_memory_band.rst
-6         full RTL, P = 4             placement         -482.9          -198,479         n/a         n/a       n/a    20,058      place_full_rtl.rst (stopped in repair)
-7         full RTL, P = 3             placement         +10.2           0                -13.8       n/a       n/a    19,982      place_full_rtl.rst
-8         full RTL, P = 3             global placement  failed          n/a              n/a         n/a       n/a    19,645      placement_regions.rst
-9         full RTL, P = 3             placement         +9.4            0                -14.1       n/a       n/a    19,909      place_full_rtl.rst
-10        full RTL, P = 3             placement         +9.4            0                -14.1       n/a       n/a    19,909      place_full_rtl.rst
-11        full RTL, P = 3             placement         +9.4            0                -14.1       n/a       n/a    19,908      place_full_rtl.rst, place.png
-12        full RTL, P = 3             clock tree        not repaired    n/a              n/a         n/a       n/a    n/a         clock_checks.rst (memory clock slew 154.5 ps at TT)
-13        full RTL, P = 3             clock tree        not repaired    n/a              n/a         n/a       n/a    n/a         clock_tree.rst (stopped)
-14        full RTL, P = 3             clock tree        not repaired    n/a              n/a         n/a       n/a    n/a         clock_tree.rst (stopped)
-15        full RTL, P = 3             tree repair       +12.1           0                -75.3       n/a       n/a    n/a         clock_tree.rst (stopped)
-16        full RTL, P = 3             global route      +4.6            0                +5.0        0         n/a    22,292      clock_tree.rst, route.rst (detailed route stopped after one pass)
-17        full RTL, P = 3             global route      +5.2            0                +5.0        0         n/a    n/a         route.rst (new layer adjustments, from run 16's repaired tree)
-========  ==========================  ================  ==============  ===============  ==========  ========  =====  ==========  ====================================
+========  ==========================  ================  ==============  ===============  ==========  ========  ======  ==========  ====================================
+run       netlist                     stage reached     WNS func SS     TNS func SS      hold FF     overflow  DRC     cell area   record
+========  ==========================  ================  ==============  ===============  ==========  ========  ======  ==========  ====================================
+1         stand-in, 20 memories       grid              not timed       not timed        not timed   n/a       n/a     3,939       grid_m8_over_rails.rst
+2         stand-in, 20 memories       placement         +4.8            0                -13.7       n/a       n/a     4,085       check_floorplan_moved_pin.rst, flow_checks.rst
+3         full RTL, P = 3, 4, 5       synthesis         n/a             n/a              n/a         n/a       n/a     20,058      synth_full_rtl.rst (area at P = 4)
+4         full RTL, P = 4             global placement  -2,742          -5,622,787       -10.0       n/a       n/a     20,058      global_place_memory_band.rst
+5         full RTL, P = 4             global placement  -2,837          -5,985,115       -14.1       n/a       n/a     20,058      global_place_memory_band.rst
+6         full RTL, P = 4             placement         -482.9          -198,479         n/a         n/a       n/a     20,058      place_full_rtl.rst (stopped in repair)
+7         full RTL, P = 3             placement         +10.2           0                -13.8       n/a       n/a     19,982      place_full_rtl.rst
+8         full RTL, P = 3             global placement  failed          n/a              n/a         n/a       n/a     19,645      placement_regions.rst
+9         full RTL, P = 3             placement         +9.4            0                -14.1       n/a       n/a     19,909      place_full_rtl.rst
+10        full RTL, P = 3             placement         +9.4            0                -14.1       n/a       n/a     19,909      place_full_rtl.rst
+11        full RTL, P = 3             placement         +9.4            0                -14.1       n/a       n/a     19,908      place_full_rtl.rst, place.png
+12        full RTL, P = 3             clock tree        not repaired    n/a              n/a         n/a       n/a     n/a         clock_checks.rst (memory clock slew 154.5 ps at TT)
+13        full RTL, P = 3             clock tree        not repaired    n/a              n/a         n/a       n/a     n/a         clock_tree.rst (stopped)
+14        full RTL, P = 3             clock tree        not repaired    n/a              n/a         n/a       n/a     n/a         clock_tree.rst (stopped)
+15        full RTL, P = 3             tree repair       +12.1           0                -75.3       n/a       n/a     n/a         clock_tree.rst (stopped)
+16        full RTL, P = 3             global route      +4.6            0                +5.0        0         n/a     22,292      clock_tree.rst, route.rst (detailed route stopped after one pass)
+17        full RTL, P = 3             route, 1 pass     +27.1           0                -1.8        0         38,132  22,277      route.rst, signoff_first.rst (dirty route), route.png
+========  ==========================  ================  ==============  ===============  ==========  ========  ======  ==========  ====================================
 
 Cell area is in um2, standard cells with taps and memories aside, after the scan swap or at the stage reached.
+

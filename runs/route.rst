@@ -36,16 +36,16 @@ The first detailed route stopped 9 minutes into its first pass with DRT-0255 on 
 
 The second attempt passed the pin and ran its first pass (iteration 0) in 82.6 minutes of 8 threads (10 h 19 min of CPU), after 16 minutes of pin access and one of track assignment. Its memory grew to 34 GB at 30% of the pass and peaked at 45.9 GB, against the machine's 47 GB, so a 40 GB swap file was added under /var/cache during the run. The pass left 40,396 violations:
 
-===================  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
-violation            M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
-===================  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
-cut spacing          0      0      0      0      0      387    0      334    0      15     0      4      0
-end of line          0      0      2,161  0      300    0      143    0      16     0      0      0      0
-metal spacing        153    0      812    0      1,249  0      497    0      277    0      629    0      2
-recheck              55     0      7,649  0      5,061  0      1,439  0      231    0      23     0      4
-short                0      1      2,304  64     939    8      358    34     157    0      19     4      4
-end-of-line keepout  0      0      13,158 0      1,027  0      660    0      185    0      29     0      4
-===================  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+===================  =====  =====  ========  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+violation            M1     V1     M2        V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+===================  =====  =====  ========  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+cut spacing          0      0      0         0      0      387    0      334    0      15     0      4      0
+end of line          0      0      2,161     0      300    0      143    0      16     0      0      0      0
+metal spacing        153    0      812       0      1,249  0      497    0      277    0      629    0      2
+recheck              55     0      7,649     0      5,061  0      1,439  0      231    0      23     0      4
+short                0      1      2,304     64     939    8      358    34     157    0      19     4      4
+end-of-line keepout  0      0      13,158    0      1,027  0      660    0      185    0      29     0      4
+===================  =====  =====  ========  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
 
 ==========  ===========
 layer       wire (um)
@@ -90,16 +90,16 @@ Run 17, detailed route
 
 The detailed route of run 17 starts from the global route above with 8 threads. Pin access took 14.8 minutes and the first pass 81.0 minutes (10 h 9 min of CPU), with memory peaking at 45.3 GB. The first pass left 38,132 violations (run 16: 40,396) on 865,452 um of wire and 1,510,470 vias:
 
-===================  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
-violation            M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
-===================  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
-cut spacing          0      0      0      0      364    0      239    0      25     0      12     0
-end of line          0      1,569  0      225    0      163    0      34     0      0      0      0
-metal spacing        157    713    0      1,170  0      532    0      227    0      621    0      2
-recheck              46     8,413  0      4,952  0      927    0      112    0      17     0      0
-short                0      2,462  89     1,030  11     352    24     135    0      16     8      9
-end-of-line keepout  0      11,646 0      808    0      697    0      262    0      48     0      14
-===================  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+===================  =====  ========  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+violation            M1     M2        V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+===================  =====  ========  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+cut spacing          0      0         0      0      364    0      239    0      25     0      12     0
+end of line          0      1,569     0      225    0      163    0      34     0      0      0      0
+metal spacing        157    713       0      1,170  0      532    0      227    0      621    0      2
+recheck              46     8,413     0      4,952  0      927    0      112    0      17     0      0
+short                0      2,462     89     1,030  11     352    24     135    0      16     8      9
+end-of-line keepout  0      11,646    0      808    0      697    0      262    0      48     0      14
+===================  =====  ========  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
 
 ==========  ===========  ===========
 layer       run 16 (um)  run 17 (um)

@@ -2,40 +2,40 @@
 
 Snipefly-ENC is one of the four encoder slices of a camera readout ASIC. It takes 1,024 columns of a 16-bit scientific CMOS sensor as four pixels per cycle of a 900 MHz pixel clock and codes them losslessly, as eight independent 128-column stripes, into one AXI4-Stream packet per stripe row. Four engines each code two interleaved stripes with a blend of causal predictors, JPEG-LS context modeling and bias correction, and a length-limited Golomb code, and a row whose code would be larger than its pixels is sent raw. The block is built flat in ASAP7 at the SS corner with 20 register-file macros.
 
-![Run 16 after the clock tree and its repair, cells coloured by unit: memories along the north edge, engines 0 (blue), 1 (orange), 2 (green) and 3 (red), merger (purple) in the east](runs/cts_repair.png)
+![Run 17 after one pass of the detailed route: memories along the north edge, M2 blue, M3 green, M4 red, M5 purple, M6 orange, M9 straps pink; the empty south-west and eastern corners carry only the rails](runs/route.png)
 
 The specification is doc/spec.rst, what is seen at the ports and registers is doc/interface.rst, and the integration notes are doc/integration.rst. doc/design_review.rst holds the review of the plan and the test or run that covers each finding.
 
 ## Status
 
-The RTL, the reference model and the testbench are complete, and the flow is scripted from synthesis to GDS. The first full pass (run 16 of the run records) has reached global route with timing met on the routed estimate. Its detailed route ran one pass (40,396 violations, mostly on M2 and M3) and was stopped, so there is no routed database, GDS or full sign-off run yet. Run 17 repeated the global route with more of M2 and M3 kept free and the clock nets known to the router, and met func timing on the routed estimate again (+5.2 ps setup at SS, +5.0 ps hold at FF); its detailed route has not run. The stages from the detailed route on (ECO, fill, final database, GDS) have not yet run on the full design. The design is not signed off. Every check that has not run on a final database is listed with its figure in signoff/pending, except placement: the early run in CI passes that check, and a listed check that passes fails the run, so a whole run fails it openly until the final database exists. The late I/O ECO revision is not built yet.
+The RTL, the reference model and the testbench are complete, and the flow is scripted from synthesis to GDS and the hand-off views. The first full pass (runs 16 and 17 of the run records) has a routed database, a GDS and a whole sign-off run, but its detailed route is dirty: one pass of the router (98.5 minutes at 8 threads) left 38,132 violations, and the next pass would have taken about three hours, so the database was saved after the first pass and taken through fill, GDS, sign-off and the checks of our own (runs/route.rst, runs/signoff_first.rst). On that database setup is met in every mode and corner (func +27.1 ps at SS), hold misses by 1.8 ps at FF on 6 endpoints, and 8 pins exceed the slew limit at SS by up to 15 ps. Routing, DRC and LVS fail on the router's violations and shorts. The design is not signed off: the verdict and every failing check with its figure are in runs/signoff_first.rst and signoff/pending. The late I/O ECO revision is not built yet.
 
 RTL freeze: the RTL is frozen at commit 3d9f4d2, the RTL of the placement runs and of run 16. A later change to rtl/ needs a reason from a report, a review or a failing test.
 
 | target (specification) | measured | source |
 |---|---|---|
-| pixel clock 900 MHz (1.111 ns) at SS, 35 ps setup and 8 ps hold uncertainty, 5% OCV | func WNS +4.6 ps at SS, TNS 0, after the global route's repair (propagated clocks, routed estimate); sign-off timing not run | runs/route.rst, run 16 (commit fff4874) |
-| hold at FF | func +5.0 ps at FF after the global route's repair; shift +9.9 ps at FF after the tree's repair | runs/route.rst, runs/clock_tree.rst, run 16 |
+| pixel clock 900 MHz (1.111 ns) at SS, 35 ps setup and 8 ps hold uncertainty, 5% OCV | func WNS +27.1 ps at SS, TNS 0 (sign-off, extracted dirty route) | runs/signoff_first.rst, run 17 |
+| hold at FF | -1.8 ps on 6 of 51,895 endpoints in func and shift (4.5 ps in all); +15.0 ps at SS | runs/signoff_first.rst, run 17 |
 | register clock 100 MHz, scan shift 100 MHz | shift setup +512 ps at SS before the tree's repair; shift hold met at both corners after it | runs/clock_tree.rst, run 16 |
-| port delays of 445 ps (pixel and stream) and 5 ns (register port), counted from the mean clock arrival | port registers within -28 to +35 ps of the mean at SS against the 56 ps window (placement parasitics) | runs/clock_tree.rst, run 16 |
-| clock pin slew at most 60 ps at TT | 55.5 ps (a memory write clock), placement parasitics | runs/clock_tree.rst, run 16 |
+| port delays of 445 ps (pixel and stream) and 5 ns (register port), counted from the mean clock arrival | port registers within -35 to +34 ps of the mean at SS, -22 to +31 at FF, against the 56 ps window (routed SPEF) | runs/signoff_first.rst, run 17 |
+| clock pin slew at most 60 ps at TT | 46.3 ps (routed SPEF) | runs/signoff_first.rst, run 17 |
 | four pixels per cycle | 4.0 pixels per cycle in the workload run | `signoff run ... --only bench` |
-| about 50,000 cells | 121,480 cells at PREDICTORS = 3 after synthesis (125,089 at 4, 130,820 at 5), 24,868 flip-flops, buffers aside; 149,985 placed cells after the tree and repair | runs/synth_full_rtl.rst; sign-off's placement check on the global route database of run 16 |
+| about 50,000 cells | 121,480 cells at PREDICTORS = 3 after synthesis (125,089 at 4, 130,820 at 5), 24,868 flip-flops, buffers aside; 149,839 cells in the final netlist, fill and taps aside | runs/synth_full_rtl.rst; runs/signoff_first.rst, run 17 |
 | 20 memories | 20 `fakeregfile_128x64` behind `sram_1r1w_128x64` | |
-| 4:1 outline, long edges east-west, 54% utilization | 466.56 by 116.64 um, 51.7% after the tree and repair (cells 22,292 um2, taps 183 um2, memories 5,618 um2 on a 54,294 um2 core) | sign-off's placement check on the global route database of run 16 |
+| 4:1 outline, long edges east-west, 54% utilization | 466.56 by 116.64 um, 51.7% on the final database (cells 22,277 um2, taps 183 um2, memories 5,618 um2 on a 54,294 um2 core); 457.92 by 114.48 um gives 53.7% | scripts/check_floorplan.tcl on the final database of run 17 |
 | pins: pixel, clock and register port west, output east | held by scripts/check_floorplan.tcl | runs/clock_checks.rst, run 16 |
-| signals on M1 to M7, power on M8 and M9 | global route on M2 to M7 with no overflow (M7 0.2% used); grid on M8 and M9 only | runs/route.rst, run 16 |
-| SLVT at most 32% of cells | 0.3% of 149,695 cells | scripts/check_floorplan.tcl on the repaired tree database of run 16 |
-| scan: 8 chains, 7 on `clk_pix` and 1 on `clk_reg` | 3,546 (chain 6: 3,547) and 41 flip-flops, a pattern shifted through every chain | runs/scan_flush.rst, on the repaired tree database of run 16 |
+| signals on M1 to M7, power on M8 and M9 | routed on M2 to M7 (M7 1,165 um of 865,452 um); grid on M8 and M9 only | runs/route.rst, run 17 |
+| SLVT at most 32% of cells | 0.5% of 149,839 cells | scripts/check_floorplan.tcl on the final database of run 17 |
+| scan: 8 chains, 7 on `clk_pix` and 1 on `clk_reg` | 3,546 (chain 6: 3,547) and 41 flip-flops, a pattern shifted through every chain of the final netlist | runs/signoff_first.rst, run 17 |
 | static IR drop at most 3% per rail | not measured: needs a routed database | signoff/pending |
-| routed clean on M1 to M7 | not reached: the detailed route of run 16 was stopped after its first pass with 40,396 violations | runs/route.rst |
+| routed clean on M1 to M7 | not reached: 38,132 router violations after the first pass, 1,638 shorts in LVS | runs/route.rst, runs/signoff_first.rst, run 17 |
 | both revisions signed off (base and after the I/O ECO) | not reached | signoff/pending |
 
 The cell count is far above the plan's 50,000 in every unit but the distributor and register block. The engines carry most of it (about 27,000 cells each against 9,000): a 17-stage blend pipeline with a Booth product and a radix-4 divider, 256 context valid bits, and a 16-entry write queue of 77-bit words per engine. `PREDICTORS` moves the total by only 4% per predictor, so it is set to 3, the value nearest the plan. The locked limits give a planned size of 100,000 cells, which is not the requirements' 50,000; both figures are in signoff/pending.
 
 ### Outline for 54% utilization
 
-The outline is to be fixed from the final cell area of the first full pass. With no final database yet, the figure comes from the global route database of run 16, which has all of the tree and repair cells: 22,292 um2 of cells, 183 um2 of taps and 5,618 um2 of memories, 28,093 um2 in all. At 54% that needs a core of 52,023 um2. On a 4:1 outline whose core is one row (0.27 um) lower than the die, 4H (H - 0.27) = 52,023 um2 gives a die of 456.72 by 114.18 um, 52,146 um2. Rounded to whole steps of 2.16 um in height, so that the memories' M4 pins stay on the track grid, it is 457.92 by 114.48 um (52,423 um2), which gives 53.7%. The routed database will add the detailed route's changes, so the figure is to be computed again from it before it becomes a goal on die_area_um2.
+The final database of run 17 holds 22,277 um2 of cells, 183 um2 of taps and 5,618 um2 of memories, 28,078 um2 in all (fill aside). At 54% that needs a core of 51,996 um2. On a 4:1 outline whose core is one row (0.27 um) lower than the die, 4H (H - 0.27) = 51,996 um2 gives a die of 456.59 by 114.15 um, 52,119 um2. Rounded to whole steps of 2.16 um in height, so that the memories' M4 pins stay on the track grid, the die is 457.92 by 114.48 um (52,423 um2), which gives 53.7%. The dirty route's cell area is final in the sense that no ECO has run; repair of its hold and slew misses would add a few cells.
 
 ### Checks of our own
 
@@ -59,9 +59,10 @@ The tools are the machine's own: Yosys (with `read_slang`), OpenROAD, Verilator,
 | `make model` | codes and decodes the model's test images at PREDICTORS 3, 4 and 5 and fails on any mismatch |
 | `make cases` | writes the testbench cases in tests/cases/ again from the model |
 | `make place` | synthesis, scan swap, floorplan, power grid, global and detailed placement |
-| `make route` | clock tree, repair after the tree (func, then shift), global route with repair, detailed route |
+| `make route` | clock tree, repair after the tree (func, then shift), global route with repair, detailed route (`DROUTE_END_ITER=N` stops the router after pass N and saves the dirty route; run 17 used 0) |
 | `make gds` | the ECO stage on the routed database, fill, the final database, DEF and netlist, and the GDS (`ROUTED=route` takes the routed database without the ECO) |
-| `make signoff` | everything above from a clean checkout, then the whole `signoff run` and the checks of our own on the final database; it runs outside CI |
+| `make views` | the hand-off views of doc/integration.rst in build/flow/views/: LEF, netlist, SPEF, constraints, chain file and one Liberty model per corner |
+| `make signoff` | everything above from a clean checkout, then the whole `signoff run`, the checks of our own on the final database and the views; it runs outside CI |
 | `make check`, `make clock-report`, `make scan-flush`, `make xcheck` | the checks of our own, one at a time |
 
 Each stage saves a database in build/flow/ and runs again only when the content of its inputs changes. OpenROAD runs at 8 threads throughout.
