@@ -8,7 +8,7 @@ The specification is doc/spec.rst, what is seen at the ports and registers is do
 
 ## Status
 
-The RTL, the reference model and the testbench are complete, and the flow is scripted from synthesis to GDS and the hand-off views. The first full pass (runs 16 and 17 of the run records) has a routed database, a GDS and a whole sign-off run, but its detailed route is dirty: one pass of the router (98.5 minutes at 8 threads) left 38,132 violations, and the next pass would have taken about three hours, so the database was saved after the first pass and taken through fill, GDS, sign-off and the checks of our own (runs/route.rst, runs/signoff_first.rst). On that database setup is met in every mode and corner (func +27.1 ps at SS), hold misses by 1.8 ps at FF on 6 endpoints, and 8 pins exceed the slew limit at SS by up to 15 ps. Routing, DRC and LVS fail on the router's violations and shorts. The design is not signed off: the verdict and every failing check with its figure are in runs/signoff_first.rst and signoff/pending. The late I/O ECO revision is not built yet.
+The RTL, the reference model and the testbench are complete, and the flow is scripted from synthesis to GDS and the hand-off views. The first full pass (runs 16 and 17 of the run records) has a routed database, a GDS and a sign-off run of the whole configuration, but its detailed route is dirty: one pass of the router (98.5 minutes at 8 threads) left 38,132 violations, and the next pass would have taken about three hours, so the database was saved after the first pass and taken through fill, GDS, sign-off and the checks of our own (runs/route.rst, runs/signoff_first.rst). On that database setup is met in every mode and corner (func +27.1 ps at SS), hold misses by 1.8 ps at FF on 6 endpoints, and 8 pins exceed the slew limit at SS by up to 15 ps. DRC and LVS fail on the router's violations and shorts. The sign-off run finished every check but clocks, routing, power, ir, goals and record, and was stopped in its timing audits at the end of the session, so it gave no verdict, and the static IR drop has not been measured. The design is not signed off: every failing check with its figure is in runs/signoff_first.rst and signoff/pending. The late I/O ECO revision is not built yet.
 
 RTL freeze: the RTL is frozen at commit 3d9f4d2, the RTL of the placement runs and of run 16. A later change to rtl/ needs a reason from a report, a review or a failing test.
 
