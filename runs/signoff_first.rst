@@ -1,7 +1,7 @@
 First full sign-off run
 =======================
 
-``signoff run signoff/snipefly_enc.toml -j 8 --record`` ran on the final database of run 17: the detailed route after its first pass (38,132 router violations, ``runs/route.rst``), with fill placed and without the ECO stage (``make gds ROUTED=route DROUTE_END_ITER=0``), streamed to GDS. The flow scripts are those of commit b97b46a, the sign-off configuration that of 049fd59 (time-outs tripled), and the RTL is the frozen one of 3d9f4d2. The run started at 07:36 with 8 cores. By 09:25 it had finished every check below but routing, goals and record, and had computed the static drop on VDD but not yet on VSS. It was stopped there at the session's end, so it gave no verdict and wrote no runs/signoff.csv. Every check that failed is on the pending list with its figure.
+``signoff run signoff/snipefly_enc.toml -j 8 --record`` ran on the final database of run 17: the detailed route after its first pass (38,132 router violations, ``runs/route.rst``), with fill placed and without the ECO stage (``make gds ROUTED=route DROUTE_END_ITER=0``), streamed to GDS. The flow scripts are those of commit b97b46a, the sign-off configuration that of 049fd59 (time-outs tripled), and the RTL is the frozen one of 3d9f4d2. The run started at 07:36 with 8 cores. By 09:28 it had finished every check below but routing, goals and record. It was stopped there at the session's end, so it gave no verdict and wrote no runs/signoff.csv. Every check that failed is on the pending list with its figure.
 
 Checks
 ------
@@ -33,7 +33,7 @@ macros          pass
 clocks          pass          port registers within the window at every corner, clock pin slew within 60 ps at TT
 routing         not reached   the router's own count is 38,132 violations (runs/route.rst)
 power           pass          107.5 mW at TT on the workload's activity (internal 83.3, switching 21.3, leakage 2.8), 46.1 mW of it in the 20 memories, summed from power/instances.tsv
-ir              open          VDD 43.9 mV (6.27%) at the memories' supply pins against 3%; the run was stopped while it computed VSS
+ir              open          VDD 43.9 mV (6.27%), VSS 55.9 mV (7.98%), both at the memories' supply pins, against 3%
 goals           not reached
 record          not reached
 ==============  ============  ===========================================================================================================
@@ -89,4 +89,4 @@ The port registers stay inside the 56 ps window at every corner, and the worst c
 Static IR drop
 --------------
 
-Sign-off fed the grid over its M9 straps, with the power of the workload at TT and each memory at its Liberty clock power plus the 2.0 mW estimate (46.1 mW for the 20 memories). VDD drops 43.9 mV (6.27%) at worst, and 0.41 mV on average. The 14 pins over the 3% limit are all memory supply pins, and the worst standard cell (a clock buffer of engine 1) sees 4.5 mV (0.65%). The drop is in the via stacks from the M9 straps to the memories' M4 stripes: the grid reaches only 7 of each memory's 44 VDD stripes, with two cuts per level (pending row grid_memory_stacks), where the specification asks for every stripe. The stacks to every stripe are the fix, at the next pass from the power grid stage. The VSS figure was not reached.
+Sign-off fed the grid over its M9 straps, with the power of the workload at TT and each memory at its Liberty clock power plus the 2.0 mW estimate (46.1 mW for the 20 memories). VDD drops 43.9 mV (6.27%) at worst and 0.41 mV on average, and VSS rises 55.9 mV (7.98%) at worst and 0.42 mV on average. The 14 VDD and 18 VSS pins over the 3% limit are all memory supply pins. The worst standard cell sees 4.5 mV on VDD (0.65%, a clock buffer of engine 1) and 7.4 mV on VSS (1.06%, a clock delay buffer). The drop is in the via stacks from the M9 straps to the memories' M4 stripes: the grid reaches only 7 of each memory's 44 VDD stripes and 5 of its 44 VSS stripes, with two cuts per level (pending row grid_memory_stacks), where the specification asks for every stripe. The stacks to every stripe are the fix, at the next pass from the power grid stage.

@@ -8,7 +8,7 @@ The specification is doc/spec.rst, what is seen at the ports and registers is do
 
 ## Status
 
-The RTL, the reference model and the testbench are complete, and the flow is scripted from synthesis to GDS and the hand-off views. The first full pass (runs 16 and 17 of the run records) has a routed database, a GDS and a sign-off run of the whole configuration, but its detailed route is dirty: one pass of the router (98.5 minutes at 8 threads) left 38,132 violations, and the next pass would have taken about three hours, so the database was saved after the first pass and taken through fill, GDS, sign-off and the checks of our own (runs/route.rst, runs/signoff_first.rst). On that database setup is met in every mode and corner (func +27.1 ps at SS), hold misses by 1.8 ps at FF on 6 endpoints, and 8 pins exceed the slew limit at SS by up to 15 ps. DRC and LVS fail on the router's violations and shorts. The sign-off run finished every check but routing, goals and record (power is 107.5 mW at TT on the workload; VDD drops 6.27% at the memories' supply pins against 3%), and was stopped while it computed the drop on VSS at the end of the session, so it gave no verdict. The design is not signed off: every failing check with its figure is in runs/signoff_first.rst and signoff/pending. The late I/O ECO revision is not built yet.
+The RTL, the reference model and the testbench are complete, and the flow is scripted from synthesis to GDS and the hand-off views. The first full pass (runs 16 and 17 of the run records) has a routed database, a GDS and a sign-off run of the whole configuration, but its detailed route is dirty: one pass of the router (98.5 minutes at 8 threads) left 38,132 violations, and the next pass would have taken about three hours, so the database was saved after the first pass and taken through fill, GDS, sign-off and the checks of our own (runs/route.rst, runs/signoff_first.rst). On that database setup is met in every mode and corner (func +27.1 ps at SS), hold misses by 1.8 ps at FF on 6 endpoints, and 8 pins exceed the slew limit at SS by up to 15 ps. DRC and LVS fail on the router's violations and shorts. The sign-off run finished every check but routing, goals and record (power is 107.5 mW at TT on the workload; VDD drops 6.27% and VSS 7.98% at the memories' supply pins against 3%), and was stopped at the end of the session before routing, goals and record had finished, so it gave no verdict. The design is not signed off: every failing check with its figure is in runs/signoff_first.rst and signoff/pending. The late I/O ECO revision is not built yet.
 
 RTL freeze: the RTL is frozen at commit 3d9f4d2, the RTL of the placement runs and of run 16. A later change to rtl/ needs a reason from a report, a review or a failing test.
 
@@ -27,7 +27,7 @@ RTL freeze: the RTL is frozen at commit 3d9f4d2, the RTL of the placement runs a
 | signals on M1 to M7, power on M8 and M9 | routed on M2 to M7 (M7 1,165 um of 865,452 um); grid on M8 and M9 only | runs/route.rst, run 17 |
 | SLVT at most 32% of cells | 0.5% of 149,839 cells | scripts/check_floorplan.tcl on the final database of run 17 |
 | scan: 8 chains, 7 on `clk_pix` and 1 on `clk_reg` | 3,546 (chain 6: 3,547) and 41 flip-flops, a pattern shifted through every chain of the final netlist | runs/signoff_first.rst, run 17 |
-| static IR drop at most 3% per rail | VDD 6.27% (43.9 mV) at the memories' supply pins, 0.65% at the worst standard cell; VSS not reached | runs/signoff_first.rst, run 17 |
+| static IR drop at most 3% per rail | VDD 6.27% and VSS 7.98% at the memories' supply pins; 0.65% and 1.06% at the worst standard cell | runs/signoff_first.rst, run 17 |
 | routed clean on M1 to M7 | not reached: 38,132 router violations after the first pass, 1,638 shorts in LVS | runs/route.rst, runs/signoff_first.rst, run 17 |
 | both revisions signed off (base and after the I/O ECO) | not reached | signoff/pending |
 
