@@ -7,7 +7,7 @@ SIGNOFF := signoff/snipefly_enc.toml
 
 # flow settings
 SYNTH_PREDICTORS ?=
-PLACE_DENSITY ?= 0.65
+PLACE_DENSITY ?= 0.60
 DROUTE_END_ITER ?= 64
 
 export FLOW_DIR PLACE_DENSITY DROUTE_END_ITER

@@ -43,7 +43,7 @@ clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
 report_cts
 
 estimate_parasitics -placement
-detailed_placement
+legalize
 check_placement -verbose
 global_connect
 save cts

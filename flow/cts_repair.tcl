@@ -16,7 +16,7 @@ if {$mode eq "func"} {
   repair_timing -setup -setup_margin 10 -max_utilization 70 -repair_tns 0 -max_iterations 3000
 }
 repair_timing -hold -hold_margin 10 -max_utilization 70
-detailed_placement
+legalize
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

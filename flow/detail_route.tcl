@@ -6,10 +6,6 @@ if {![grt::have_routes]} {
 }
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# The pin placer centred clk_pix on the die edge and off the M4 tracks, and
-# the router found no path to it (DRT-0255). Put it inside, on a track.
-place_pin -pin_name clk_pix -layer M4 -location {0 58.32} -pin_size {0.048 0.024} -force_to_die_boundary
-
 # DROUTE_END_ITER below 64 stops the router after that pass (0 is the first)
 # and saves the database with its violations, for a sign-off run of a dirty
 # route and for a later route that starts from its wires

@@ -38,7 +38,7 @@ if {![llength $changed]} {
   save eco
   exit
 }
-detailed_placement
+legalize
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

@@ -5,7 +5,9 @@ set dbu [$block getDbUnitsPerMicron]
 
 # outline: 4:1, sized from the scan netlist at the planned utilization
 set utilization 0.54
-set growth 1.15
+# cell area grew by 14% from the scan netlist to the final database of run 17
+# (19,548 to 22,277 um2), so the outline comes out at 54% after routing
+set growth 1.14
 set tap_share 0.006
 set cell_area 0.0
 set macros {}

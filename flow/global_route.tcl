@@ -23,13 +23,13 @@ report_mode_slack global_route_before_repair func
 # slew and timing repair, rerouting what it touched
 repair_design -max_utilization 75
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $flow_dir/global_route_congestion_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -max_utilization 75 -repair_tns 0 -max_iterations 3000
 repair_timing -hold -hold_margin 5 -max_utilization 75
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $flow_dir/global_route_congestion_timing.rpt
 
 # antennas by diodes before the detailed route

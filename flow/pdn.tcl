@@ -10,8 +10,7 @@ set_voltage_domain -power VDD -ground VSS
 
 # cell rails on M1 and M2, stacked straight to M9 straps (north-south), which are
 # the block's supply pins; the pitch leaves a whole VDD and VSS strap over every
-# 8.36 um memory. An M8 strap would lie over rails of the other net and cut
-# their stacks, so M8 runs only over the memories.
+# 8.36 um memory
 define_pdn_grid -name core -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -19,11 +18,12 @@ add_pdn_stripe -grid core -layer M9 -width 0.6 -spacing 2.76 -pitch 6.72 -offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.078 0.078} -max_columns 2
 
-# memories: M8 straps (east-west) joined to the M9 straps, which stack down to
-# every M4 supply stripe; the cut pitches keep V6 and V8 at the deck's spacing
+# memories: each M9 strap over a memory stacks down to every M4 supply stripe
+# of its net (44 a net). With M8 straps asked for over the memories as well
+# (run 17), pdngen built no M8 strap and stacked only 7 of the 44 VDD and 5 of
+# the 44 VSS stripes, and sign-off read 6.3 and 8.0% of drop at the memories'
+# pins; without them it stacks all 44 (trial on run 17's floorplan).
 define_pdn_grid -name memories -macro -cells fakeregfile_128x64 -halo {0 0 0 0}
-add_pdn_stripe -grid memories -layer M8 -width 1.2 -spacing 2.4 -pitch 7.2 -offset 1.0
-add_pdn_connect -grid memories -layers {M8 M9} -cut_pitch {0.114 0.114}
 add_pdn_connect -grid memories -layers {M4 M9} -cut_pitch {0.078 0.078} -max_columns 2
 
 pdngen

@@ -11,11 +11,11 @@ buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 repair_design -max_utilization 70
 
 # legal placement, then setup repair in every mode at both corners
-detailed_placement
+legalize
 estimate_parasitics -placement
 # the worst path first: a pass over every violating endpoint took too long at this size
 repair_timing -setup -setup_margin 10 -max_utilization 70 -repair_tns 0 -max_iterations 3000
-detailed_placement
+legalize
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

@@ -80,6 +80,14 @@ proc save {stage} {
   write_db $flow_dir/$stage.odb
 }
 
+# legal placement with a site of padding each side, so that neighbouring
+# cells' M1 pins and their M2 access stand apart; the first detailed route
+# (run 17) left three quarters of its violations on M2 between packed cells
+proc legalize {} {
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+}
+
 # pins by edge: the pixel clock in the middle of the west edge, the stream on the east edge
 proc place_ports {} {
   set block [ord::get_db_block]
@@ -94,7 +102,10 @@ proc place_ports {} {
       lappend west $name
     }
   }
-  place_pin -pin_name clk_pix -layer M4 -location "0 [expr {$height / 2}]" -pin_size {0.024 0.024}
+  # inside the die and on an M4 track, where the router can reach it (DRT-0255
+  # on a pin centred on the edge)
+  place_pin -pin_name clk_pix -layer M4 -location "0 [expr {$height / 2}]" -pin_size {0.048 0.024} \
+    -force_to_die_boundary
   set_io_pin_constraint -pin_names $west -region left:*
   set_io_pin_constraint -pin_names $east -region right:*
   place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 0.2

@@ -44,9 +44,12 @@ synth -top $top -flatten -run coarse:fine -noabc
 synth -top $top -run fine: -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge
 
-# flops keep the register names
-splitnets
+# flops keep the register names. The names are taken before splitnets, so a
+# flop is named by the bit's offset in its wire, as the RTL reads in other
+# tools; splitnets would use the declared index, which differs for arrays
+# declared [1:N] (engine_front's carried fields)
 yosys rename -wire -suffix _reg t:*DFF*
+splitnets
 
 # flops in LVT; DFFHQx4 has no scan twin
 set dont_use {-dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7* -dont_use SDF* -dont_use ICG* -dont_use DFFHQx4*}

@@ -14,12 +14,7 @@ proc read_timing_mode {mode parasitics} {
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
   set_wire_rc -signal -layer M3
-  if {$parasitics eq "routed"} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  } else {
-    estimate_parasitics -$parasitics
-  }
+  estimate_parasitics -$parasitics
   sta::redirect_string_begin
   read_sdc constraints/$mode.sdc
   set text [sta::redirect_string_end]

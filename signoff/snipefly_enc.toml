@@ -52,6 +52,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after placement; scan_en and test_mode are held low in functional operation"
 
+# the reciprocal table is a case statement on the registered exponent; synthesis
+# maps it as a ROM and merges the exponent register into its read port, so the
+# netlist holds the table's output in 21 flip-flops an engine (reciprocal) ahead
+# of the weight register, which the RTL does not have
+[[retimed]]
+registers = ["u_engine*.u_front.u_blend.u_weights.weights_7"]
+reason = "synthesis moves the exponent register of the reciprocal table (engine_weights) to the table's output, ahead of weights_7"
+
 # test mode first: its reset synchronizers pass the reset pins straight to the flops
 [[crossing]]
 scheme = "other"
