@@ -20,14 +20,16 @@ global_route -congestion_iterations 50 -congestion_report_file $flow_dir/global_
 estimate_parasitics -global_routing
 report_mode_slack global_route_before_repair func
 
-# slew and timing repair, rerouting what it touched
-repair_design -max_utilization 75
+# slew and timing repair, rerouting what it touched. The margins leave room
+# for the detailed route: run 17 met both here and then missed hold at FF by
+# 1.8 ps on 6 endpoints and the 320 ps slew limit on 8 pins after routing.
+repair_design -max_utilization 75 -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $flow_dir/global_route_congestion_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -max_utilization 75 -repair_tns 0 -max_iterations 3000
-repair_timing -hold -hold_margin 5 -max_utilization 75
+repair_timing -hold -hold_margin 10 -max_utilization 75
 global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $flow_dir/global_route_congestion_timing.rpt
