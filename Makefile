@@ -9,8 +9,10 @@ SIGNOFF := signoff/snipefly_enc.toml
 SYNTH_PREDICTORS ?=
 PLACE_DENSITY ?= 0.60
 DROUTE_END_ITER ?= 64
+# the detailed router's threads; a route repeats exactly only at the same count
+ROUTE_THREADS ?= 12
 
-export FLOW_DIR PLACE_DENSITY DROUTE_END_ITER
+export FLOW_DIR PLACE_DENSITY DROUTE_END_ITER ROUTE_THREADS
 export PREDICTORS := $(SYNTH_PREDICTORS)
 export PLATFORM_DIR := /opt/orfs/flow/platforms/asap7
 export FLOW_HOME := /opt/orfs/flow
@@ -60,7 +62,7 @@ $(eval $(call stamp,place,$(FLOW_DIR)/global_place.stamp flow/setup.tcl flow/che
 $(eval $(call stamp,cts,$(FLOW_DIR)/place.stamp flow/setup.tcl flow/checks.tcl flow/cts.tcl constraints/func.sdc constraints/shift.sdc))
 $(eval $(call stamp,cts_repair,$(FLOW_DIR)/cts.stamp flow/setup.tcl flow/checks.tcl flow/tree_timing.tcl flow/cts_repair.tcl constraints/func.sdc constraints/shift.sdc))
 $(eval $(call stamp,global_route,$(FLOW_DIR)/cts_repair.stamp flow/setup.tcl flow/checks.tcl flow/tree_timing.tcl flow/global_route.tcl constraints/func.sdc constraints/shift.sdc))
-$(eval $(call stamp,route,$(FLOW_DIR)/global_route.stamp flow/setup.tcl flow/checks.tcl flow/detail_route.tcl,end_iter=$(DROUTE_END_ITER)))
+$(eval $(call stamp,route,$(FLOW_DIR)/global_route.stamp flow/setup.tcl flow/checks.tcl flow/detail_route.tcl,end_iter=$(DROUTE_END_ITER) threads=$(ROUTE_THREADS)))
 $(eval $(call stamp,eco,$(FLOW_DIR)/route.stamp flow/setup.tcl flow/checks.tcl flow/tree_timing.tcl flow/eco_extract.tcl flow/eco.tcl constraints/func.sdc))
 $(eval $(call stamp,final,$(FLOW_DIR)/$(ROUTED).stamp flow/setup.tcl flow/checks.tcl flow/final.tcl,routed=$(ROUTED)))
 $(eval $(call stamp,gds,$(FLOW_DIR)/final.stamp scripts/stream_gds.sh scripts/check_stream.py))

@@ -1,6 +1,7 @@
 source flow/setup.tcl
 source flow/checks.tcl
 read_db $flow_dir/global_route.odb
+set_thread_count $::env(ROUTE_THREADS)
 if {![grt::have_routes]} {
   error "route: the database holds no global route"
 }

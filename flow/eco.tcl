@@ -60,8 +60,9 @@ dict for {name net} $nets {
   }
 }
 global_route -end_incremental -congestion_report_file $flow_dir/eco_congestion.rpt
+set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $flow_dir/eco_drc.rpt \
-  -droute_end_iter 64 -verbose 1
+  -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
 check_antennas -report_file $flow_dir/eco_antennas.rpt
 if {![design_is_routed]} {
   error "eco: nets left unrouted"
