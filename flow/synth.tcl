@@ -44,12 +44,51 @@ synth -top $top -flatten -run coarse:fine -noabc
 synth -top $top -run fine: -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge
 
-# flops keep the register names. The names are taken before splitnets, so a
-# flop is named by the bit's offset in its wire, as the RTL reads in other
-# tools; splitnets would use the declared index, which differs for arrays
-# declared [1:N] (engine_front's carried fields)
-yosys rename -wire -suffix _reg t:*DFF*
+# flops keep the register names
 splitnets
+yosys rename -wire -suffix _reg t:*DFF*
+
+# Yosys numbers the bits of an array declared ascending from its right end,
+# so engine_front's one-bit carried fields ([1:LAST]) would name the flop of
+# stage 1 after bit LAST-1 (16). Name each by its stage from 0, as the RTL reads
+# the array's elements in order; the odd stages' flops go by the alias
+# without _held, the even stages' by the _held array.
+set carried {stripe stripe_held row_first row_first_held frame_first frame_first_held epoch epoch_held}
+tee -q -o $out/synth_flops.txt select -list t:*DFF*
+set file [open $out/synth_flops.txt]
+set flops [split [read $file] "\n"]
+close $file
+set renames {}
+foreach line $flops {
+  if {[regexp {^(\S*engine_front\S*)/\\?(\w+)\[(\d+)\]_reg$} $line -> module base index] && $base in $carried} {
+    dict lappend renames $module [list $base $index]
+  }
+}
+if {[dict size $renames] == 0} {
+  error "synth: no flip-flops of engine_front's carried fields found"
+}
+set last 16
+dict for {module flops} $renames {
+  foreach flop $flops {
+    if {[lindex $flop 1] > $last} {
+      error "synth: $module: carried flop [join $flop {[}]] beyond stage LAST = 17"
+    }
+  }
+  if {[llength $flops] > 4 * 17} {
+    error "synth: $module: [llength $flops] carried flops, at most 68 expected"
+  }
+  yosys cd $module
+  # through a temporary name, since the new names are the old names reversed
+  foreach flop $flops {
+    lassign $flop base index
+    yosys rename "\\$base\[$index\]_reg" "\\${base}\[$index\]_stage"
+  }
+  foreach flop $flops {
+    lassign $flop base index
+    yosys rename "\\$base\[$index\]_stage" "\\${base}\[[expr {$last - $index}]\]_reg"
+  }
+  yosys cd ..
+}
 
 # flops in LVT; DFFHQx4 has no scan twin
 set dont_use {-dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7* -dont_use SDF* -dont_use ICG* -dont_use DFFHQx4*}
