@@ -36,8 +36,9 @@ foreach inst [$block getInsts] {
   }
 }
 # before timing repair and the clock tree, the cells are taken with the growth that the floorplan allows
+# (flow/floorplan.tcl: 14%, as in run 17)
 set early [expr {[info exists ::env(EARLY)] && $::env(EARLY)}]
-set growth [expr {$early ? 1.15 : 1.0}]
+set growth [expr {$early ? 1.14 : 1.0}]
 set macro_area 0.0
 foreach inst $macros {
   set macro_area [expr {$macro_area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
