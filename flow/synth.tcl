@@ -48,44 +48,35 @@ opt -purge
 splitnets
 yosys rename -wire -suffix _reg t:*DFF*
 
-# Yosys numbers the bits of an array declared ascending from its right end,
-# so engine_front's one-bit carried fields ([1:LAST]) would name the flop of
-# stage 1 after bit LAST-1 (16). Name each by its stage from 0, as the RTL reads
-# the array's elements in order; the odd stages' flops go by the alias
-# without _held, the even stages' by the _held array.
-set carried {stripe stripe_held row_first row_first_held frame_first frame_first_held epoch epoch_held}
-tee -q -o $out/synth_flops.txt select -list t:*DFF*
+# engine_front's one-bit carried fields are arrays declared [1:LAST] (LAST =
+# 17). Yosys numbers an ascending array's bits from its right end, so the
+# flop of stage s takes the name of bit 17 - s. The odd stages' flops go by
+# their alias without _held (epoch[17 - s]), as in the RTL when other tools
+# read it; the even stages' flops go by the _held array, which the RTL reads
+# as a memory whose words are numbered by stage (epoch_held[s]). Those are
+# renamed to their stage.
+set carried {stripe_held row_first_held frame_first_held epoch_held}
+tee -q -o $out/synth_flops.txt select -list engine_front*/t:*DFF*
 set file [open $out/synth_flops.txt]
-set flops [split [read $file] "\n"]
+set lines [split [read $file] "\n"]
 close $file
 set renames {}
-foreach line $flops {
-  if {[regexp {^(\S*engine_front\S*)/\\?(\w+)\[(\d+)\]_reg$} $line -> module base index] && $base in $carried} {
+foreach line $lines {
+  if {[regexp {^(\S+)/\\?(\w+)\[(\d+)\]_reg$} $line -> module base index] && $base in $carried} {
+    if {$index > 16 || $index % 2 == 0} {
+      error "synth: $module: $base\[$index\]_reg is not an even stage of 1 to 17"
+    }
     dict lappend renames $module [list $base $index]
   }
 }
-if {[dict size $renames] == 0} {
-  error "synth: no flip-flops of engine_front's carried fields found"
+if {[dict size $renames] != 4} {
+  error "synth: carried flops found in [dict size $renames] modules, 4 engines expected"
 }
-set last 16
 dict for {module flops} $renames {
-  foreach flop $flops {
-    if {[lindex $flop 1] > $last} {
-      error "synth: $module: carried flop [join $flop {[}]] beyond stage LAST = 17"
-    }
-  }
-  if {[llength $flops] > 4 * 17} {
-    error "synth: $module: [llength $flops] carried flops, at most 68 expected"
-  }
   yosys cd $module
-  # through a temporary name, since the new names are the old names reversed
   foreach flop $flops {
     lassign $flop base index
-    yosys rename "\\$base\[$index\]_reg" "\\${base}\[$index\]_stage"
-  }
-  foreach flop $flops {
-    lassign $flop base index
-    yosys rename "\\$base\[$index\]_stage" "\\${base}\[[expr {$last - $index}]\]_reg"
+    yosys rename "\\$base\[$index\]_reg" "\\${base}\[[expr {17 - $index}]\]_reg"
   }
   yosys cd ..
 }
