@@ -405,7 +405,7 @@ Power grid
 
 Cells take power from the kit's M1 and M2 rails (0.018 um). The M9 straps run north-south over the full height, 0.6 um wide, with the straps of each net 6.72 um apart and a VDD strap 3.36 um east of each VSS strap (VSS centred at x = 0.6 + 6.72 k um, VDD at 3.96 + 6.72 k um). That gives 70 VSS and 69 VDD straps, which are the block's supply pins. The M9 straps cross the rails and are joined to every rail of their net by a via stack at each crossing. Because 6.72 + 0.6 um is less than a memory's 8.36 um width, a whole VDD and a whole VSS strap lie over every memory wherever it stands. Each of these straps is stacked down to all 44 of that net's M4 stripes in the memory.
 
-M8 carries straps only over the memories, east-west, 1.2 um wide with the straps of each net 7.2 um apart, joined to the M9 straps above the same memory. Over the cell rows an M8 strap would lie across rails of the other net and cut their stacks to M9, so the M9 straps there are tied to each other only through the rails and through the chip's grid above.
+The block has no M8 strap, though the plan allows straps on M8 and M9. Over the cell rows an M8 strap would lie across rails of the other net and cut their stacks to M9. Over the memories, M8 straps (1.2 um wide, 7.2 um apart per net) were asked for up to run 17, but the grid generator built none of them there and stacked only 7 of the 44 VDD and 5 of the 44 VSS stripes of each memory. Sign-off then read 6.27% and 7.98% of drop at the memories' supply pins. Without them, each M9 strap over a memory stacks down to all 44 stripes of its net, two cuts a level. The M9 straps are tied to each other only through the rails, the memories' stripes and the chip's grid above.
 
 Memory power
 ~~~~~~~~~~~~
