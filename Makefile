@@ -130,7 +130,11 @@ $(FLOW_DIR)/views/snipefly_enc.gds: $(FLOW_DIR)/views.stamp | $(FLOW_DIR)/final.
 # floorplan and scan targets held on a placed database
 PLACED ?= $(FLOW_DIR)/place.odb
 EARLY ?= 0
-check: $(PLACED)
+# the database is read as it is: a prerequisite would rebuild it with this
+# call's defaults (ROUTED, DROUTE_END_ITER), and a final database built with
+# others would be routed again
+check:
+	@test -f $(PLACED) || { echo "check: $(PLACED) is missing"; exit 1; }
 	DATABASE=$(PLACED) EARLY=$(EARLY) $(OPENROAD) scripts/check_floorplan.tcl
 
 early: $(FLOW_DIR)/global_place.odb
