@@ -38,12 +38,12 @@ A finding is serious when the failing case corrupts coded data or misses a sign-
      - Sign-off adds the 2.0 mW estimate to the memory's clock-pin power from its Liberty (1.345 pJ per edge on both clocks, 4.84 mW free-running). That is about 7 mW per memory and 140 mW for the 20, against the 40 mW that the grid was sized for, so the static drop exceeds 3%.
      - serious
      - The grid is sized for 7 mW per memory, memory clocks are gated to their access cycles, and a VDD and a VSS M9 strap run over every memory, stacked down to all its M4 supply stripes.
-     - sign-off's ir check on run 17 (runs/signoff_first.rst)
+     - sign-off's ir check: run 17 missed with stacks to 7 of 44 stripes (6.27% on VDD, 7.98% on VSS, runs/signoff_first.rst); run 18, with every stripe reached, passes at 0.99% and 0.96% (runs/run18.rst)
    * - R6
      - Sign-off counts all cells, taps and macros of the final layout. 6,000 um2 of cells leaves 0.063 um2 for each cell that is not a flip-flop, and the tree, hold buffers, taps and repair add about 500 um2, so the 293 by 73 um outline gives (7,000 + 5,618) / 21,389 = 59%, not 54%.
      - serious
      - Utilization is defined as sign-off measures it. The first floorplan is about 306 by 76 um, and the outline is fixed from the cell area of the first full pass.
-     - floorplan check script and sign-off's placement check on run 17 (runs/signoff_first.rst)
+     - floorplan check script and sign-off's placement check on run 17 (51.7%, runs/signoff_first.rst) and on run 18, whose outline was computed from run 17's cell area (54.1%, runs/run18.rst)
    * - R7
      - One FIFO write port per engine serves both packers and both replays. Escape codes on both stripes, from fresh contexts meeting large residuals after a statistics reset, give one word per cycle, and a replay adds one every eight cycles, so 1.125 words per cycle arrive and about 15 words back up.
      - minor
@@ -62,8 +62,8 @@ A finding is serious when the failing case corrupts coded data or misses a sign-
    * - R10
      - A 50 ps lead of the memory clocks built from buffers shrinks to about 29 ps at FF, and with the 50 ps hold of the typical-only memory view the memory inputs miss hold by about 4 ps.
      - minor
-     - The lead is set for hold at FF (about 40 ps there, 70 ps at SS), the write path's setup is checked at SS with it, and the remaining hold buffers are counted in the clock tree's run record. As built, the memory clocks lead the mean register by only -20 to 25 ps at FF, and hold repair covers the memory inputs.
-     - runs/clock_tree.rst (lead and hold cells of run 16), sign-off's hold slack at FF on run 17 (runs/signoff_first.rst)
+     - The lead is set for hold at FF (about 40 ps there, 70 ps at SS), the write path's setup is checked at SS with it, and the remaining hold buffers are counted in the clock tree's run record. As built, the memory clocks lead the mean register by only -45 to 22 ps at FF in run 18, and hold repair covers the memory inputs.
+     - runs/clock_tree.rst (lead and hold cells of run 16), scripts/clock_report.tcl and sign-off's hold slack at FF on run 18 (runs/run18.rst)
    * - R11
      - A 5 um channel between macros has about 320 vertical tracks for about 290 signals. A stage has about 915 ps after the scan flip-flop's clock-to-output and setup, not the 950 ps that the plan's table gave.
      - minor

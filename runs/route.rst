@@ -132,9 +132,11 @@ Where the violations are
         0     0     0     0     0    10    44    42    44    46    30    47    50    44    51    53    48    51    51    43    42    48    27     8     0
    tiles 138, under 15%: 24, over 60%: 22
 
-The placer packed the logic to its target density of 0.65 and left 24 of the 138 tiles nearly empty: the south-west corner, the western memory band and the eastern edge. The cells average 46% of the free area, but most of the logic sits at 50 to 78%, which is where ASAP7's M2 pin access binds. The routed picture (``runs/route.png``, M2 blue, M3 green, M4 red, M5 purple, M6 orange, M9 pink) shows the same: the empty corners carry only the M2 rails.
+The placer packed the logic to its target density of 0.65 and left 24 of the 138 tiles nearly empty: the south-west corner, the western memory band and the eastern edge. The cells average 46% of the free area, but most of the logic sits at 50 to 78%, which is where ASAP7's M2 pin access binds. Run 17's routed picture, committed then as ``runs/route.png`` and since replaced by run 18's (``runs/run18.rst``), showed the same: the empty corners carried only the M2 rails.
 
 Next detailed route
 ~~~~~~~~~~~~~~~~~~~
 
 Two changes follow from this record. The placement density target is to come down from 0.65 to about the average cell density plus a margin (0.50), so that the logic spreads into the empty corners before the outline is shrunk to the 54% of the specification. The router is to go on from the saved dirty route in passes of its own (``DROUTE_END_ITER``), with each pass's database saved, since one pass at 8 threads takes up to three hours at this violation count and a session cannot hold a whole route.
+
+Run 18 (``runs/run18.rst``) placed at 0.60 with padding on the 54% outline. Its logic spread into the corners, but its first pass left 37,625 violations, about as many as run 17's.
