@@ -110,3 +110,111 @@ ECO stage
 ---------
 
 ``make eco`` extracted the dirty route and timed func at SS and FF: setup +16.5 ps at SS, hold -0.9 ps at FF (1.0 ps in all). Repair made 6 new or resized cells. Its detailed route then stopped at the start of its first pass with DRT-1231 (pin ``u_engine1/u_row_arbiter/held_column[6]_reg/D`` has no access point, a net that the ECO had not touched) and did not exit; it was stopped after 5 minutes. The final database takes the route directly (``ROUTED=route``), as in run 17, and the ECO's 6 cells are not in it.
+
+Sign-off
+--------
+
+``signoff run signoff/snipefly_enc.toml -j 10 --record`` ran on the final database of run 18 and its GDS (flow of commit 97967fd, the pending list of this record's commit), started at 14:13 on 15 cores. At 16:29 it had finished every check below but routing, levels, goals, faults and record, and was stopped so that the session's work could land; it gave no verdict and wrote no runs/signoff.csv. Its routing check had written the routed nets at 14:23 and, from 15:33, ran the router's DRC over strips of the die (strips 17, 21 and 13 and their parts, 2 to 7 minutes each at 4 threads); how many strips it would take was not read. For its first 30 minutes it shared the machine with a detailed route that ``make check`` had restarted by mistake (its database was a prerequisite, rebuilt with the default ``ROUTED`` and ``DROUTE_END_ITER``; the route was stopped before it wrote anything, and the target now reads its database as it is). A second run, ``--only ir,slack,electrical -j 4`` with its own output folder, ran beside it on the same database so that the pending list could follow those three checks; its figures equal the whole run's where both report them.
+
+Checks
+~~~~~~
+
+==============  ============  ===========================================================================================================
+check           result        figure
+==============  ============  ===========================================================================================================
+lock            pass
+size            pass
+design          pass
+structure       pass          the 23 unused register bits of the register port listed under ``[[allow]]``
+bench           pass          16 runs
+antenna         n/a           the kit has no antenna rules
+coverage        pass
+equiv           pass          final netlist against the synthesized one, with ``scan_en`` and ``test_mode`` at 0
+placement       pass
+mutants         pass          survivors 6, 26, 93 and 100 as in ``runs/mutants.rst``
+gatesim         pass          24 runs on the synthesized and the final netlist
+lvs             open          1,480 shorts, VDD to VSS among them, from the router's shorts
+drc             open          19 of the deck's rules broken in its sample of 111 of the die's 552 windows (the 12 printed have 1 to 58 markers each, M4 and M6 spacing and bends the most); 56,156 markers in 17 rules that stock blocks also break are not judged
+rtl             pass          every register of the final netlist matches the RTL; 205 of 77,876 compare points rest on 20,000 random cycles (divider remainders)
+electrical      open          4 pins over the 320 ps slew limit at SS in both modes, worst 336.8 ps at ``u_engine1/u_write_queue/_4339_/A``
+parasitics      pass
+slack           open          hold misses by 4.5 ps at SS and 1.5 ps at FF, one endpoint each, in func and shift; setup met (+16.5 ps at SS)
+corners         pass
+power           pass          108.2 mW at TT on the workload's activity (internal 83.7, switching 21.7, leakage 2.8), 46.2 mW of it in the 20 memories, summed from power/instances.tsv
+crossings       pass
+exceptions      pass
+clocks          fail          clock pin slew 65.3 ps at TT on 7 of 24,868 pins in both modes, against 60 ps; no pending row when the run started
+constrained     pass
+sdc             pass
+grid            pass
+ir              fail          the drop passes (VDD 0.99%, VSS 0.96%, against 3%); the check failed on the pending row snipefly_enc:ir, which the run had read at its start and which nothing failed under
+macros          pass
+routing         not reached   stopped while judging strips of the die with the router's DRC; the router's own count is 37,625 violations
+levels          not reached
+goals           not reached
+faults          not reached
+record          not reached
+==============  ============  ===========================================================================================================
+
+The run reads the pending list when it starts. Its ``ir`` and ``clocks`` items therefore failed against the list as it stood before this record: the row for ``ir`` was removed once the side run had shown the drop within 3%, and a row for ``clocks`` was added once the slew miss was seen. The list of this commit holds every failing check of the run and no row under which nothing fails, as far as the checks that finished show.
+
+Timing
+~~~~~~
+
+Slack in ps, worst endpoint of each mode and corner, on sign-off's extraction of the dirty route:
+
+=====  ======  =========  ========
+mode   corner  setup      hold
+=====  ======  =========  ========
+func   SS      +16.5      -4.5
+func   FF      +328.0     -1.5
+func   TT      +230.8     +0.7
+shift  SS      +866.5     -4.5
+shift  FF      +984.8     -1.5
+shift  TT      +942.0     +0.7
+=====  ======  =========  ========
+
+The hold miss at SS is a port path: ``pix_row_start`` enters with its minimum input delay of 0 counted from the reference register that sign-off picks at the mean clock arrival (427 ps), and reaches the port register ``u_distributor/beat_row_reg``, whose clock arrives at 503 ps, 76 ps after the reference. The miss at FF is ``u_merger/write_address[14]_reg`` into the write address of ``u_merger/u_fifo_mem2``. The flow's own extraction before the ECO stage saw -0.9 ps at FF; the ECO's repair of it did not reach the final database. The 4 slew misses at SS (worst 336.8 ps at ``u_engine1/u_write_queue/_4339_/A``, against 320 ps) all lie in the write queue of engine 1. The worst of the 7 clock pins over 60 ps at TT is a flip-flop of engine 3's write queue (65.3 ps at ``u_engine3/u_write_queue/entries[444]_reg/CLK``); the other six were not listed here. Run 17's worst clock pin slew was 46.3 ps on a denser placement.
+
+Clock tree, by scripts/clock_report.tcl
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the final database with the SPEF of the hand-off views (``make views``, then ``make clock-report``), one corner per session:
+
+===================================  =================  =================  =================
+clk_pix, final database              SS                 FF                 TT
+===================================  =================  =================  =================
+insertion min / mean / max (ps)      401 / 462 / 530    270 / 302 / 350    319 / 358 / 409
+skew (ps)                            129                81                 90
+memory lead on the mean (ps)         -71 to 28          -45 to 22          -55 to 24
+port registers from the mean (ps)    -47 to +53         -26 to +45         -33 to +47
+worst clock pin slew (ps)            66.6               66.3               65.3
+===================================  =================  =================  =================
+
+``clk_reg`` has 52 ps of insertion at TT with 4 ps of skew (67 to 72 ps at SS). The script fails on the clock pin slew at TT, as sign-off does. The tree has 2,615 clock buffers and 217 clock gates. Skew grew from run 17's 111 ps at SS to 129 ps, with the logic spread wider under the same gated branches.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+Sign-off fed the grid over its M9 pin shapes (68 of VDD, 69 of VSS), with the workload's power at TT (108.2 mW: internal 83.7, switching 21.7, leakage 2.8; 46.2 mW of it in the 20 memories). VDD drops 6.95 mV (0.99%) at worst, at ``u_engine1/u_row_mem0/u_ram``, and VSS rises 6.72 mV (0.96%) at ``u_engine2/u_row_mem0/u_ram``, against 3%; the mean over all 945,589 supply pins is 0.40 mV on each rail. The worst standard cells, both clock buffers, see 4.68 mV on VDD and 6.16 mV on VSS. Run 17 dropped 43.9 and 55.9 mV at the memories, when the grid reached 7 and 5 of each memory's 44 stripes; every stripe is reached now, and the drop at the memories fell by a factor of 6 to 8. The memories' pins are still 0.4 to 0.7 mV over the block's 6.3 mV share of the specification (pending row ir_share).
+
+Checks of our own on the final database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================================  ========================================================================================================================================================================================
+script                             result
+=================================  ========================================================================================================================================================================================
+``scripts/check_floorplan.tcl``    pass: utilization 54.1%, outline 457.92 x 114.48 um, SLVT on 0.7% of 151,470 cells (LVT 134,104, RVT 16,264, SLVT 1,102), 8 chains holding all 24,864 scan flip-flops, pins on their edges, clk_pix mid-west
+``scripts/scan_flush.sh``          pass: a pattern returned from every chain of the final netlist (3,546 x 6, 3,547 and 41), four-state, 0 mismatched and 0 unknown bits
+``scripts/clock_report.tcl``       fail: clock pin slew 65.3 ps at TT (table above); SS and FF pass
+``scripts/xcheck.sh``              pass in CI on commit 97967fd (the RTL is unchanged since)
+``make views``                     every view written and checked (doc/integration.rst)
+=================================  ========================================================================================================================================================================================
+
+What the next pass changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Routing: the first pass gives about 38,000 violations however the logic is spread, so the route needs its later passes. At 46 minutes a first pass on this machine, a session can hold the route with ``DROUTE_END_ITER`` at its default, and sign-off in a session of its own.
+- Clock slew at TT: smaller sink clusters on the write queues' gated branches, or a slew target for the tree builder at 55 ps.
+- Hold: the port register ``u_distributor/beat_row_reg`` is clocked 76 ps after the reference register; the global route stage's hold margin of 10 ps on the flow's extraction was not enough on sign-off's, and the ECO stage has to finish to repair the last picoseconds.
+- ECO stage: destroy the wires of the nets that DRT-1231 names as well, as far as the router reports them, and run the route again.
