@@ -10,7 +10,7 @@ Stages
 stage                          threads      minutes     result
 =============================  ===========  ==========  =============================================================================
 synthesis                      1            7           121,480 cells as in run 17
-scan, floorplan, power grid    8            4           every memory's 44 VDD and 44 VSS M4 stripes reached from the M9 straps
+scan, floorplan, power grid    8            4           every memory's 44 VDD and 44 VSS M4 stripes reached from the M9 straps (*)
 global placement               8            5           density 0.60
 placement                      8            15          func setup +10.3 ps at SS, hold -13.5 ps at FF before the tree
 clock tree                     8            5           2,531 tree buffers
@@ -21,7 +21,7 @@ ECO stage                      8 and 12     10          stopped (below)
 fill, final database, GDS      8 and 1      8
 =============================  ===========  ==========  =============================================================================
 
-Minutes are wall-clock times read from the databases' dates and the logs. The placement and routing stages ran 2 to 2.5 times faster than on the 8-core machine of run 17 (global placement 5 minutes against 12, the router's first pass 46 against 81).
+Minutes are wall-clock times read from the databases' dates and the logs. The placement and routing stages took 40 to 60% of run 17's times (global placement 5 minutes against 12, the router's first pass 46 against 81 at 8 threads). (*) Counted on the power grid database by a probe, not a committed script, that matched each memory's M4 supply pin shapes against the grid's M4-to-M5 vias; sign-off's ir check below depends on the same stacks.
 
 Placement
 ---------
@@ -44,7 +44,7 @@ Against run 17 (24 of 138 tiles under 15%, 22 over 60%), the logic now fills the
 Clock tree and its repair
 -------------------------
 
-The tree builder gave 2,531 buffers. Repair after the tree in func met setup at SS from -52.3 ps with 114 resized cells and 4 buffers, then ran hold repair on 14,227 endpoints with 4,306 buffers. It stopped short (RSZ-0064) at -44.5 ps of hold at SS on scan inputs in the merger, worst ``u_merger/u_output/grant[0]_reg/SI``, whose clock arrives 589 ps after the root against 397 ps at the flip-flop before it in its chain: the gated branches of the merger's output stage come late, as in run 17 (pending row clock_skew). The buffers cost setup, which ended at -19.8 ps at SS. Repair in shift then met hold at both corners with 893 buffers.
+The tree builder gave 2,531 buffers. Repair after the tree in func met setup at SS from -52.3 ps with 114 resized cells and 4 buffers, then ran hold repair on 14,227 endpoints with 4,306 buffers. It stopped short (RSZ-0064) at -44.5 ps of hold at SS on scan inputs in the merger, worst ``u_merger/u_output/grant[0]_reg/SI``, whose clock arrives 589 ps after the root against 397 ps at the flip-flop before it in its chain: the merger's output stage sits behind its own clock gate (``u_merger/u_output/output_clk``, 135 sinks), whose branch comes late, as the gated branches did in run 17 (pending row clock_skew). The buffers cost setup, which ended at -19.8 ps at SS. Repair in shift then met hold at both corners with 893 buffers.
 
 The flow's shift view reports -209.5 ps of setup at SS from ``scan_en`` into the ``clk_reg`` flip-flops of the register block (``u_regs/u_control_link/held_control[6]_reg/SE``), through a buffer tree of 30 to 76 loads per stage. The flow leaves ``scan_en`` free with a ``clk_pix`` input delay so that shift paths get hold repair, which turns its path into a ``clk_pix`` to ``clk_reg`` crossing under the 1,111 ps bound. Sign-off holds ``scan_en`` at 1 in shift and at 0 in func, so no path starts from it there.
 
@@ -63,7 +63,7 @@ M7         1,051,595   2,204      0.2%
 total      7,050,169   1,582,684  22.4%
 =========  ==========  =========  ===========
 
-Usage is of the resources left after the stage's adjustments (0.5 on M2, 0.35 on M3, 0.15 above). There is no overflow on any layer. The wirelength grew from 1,127,164 um (run 17) to 1,183,064 um, since the logic is spread wider. Before repair func had -157.0 ps of setup at SS (TNS -25,414 ps, 542 endpoints; run 17: -50.1) and -26.1 ps of hold at FF. Repair fixed 104 slew violations with 186 buffers and 17 resized cells, brought setup to -4.1 ps with 795 resized cells (728 of them Vt swaps) and 2 buffers removed, and met hold with 1 buffer: func -4.7 ps setup at SS, +12.2 ps hold at SS and +10.0 ps at FF on the routed estimate. Setup stayed 5 ps short of the stage's margin on one endpoint, ``u_engine0/u_packets/desc_length[5]_reg/D``.
+Usage is of the resources left after the stage's adjustments (0.5 on M2, 0.35 on M3, 0.15 above). There is no overflow on any layer. The wirelength grew from 1,127,164 um (run 17) to 1,183,064 um, since the logic is spread wider. Before repair func had -157.0 ps of setup at SS (TNS -25,414 ps, 542 endpoints; run 17: -50.1) and -26.1 ps of hold at FF. Repair fixed 104 slew violations with 186 buffers and 17 resized cells, brought setup to -4.1 ps with 795 resized cells (728 of them Vt swaps) and 2 buffers removed, and met hold with 1 buffer: func -4.7 ps setup at SS, +12.2 ps hold at SS and +10.0 ps at FF on the routed estimate. Setup stayed negative on one endpoint (-4.1 ps after setup repair at ``u_engine0/u_packets/desc_length[5]_reg/D``, -4.7 ps after the hold repair and reroute), against the stage's margin of +5 ps; sign-off's extraction of the detailed route gave +16.5 ps.
 
 Detailed route
 --------------
@@ -104,7 +104,7 @@ M7          1,165        1,321
        20   142   192   167   345   219   312   291   318   344   403   289   257   344   241   226   220   335   307   180   220   234   298   115
         0    16   112   170   220   230   262   172   195   153   272   276   206   219   227   218   240   155   235   193   253   245   217    39
 
-Spreading the logic did not lower the first pass's count: the markers follow the logic, 150 to 490 a tile, with one tile at 696 at the east end of the band under the memories. Two thirds are still on M2, most of them end-of-line keep-out and recheck markers, which the router's later passes exist to clear. On this machine one first pass takes 46 minutes at 12 threads, so the route is now limited by the number of passes a session can hold, not by the first pass. The picture (``runs/route.png``, M2 blue, M3 green, M4 red, M5 purple, M6 orange, M9 pink) shows the logic over the whole core and the memories along the north edge.
+Spreading the logic did not lower the first pass's count: the markers follow the logic, 150 to 490 a tile, with one tile at 696 near the east edge, just below the memory row. Two thirds are still on M2, most of them end-of-line keep-out and recheck markers, which the router's later passes exist to clear. On this machine one first pass takes 46 minutes at 12 threads, so the route is now limited by the number of passes a session can hold, not by the first pass. The picture (``runs/route.png``, M2 blue, M3 green, M4 red, M5 purple, M6 orange, M9 pink) shows the logic over the whole core and the memories along the north edge.
 
 ECO stage
 ---------
@@ -114,7 +114,7 @@ ECO stage
 Sign-off
 --------
 
-``signoff run signoff/snipefly_enc.toml -j 10 --record`` ran on the final database of run 18 and its GDS (flow of commit 97967fd, the pending list of this record's commit), started at 14:13 on 15 cores. At 16:29 it had finished every check below but routing, levels, goals, faults and record, and was stopped so that the session's work could land; it gave no verdict and wrote no runs/signoff.csv. Its routing check had written the routed nets at 14:23 and, from 15:33, ran the router's DRC over strips of the die (strips 17, 21 and 13 and their parts, 2 to 7 minutes each at 4 threads); how many strips it would take was not read. For its first 30 minutes it shared the machine with a detailed route that ``make check`` had restarted by mistake (its database was a prerequisite, rebuilt with the default ``ROUTED`` and ``DROUTE_END_ITER``; the route was stopped before it wrote anything, and the target now reads its database as it is). A second run, ``--only ir,slack,electrical -j 4`` with its own output folder, ran beside it on the same database so that the pending list could follow those three checks; its figures equal the whole run's where both report them.
+``signoff run signoff/snipefly_enc.toml -j 10 --record`` ran on the final database of run 18 and its GDS (flow of commit 97967fd), started at 14:13 on 15 cores, with the pending list as it stood then: that of 97967fd less the rows for record, grid_memory_stacks and clk_pix_pin. At 16:29 it had finished every check below but routing, levels, goals, faults and record, and was stopped so that the session's work could land; it gave no verdict and wrote no runs/signoff.csv. Its routing check had written the routed nets at 14:23 and, from 15:33, ran the router's DRC over strips of the die (strips 17, 21 and 13 and their parts, 2 to 7 minutes each at 4 threads); how many strips it would take was not read. For its first 30 minutes it shared the machine with a detailed route that ``make check`` had restarted by mistake (its database was a prerequisite, rebuilt with the default ``ROUTED`` and ``DROUTE_END_ITER``; the route was stopped before it wrote anything, and the target now reads its database as it is). A second run, ``--only ir,slack,electrical -j 4`` with its own output folder, ran beside it on the same database so that the pending list could follow those three checks; its slack and electrical figures equal the whole run's; the whole run printed no drop figures for ir, so those are the side run's.
 
 Checks
 ~~~~~~
@@ -147,7 +147,7 @@ clocks          fail          clock pin slew 65.3 ps at TT on 7 of 24,868 pins i
 constrained     pass
 sdc             pass
 grid            pass
-ir              fail          the drop passes (VDD 0.99%, VSS 0.96%, against 3%); the check failed on the pending row snipefly_enc:ir, which the run had read at its start and which nothing failed under
+ir              fail          the drop passes (VDD 0.99%, VSS 0.96%, against 3%); the check failed on the pending row snipefly_enc:ir, which the run had read before it was removed and under which nothing failed
 macros          pass
 routing         not reached   stopped while judging strips of the die with the router's DRC; the router's own count is 37,625 violations
 levels          not reached
@@ -156,7 +156,7 @@ faults          not reached
 record          not reached
 ==============  ============  ===========================================================================================================
 
-The run reads the pending list when it starts. Its ``ir`` and ``clocks`` items therefore failed against the list as it stood before this record: the row for ``ir`` was removed once the side run had shown the drop within 3%, and a row for ``clocks`` was added once the slew miss was seen. The list of this commit holds every failing check of the run and no row under which nothing fails, as far as the checks that finished show.
+The run had read the pending list before the row for ``ir`` was removed at 15:31 (at its start, as far as was seen). Its ``ir`` and ``clocks`` items therefore failed against the list as it stood before this record: the row for ``ir`` was removed once the side run had shown the drop within 3%, and a row for ``clocks`` was added once the slew miss was seen. The list of this commit holds every failing check of the run and no row under which nothing fails, as far as the checks that finished show.
 
 Timing
 ~~~~~~

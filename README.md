@@ -59,12 +59,12 @@ The tools are the machine's own: Yosys (with `read_slang`), OpenROAD, Verilator,
 | `make model` | codes and decodes the model's test images at PREDICTORS 3, 4 and 5 and fails on any mismatch |
 | `make cases` | writes the testbench cases in tests/cases/ again from the model |
 | `make place` | synthesis, scan swap, floorplan, power grid, global and detailed placement |
-| `make route` | clock tree, repair after the tree (func, then shift), global route with repair, detailed route (`DROUTE_END_ITER=N` stops the router after pass N and saves the dirty route; run 17 used 0) |
+| `make route` | clock tree, repair after the tree (func, then shift), global route with repair, detailed route (`DROUTE_END_ITER=N` stops the router after pass N and saves the dirty route; runs 17 and 18 used 0) |
 | `make gds` | the ECO stage on the routed database, fill, the final database, DEF and netlist, and the GDS (`ROUTED=route` takes the routed database without the ECO) |
 | `make views` | the hand-off views of doc/integration.rst in build/flow/views/: LEF, netlist, SPEF, constraints, chain file and one Liberty model per corner |
 | `make signoff` | everything above from a clean checkout, then the whole `signoff run`, the checks of our own on the final database and the views; it runs outside CI |
 | `make check`, `make clock-report`, `make scan-flush`, `make xcheck` | the checks of our own, one at a time |
 
-Each stage saves a database in build/flow/ and runs again only when the content of its inputs changes. OpenROAD runs at 8 threads throughout.
+Each stage saves a database in build/flow/ and runs again only when the content of its inputs changes. OpenROAD runs at 8 threads, and the detailed route and the ECO stage's route at `ROUTE_THREADS` (12 by default; the router repeats exactly only at a fixed count).
 
 build/ is a working folder and is not part of the repository.
