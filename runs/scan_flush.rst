@@ -12,8 +12,8 @@ Models
 cells                                          model
 =============================================  ==============================================================================
 logic, buffers, inverters, ties, ``ICGx4``     the kit's RVT Verilog, read where it lies; LVT and SLVT cells take the RVT model of the same name
-``SDFHx1``                                     tb/models/kit_cells.v; a clock edge to an unknown level gives an unknown state
-``ICGx1``, ``DFFASRHQNx1``                     tb/models/kit_cells.v
+``SDFHx1``                                     tb/models/kit_cells.v in every Vt; a clock edge to an unknown level gives an unknown state
+``ICGx1``, ``DFFASRHQNx1``                     tb/models/kit_cells.v in every Vt
 ``fakeregfile_128x64``                         tb/models/fakeregfile_128x64.v
 =============================================  ==============================================================================
 
@@ -84,8 +84,8 @@ Limits
 
 Only the shift is simulated. No capture cycle with ``scan_en`` low is run, the resets are never asserted, so the ``test_mode`` bypass of the reset synchronizers is not exercised, and ``axis_tready`` and the other functional inputs stay at 0. The simulation has no delays, so it shows connectivity and polarity, and leaves shift timing and hold to the static timing of the ``shift`` mode. The trace does not look at SE pins or clock gate test enables. Those faults are found by the simulation, as the two rows above show, and only when they change a shifted bit.
 
-The LVT and SLVT cells are simulated with the kit's RVT models, which have the same function. The SDFHx1, ICGx1 and DFFASRHQNx1 models in tb/models are the project's own. The kit's models of these cells were run in their place once, on cts.odb.
+The LVT and SLVT cells are simulated with the kit's RVT models, which have the same function. The SDFHx1, ICGx1 and DFFASRHQNx1 models in tb/models are the project's own, and each serves its cell in all three Vts: until run 19 an RVT or SLVT scan flip-flop took the kit's model, and when run 19's ECO stage swapped 35 of them, the chains mixed two models and failed from their first bit (``runs/run19.rst``). The kit's model changes its output through gates within the clock edge's time step, so a flip-flop of the project's model whose clock passes more buffers can take the new bit. The kit's models of these cells were run in their place once, on cts.odb.
 
 The specification's test table gives about 1,330 flip-flops for each ``clk_pix`` chain, while these netlists hold 3,546 or 3,547. The stitcher's list marks every chain as inverting, meaning that every stage inverts. On the netlist, only the chains of odd length invert from ``scan_in`` to ``scan_out``, so patterns must take the polarity from the netlist.
 
-final.odb did not exist at the time of these runs, so the routed database with its fill and tap cells has not been simulated.
+final.odb did not exist at the time of these runs. The final databases of runs 18 and 19 were simulated later (``runs/run18.rst``, ``runs/run19.rst``).

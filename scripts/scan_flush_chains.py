@@ -52,14 +52,28 @@ def read_models(paths):
                 kind = "clock_gate"
             if name in models:
                 raise NetlistError(f"model {name} defined twice ({path})")
-            models[name] = {"directions": directions, "kind": kind, "input": inputs, "output": outputs}
+            models[name] = {"directions": directions, "kind": kind, "input": inputs, "output": outputs,
+                            "own": path.startswith("tb/models/")}
     return models
 
 
+# A cell takes the project's own model of its function (tb/models), in
+# whichever Vt that model is named, else the kit's model of its own name, else
+# the kit's RVT or LVT model. One flip-flop model for every Vt keeps the shift
+# free of races between two models: the kit's flop updates its output in the
+# same time step as its clock edge, so an own-model flop after it in a chain
+# took the new bit (run 19, whose ECO stage swapped 35 flops to RVT and SLVT).
 def model_for(cell, models):
+    match = re.fullmatch(r"(\w+)_ASAP7_75t_(L|R|SL)", cell)
+    if cell in models and models[cell]["own"]:
+        return cell
+    if match:
+        for vt in ("L", "R", "SL"):
+            name = f"{match.group(1)}_ASAP7_75t_{vt}"
+            if name in models and models[name]["own"]:
+                return name
     if cell in models:
         return cell
-    match = re.fullmatch(r"(\w+)_ASAP7_75t_(L|R|SL)", cell)
     if match:
         for vt in ("R", "L"):
             name = f"{match.group(1)}_ASAP7_75t_{vt}"
