@@ -132,7 +132,7 @@ Where the violations are
         0     0     0     0     0    10    44    42    44    46    30    47    50    44    51    53    48    51    51    43    42    48    27     8     0
    tiles 138, under 15%: 24, over 60%: 22
 
-The placer packed the logic to its target density of 0.65 and left 24 of the 138 tiles nearly empty: the south-west corner, the western memory band and the eastern edge. The cells average 46% of the free area, but most of the logic sits at 50 to 78%, which is where ASAP7's M2 pin access binds. Run 17's routed picture, committed then as ``runs/route.png`` and since replaced by run 18's (``runs/run18.rst``), showed the same: the empty corners carried only the M2 rails.
+The placer packed the logic to its target density of 0.65 and left 24 of the 138 tiles nearly empty: the south-west corner, the western memory band and the eastern edge. The cells average 46% of the free area, but most of the logic sits at 50 to 78%, which is where ASAP7's M2 pin access binds. Run 17's routed picture, committed then as ``runs/route.png`` and since replaced by run 18's and then run 19's (``runs/run19.rst``), showed the same: the empty corners carried only the M2 rails.
 
 Next detailed route
 ~~~~~~~~~~~~~~~~~~~

@@ -104,7 +104,7 @@ M7          1,165        1,321
        20   142   192   167   345   219   312   291   318   344   403   289   257   344   241   226   220   335   307   180   220   234   298   115
         0    16   112   170   220   230   262   172   195   153   272   276   206   219   227   218   240   155   235   193   253   245   217    39
 
-Spreading the logic did not lower the first pass's count: the markers follow the logic, 150 to 490 a tile, with one tile at 696 near the east edge, just below the memory row. Two thirds are still on M2, most of them end-of-line keep-out and recheck markers, which the router's later passes exist to clear. On this machine one first pass takes 46 minutes at 12 threads, so the route is now limited by the number of passes a session can hold, not by the first pass. The picture (``runs/route.png``, M2 blue, M3 green, M4 red, M5 purple, M6 orange, M9 pink) shows the logic over the whole core and the memories along the north edge.
+Spreading the logic did not lower the first pass's count: the markers follow the logic, 150 to 490 a tile, with one tile at 696 near the east edge, just below the memory row. Two thirds are still on M2, most of them end-of-line keep-out and recheck markers, which the router's later passes exist to clear. On this machine one first pass takes 46 minutes at 12 threads, so the route is now limited by the number of passes a session can hold, not by the first pass. The picture, committed then as ``runs/route.png`` and since replaced by run 19's clean route (``runs/run19.rst``), which looks the same at that size (M2 blue, M3 green, M4 red, M5 purple, M6 orange, M9 pink), showed the logic over the whole core and the memories along the north edge.
 
 ECO stage
 ---------
