@@ -27,5 +27,5 @@ run       netlist                     stage reached     WNS func SS     TNS func
 19        full RTL, P = 3             sign-off          +22.1           0                +3.8        0         0       22,470      run19.rst, route.png
 ========  ==========================  ================  ==============  ===============  ==========  ========  ======  ==========  ====================================
 
-Cell area is in um2, standard cells with taps and memories aside, after the scan swap or at the stage reached.
+Cell area is in um2, standard cells with taps and memories aside, after the scan swap or at the stage reached. runs/signoff.csv holds the figures of the last whole sign-off run, written by ``signoff run signoff/snipefly_enc.toml --record`` (run 19); the sign-off command's record check compares later runs with it.
 

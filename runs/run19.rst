@@ -13,6 +13,7 @@ synthesis to global route        8            85          run 18's databases (``
 detailed route                   12           163         0 violations after 8 passes, peak memory 47.8 GB
 ECO stage                        8            9           71 swaps for hold, 6 for slew (4 min of it the extraction)
 fill, final database, GDS        8 and 1      8
+sign-off, whole run              10 jobs      117         SIGNOFF OPEN: drc and clocks open, 26 checks pass
 ===============================  ===========  ==========  ======================================================================
 
 Minutes are wall-clock times read from the logs and the databases' dates.
@@ -70,7 +71,7 @@ Scan flush on the final database
 Sign-off
 --------
 
-``signoff run signoff/snipefly_enc.toml -j 10 --record`` ran on the final database of run 19 and its GDS, started at 20:29 with the pending list of commit 50e8420, and had not ended when this record was written: its routing check was running the router's DRC over strips of the die, and levels, goals, faults and record were still to come. A second run, ``--only slack,electrical,clocks,lvs -j 3`` with its own output folder, ran beside it from 20:29 so that the pending list could be read against those checks early; its figures equal the whole run's. Nothing else ran beside them but the checks of our own below.
+``signoff run signoff/snipefly_enc.toml -j 10 --record`` ran on the final database of run 19 and its GDS, started at 20:29 with the pending list of commit 50e8420, and ended at 22:26, after 1 h 57 min, with ``SIGNOFF OPEN snipefly_enc (not signed off): 26 passed; open: drc, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record``. It wrote its 15 figures to runs/signoff.csv. A second run, ``--only slack,electrical,clocks,lvs -j 3`` with its own output folder, ran beside it from 20:29 so that the pending list could be read against those checks early; its figures equal the whole run's. Nothing else ran beside them but the checks of our own below.
 
 ==============  ============  ===========================================================================================================
 check           result        figure
@@ -94,17 +95,24 @@ rtl             pass
 lvs             pass          the GDS's metal and vias traced to every cell pin, supplies too; no open, short or untied well
 drc             open          one rule of the deck broken, V8.S.1-2, 5,805 markers in the sample of windows (as in run 18, same windows); every other rule is clean, where run 18's dirty route broke 18 more
 macros          pass
-power           pass          108.2 mW at TT on the workload's activity (internal 83.7, switching 21.7, leakage 2.8), 46.2 mW of it in the 20 memories, summed from power/instances.tsv
+power           pass          148.2 mW at TT (``power_mw``): 108.2 mW on the workload's activity (internal 83.7, switching 21.7, leakage 2.8; 46.2 of it in the 20 memories, summed from power/instances.tsv) and 2.0 mW for each memory from the limits' ``macro_mw``
 ir              pass          VDD 6.95 mV (0.99%) at ``u_engine1/u_row_mem0/u_ram``, VSS 6.73 mV (0.96%) at ``u_engine2/u_row_mem0/u_ram``, against 3%
 electrical      pass          no slew, capacitance or fanout over its limit
 slack           pass          table below
-clocks          open          clock pin slew 64.4 ps at TT on 7 of 24,868 register clock pins, in func and shift, worst ``u_engine3/u_write_queue/entries[444]_reg/CLK``, against 60 ps; port registers within the window
 parasitics      pass
 corners         pass
-routing         running       the router's own count is 0 violations after its last pass
+exceptions      pass
+constrained     pass
+clocks          open          clock pin slew 64.4 ps at TT on 7 of 24,868 register clock pins, in func and shift, worst ``u_engine3/u_write_queue/entries[444]_reg/CLK``, against 60 ps; port registers within the window
+sdc             pass
+routing         pass          no marker of the router's checker, no open, no short, every wire inside the die (6 items); 909,234 um of signal wire
+levels          n/a           no macro is a hardened block
+goals           pass          die_area_um2 52,422.7 (at most 52,423) and bench_pixels_per_cycle 4 (at least 4)
+faults          n/a           no ``[[fault]]`` is listed
+record          n/a           15 figures written to runs/signoff.csv by ``--record``, not compared
 ==============  ============  ===========================================================================================================
 
-Not yet reported by the whole run when this record was written: clocks (its row is the side run's), sdc, constrained, exceptions, routing, levels, goals, faults and record.
+The routing check ran the router's checker over five strips of the die with two tile sizes (17 and 21 um; 2 to 10 minutes a strip, one strip at a time). Each tiling reported markers of its own, mostly end-of-line keep-out and spacing markers on M2 along two lines across the die with 17 um tiles and a few Min Width markers with 21 um tiles, at different places; the check passed. Its description says that a bare ``drt::check_drc`` reports false markers at its tiles' edges and that those are left out. A probe of our own, ``drt::check_drc`` on a 40 by 10 um box with the database's own GCell grid, found 4 markers on M4 at another place. These were read, not judged further. The router's last pass reported 0 violations, and the KLayout deck found no spacing or width marker on M1 to M7 in its sample of windows.
 
 Slack in ps, worst endpoint of each mode and corner, on sign-off's extraction of the clean route:
 
@@ -156,4 +164,4 @@ What the next pass changes
 
 - drc: the core grid's stacked vias (``add_pdn_connect -grid core -layers {M2 M9}``) take one cut pitch, 0.078 um, for every cut layer, and V8 needs 0.114 um. Connect M2 to M9 in two steps whose V8 array has a pitch of 0.114 um, check the stacks with the grid probe, and run the flow again from the power grid.
 - clocks: after the tree, move each leaf buffer that stands more than about 20 um from the centre of its sinks to them, legalize, and repair as now. Engine 3's write queue has leaf buffers 45 to 62 um from their sinks.
-- Route time: the route takes 2 h 43 min at 12 threads, and a whole sign-off run over an hour and a quarter before its routing check, so a whole pass from an empty build folder needs two sessions, or a route saved between them.
+- Route time: the route takes 2 h 43 min at 12 threads, and the whole sign-off run 1 h 57 min, so a whole pass from an empty build folder needs two sessions, or a route saved between them.

@@ -8,7 +8,7 @@ The specification is doc/spec.rst, what is seen at the ports and registers is do
 
 ## Status
 
-The RTL, the reference model and the testbench are complete, and the flow is scripted from synthesis to GDS and the hand-off views. The first full pass is routed clean and has a whole sign-off run (run 19, runs/run19.rst): run 18's global route database, on the outline computed for 54%, went through the detailed router's passes to 0 violations (2 h 43 min at 12 threads), an ECO stage that swaps threshold voltages only (71 swaps for hold, 6 for slew, no wire moved), fill and GDS. On the final database setup and hold are met in every mode and corner, no pin exceeds a slew, capacitance or fanout limit, LVS passes, and the static IR drop is 0.99% on VDD and 0.96% on VSS against 3%. The whole sign-off run's verdict is in runs/run19.rst. Two checks stay open, each with its row in signoff/pending: drc, on 5,805 markers of one rule (V8.S.1-2, the spacing of the M8-to-M9 cuts in the power grid's stacked vias, drawn at a cut pitch of 0.078 um), and clocks, on 8 register clock pins of engine 3's write queue whose slew at TT is 64 ps against 60 ps, behind a leaf buffer that the tree builder placed 61 um from its sinks. Both need the flow again from the power grid or the tree, with the fixes that runs/run19.rst names. The late I/O ECO revision is not built yet.
+The RTL, the reference model and the testbench are complete, and the flow is scripted from synthesis to GDS and the hand-off views. The first full pass is routed clean and has a whole sign-off run (run 19, runs/run19.rst): run 18's global route database, on the outline computed for 54%, went through the detailed router's passes to 0 violations (2 h 43 min at 12 threads), an ECO stage that swaps threshold voltages only (71 swaps for hold, 6 for slew, no wire moved), fill and GDS. On the final database setup and hold are met in every mode and corner, no pin exceeds a slew or capacitance limit, LVS passes, and the static IR drop is 0.99% on VDD and 0.96% on VSS against 3%. The whole sign-off run (`signoff run signoff/snipefly_enc.toml -j 10 --record`, 1 h 57 min) ends SIGNOFF OPEN: 26 checks pass, routing among them, and its figures are in runs/signoff.csv. Two checks stay open, each with its row in signoff/pending: drc, on 5,805 markers of one rule (V8.S.1-2, the spacing of the M8-to-M9 cuts in the power grid's stacked vias, drawn at a cut pitch of 0.078 um), and clocks, on 7 register clock pins of engine 3's write queue whose slew at TT is 64.4 ps against 60 ps, behind a leaf buffer that the tree builder placed 61 um from its sinks. Both need the flow again from the power grid or the tree, with the fixes that runs/run19.rst names. The late I/O ECO revision is not built yet.
 
 RTL freeze: the RTL is frozen at commit 3d9f4d2, the RTL of the placement runs and of run 16. A later change to rtl/ needs a reason from a report, a review or a failing test.
 
@@ -28,8 +28,8 @@ RTL freeze: the RTL is frozen at commit 3d9f4d2, the RTL of the placement runs a
 | SLVT at most 32% of cells | 0.7% of 151,470 cells (LVT 134,031, RVT 16,333, SLVT 1,106) | scripts/check_floorplan.tcl on the final database of run 19 |
 | scan: 8 chains, 7 on `clk_pix` and 1 on `clk_reg` | 3,546 (chain 6: 3,547) and 41 flip-flops, a pattern shifted through every chain of the final netlist | runs/run19.rst, run 19 |
 | static IR drop at most 3% per rail | VDD 0.99% (6.95 mV) and VSS 0.96% (6.73 mV), both at memory supply pins (sign-off) | runs/run19.rst, run 19 |
-| routed clean on M1 to M7 | 0 router violations after the router's last pass; LVS passes; DRC breaks only V8.S.1-2 in the grid's vias (5,805 markers) | runs/run19.rst, run 19 |
-| both revisions signed off (base and after the I/O ECO) | not reached | signoff/pending |
+| routed clean on M1 to M7 | routing passes (sign-off: no router marker, open or short); LVS passes; DRC breaks only V8.S.1-2 in the grid's vias (5,805 markers) | runs/run19.rst, run 19 |
+| both revisions signed off (base and after the I/O ECO) | base: SIGNOFF OPEN (drc, clocks); the ECO revision is not built | runs/run19.rst, runs/signoff.csv, signoff/pending |
 
 The cell count is far above the plan's 50,000 in every unit but the distributor and register block. The engines carry most of it (about 27,000 cells each against 9,000): a 17-stage blend pipeline with a Booth product and a radix-4 divider, 256 context valid bits, and a 16-entry write queue of 77-bit words per engine. `PREDICTORS` moves the total by only 4% per predictor, so it is set to 3, the value nearest the plan. The locked limits give a planned size of 100,000 cells, which is not the requirements' 50,000; both figures are in signoff/pending.
 
