@@ -61,12 +61,12 @@ hold FF (ps)                       -2.5 (TNS -4.9)     +6.0
 Clock pin slew
 ~~~~~~~~~~~~~~
 
-On the ECO database with the routed SPEF, 8 register clock pins exceed 60 ps at TT, worst 64.4 ps at ``u_engine3/u_write_queue/entries[444]_reg/CLK`` (a session of its own at TT, not a committed script; ``make clock-report`` gives the figure on the final database below). All 8 hang on one leaf net, ``clknet_3_5__leaf_u_engine3/u_write_queue/g_entry[10].entry_clk``: a BUFx24 at (434.8, 78.6) um drives 10 flip-flops at x 395 to 408 um and y 100 to 113 um, about 61 um away. The tree builder placed it there (the same place in cts.odb, cts_repair.odb and global_route.odb), and the gated branches of engine 3's write queue have leaf buffers 45 to 62 um from their sinks. The slew is the wire's: the buffer's input slew is 12.6 ps, and swapping it to SLVT gained 0.5 ps. The fix moves such buffers to their sinks after the tree, before repair and routing, so it needs the flow again from the tree.
+On the ECO database with the routed SPEF, 7 register clock pins exceed 60 ps at TT (an eighth has 59.9 ps), worst 64.4 ps at ``u_engine3/u_write_queue/entries[444]_reg/CLK`` (a session of its own at TT, not a committed script; ``make clock-report`` gives the figure on the final database below). All 8 hang on one leaf net, ``clknet_3_5__leaf_u_engine3/u_write_queue/g_entry[10].entry_clk``: a BUFx24 at (434.8, 78.6) um drives 10 flip-flops at x 395 to 408 um and y 100 to 113 um, about 61 um away. The tree builder placed it there (the same place in cts.odb, cts_repair.odb and global_route.odb), and the gated branches of engine 3's write queue have leaf buffers 45 to 62 um from their sinks. The slew is the wire's: the buffer's input slew is 12.6 ps, and swapping it to SLVT gained 0.5 ps. The fix moves such buffers to their sinks after the tree, before repair and routing, so it needs the flow again from the tree.
 
 Scan flush on the final database
 --------------------------------
 
-``make scan-flush`` on the final database of run 19 failed at first: chains 0 to 6 returned about half of their bits wrong from the first bit on, chain 7 (``clk_reg``) passed. The ECO stage had swapped 35 scan flip-flops to RVT and SLVT, and the script gave those the kit's RVT model while the LVT ones took the project's model in tb/models, so the chains mixed two flip-flop models. The kit's model changes its output through gates within the clock edge's time step; the project's model samples its input when its clock edge comes, which can be some gate evaluations later in the same step when its clock passes more buffers, and then it takes the new bit. With one model for every flip-flop the chains pass: the script now gives a cell the project's model of its function in whichever Vt that model is named (``scripts/scan_flush_chains.py``), and the run passed on all 8 chains with 0 mismatched and 0 unknown bits (146 bits on chains 0 to 5, 145 on chain 6, 3,651 on chain 7; shift 263 s). With ``--kit-flops`` (the kit's model for every flip-flop, clock gate and reset synchronizer) the run passed as well, with the same figures and a shift of 393 s. The first, failing run used the script of commit 50e8420.
+``make scan-flush`` on the final database of run 19 failed at first: chains 0 to 6 returned about half of their bits wrong from the first bit on, chain 7 (``clk_reg``) passed. The ECO stage had swapped 35 scan flip-flops to RVT and SLVT, and the script gave those the kit's RVT model while the LVT ones took the project's model in tb/models, so the chains mixed two flip-flop models. The likely cause, read from the two models and not traced in the simulation: the kit's model changes its output through gates within the clock edge's time step, and the project's model samples its input when its clock edge comes, which can be some gate evaluations later in the same step when its clock passes more buffers; it then takes the new bit. With one model for every flip-flop the chains pass: the script now gives a cell the project's model of its function in whichever Vt that model is named (``scripts/scan_flush_chains.py``), and the run passed on all 8 chains with 0 mismatched and 0 unknown bits (146 bits on chains 0 to 5, 145 on chain 6, 3,651 on chain 7; shift 263 s). With ``--kit-flops`` (the kit's model for every flip-flop, clock gate and reset synchronizer) the run passed as well, with the same figures and a shift of 393 s. The first, failing run used the script of commit 50e8420.
 
 Sign-off
 --------

@@ -84,7 +84,7 @@ Limits
 
 Only the shift is simulated. No capture cycle with ``scan_en`` low is run, the resets are never asserted, so the ``test_mode`` bypass of the reset synchronizers is not exercised, and ``axis_tready`` and the other functional inputs stay at 0. The simulation has no delays, so it shows connectivity and polarity, and leaves shift timing and hold to the static timing of the ``shift`` mode. The trace does not look at SE pins or clock gate test enables. Those faults are found by the simulation, as the two rows above show, and only when they change a shifted bit.
 
-The LVT and SLVT cells are simulated with the kit's RVT models, which have the same function. The SDFHx1, ICGx1 and DFFASRHQNx1 models in tb/models are the project's own, and each serves its cell in all three Vts: until run 19 an RVT or SLVT scan flip-flop took the kit's model, and when run 19's ECO stage swapped 35 of them, the chains mixed two models and failed from their first bit (``runs/run19.rst``). The kit's model changes its output through gates within the clock edge's time step, so a flip-flop of the project's model whose clock passes more buffers can take the new bit. The kit's models of these cells were run in their place once, on cts.odb.
+The LVT and SLVT cells are simulated with the kit's RVT models, which have the same function. The SDFHx1, ICGx1 and DFFASRHQNx1 models in tb/models are the project's own, and each serves its cell in all three Vts: until run 19 an RVT or SLVT scan flip-flop took the kit's model, and when run 19's ECO stage swapped 35 of them, the chains mixed two models and failed from their first bit (``runs/run19.rst``). The likely cause, read from the models and not traced: the kit's model changes its output through gates within the clock edge's time step, so a flip-flop of the project's model whose clock passes more buffers can take the new bit. The kit's models of these cells were run in their place once, on cts.odb.
 
 The specification's test table gives about 1,330 flip-flops for each ``clk_pix`` chain, while these netlists hold 3,546 or 3,547. The stitcher's list marks every chain as inverting, meaning that every stage inverts. On the netlist, only the chains of odd length invert from ``scan_in`` to ``scan_out``, so patterns must take the polarity from the netlist.
 

@@ -60,9 +60,10 @@ def read_models(paths):
 # A cell takes the project's own model of its function (tb/models), in
 # whichever Vt that model is named, else the kit's model of its own name, else
 # the kit's RVT or LVT model. One flip-flop model for every Vt keeps the shift
-# free of races between two models: the kit's flop updates its output in the
-# same time step as its clock edge, so an own-model flop after it in a chain
-# took the new bit (run 19, whose ECO stage swapped 35 flops to RVT and SLVT).
+# free of races between two models: with 35 flops of run 19 swapped to RVT
+# and SLVT, and so on the kit's model, the chains failed from their first bit,
+# likely because the kit's flop updates its output within its clock edge's
+# time step and an own-model flop after it took the new bit.
 def model_for(cell, models):
     match = re.fullmatch(r"(\w+)_ASAP7_75t_(L|R|SL)", cell)
     if cell in models and models[cell]["own"]:
