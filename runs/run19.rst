@@ -92,8 +92,8 @@ crossings       pass
 grid            pass
 placement       pass
 rtl             pass
-lvs             pass          the GDS's metal and vias traced to every cell pin, supplies too; no open, short or untied well
-drc             open          one rule of the deck broken, V8.S.1-2, 5,805 markers in the sample of windows (as in run 18, same windows); every other rule is clean, where run 18's dirty route broke 18 more
+lvs             pass          0 of 152,884 nets open, 0 shorts, every port labelled, every n-well tapped, GDS and database alike (7 items)
+drc             open          258 rules run on 111 of the die's 552 windows; one judged rule broken, V8.S.1-2, 5,805 markers (the same count as in run 18's sample); 56,352 markers in 16 rules that stock blocks also break are not judged; run 18's dirty route broke 18 judged rules more
 macros          pass
 power           pass          148.2 mW at TT (``power_mw``): 108.2 mW on the workload's activity (internal 83.7, switching 21.7, leakage 2.8; 46.2 of it in the 20 memories, summed from power/instances.tsv) and 2.0 mW for each memory from the limits' ``macro_mw``
 ir              pass          VDD 6.95 mV (0.99%) at ``u_engine1/u_row_mem0/u_ram``, VSS 6.73 mV (0.96%) at ``u_engine2/u_row_mem0/u_ram``, against 3%
@@ -105,14 +105,14 @@ exceptions      pass
 constrained     pass
 clocks          open          clock pin slew 64.4 ps at TT on 7 of 24,868 register clock pins, in func and shift, worst ``u_engine3/u_write_queue/entries[444]_reg/CLK``, against 60 ps; port registers within the window
 sdc             pass
-routing         pass          no marker of the router's checker, no open, no short, every wire inside the die (6 items); 909,234 um of signal wire
+routing         pass          0 violations of the router's checker, 0 of 152,882 signal nets open, 0 shorts, nothing outside the die, no net above M7 or supply above M9; 909,234 um of signal wire, 1,485,964 vias
 levels          n/a           no macro is a hardened block
 goals           pass          die_area_um2 52,422.7 (at most 52,423) and bench_pixels_per_cycle 4 (at least 4)
 faults          n/a           no ``[[fault]]`` is listed
 record          n/a           15 figures written to runs/signoff.csv by ``--record``, not compared
 ==============  ============  ===========================================================================================================
 
-The routing check ran the router's checker over five strips of the die with two tile sizes (17 and 21 um; 2 to 10 minutes a strip, one strip at a time). Each tiling reported markers of its own, mostly end-of-line keep-out and spacing markers on M2 along two lines across the die with 17 um tiles and a few Min Width markers with 21 um tiles, at different places; the check passed. Its description says that a bare ``drt::check_drc`` reports false markers at its tiles' edges and that those are left out. A probe of our own, ``drt::check_drc`` on a 40 by 10 um box with the database's own GCell grid, found 4 markers on M4 at another place. These were read, not judged further. The router's last pass reported 0 violations, and the KLayout deck found no spacing or width marker on M1 to M7 in its sample of windows.
+The routing check ran the router's checker over five strips of the die with two tile sizes (17 and 21 um; 2 to 10 minutes a strip, one strip at a time). Each tiling reported markers of its own, mostly end-of-line keep-out and spacing markers on M2 along two lines across the die with 17 um tiles and a few Min Width markers with 21 um tiles, at different places; the check passed. Its description says that a bare ``drt::check_drc`` reports false markers at its tiles' edges and that those are left out. A probe of our own, ``drt::check_drc`` on a 40 by 10 um box with the database's own GCell grid, found 4 markers on M4 at another place. These were read, not judged further. The router's last pass reported 0 violations, and the KLayout deck found no marker on M1 to M7 in its sample of windows outside the rules that stock blocks also break.
 
 Slack in ps, worst endpoint of each mode and corner, on sign-off's extraction of the clean route:
 
