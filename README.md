@@ -8,28 +8,28 @@ The specification is doc/spec.rst, what is seen at the ports and registers is do
 
 ## Status
 
-The RTL, the reference model and the testbench are complete, and the flow is scripted from synthesis to GDS and the hand-off views. The first full pass is routed clean and has a whole sign-off run (run 19, runs/run19.rst): run 18's global route database, on the outline computed for 54%, went through the detailed router's passes to 0 violations (2 h 43 min at 12 threads), an ECO stage that swaps threshold voltages only (71 swaps for hold, 6 for slew, no wire moved), fill and GDS. On the final database setup and hold are met in every mode and corner, no pin exceeds a slew or capacitance limit, LVS passes, and the static IR drop is 0.99% on VDD and 0.96% on VSS against 3%. The whole sign-off run (`signoff run signoff/snipefly_enc.toml -j 10 --record`, 1 h 57 min) ends SIGNOFF OPEN: 26 checks pass, routing among them, and its figures are in runs/signoff.csv. Two checks stay open, each with its row in signoff/pending: drc, on 5,805 markers of one rule (V8.S.1-2, the spacing of the M8-to-M9 cuts in the power grid's stacked vias, drawn at a cut pitch of 0.078 um), and clocks, on 7 register clock pins of engine 3's write queue whose slew at TT is 64.4 ps against 60 ps, behind a leaf buffer that the tree builder placed 61 um from its sinks. Both need the flow again from the power grid or the tree, with the fixes that runs/run19.rst names. The late I/O ECO revision is not built yet.
+The RTL, the reference model and the testbench are complete, and the flow is scripted from synthesis to GDS and the hand-off views. The first full pass is routed clean and has a whole sign-off run (run 20, runs/run20.rst). Run 18's global route database, on the outline computed for 54%, went through the detailed router's passes to 0 violations (run 19, 2 h 43 min at 12 threads), and then through an ECO stage that swaps threshold voltages (71 swaps for hold, 6 for slew) and draws the power grid's V8 arrays again at the deck's cut pitch, then fill and GDS. On the final database setup and hold are met in every mode and corner, no pin exceeds a slew or capacitance limit, LVS and DRC pass, and the static IR drop is 0.99% on VDD and 0.96% on VSS against 3%. The whole sign-off run (`signoff run signoff/snipefly_enc.toml -j 10 --record`, 2 h 9 min) ends SIGNOFF OPEN with 27 checks passed, and its figures are in runs/signoff.csv. One check stays open, with its row in signoff/pending. The clocks check fails on 7 register clock pins of engine 3's write queue, whose slew at TT is 64.4 ps against 60 ps, behind a leaf buffer that the tree builder placed 61 um from its sinks. Moving such buffers by an ECO on the routed database stopped in the detailed router (DRT-1231), so the fix moves them after the tree and needs the flow again from there. The specification's M6 clock trunk is not in the flow (runs/clock_trunk_trial.rst has a trial of it), and the late I/O ECO revision is not built yet.
 
 RTL freeze: the RTL is frozen at commit 3d9f4d2, the RTL of the placement runs and of run 16. A later change to rtl/ needs a reason from a report, a review or a failing test.
 
 | target (specification) | measured | source |
 |---|---|---|
-| pixel clock 900 MHz (1.111 ns) at SS, 35 ps setup and 8 ps hold uncertainty, 5% OCV | func WNS +22.1 ps at SS, TNS 0 (sign-off, extracted clean route) | runs/run19.rst, run 19 |
-| hold at FF | +3.8 ps at FF (the port register u_distributor/beat_row_reg), +11.4 ps at SS, +8.6 ps at TT, in func and shift (sign-off) | runs/run19.rst, run 19 |
-| register clock 100 MHz, scan shift 100 MHz | shift setup +866.4 ps at SS; clk_reg met in both modes (sign-off) | runs/run19.rst, run 19 |
-| port delays of 445 ps (pixel and stream) and 5 ns (register port), counted from the mean clock arrival | port registers within the window at every corner (sign-off's clocks check); -47 to +53 ps of the mean at SS, -25 to +45 at FF (scripts/clock_report.tcl, flow SPEF) | runs/run19.rst, run 19 |
-| clock pin slew at most 60 ps at TT | 64.4 ps on 7 of 24,868 register clock pins (sign-off and scripts/clock_report.tcl) | runs/run19.rst, run 19 |
+| pixel clock 900 MHz (1.111 ns) at SS, 35 ps setup and 8 ps hold uncertainty, 5% OCV | func WNS +22.1 ps at SS, TNS 0 (sign-off, extracted clean route) | runs/run20.rst, run 20 |
+| hold at FF | +3.8 ps at FF (the port register u_distributor/beat_row_reg), +11.4 ps at SS, +8.6 ps at TT, in func and shift (sign-off) | runs/run20.rst, run 20 |
+| register clock 100 MHz, scan shift 100 MHz | shift setup +866.4 ps at SS; clk_reg met in both modes (sign-off) | runs/run20.rst, run 20 |
+| port delays of 445 ps (pixel and stream) and 5 ns (register port), counted from the mean clock arrival | port registers within the window at every corner (sign-off's clocks check); -47 to +53 ps of the mean at SS, -25 to +45 at FF (scripts/clock_report.tcl, flow SPEF) | runs/run20.rst, run 20 |
+| clock pin slew at most 60 ps at TT | 64.4 ps on 7 of 24,868 register clock pins (sign-off and scripts/clock_report.tcl) | runs/run20.rst, run 20 |
 | four pixels per cycle | 4.0 pixels per cycle in the workload run | `signoff run ... --only bench` |
 | about 50,000 cells | 121,480 cells at PREDICTORS = 3 after synthesis (125,089 at 4, 130,820 at 5), 24,868 flip-flops, buffers aside; 151,470 cells in the final netlist, fill and taps aside | runs/synth_full_rtl.rst; runs/run19.rst, run 19 |
 | 20 memories | 20 `fakeregfile_128x64` behind `sram_1r1w_128x64` | |
-| 4:1 outline, long edges east-west, 54% utilization | 457.92 by 114.48 um, 54.1% on the final database (cells 22,470 um2, taps 181 um2, memories 5,618 um2 on a 52,299 um2 core) | scripts/check_floorplan.tcl on the final database of run 19 |
+| 4:1 outline, long edges east-west, 54% utilization | 457.92 by 114.48 um, 54.1% on the final database (cells 22,470 um2, taps 181 um2, memories 5,618 um2 on a 52,299 um2 core) | scripts/check_floorplan.tcl on the final database of run 20 |
 | pins: pixel, clock and register port west, output east | held by scripts/check_floorplan.tcl | runs/clock_checks.rst, run 16 |
 | signals on M1 to M7, power on M8 and M9 | routed on M2 to M7 (M7 1,346 um of 909,234 um); grid on M8 and M9 only | runs/run19.rst, run 19 |
-| SLVT at most 32% of cells | 0.7% of 151,470 cells (LVT 134,031, RVT 16,333, SLVT 1,106) | scripts/check_floorplan.tcl on the final database of run 19 |
-| scan: 8 chains, 7 on `clk_pix` and 1 on `clk_reg` | 3,546 (chain 6: 3,547) and 41 flip-flops, a pattern shifted through every chain of the final netlist | runs/run19.rst, run 19 |
-| static IR drop at most 3% per rail | VDD 0.99% (6.95 mV) and VSS 0.96% (6.73 mV), both at memory supply pins (sign-off) | runs/run19.rst, run 19 |
-| routed clean on M1 to M7 | routing passes (sign-off: no router marker, open or short); LVS passes; DRC breaks only V8.S.1-2 in the grid's vias (5,805 markers) | runs/run19.rst, run 19 |
-| both revisions signed off (base and after the I/O ECO) | base: SIGNOFF OPEN (drc, clocks); the ECO revision is not built | runs/run19.rst, runs/signoff.csv, signoff/pending |
+| SLVT at most 32% of cells | 0.7% of 151,470 cells (LVT 134,031, RVT 16,333, SLVT 1,106) | scripts/check_floorplan.tcl on the final database of run 20 |
+| scan: 8 chains, 7 on `clk_pix` and 1 on `clk_reg` | 3,546 (chain 6: 3,547) and 41 flip-flops, a pattern shifted through every chain of the final netlist | runs/run20.rst, run 20 |
+| static IR drop at most 3% per rail | VDD 0.99% (6.95 mV) and VSS 0.96% (6.72 mV), both at memory supply pins (sign-off) | runs/run20.rst, run 20 |
+| routed clean on M1 to M7 | routing passes (sign-off: no router marker, open or short); LVS passes; DRC passes (0 judged markers; run 19 broke V8.S.1-2 in the grid's vias) | runs/run20.rst, run 20 |
+| both revisions signed off (base and after the I/O ECO) | base: SIGNOFF OPEN (clocks); the ECO revision is not built | runs/run20.rst, runs/signoff.csv, signoff/pending |
 
 The cell count is far above the plan's 50,000 in every unit but the distributor and register block. The engines carry most of it (about 27,000 cells each against 9,000): a 17-stage blend pipeline with a Booth product and a radix-4 divider, 256 context valid bits, and a 16-entry write queue of 77-bit words per engine. `PREDICTORS` moves the total by only 4% per predictor, so it is set to 3, the value nearest the plan. The locked limits give a planned size of 100,000 cells, which is not the requirements' 50,000; both figures are in signoff/pending.
 
@@ -60,7 +60,7 @@ The tools are the machine's own: Yosys (with `read_slang`), OpenROAD, Verilator,
 | `make cases` | writes the testbench cases in tests/cases/ again from the model |
 | `make place` | synthesis, scan swap, floorplan, power grid, global and detailed placement |
 | `make route` | clock tree, repair after the tree (func, then shift), global route with repair, detailed route (`DROUTE_END_ITER=N` stops the router after pass N and saves the dirty route; runs 17 and 18 used 0, run 19 the default) |
-| `make gds` | the ECO stage on the routed database (threshold-voltage swaps for hold and slew, no wire moved), fill, the final database, DEF and netlist, and the GDS (`ROUTED=route` takes the routed database without the ECO) |
+| `make gds` | the ECO stage on the routed database (threshold-voltage swaps for hold and slew, and the grid's V8 arrays drawn at a cut pitch of 0.114 um; no signal wire moved), fill, the final database, DEF and netlist, and the GDS (`ROUTED=route` takes the routed database without the ECO) |
 | `make views` | the hand-off views of doc/integration.rst in build/flow/views/: LEF, netlist, SPEF, constraints, chain file and one Liberty model per corner |
 | `make signoff` | everything above from a clean checkout, then the whole `signoff run`, the checks of our own on the final database and the views; it runs outside CI |
 | `make check`, `make clock-report`, `make scan-flush`, `make xcheck` | the checks of our own, one at a time |
