@@ -42,6 +42,56 @@ clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
   -dont_use_dummy_load -repair_clock_nets
 report_cts
 
+# leaf buffers to their registers: the tree builder left some leaves of gated
+# branches 45 to 68 um from their registers (engine 3's write queue in runs 18
+# to 20), and that wire gave 64 ps of clock pin slew at TT against 60 ps
+set far_limit 20.0
+set dbu [$block getDbUnitsPerMicron]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} {
+    continue
+  }
+  set leaf_net NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_net [$iterm getNet]
+    }
+  }
+  if {$leaf_net eq "NULL"} {
+    continue
+  }
+  set sinks 0
+  set registers 0
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+    incr sinks
+    if {[[[$iterm getInst] getMaster] isSequential]} {
+      incr registers
+    }
+  }
+  if {$registers == 0} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {$sum_x / $sinks}]
+  set y [expr {$sum_y / $sinks}]
+  set distance [expr {(abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)) / double($dbu)}]
+  if {$distance > $far_limit} {
+    set master [$inst getMaster]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    incr moved
+  }
+}
+puts "cts: $moved leaf buffers moved to their registers"
+
 estimate_parasitics -placement
 legalize
 check_placement -verbose

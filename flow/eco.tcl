@@ -1,5 +1,4 @@
-# ECO on the routed database: threshold-voltage swaps for timing, and the
-# grid's V8 arrays drawn again for the deck's spacing.
+# Timing ECO on the routed database by threshold-voltage swaps only.
 #
 # ASAP7's L, R and SL cells of one function have the same size, pins and
 # obstructions; they differ only in their implant layers. A swap therefore
@@ -225,59 +224,6 @@ dict for {name worst} $slow_nets {
 }
 puts "eco: $slew_swaps swaps for slew"
 close $swap_log
-
-# grid vias: pdn.tcl stacks M2 and the memories' M4 to the M9 straps at one
-# cut pitch of 0.078 um, and V8 (cut 0.040 um) needs 0.114 um in the deck
-# (V8.S.1-2). Each two-cut V8 array is drawn again with its cuts 0.114 um
-# apart, or as one cut where two no longer fit under the strap. M8 and M9
-# carry no signal, so no wire moves.
-set dbu [$block getDbUnitsPerMicron]
-set cut [expr {round(0.040 * $dbu)}]
-set pitch [expr {round(0.114 * $dbu)}]
-set redrawn [dict create]
-set replaced 0
-foreach net_name {VDD VSS} {
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach sbox [$swire getWires] {
-      if {![$sbox isVia] || [$sbox getBlockVia] eq "NULL"} {
-        continue
-      }
-      set via [$sbox getBlockVia]
-      set params [$via getViaParams]
-      if {[[$params getCutLayer] getName] ne "V8" || [$params getNumCutCols] < 2} {
-        continue
-      }
-      set width [expr {[$sbox xMax] - [$sbox xMin]}]
-      set height [expr {[$sbox yMax] - [$sbox yMin]}]
-      set name [$via getName]
-      if {![dict exists $redrawn $name]} {
-        set columns [expr {$width >= $cut + $pitch ? 2 : 1}]
-        set span [expr {$columns * $cut + ($columns - 1) * ($pitch - $cut)}]
-        set new_via [odb::dbVia_create $block ${name}_p114]
-        $params setNumCutCols $columns
-        $params setXCutSpacing [expr {$pitch - $cut}]
-        $params setXTopEnclosure [expr {($width - $span) / 2}]
-        $new_via setViaParams $params
-        if {[$via getViaGenerateRule] ne "NULL"} {
-          $new_via setViaGenerateRule [$via getViaGenerateRule]
-        }
-        dict set redrawn $name $new_via
-      }
-      set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
-      set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
-      set type [$sbox getWireShapeType]
-      odb::dbSBox_destroy $sbox
-      set new_box [odb::dbSBox_create $swire [dict get $redrawn $name] $x $y $type]
-      if {([$new_box xMin] + [$new_box xMax]) / 2 != $x || ([$new_box yMin] + [$new_box yMax]) / 2 != $y
-          || [$new_box yMax] - [$new_box yMin] != $height} {
-        error "eco: V8 array at $x $y moved or changed height"
-      }
-      incr replaced
-    }
-  }
-}
-puts "eco: $replaced V8 arrays of the grid drawn again in [dict size $redrawn] via types"
-check_supplies placed
 
 report_mode_slack eco_after func
 report_mode_paths eco_after func
