@@ -38,7 +38,7 @@ A finding is serious when the failing case corrupts coded data or misses a sign-
      - Sign-off adds the 2.0 mW estimate to the memory's clock-pin power from its Liberty (1.345 pJ per edge on both clocks, 4.84 mW free-running). That is about 7 mW per memory and 140 mW for the 20, against the 40 mW that the grid was sized for, so the static drop exceeds 3%.
      - serious
      - The grid is sized for 7 mW per memory, memory clocks are gated to their access cycles, and a VDD and a VSS M9 strap run over every memory, stacked down to all its M4 supply stripes.
-     - sign-off's ir check: run 17 missed with stacks to 7 of 44 stripes (6.27% on VDD, 7.98% on VSS, runs/signoff_first.rst); run 18, with every stripe reached, passes at 0.99% and 0.96% (runs/run18.rst), and so do run 19 on its clean route (runs/run19.rst) and run 20 with the grid's V8 arrays redrawn (0.99% and 0.96%, runs/run20.rst)
+     - sign-off's ir check: run 17 missed with stacks to 7 of 44 stripes (6.27% on VDD, 7.98% on VSS, runs/signoff_first.rst); run 18, with every stripe reached, passes at 0.99% and 0.96% (runs/run18.rst), and so do run 19 on its clean route (runs/run19.rst) run 20 with the grid's V8 arrays redrawn (0.99% and 0.96%, runs/run20.rst), and run 21, signed off (0.99% and 0.96%, runs/run21.rst)
    * - R6
      - Sign-off counts all cells, taps and macros of the final layout. 6,000 um2 of cells leaves 0.063 um2 for each cell that is not a flip-flop, and the tree, hold buffers, taps and repair add about 500 um2, so the 293 by 73 um outline gives (7,000 + 5,618) / 21,389 = 59%, not 54%.
      - serious
@@ -62,8 +62,8 @@ A finding is serious when the failing case corrupts coded data or misses a sign-
    * - R10
      - A 50 ps lead of the memory clocks built from buffers shrinks to about 29 ps at FF, and with the 50 ps hold of the typical-only memory view the memory inputs miss hold by about 4 ps.
      - minor
-     - The lead is set for hold at FF (about 40 ps there, 70 ps at SS), the write path's setup is checked at SS with it, and the remaining hold buffers are counted in the clock tree's run record. As built, the memory clocks lead the mean register by only -47 to 22 ps at FF in runs 19 and 20, and hold repair and the ECO stage's Vt swaps cover the memory inputs. A trial of the plan's trunk with an early memory branch led by 33 to 48 ps at FF, and cost about 100 ps of setup at SS on the memory gates' enables (runs/clock_trunk_trial.rst).
-     - runs/clock_tree.rst (lead and hold cells of run 16), scripts/clock_report.tcl and sign-off's hold slack at FF on runs 19 and 20, +3.8 ps (runs/run19.rst, runs/run20.rst)
+     - The lead is set for hold at FF (about 40 ps there, 70 ps at SS), the write path's setup is checked at SS with it, and the remaining hold buffers are counted in the clock tree's run record. As built, the memory clocks lead the mean register by only -47 to 22 ps at FF in runs 19 and 20 and -47 to 24 ps in run 21, and hold repair and the ECO stage's Vt swaps cover the memory inputs. A trial of the plan's trunk with an early memory branch led by 33 to 48 ps at FF, and cost about 100 ps of setup at SS on the memory gates' enables (runs/clock_trunk_trial.rst).
+     - runs/clock_tree.rst (lead and hold cells of run 16), scripts/clock_report.tcl and sign-off's hold slack at FF on runs 19 to 21, +3.8 ps (runs/run19.rst, runs/run20.rst, runs/run21.rst)
    * - R11
      - A 5 um channel between macros has about 320 vertical tracks for about 290 signals. A stage has about 915 ps after the scan flip-flop's clock-to-output and setup, not the 950 ps that the plan's table gave.
      - minor
