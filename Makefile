@@ -9,6 +9,18 @@ SIGNOFF := signoff/snipefly_enc.toml
 SYNTH_PREDICTORS ?=
 PLACE_DENSITY ?= 0.60
 DROUTE_END_ITER ?= 64
+# the clock tree: builder (the tree builder's one balanced tree, run 21) or
+# trunk (the specification's M6 trunk with an early memory branch, run 22)
+CLOCK_TREE ?= builder
+ifeq ($(CLOCK_TREE),builder)
+CTS_SCRIPTS := flow/cts.tcl
+GLOBAL_ROUTE_SCRIPTS := flow/global_route.tcl
+else ifeq ($(CLOCK_TREE),trunk)
+CTS_SCRIPTS := flow/cts_trunk.tcl
+GLOBAL_ROUTE_SCRIPTS := flow/global_route_trunk.tcl flow/global_route_repair.tcl
+else
+$(error CLOCK_TREE is builder or trunk, not $(CLOCK_TREE))
+endif
 # the detailed router's threads; a route repeats exactly only at the same count
 ROUTE_THREADS ?= 12
 
@@ -59,9 +71,9 @@ $(eval $(call stamp,floorplan,$(FLOW_DIR)/scan.stamp flow/setup.tcl flow/floorpl
 $(eval $(call stamp,pdn,$(FLOW_DIR)/floorplan.stamp flow/setup.tcl flow/checks.tcl flow/pdn.tcl))
 $(eval $(call stamp,global_place,$(FLOW_DIR)/pdn.stamp flow/setup.tcl flow/checks.tcl flow/global_place.tcl flow/scan_chains.tcl constraints/func.sdc constraints/shift.sdc,density=$(PLACE_DENSITY)))
 $(eval $(call stamp,place,$(FLOW_DIR)/global_place.stamp flow/setup.tcl flow/checks.tcl flow/place.tcl constraints/func.sdc constraints/shift.sdc))
-$(eval $(call stamp,cts,$(FLOW_DIR)/place.stamp flow/setup.tcl flow/checks.tcl flow/cts.tcl constraints/func.sdc constraints/shift.sdc))
+$(eval $(call stamp,cts,$(FLOW_DIR)/place.stamp flow/setup.tcl flow/checks.tcl $(CTS_SCRIPTS) constraints/func.sdc constraints/shift.sdc))
 $(eval $(call stamp,cts_repair,$(FLOW_DIR)/cts.stamp flow/setup.tcl flow/checks.tcl flow/tree_timing.tcl flow/cts_repair.tcl constraints/func.sdc constraints/shift.sdc))
-$(eval $(call stamp,global_route,$(FLOW_DIR)/cts_repair.stamp flow/setup.tcl flow/checks.tcl flow/tree_timing.tcl flow/global_route.tcl constraints/func.sdc constraints/shift.sdc))
+$(eval $(call stamp,global_route,$(FLOW_DIR)/cts_repair.stamp flow/setup.tcl flow/checks.tcl flow/tree_timing.tcl $(GLOBAL_ROUTE_SCRIPTS) constraints/func.sdc constraints/shift.sdc))
 $(eval $(call stamp,route,$(FLOW_DIR)/global_route.stamp flow/setup.tcl flow/checks.tcl flow/detail_route.tcl,end_iter=$(DROUTE_END_ITER) threads=$(ROUTE_THREADS)))
 $(eval $(call stamp,eco,$(FLOW_DIR)/route.stamp flow/setup.tcl flow/checks.tcl flow/tree_timing.tcl flow/eco_extract.tcl flow/eco.tcl constraints/func.sdc))
 $(eval $(call stamp,final,$(FLOW_DIR)/$(ROUTED).stamp flow/setup.tcl flow/checks.tcl flow/final.tcl,routed=$(ROUTED)))
@@ -97,14 +109,14 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.stamp | $(FLOW_DIR)/global_place.odb
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(FLOW_DIR)/place.log
 
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.stamp | $(FLOW_DIR)/place.odb
-	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_DIR)/cts.log
+	$(OPENROAD) $(CTS_SCRIPTS) 2>&1 | tee $(FLOW_DIR)/cts.log
 
 $(FLOW_DIR)/cts_repair.odb: $(FLOW_DIR)/cts_repair.stamp | $(FLOW_DIR)/cts.odb
 	REPAIR_MODE=func $(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(FLOW_DIR)/cts_repair.log
 	REPAIR_MODE=shift $(OPENROAD) flow/cts_repair.tcl 2>&1 | tee -a $(FLOW_DIR)/cts_repair.log
 
 $(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/global_route.stamp | $(FLOW_DIR)/cts_repair.odb
-	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(FLOW_DIR)/global_route.log
+	rm -f $(FLOW_DIR)/global_route.log; for script in $(GLOBAL_ROUTE_SCRIPTS); do $(OPENROAD) $$script 2>&1 | tee -a $(FLOW_DIR)/global_route.log || exit 1; done
 
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.stamp | $(FLOW_DIR)/global_route.odb
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(FLOW_DIR)/route.log

@@ -1,4 +1,4 @@
-# usage: DATABASE=build/flow/final.odb CORNER=SS|FF|TT [SPEF=file] [REPORT=file] openroad -no_init -exit -threads 2 scripts/clock_report.tcl
+# usage: DATABASE=build/flow/final.odb CORNER=SS|FF|TT [SPEF=file | PARASITICS=global_routing] [REPORT=file] openroad -no_init -exit -threads 2 scripts/clock_report.tcl
 # One corner per session, because latencies of several loaded corners mix in one arrival.
 if {![info exists ::env(FLOW_DIR)]} {
   set ::env(FLOW_DIR) build/flow
@@ -45,6 +45,10 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   }
   read_spef $::env(SPEF)
   set parasitics "SPEF $::env(SPEF)"
+} elseif {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "global_routing"} {
+  source $platform/setRC.tcl
+  estimate_parasitics -global_routing
+  set parasitics "global route estimate"
 } else {
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
