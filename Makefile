@@ -169,6 +169,7 @@ signoff: gds
 	$(MAKE) views
 	$(MAKE) clock-report CLOCK_DATABASE=$(FLOW_DIR)/final.odb CLOCK_SPEF=$(FLOW_DIR)/views/snipefly_enc.spef
 	$(MAKE) scan-flush SCAN_DATABASE=$(FLOW_DIR)/final.odb
+	$(if $(filter trunk,$(CLOCK_TREE)),$(MAKE) trunk-layers TRUNK_DATABASE=$(FLOW_DIR)/final.odb)
 	$(MAKE) xcheck
 
 clean:

@@ -47,6 +47,7 @@ The sign-off command makes every check that it names. These scripts cover what i
 | scripts/clock_report.tcl (`make clock-report`) | insertion delay, skew, memory lead and port register spread per clock at SS, FF and TT, one corner per session; clock pin slew at TT | runs/clock_checks.rst, runs/clock_tree.rst |
 | scripts/scan_flush.sh (`make scan-flush`) | a pattern shifted through every scan chain of a database's netlist, four-state | runs/scan_flush.rst |
 | scripts/xcheck.sh (`make xcheck`) | no control output unknown after reset, four-state Icarus | runs/xcheck.rst |
+| scripts/trunk_layers.py (`make trunk-layers`) | the `clk_pix` trunk and branch nets of the trunk tree routed on M6 and M7, with no run below M6 longer than 2 um; it fails on a database without their wires (the tree stage's) | runs/run22.rst |
 | scripts/stream_gds.sh, scripts/check_stream.py | the GDS holds every cell's layout (only the memory, which ships without one, may be empty) and the signal vias | runs/gds_stream.rst |
 
 ## Use
@@ -63,7 +64,7 @@ The tools are the machine's own: Yosys (with `read_slang`), OpenROAD, Verilator,
 | `make gds` | the ECO stage on the routed database (threshold-voltage swaps for hold and slew; no wire moved), fill, the final database, DEF and netlist, and the GDS (`ROUTED=route` takes the routed database without the ECO) |
 | `make views` | the hand-off views of doc/integration.rst in build/flow/views/: LEF, netlist, SPEF, constraints, chain file and one Liberty model per corner |
 | `make signoff` | everything above from a clean checkout, then the whole `signoff run`, the checks of our own on the final database and the views; it runs outside CI |
-| `make check`, `make clock-report`, `make scan-flush`, `make xcheck` | the checks of our own, one at a time |
+| `make check`, `make clock-report`, `make scan-flush`, `make xcheck`, `make trunk-layers` | the checks of our own, one at a time |
 
 Each stage saves a database in build/flow/ and runs again only when the content of its inputs changes. OpenROAD runs at 8 threads, and the detailed route at `ROUTE_THREADS` (12 by default; the router repeats exactly only at a fixed count). From an empty build folder the stage times of `make gds` add up to about 4 h 30 min on 15 cores (runs 18 and 19, 2 h 43 min of it the detailed route; 2 h 38 min in run 21), and the router peaks at 47.8 GB of memory in the router, so the machine needs a swap file beside 47 GB.
 
