@@ -75,7 +75,7 @@ $(eval $(call stamp,cts,$(FLOW_DIR)/place.stamp flow/setup.tcl flow/checks.tcl $
 $(eval $(call stamp,cts_repair,$(FLOW_DIR)/cts.stamp flow/setup.tcl flow/checks.tcl flow/tree_timing.tcl flow/cts_repair.tcl constraints/func.sdc constraints/shift.sdc))
 $(eval $(call stamp,global_route,$(FLOW_DIR)/cts_repair.stamp flow/setup.tcl flow/checks.tcl flow/tree_timing.tcl $(GLOBAL_ROUTE_SCRIPTS) constraints/func.sdc constraints/shift.sdc))
 $(eval $(call stamp,route,$(FLOW_DIR)/global_route.stamp flow/setup.tcl flow/checks.tcl flow/detail_route.tcl,end_iter=$(DROUTE_END_ITER) threads=$(ROUTE_THREADS)))
-$(eval $(call stamp,eco,$(FLOW_DIR)/route.stamp flow/setup.tcl flow/checks.tcl flow/tree_timing.tcl flow/eco_extract.tcl flow/eco.tcl constraints/func.sdc))
+$(eval $(call stamp,eco,$(FLOW_DIR)/route.stamp flow/setup.tcl flow/checks.tcl flow/tree_timing.tcl flow/net_names.tcl flow/eco_extract.tcl flow/eco.tcl constraints/func.sdc))
 $(eval $(call stamp,final,$(FLOW_DIR)/$(ROUTED).stamp flow/setup.tcl flow/checks.tcl flow/final.tcl,routed=$(ROUTED)))
 $(eval $(call stamp,gds,$(FLOW_DIR)/final.stamp scripts/stream_gds.sh scripts/check_stream.py))
 $(eval $(call stamp,views,$(FLOW_DIR)/gds.stamp flow/setup.tcl flow/views_checks.tcl flow/views_abstract.tcl flow/views.tcl constraints/func.sdc constraints/shift.sdc))

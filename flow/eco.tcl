@@ -16,10 +16,12 @@
 # it does not help. The ECO reads the func mode at SS and FF, with the SPEF
 # of the routed database from eco_extract.tcl.
 source flow/setup.tcl
+source flow/net_names.tcl
 source flow/checks.tcl
 source flow/tree_timing.tcl
 set ::clock_tree_built 1
 read_db $flow_dir/route.odb
+rename_shared_net_names
 read_timing_mode func placement
 read_spef $flow_dir/route.spef
 report_mode_slack eco_before func
