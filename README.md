@@ -8,7 +8,7 @@ The specification is doc/spec.rst, what is seen at the ports and registers is do
 
 ## Status
 
-The RTL, the reference model and the testbench are complete, and the flow is scripted from synthesis to GDS and the hand-off views. The first full pass is signed off: run 21 (runs/run21.rst) ends SIGNOFF PASS with 28 checks passed in a whole sign-off run (`signoff run signoff/snipefly_enc.toml -j 10 --record`, 1 h 34 min), and its figures are in runs/signoff.csv. Run 21 takes run 18's placement again with two changes: the power grid's V8 arrays are drawn at the deck's cut pitch in the grid stage, and after the tree every leaf clock buffer more than 20 um from its registers moves to them (46 moved). The detailed router cleared its 38,064 first-pass violations in 7 passes (2 h 38 min at 12 threads), and an ECO stage swaps threshold voltages (119 for hold, 4 for slew) before fill and GDS. On the final database setup and hold are met in every mode and corner, no pin exceeds a slew or capacitance limit, the clock pin slew at TT is 59.3 ps against 60, LVS and DRC pass, and the static IR drop is 0.99% on VDD and 0.96% on VSS against 3%. Two margins are thin: the clock pin slew (0.7 ps) and the port register spread at SS (0.6 ps). The specification's M6 clock trunk with its early memory branch is not in the signed-off flow (runs/clock_trunk_trial.rst holds a trial of it), and the late I/O ECO revision is not built yet.
+The RTL, the reference model and the testbench are complete, and the flow is scripted from synthesis to GDS and the hand-off views. The first full pass is signed off: run 21 (runs/run21.rst) ends SIGNOFF PASS with 28 checks passed in a whole sign-off run (`signoff run signoff/snipefly_enc.toml -j 10 --record`, 1 h 34 min), and its figures are in runs/signoff.csv. Run 21 takes run 18's placement again with two changes: the power grid's V8 arrays are drawn at the deck's cut pitch in the grid stage, and after the tree every leaf clock buffer more than 20 um from its registers moves to them (46 moved). The detailed router cleared its 38,064 first-pass violations in 7 passes (2 h 38 min at 12 threads), and an ECO stage swaps threshold voltages (119 for hold, 4 for slew) before fill and GDS. On the final database setup and hold are met in every mode and corner, no pin exceeds a slew or capacitance limit, the clock pin slew at TT is 59.3 ps against 60, LVS and DRC pass, and the static IR drop is 0.99% on VDD and 0.96% on VSS against 3%. Two margins are thin: the clock pin slew (0.7 ps) and the port register spread at SS (0.6 ps). The specification's M6 clock trunk with its early memory branch is in the flow as `CLOCK_TREE=trunk` but not signed off: run 22 routed it clean with the trunk on M6 and M7, and its sign-off stopped in five netlist checks on clock nets that shared their buffers' names; run 23 renames them in the ECO stage and awaits a whole sign-off run (runs/run22.rst). The late I/O ECO revision is not built yet.
 
 RTL freeze: the RTL is frozen at commit 3d9f4d2, the RTL of the placement runs and of run 16. A later change to rtl/ needs a reason from a report, a review or a failing test.
 
@@ -60,7 +60,7 @@ The tools are the machine's own: Yosys (with `read_slang`), OpenROAD, Verilator,
 | `make model` | codes and decodes the model's test images at PREDICTORS 3, 4 and 5 and fails on any mismatch |
 | `make cases` | writes the testbench cases in tests/cases/ again from the model |
 | `make place` | synthesis, scan swap, floorplan, power grid, global and detailed placement |
-| `make route` | clock tree, repair after the tree (func, then shift), global route with repair, detailed route (`DROUTE_END_ITER=N` stops the router after pass N and saves the dirty route; runs 17 and 18 used 0, run 19 the default). `CLOCK_TREE=builder` (the default, run 21) builds one balanced tree with the tree builder; `CLOCK_TREE=trunk` builds the specification's M6 trunk with an early memory branch (flow/cts_trunk.tcl), routes the trunk on M6 and M7, and repairs in a session of its own (run 22, not signed off) |
+| `make route` | clock tree, repair after the tree (func, then shift), global route with repair, detailed route (`DROUTE_END_ITER=N` stops the router after pass N and saves the dirty route; runs 17 and 18 used 0, run 19 the default). `CLOCK_TREE=builder` (the default, run 21) builds one balanced tree with the tree builder; `CLOCK_TREE=trunk` builds the specification's M6 trunk with an early memory branch (flow/cts_trunk.tcl), routes the trunk on M6 and M7, and repairs in a session of its own (runs 22 and 23, not signed off) |
 | `make gds` | the ECO stage on the routed database (threshold-voltage swaps for hold and slew; no wire moved), fill, the final database, DEF and netlist, and the GDS (`ROUTED=route` takes the routed database without the ECO) |
 | `make views` | the hand-off views of doc/integration.rst in build/flow/views/: LEF, netlist, SPEF, constraints, chain file and one Liberty model per corner |
 | `make signoff` | everything above from a clean checkout, then the whole `signoff run`, the checks of our own on the final database and the views; it runs outside CI |
