@@ -92,8 +92,26 @@ Run 23: the ECO stage again with renamed nets
 
 Run 23 is run 22's routed database taken again through the ECO stage, final and GDS with ``flow/net_names.tcl`` (``make gds CLOCK_TREE=trunk`` on commit 5a0a5aa; only the eco, final and gds stamps changed). The ECO stage renamed 504 nets in each of its sessions and read the routed SPEF with no STA-1652 warning. Before its swaps SS setup was +29.8 ps, SS hold +0.3 ps and FF hold -5.8 ps (TNS -19.7; run 22 read -10.8 ps without the clock nets' parasitics); 50 swaps for hold and 4 for slew left +6.1, +10.6 and +3.0 ps. ECO 7 minutes, final and GDS 12 minutes, at 8 threads.
 
+``make views CLOCK_TREE=trunk`` on run 23 wrote every view, with parasitics on every driver that has a load; the views' worst slack (flow SPEF) is setup +6.1, +226.5 and +319.2 ps, hold +8.6, +9.8 and +5.1 ps at SS, TT and FF. ``scripts/trunk_layers.py`` passes on its final database as on run 22's. ``signoff run signoff/snipefly_enc.toml --only rtl,structure,crossings,equiv,gatesim -j 14`` on run 23 (18:00 to 18:23) ended ``SIGNOFF PARTIAL``, with all five checks passed: rtl 7 items, structure 7, crossings 6, equiv 6, gatesim 24. No whole sign-off run has been made on run 23.
+
+``scripts/clock_report.tcl`` on run 23's final database, one corner per session, with the SPEF that ``make views`` writes:
+
+=====================================  ==================  ==================  ==================
+clk_pix                                SS                  FF                  TT
+=====================================  ==================  ==================  ==================
+insertion min / mean / max (ps)        449 / 510 / 558     293 / 333 / 387     350 / 398 / 449
+skew (ps)                              108                 94                  98
+memory lead on the register mean (ps)  54 to 100           42 to 66            45 to 78
+port registers from the mean (ps)      -22 to +15          -10 to +13          -15 to +13
+worst clock pin slew (ps)              64.5                36.8                43.3 (limit 60)
+=====================================  ==================  ==================  ==================
+
+The worst clock pin at SS and TT is ``u_engine3/u_stat_mem0/u_ram/wclk``. ``clk_reg`` has 3 ps of skew and 13.9 ps of slew at TT. Against run 21's final database the skew is lower at SS (108 against 130 ps) and higher at FF and TT (94 and 98 against 83 and 92 ps), the memory clocks lead at every corner (run 21: -47 to 24 ps at FF), the TT clock pin slew has 16.7 ps to spare (run 21: 0.7 ps), and the port registers stay 34 ps inside the 56 ps window at SS (run 21: 0.6 ps).
+
 Open
 ----
 
-- The detailed route, the ECO stage, the GDS and a whole sign-off run on this pass.
-- The lead at FF is 52 to 69 ps, not 40; the balance would need the trunk's M6 parasitics.
+- A whole sign-off run on run 23; if it passes, ``CLOCK_TREE=trunk`` becomes the flow's default.
+- The memory lead at FF is 42 to 66 ps on run 23's final database, against the plan's 40 ps: the balance is set with placement parasitics, which take M5's resistance for every clock wire.
+- The tree stage still names each buffer and its output net alike; the ECO stage renames the nets, so the stages before it time those nets with estimated parasitics only, as they do every net.
+- The detailed route ran from the swap file for part of its 3 h 25 min.
