@@ -9,9 +9,9 @@ SIGNOFF := signoff/snipefly_enc.toml
 SYNTH_PREDICTORS ?=
 PLACE_DENSITY ?= 0.60
 DROUTE_END_ITER ?= 64
-# the clock tree: builder (the tree builder's one balanced tree, run 21) or
-# trunk (the specification's M6 trunk with an early memory branch, run 22)
-CLOCK_TREE ?= builder
+# the clock tree: trunk (the specification's M6 trunk with an early memory
+# branch, runs 22 to 24) or builder (the tree builder's one balanced tree, run 21)
+CLOCK_TREE ?= trunk
 ifeq ($(CLOCK_TREE),builder)
 CTS_SCRIPTS := flow/cts.tcl
 GLOBAL_ROUTE_SCRIPTS := flow/global_route.tcl

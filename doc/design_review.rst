@@ -62,8 +62,8 @@ A finding is serious when the failing case corrupts coded data or misses a sign-
    * - R10
      - A 50 ps lead of the memory clocks built from buffers shrinks to about 29 ps at FF, and with the 50 ps hold of the typical-only memory view the memory inputs miss hold by about 4 ps.
      - minor
-     - The lead is set for hold at FF (about 40 ps there, 70 ps at SS), the write path's setup is checked at SS with it, and the remaining hold buffers are counted in the clock tree's run record. As built, the memory clocks lead the mean register by only -47 to 22 ps at FF in runs 19 and 20 and -47 to 24 ps in run 21, and hold repair and the ECO stage's Vt swaps cover the memory inputs. A trial of the plan's trunk with an early memory branch led by 33 to 48 ps at FF, and cost about 100 ps of setup at SS on the memory gates' enables (runs/clock_trunk_trial.rst). The plan's tree in the flow (``CLOCK_TREE=trunk``, run 22) leads by 52 to 69 ps at FF and 68 to 105 ps at SS on global route parasitics, with the enables met after the tree repair; it is routed but not signed off (runs/run22.rst).
-     - runs/clock_tree.rst (lead and hold cells of run 16), scripts/clock_report.tcl and sign-off's hold slack at FF on runs 19 to 21, +3.8 ps (runs/run19.rst, runs/run20.rst, runs/run21.rst); scripts/clock_report.tcl on run 22's global route database (runs/run22.rst)
+     - The lead is set for hold at FF (about 40 ps there, 70 ps at SS), the write path's setup is checked at SS with it, and the remaining hold buffers are counted in the clock tree's run record. As built, the memory clocks lead the mean register by only -47 to 22 ps at FF in runs 19 and 20 and -47 to 24 ps in run 21, and hold repair and the ECO stage's Vt swaps cover the memory inputs. A trial of the plan's trunk with an early memory branch led by 33 to 48 ps at FF, and cost about 100 ps of setup at SS on the memory gates' enables (runs/clock_trunk_trial.rst). The plan's tree, the flow's default since run 24 (``CLOCK_TREE=trunk``), leads by 42 to 66 ps at FF and 54 to 100 ps at SS on the final database of run 24, with the enables met after the tree repair, and run 24 passes the whole sign-off (runs/run22.rst, runs/run24.rst).
+     - runs/clock_tree.rst (lead and hold cells of run 16), scripts/clock_report.tcl and sign-off's hold slack at FF on runs 19 to 21, +3.8 ps (runs/run19.rst, runs/run20.rst, runs/run21.rst); scripts/clock_report.tcl on run 22's global route database (runs/run22.rst); scripts/clock_report.tcl on run 24's final database and sign-off's hold slack at FF on run 24, +5.1 ps (runs/run24.rst)
    * - R11
      - A 5 um channel between macros has about 320 vertical tracks for about 290 signals. A stage has about 915 ps after the scan flip-flop's clock-to-output and setup, not the 950 ps that the plan's table gave.
      - minor

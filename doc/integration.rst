@@ -1,7 +1,7 @@
 Snipefly-ENC integration notes
 ==============================
 
-Snipefly-ENC is a flat hard block of 466.56 by 116.64 um in ASAP7, with its core filling the outline except one row (0.27 um) along the south edge. The outline is sized from the first full synthesis and is fixed from the final cell area of the first full pass, so it may still change before the first routed release. It takes the pixel bus and the register port on its west edge and sends the coded stream from its east edge. The late I/O revision moves the stream to the south edge, and both revisions are delivered (see the last section). The floorplan, pin rules and grid are derived in the specification.
+Snipefly-ENC is a flat hard block of 457.92 by 114.48 um in ASAP7, with its core filling the outline except one row (0.27 um) along the south edge. The outline is sized from the final cell area of the first full pass. It takes the pixel bus and the register port on its west edge and sends the coded stream from its east edge. The late I/O revision moves the stream to the south edge, and both revisions are delivered (see the last section). The floorplan, pin rules and grid are derived in the specification.
 
 Views
 -----
@@ -36,8 +36,8 @@ Pins
 ==================  =====  ==========================================================================
 edge                pins   signals
 ==================  =====  ==========================================================================
-west                172    ``clk_pix`` at the middle (y = 58.32 um), ``pix_*``, ``rst_*``, ``reg_*``, ``clk_reg``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-east                150    ``axis_*``, within 83.04 um of the south-east corner
+west                172    ``clk_pix`` at the middle (y = 57.24 um), ``pix_*``, ``rst_*``, ``reg_*``, ``clk_reg``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+east                150    ``axis_*``, within 80.88 um of the south-east corner
 north, south        0      none (the ECO revision puts ``axis_*`` on the south edge)
 ==================  =====  ==========================================================================
 
@@ -82,4 +82,4 @@ Late I/O revision
 
 The top-level revision moves the link framer into the eastern end of the frame-statistics block, below the slice. It awaits the package team's bump-map approval, so both revisions are delivered and the chip uses the one that matches the approved bump map.
 
-The ECO revision is made on the routed base database. It moves every ``axis_*`` pin, ``axis_tready`` included, to the eastern third of the south edge (150 pins on M5 between x = 311.04 and 466.56 um), and every other pin stays. Its budgets are the after-ECO column above. The clock tree is frozen, cycle behaviour is unchanged and proved equivalent to the frozen RTL, and at most 1,500 instances are added or moved. The ECO revision is delivered with its own views, the ECO script with its count of disturbed instances, and a comparison showing the clock tree unchanged.
+The ECO revision is made on the routed base database. It moves every ``axis_*`` pin, ``axis_tready`` included, to the eastern third of the south edge (150 pins on M5 between x = 305.28 and 457.92 um), and every other pin stays. Its budgets are the after-ECO column above. The clock tree is frozen, cycle behaviour is unchanged and proved equivalent to the frozen RTL, and at most 1,500 instances are added or moved. The ECO revision is delivered with its own views, the ECO script with its count of disturbed instances, and a comparison showing the clock tree unchanged.

@@ -282,26 +282,26 @@ Floorplan
 Outline
 ~~~~~~~
 
-The block is a 4:1 rectangle with its long edges running east-west. The core fills the outline except one row (0.27 um) along the south edge, which keeps the vias of the lowest rail inside the die. Utilization is measured as sign-off measures it on the final layout: all standard cells and taps (fill and decap aside) plus the macros, over the core area. The target is 54%. The outline is sized from the first full synthesis (``PREDICTORS`` = 3, 122,227 cells), after the scan swap, with a growth of 15% for the clock tree, hold buffers and repair:
+The block is a 4:1 rectangle with its long edges running east-west. The core fills the outline except one row (0.27 um) along the south edge, which keeps the vias of the lowest rail inside the die. Utilization is measured as sign-off measures it on the final layout: all standard cells and taps (fill and decap aside) plus the macros, over the core area. The target is 54%. The floorplan script sizes the outline from the netlist after the scan swap, with a growth of 14% for the clock tree, hold buffers and repair, which is what run 17 grew from its scan netlist to its final database (19,548 to 22,277 um2):
 
 ===============================================  ===========
 item                                             area (um2)
 ===============================================  ===========
-cells after the scan swap                        19,645
-growth, 15%                                      2,947
-standard cells                                   22,592
+cells after the scan swap                        19,548
+growth, 14%                                      2,737
+standard cells                                   22,285
 20 memories of 8.36 x 33.6 um (280.9 um2 each)   5,618
-total                                            28,210
+total                                            27,903
 ===============================================  ===========
 
-Taps are kept out of the sizing by lowering the target by 0.6 points, so the core needs 28,210 / 0.534 = 52,827 um2, which at 4:1 is 459.7 by 114.9 um. The height is rounded up to a whole number of 8-row steps (2.16 um), so that a memory flush with the north edge has its M4 pins on the M4 track grid. This gives 54 steps, 116.64 um, and a width of 466.56 um. The core is 466.56 by 116.37 um (54,294 um2), 431 rows of 8,640 sites. Tap cells stand every 25 um in each row, with an end cap at each row end, 6,277 cells of 0.029 um2 (183 um2) in all. The sized floorplan thus gives (22,592 + 183 + 5,618) / 54,294 = 52.3%, lower than the target because of the rounding of the height. The placed run of the full RTL (run 7 of the run table) measured 47.5% with 19,982 um2 of cells after repair, and 53.1% with the growth still applied. Every 100 um2 of cells moves the utilization by 0.18 points, so the outline is fixed from the final cell area of the first full pass, which needs the routed database.
+Taps are kept out of the sizing by lowering the target by 0.6 points, so the core needs 27,903 / 0.534 = 52,253 um2, which at 4:1 is 457.2 by 114.3 um. The height is rounded up to a whole number of 8-row steps (2.16 um), so that a memory flush with the north edge has its M4 pins on the M4 track grid. This gives 53 steps, 114.48 um, and a width of 457.92 um. The core is 457.92 by 114.21 um (52,299 um2), 423 rows of 8,480 sites. Tap cells stand every 25 um in each row, with an end cap at each row end, 6,189 cells (181 um2) in all. The final database of run 24 holds 22,282 um2 of cells, so it gives (22,282 + 181 + 5,618) / 52,299 = 53.7%. Every 100 um2 of cells moves the utilization by 0.19 points. The first outline, sized from the first full synthesis with a growth of 15%, was 466.56 by 116.64 um and measured 51.7% on its routed database, so the outline was sized again from the final cell area of the first full pass.
 
 Data flows west to east, from the input and register block at the west end through engines 0 to 3 in order to the FIFOs, the merger and the output stage at the east end.
 
 Macro row and channels
 ~~~~~~~~~~~~~~~~~~~~~~
 
-All 20 memories stand upright (33.6 um north-south) in one row, flush with the north edge, from y = 83.04 um to the top. They form back-to-back pairs. The western memory of a pair is placed R0, with its pins facing west, and the eastern one MY, with its pins facing east, 8.37 um east of its partner's west edge (the next whole site). Every pin edge therefore faces a channel, and each channel between two pairs serves two memories.
+All 20 memories stand upright (33.6 um north-south) in one row, flush with the north edge, from y = 80.88 um to the top. They form back-to-back pairs. The western memory of a pair is placed R0, with its pins facing west, and the eastern one MY, with its pins facing east, 8.37 um east of its partner's west edge (the next whole site). Every pin edge therefore faces a channel, and each channel between two pairs serves two memories.
 
 =================  ==================================================================  =====
 memory             nets at the pin edge                                                count
@@ -311,28 +311,28 @@ statistics memory  45 read data, 45 write data, 14 address, 2 enable, 2 clock   
 output FIFO        64 read data, 64 write data, 14 address, 2 enable, 2 clock          146
 =================  ==================================================================  =====
 
-Each engine pair holds one row memory (R0) and one statistics memory (MY) of the same stripe, so every channel between engine pairs serves 148 + 108 = 256 nets. The channel between the two FIFO pairs serves 292, which sets the width. Signals leave a channel vertically on M3, M5 and M7 (pitches 36, 48 and 64 nm), which give 1/0.036 + 1/0.048 + 1/0.064 = 64 tracks per um. A 5 um channel has 321 tracks for about 290 nets. That is a use of 90% before the pin-access vias and the hold buffers at the channel mouth are counted, too much for the router. Channels are therefore at least 8 um wide (514 tracks, 57%). A pair is 8.37 + 8.36 = 16.73 um wide, and the floorplan spreads the width left after the 14 um west band and the ten pairs evenly over eleven channels, (466.56 - 14 - 10 x 16.73) / 11 = 25.93 um each. Such a channel has 1,660 tracks, so it also takes standard cells. Rows stop 2 um from each memory on its west, east and south sides, and a placement blockage covers the same keep-out so that global placement stays out of it too. The rows in a channel are thus about 22 um long.
+Each engine pair holds one row memory (R0) and one statistics memory (MY) of the same stripe, so every channel between engine pairs serves 148 + 108 = 256 nets. The channel between the two FIFO pairs serves 292, which sets the width. Signals leave a channel vertically on M3, M5 and M7 (pitches 36, 48 and 64 nm), which give 1/0.036 + 1/0.048 + 1/0.064 = 64 tracks per um. A 5 um channel has 321 tracks for about 290 nets. That is a use of 90% before the pin-access vias and the hold buffers at the channel mouth are counted, too much for the router. Channels are therefore at least 8 um wide (514 tracks, 57%). A pair is 8.37 + 8.36 = 16.73 um wide, and the floorplan spreads the width left after the 14 um west band and the ten pairs evenly over eleven channels, (457.92 - 14 - 10 x 16.73) / 11 = 25.15 um each. Such a channel has 1,610 tracks, so it also takes standard cells. Rows stop 2 um from each memory on its west, east and south sides, and a placement blockage covers the same keep-out so that global placement stays out of it too. The rows in a channel are thus about 21 um long.
 
 ==========  ============================================  ===========
 pair        memories (R0, MY)                             west edge x
 ==========  ============================================  ===========
-0, 1        engine 0: row and statistics of stripe 0, 1   39.91, 82.62
-2, 3        engine 1: stripes 2, 3                        125.28, 167.94
-4, 5        engine 2: stripes 4, 5                        210.60, 253.26
-6, 7        engine 3: stripes 6, 7                        295.92, 338.58
-8, 9        FIFOs 0 and 1, FIFOs 2 and 3                  381.24, 423.90
+0, 1        engine 0: row and statistics of stripe 0, 1   39.15, 81.00
+2, 3        engine 1: stripes 2, 3                        122.90, 164.75
+4, 5        engine 2: stripes 4, 5                        206.66, 248.51
+6, 7        engine 3: stripes 6, 7                        290.41, 332.26
+8, 9        FIFOs 0 and 1, FIFOs 2 and 3                  374.17, 416.02
 ==========  ============================================  ===========
 
-The pair pitch is 16.73 + 25.93 = 42.66 um, and the floorplan script snaps each pair to the site grid (0.054 um). The band from x = 0 to 14 um at the west end has no memory and holds the pin registers, the distributor and the register block. The last channel (x = 440.63 to 466.56 um) runs to the east edge. Each engine's logic lies in the south band below its four memories, and the merger lies below the FIFOs. The flow does not yet hold the units to this order.
+The pair pitch is 16.73 + 25.15 = 41.88 um, and the floorplan script snaps each pair to the site grid (0.054 um). The band from x = 0 to 14 um at the west end has no memory and holds the pin registers, the distributor and the register block. The last channel (x = 432.75 to 457.92 um) runs to the east edge. Each engine's logic lies in the south band below its four memories, and the merger lies below the FIFOs. The flow does not yet hold the units to this order.
 
 Buses and long crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The south band, 116.64 - 33.6 = 83.04 um high, holds no macro, so the east-west buses run in it unbroken. Per engine they are, from the tables of the micro-architecture, 72 FIFO write signals, 39 descriptor signals and 16 signals back from the merger (127), and 22 feed signals from the distributor, plus the row and frame numbers (28) common to all engines. The heaviest cut, just west of the merger, carries 4 x 127 = 508 signals. The horizontal layers give 59 tracks per um (M2 six free tracks in each 0.27 um row, M4 and M6 pitches of 48 and 64 nm), about 4,900 across the band, so that cut uses about a tenth of them. Signals also cross the macros on M5 to M7, because the memories block M1 to M4 only.
+The south band, 114.48 - 33.6 = 80.88 um high, holds no macro, so the east-west buses run in it unbroken. Per engine they are, from the tables of the micro-architecture, 72 FIFO write signals, 39 descriptor signals and 16 signals back from the merger (127), and 22 feed signals from the distributor, plus the row and frame numbers (28) common to all engines. The heaviest cut, just west of the merger, carries 4 x 127 = 508 signals. The horizontal layers give 59 tracks per um (M2 six free tracks in each 0.27 um row, M4 and M6 pitches of 48 and 64 nm), about 4,800 across the band, so that cut uses about a tenth of them. Signals also cross the macros on M5 to M7, because the memories block M1 to M4 only.
 
 A path longer than about 150 um carries no logic and is registered at both ends. The distributor, in the west band, is about 300 um from engine 3, and engine 0 is up to about 400 um from the FIFOs. A transport register is added where placed timing shows a need.
 
-The output stage sits in the south-east corner, from about x = 420 um and below y = 20 um. From there each output register is within about 130 um of wire of its pin in both revisions, on the east edge and on the ECO's south edge (x = 311.04 to 466.56 um), so the ECO moves no output register and only rebuffers and reroutes the output nets.
+The output stage sits in the south-east corner, from about x = 420 um and below y = 20 um. From there each output register is within about 130 um of wire of its pin in both revisions, on the east edge and on the ECO's south edge (x = 305.28 to 457.92 um), so the ECO moves no output register and only rebuffers and reroutes the output nets.
 
 Pins
 ~~~~
@@ -340,20 +340,20 @@ Pins
 ====================  ====  =========================================================================================  ======
 edge                  pins  signals                                                                                    layers
 ====================  ====  =========================================================================================  ======
-west                  172   ``clk_pix`` at the middle (y = 58.32 um), all other pins but ``axis_*``                     M4, M6
-east                  150   ``axis_*``, within the south band (y = 0 to 83.04 um)                                       M4, M6
-south, after the ECO  150   ``axis_*``, on the eastern third of the edge (x = 311.04 to 466.56 um)                      M5
+west                  172   ``clk_pix`` at the middle (y = 57.24 um), all other pins but ``axis_*``                     M4, M6
+east                  150   ``axis_*``, within the south band (y = 0 to 80.88 um)                                       M4, M6
+south, after the ECO  150   ``axis_*``, on the eastern third of the edge (x = 305.28 to 457.92 um)                      M5
 north                 0     none
 ====================  ====  =========================================================================================  ======
 
-``clk_pix`` is placed first. The pin placer places the other pins of each edge near the cells that they connect to, again after global placement, so their order follows the placed logic and is given by the block's LEF view. Pins on the west and east edges lie on the horizontal tracks of M4 and M6, and pins on the south edge on the vertical tracks of M5, at least 0.2 um apart. The west edge places 172 pins on 116.64 um, 0.68 um apart on average, and the east edge 150 on 83.04 um, 0.55 um apart, both far coarser than the M4 and M6 pitches of 48 and 64 nm. After the ECO, 150 pins lie on 155.52 um of the south edge, one per 1.04 um. Signals route on M1 to M7, and M8 and M9 carry only power.
+``clk_pix`` is placed first. The pin placer places the other pins of each edge near the cells that they connect to, again after global placement, so their order follows the placed logic and is given by the block's LEF view. Pins on the west and east edges lie on the horizontal tracks of M4 and M6, and pins on the south edge on the vertical tracks of M5, at least 0.2 um apart. The west edge places 172 pins on 114.48 um, 0.67 um apart on average, and the east edge 150 on 80.88 um, 0.54 um apart, both far coarser than the M4 and M6 pitches of 48 and 64 nm. After the ECO, 150 pins lie on 152.64 um of the south edge, one per 1.02 um. Signals route on M1 to M7, and M8 and M9 carry only power.
 
 Clocks
 ------
 
-``clk_pix`` enters at the middle of the west edge (y = 58.32 um). The flow's tree builder makes one balanced tree over the whole strip, with LVT buffers (BUFx8 to BUFx16f, BUFx24 at each root), clusters of up to 16 registers within 30 um, and clock wires on M4 to M7. The plan's M6 trunk along the strip is not built as such. Sign-off holds the registers on port paths to within 5% of the period or 30 ps of their mean clock arrival, whichever is larger. At ``clk_pix`` 5% is 56 ps, more than 30 ps, so the 5% figure binds (500 ps at ``clk_reg`` and in the shift mode). The ``pix_*`` registers at the west end and the ``axis_*`` registers at the east end, about 450 um apart, all fall in this window, so the tree is balanced along the whole strip rather than by region.
+``clk_pix`` enters at the middle of the west edge (y = 57.24 um) and runs east along a trunk of four BUFx24 buffers, at 2 um and at a sixth, a third and half of the die width, to the middle of the strip. From there branches of BUFx24 halve the strip twice, and the third level ends in eight taps, one BUFx16f for each eighth of the strip at the trunk's height. The trunk and branch nets are routed on M6 and M7 in a global route of their own. Below each tap the flow's tree builder makes a balanced subtree with LVT buffers (BUFx8 to BUFx16f, BUFx24 at each root), clusters of up to 16 registers within 30 um, and clock wires on M4 to M7. A leaf buffer more than 20 um from the centre of its registers is moved to it. The registers are then grouped by the gate above them, or by tap where ungated, and delay buffers in front of each early group bring it up to the arrival that 95% of the registers reach at SS. Sign-off holds the registers on port paths to within 5% of the period or 30 ps of their mean clock arrival, whichever is larger. At ``clk_pix`` 5% is 56 ps, more than 30 ps, so the 5% figure binds (500 ps at ``clk_reg`` and in the shift mode). The ``pix_*`` registers at the west end and the ``axis_*`` registers at the east end, about 450 um apart, all fall in this window, so the tree is balanced along the whole strip rather than by region.
 
-The tree builder puts the 217 clock gates on a branch of their own, balanced against the registers' branch. A gated register is therefore reached through its gate and a small tree after it, and the gated branches set the skew (117 ps at SS and 76 ps at FF after the tree, run 16 in the run records).
+A clock gate of more than 500 registers takes the clock from a BUFx16f of its own on the tap level and drives a four-level subtree. The other gates hang on the taps' subtrees, so a gated register is reached through its gate and a small tree after it, and the gated branches set the skew (108 ps at SS, 94 ps at FF and 98 ps at TT on the final database of run 24 in the run records).
 
 The memories need 50 ps of hold at every corner on their timed input pins:
 
@@ -366,7 +366,7 @@ output FIFO         64 data, 14 address, 2 enable (mask tied high)         4    
 total                                                                             1,960
 ==================  =====================================================  =====  ==========
 
-At FF a register's clock-to-QN is about 40 ps, 23 ps short of the memory's hold with the typical-view derate and the hold uncertainty (50 x 1.1 + 8 = 63 ps). The plan drives the memory clock pins from an early branch that leads the registers by about 40 ps at FF (about 70 ps at SS, since buffer delays at FF are about 0.55 of those at SS), paid from the write path's setup slack. As built, each memory clock pin is driven by its own ICGx4 gate on the tree builder's gate branch, with no buffer after it. The gates were upsized from the wrapper's ICGx1 in the clock tree stage, because ICGx1 gave the memory clock pins 154 ps of slew at TT against the 60 ps limit. The memory clocks lead the mean register by -20 to 25 ps at FF, not the planned 40 ps, so hold repair covers the memory inputs, and the run records count its cells. Hanging the gates higher up the tree by hand gave a lead but broke the slew limit on their clock pins.
+At FF a register's clock-to-QN is about 40 ps, 23 ps short of the memory's hold with the typical-view derate and the hold uncertainty (50 x 1.1 + 8 = 63 ps). The plan drives the memory clock pins from an early branch that leads the registers by about 40 ps at FF (about 70 ps at SS, since buffer delays at FF are about 0.55 of those at SS), paid from the write path's setup slack. As built, each memory clock pin is driven by its own ICGx4 gate, with no buffer after it. The gates were upsized from the wrapper's ICGx1 in the clock tree stage, because ICGx1 gave the memory clock pins 154 ps of slew at TT against the 60 ps limit. The memory gates of each eighth take the clock from a BUFx16f of their own on the tap level, and delay buffers in front of each gate set it 70 ps before the register mean at SS. Since that balance is computed with placement parasitics, the memory clocks lead the mean register by 54 to 100 ps at SS and 42 to 66 ps at FF on the final database of run 24. Hold repair covers the memory inputs where the lead falls short, and the run records count its cells.
 
 ``clk_reg`` has a small tree of its own at the west end, where all its registers lie.
 
@@ -427,7 +427,7 @@ Drop
 
 The specification allows a static drop of 3% per rail, 18.9 mV at the slow corner's 0.63 V (sign-off computes the drop at the typical corner, where 3% of 0.7 V is 21 mV). The levels above the block add their own drop, so the block takes 1% (6.3 mV) and leaves 2% (12.6 mV) to the chip grid and bumps down to its M9 pins. The estimate uses the kit's extraction figures (M1 31.3 and M2 29.7 ohm per um at 0.018 um, M4 0.43 ohm per square, M9 0.4 ohm per square as sign-off reads it) and the platform's single-cut via resistances of 17.2 ohm (V1 to V3), 11.8 ohm (V4, V5), 8.2 ohm (V6, V7) and 6.3 ohm (V8).
 
-All drop figures below are estimates from the grid's geometry. The static drop itself is computed by sign-off on the routed database, which the flow does not build yet.
+All drop figures below are estimates from the grid's geometry, made on the first outline (466.56 by 116.64 um). Sign-off computes the static drop itself on the routed database: 0.99% (6.95 mV) on VDD and 0.96% (6.72 mV) on VSS in run 24, both at memory supply pins.
 
 Pitch. The rails carry the cell current east-west to the nearest M9 strap of their net. Where the logic is densest, taken as twice the average (120 mW on the 48,676 um2 outside the macros), a rail that serves 0.54 um of rows draws 3.8 uA per um. M1 and M2 together give 15.2 ohm per um, so a rail between straps L um apart drops 3.8 uA x 15.2 x L^2 / 8. The stack from M2 to the strap has two cuts on every level but V5, which has one, so it is 46 ohm, and it adds 3.8 uA x L x 46 ohm. The two reach the block's 6.3 mV at L = 20 um. The straps are 6.72 um apart, a pitch set by the rule of a whole strap of each net over every memory rather than by the drop, and there the rail path drops 0.3 + 1.2 = 1.5 mV. The outermost straps lie 0.6 um (VSS) and 3.96 um (VDD) from the west edge and 2.28 um (VSS) and 5.64 um (VDD) from the east edge, where a rail is fed from one side only and drops at most 0.9 + 1.0 = 1.9 mV.
 
