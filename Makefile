@@ -35,7 +35,7 @@ export TMPDIR := /tmp
 OPENROAD := openroad -no_init -exit -threads 8
 RTL := $(shell python3 -c 'import glob, json; print(" ".join(f for p in json.load(open("design.json"))["files"] for f in sorted(glob.glob(p))))')
 
-.PHONY: all synth scan floorplan pdn global_place place cts cts_repair global_route route eco final gds views check ci ci-bench signoff early clean FORCE
+.PHONY: all synth scan floorplan pdn global_place place cts cts_repair global_route route eco final gds views eco-io check ci ci-bench signoff early clean FORCE
 all: gds
 
 synth: $(FLOW_DIR)/synth.v
@@ -138,6 +138,35 @@ $(FLOW_DIR)/views/snipefly_enc.gds: $(FLOW_DIR)/views.stamp | $(FLOW_DIR)/final.
 	VIEW_CORNER=TT $(OPENROAD) flow/views.tcl 2>&1 | tee -a $(FLOW_DIR)/views.log
 	VIEW_CORNER=FF $(OPENROAD) flow/views.tcl 2>&1 | tee -a $(FLOW_DIR)/views.log
 	cp $(FLOW_DIR)/final.gds $@
+
+# The I/O ECO revision on the signed-off base database (doc/integration.rst):
+# the edits and their global route, then the base's detailed route, timing
+# ECO, fill and GDS stages on the ECO's own folder.
+ECO_DIR := build/eco
+eco-io: $(ECO_DIR)/final.gds
+
+$(eval $(call stamp,eco_io_edit,$(FLOW_DIR)/gds.stamp flow/setup.tcl flow/checks.tcl flow/tree_timing.tcl flow/eco_io.tcl constraints/func.sdc eco/budgets.sdc eco/access_pins.txt))
+$(eval $(call stamp,eco_io_route,$(FLOW_DIR)/eco_io_edit.stamp flow/setup.tcl flow/checks.tcl flow/detail_route.tcl,end_iter=$(DROUTE_END_ITER) threads=$(ROUTE_THREADS)))
+$(eval $(call stamp,eco_io_eco,$(FLOW_DIR)/eco_io_route.stamp flow/setup.tcl flow/checks.tcl flow/tree_timing.tcl flow/net_names.tcl flow/eco_extract.tcl flow/eco.tcl constraints/func.sdc))
+$(eval $(call stamp,eco_io_final,$(FLOW_DIR)/eco_io_eco.stamp flow/setup.tcl flow/checks.tcl flow/final.tcl))
+$(eval $(call stamp,eco_io_gds,$(FLOW_DIR)/eco_io_final.stamp scripts/stream_gds.sh scripts/check_stream.py))
+
+$(ECO_DIR)/global_route.odb: $(FLOW_DIR)/eco_io_edit.stamp | $(FLOW_DIR)/final.odb
+	@mkdir -p $(ECO_DIR)
+	FLOW_DIR=$(ECO_DIR) BASE_DIR=$(FLOW_DIR) $(OPENROAD) flow/eco_io.tcl 2>&1 | tee $(ECO_DIR)/eco_io.log
+
+$(ECO_DIR)/route.odb: $(FLOW_DIR)/eco_io_route.stamp | $(ECO_DIR)/global_route.odb
+	FLOW_DIR=$(ECO_DIR) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(ECO_DIR)/route.log
+
+$(ECO_DIR)/eco.odb: $(FLOW_DIR)/eco_io_eco.stamp | $(ECO_DIR)/route.odb
+	FLOW_DIR=$(ECO_DIR) $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(ECO_DIR)/eco.log
+	FLOW_DIR=$(ECO_DIR) $(OPENROAD) flow/eco.tcl 2>&1 | tee -a $(ECO_DIR)/eco.log
+
+$(ECO_DIR)/final.odb: $(FLOW_DIR)/eco_io_final.stamp | $(ECO_DIR)/eco.odb
+	FLOW_DIR=$(ECO_DIR) ROUTED=eco $(OPENROAD) flow/final.tcl 2>&1 | tee $(ECO_DIR)/final.log
+
+$(ECO_DIR)/final.gds: $(FLOW_DIR)/eco_io_gds.stamp | $(ECO_DIR)/final.odb
+	FLOW_DIR=$(ECO_DIR) scripts/stream_gds.sh
 
 # floorplan and scan targets held on a placed database
 PLACED ?= $(FLOW_DIR)/place.odb

@@ -82,4 +82,4 @@ Late I/O revision
 
 The top-level revision moves the link framer into the eastern end of the frame-statistics block, below the slice. It awaits the package team's bump-map approval, so both revisions are delivered and the chip uses the one that matches the approved bump map.
 
-The ECO revision is made on the routed base database. It moves every ``axis_*`` pin, ``axis_tready`` included, to the eastern third of the south edge (150 pins on M5 between x = 305.28 and 457.92 um), and every other pin stays. Its budgets are the after-ECO column above. The clock tree is frozen, cycle behaviour is unchanged and proved equivalent to the frozen RTL, and at most 1,500 instances are added or moved. The ECO revision is delivered with its own views, the ECO script with its count of disturbed instances, and a comparison showing the clock tree unchanged.
+The ECO revision is made on the routed base database by ``make eco-io`` (``flow/eco_io.tcl``), into build/eco/. It moves every ``axis_*`` pin, ``axis_tready`` included, to the eastern third of the south edge (150 pins on M5 between x = 305.28 and 457.92 um), in their order up the east edge taken from east to west round the corner, and every other pin stays. The port buffers move to their pins, and only the port paths are repaired. Its budgets are the after-ECO column above (``eco/budgets.sdc``, read after the base constraints). The clock tree is frozen, cycle behavior is unchanged and compared with the frozen RTL by sign-off, and at most 1,500 instances are added or moved. ``build/eco/changes.txt`` lists every cell that the ECO added, moved or resized, and the ECO's sign-off configuration (``signoff/snipefly_enc_eco.toml``) compares its final database with the base's for the ports, the clock tree, the logic and the outline.

@@ -8,7 +8,7 @@ The specification is doc/spec.rst, what is seen at the ports and registers is do
 
 ## Status
 
-The RTL, the reference model and the testbench are complete, and the flow is scripted from synthesis to GDS and the hand-off views. The first full pass is signed off on the specification's clock plan: run 24 (runs/run24.rst) ends SIGNOFF PASS with 28 checks passed in a whole sign-off run (`signoff run signoff/snipefly_enc.toml -j 14 --record`, 1 h 59 min), and its figures are in runs/signoff.csv. Run 24 is `make gds` with the flow's default, `CLOCK_TREE=trunk`, from an empty build folder (5 h 27 min). `clk_pix` runs from the middle of the west edge along an M6 trunk to a balanced tree (1,120 um on M6 and 401 um on M7), the memory clock gates hang on an early branch, and the repairs after global route run in a session of their own that reads the constraints with global route parasitics (runs/run22.rst). The detailed router cleared its 39,045 first-pass violations in 8 passes (3 h 44 min at 12 threads), and an ECO stage renames the clock nets that share their buffers' names and swaps threshold voltages (50 for hold, 4 for slew) before fill and GDS. On the final database setup and hold are met in every mode and corner, no pin exceeds a slew or capacitance limit, the clock pin slew at TT is 43.3 ps against 60, LVS and DRC pass, and the static IR drop is 0.99% on VDD and 0.96% on VSS against 3%. Two margins are thin: setup at SS (+6.1 ps) and hold at FF (+5.1 ps). The memory clocks lead the mean register by 42 to 66 ps at FF, more than the plan's 40 ps, and gated branches give 94 to 108 ps of skew (signoff/pending). Run 21 (runs/run21.rst), on the tree builder's one balanced tree (`CLOCK_TREE=builder`), passed the whole sign-off before it. The late I/O ECO revision is not built yet.
+The RTL, the reference model and the testbench are complete, and the flow is scripted from synthesis to GDS and the hand-off views. The first full pass is signed off on the specification's clock plan: run 24 (runs/run24.rst) ends SIGNOFF PASS with 28 checks passed in a whole sign-off run (`signoff run signoff/snipefly_enc.toml -j 14 --record`, 1 h 59 min), and its figures are in runs/signoff.csv. Run 24 is `make gds` with the flow's default, `CLOCK_TREE=trunk`, from an empty build folder (5 h 27 min). `clk_pix` runs from the middle of the west edge along an M6 trunk to a balanced tree (1,120 um on M6 and 401 um on M7), the memory clock gates hang on an early branch, and the repairs after global route run in a session of their own that reads the constraints with global route parasitics (runs/run22.rst). The detailed router cleared its 39,045 first-pass violations in 8 passes (3 h 44 min at 12 threads), and an ECO stage renames the clock nets that share their buffers' names and swaps threshold voltages (50 for hold, 4 for slew) before fill and GDS. On the final database setup and hold are met in every mode and corner, no pin exceeds a slew or capacitance limit, the clock pin slew at TT is 43.3 ps against 60, LVS and DRC pass, and the static IR drop is 0.99% on VDD and 0.96% on VSS against 3%. Two margins are thin: setup at SS (+6.1 ps) and hold at FF (+5.1 ps). The memory clocks lead the mean register by 42 to 66 ps at FF, more than the plan's 40 ps, and gated branches give 94 to 108 ps of skew (signoff/pending). Run 21 (runs/run21.rst), on the tree builder's one balanced tree (`CLOCK_TREE=builder`), passed the whole sign-off before it. The I/O ECO revision is scripted (`make eco-io`, runs/run25.rst) and meets its budgets on placement parasitics with 328 cells added or moved, but it is not routed yet: its detailed route stopped on DRT-1231 at two scan-enable pins that no edit touched, so it has no GDS and no sign-off run.
 
 RTL freeze: the RTL is frozen at commit 3d9f4d2, the RTL of the placement runs and of run 16. A later change to rtl/ needs a reason from a report, a review or a failing test.
 
@@ -29,7 +29,7 @@ RTL freeze: the RTL is frozen at commit 3d9f4d2, the RTL of the placement runs a
 | scan: 8 chains, 7 on `clk_pix` and 1 on `clk_reg` | 3,546 (chain 6: 3,547) and 41 flip-flops, a pattern shifted through every chain of the final netlist (scripts/scan_flush.sh) | runs/run24.rst, run 24 |
 | static IR drop at most 3% per rail | VDD 0.99% (6.95 mV) and VSS 0.96% (6.72 mV), both at memory supply pins (sign-off) | runs/run24.rst, run 24 |
 | routed clean on M1 to M7 | routing passes (sign-off: 0 opens, 0 shorts, 0 router markers, nothing above M7); LVS passes; DRC passes (0 judged markers) | runs/run24.rst, run 24 |
-| both revisions signed off (base and after the I/O ECO) | base: SIGNOFF PASS (28 checks, run 24; run 21 before it); the ECO revision is not built | runs/run24.rst, runs/signoff.csv, signoff/pending |
+| both revisions signed off (base and after the I/O ECO) | base: SIGNOFF PASS (28 checks, run 24; run 21 before it); the ECO revision is scripted but not routed (run 25) | runs/run24.rst, runs/run25.rst, runs/signoff.csv, signoff/pending |
 
 The cell count is far above the plan's 50,000 in every unit but the distributor and register block. The engines carry most of it (about 27,000 cells each against 9,000): a 17-stage blend pipeline with a Booth product and a radix-4 divider, 256 context valid bits, and a 16-entry write queue of 77-bit words per engine. `PREDICTORS` moves the total by only 4% per predictor, so it is set to 3, the value nearest the plan. The locked limits give a planned size of 100,000 cells, which is not the requirements' 50,000; both figures are in signoff/pending.
 
@@ -62,6 +62,7 @@ The tools are the machine's own: Yosys (with `read_slang`), OpenROAD, Verilator,
 | `make place` | synthesis, scan swap, floorplan, power grid, global and detailed placement |
 | `make route` | clock tree, repair after the tree (func, then shift), global route with repair, detailed route (`DROUTE_END_ITER=N` stops the router after pass N and saves the dirty route; runs 17 and 18 used 0, run 19 the default). `CLOCK_TREE=trunk` (the default, runs 22 to 24) builds the specification's M6 trunk with an early memory branch (flow/cts_trunk.tcl), routes the trunk on M6 and M7, and repairs in a session of its own; `CLOCK_TREE=builder` (run 21) builds one balanced tree with the tree builder |
 | `make gds` | the ECO stage on the routed database (threshold-voltage swaps for hold and slew; no wire moved), fill, the final database, DEF and netlist, and the GDS (`ROUTED=route` takes the routed database without the ECO) |
+| `make eco-io` | the I/O ECO revision on the base's final database into build/eco/: the axis_* pins to the south edge, their port cells moved and the port paths repaired at the after-ECO budgets (flow/eco_io.tcl, eco/budgets.sdc), then the detailed route, timing ECO, fill and GDS stages of the base; build/eco/changes.txt lists the disturbed cells |
 | `make views` | the hand-off views of doc/integration.rst in build/flow/views/: LEF, netlist, SPEF, constraints, chain file and one Liberty model per corner |
 | `make signoff` | everything above from a clean checkout, then the whole `signoff run`, the checks of our own on the final database and the views; it runs outside CI |
 | `make check`, `make clock-report`, `make scan-flush`, `make xcheck`, `make trunk-layers` | the checks of our own, one at a time |
