@@ -42,3 +42,13 @@ Detailed route
    [ERROR DRT-1231] Pin u_merger/gen_engine\[3\].gen_stripe\[0\].u_lane/beat_low\[56\]_reg/SE does not have access point
 
 Neither flip-flop is near an edit: the first stands at (215.2, 30.5) um, the second at (430.7, 62.6) um, and each pin is on a scan-enable net of 65 to 70 pins driven by a BUFx24, whose wires the ECO kept. This is the failure that stopped the leaf buffer ECO of run 20 (an SE pin there too). The remedy is to remove the wires of the nets on such pins as well, so ``eco/access_pins.txt`` lists the two pins and the edit stage removes their nets' wires with the edited ones (524 nets). The edit stage gave the same cells and figures again.
+
+The route then ran again from the new edit stage. Its first pass got past the point of the first stop and ended with 4,078 violations after 51 minutes (peak 47.6 GB), with no DRT-1231. Most are on M1 to M4 (metal spacing 556 on M1 and 935 on M2, shorts 264 on M2, 403 on M3 and 470 on M4), and the routed wire is 923,503 um against the base's 901,731 um, the length that the 150 port nets gained on their way to the south edge. The second pass had started at 08:21 when the run was stopped at the end of the working session, so run 25 has no routed database.
+
+Open
+----
+
+- The ECO's detailed route to its end, with any further DRT-1231 pins added to ``eco/access_pins.txt``; if such stops recur, removing every wire and routing from the guides, as the base does, is the fallback (about 3 h 45 min at 12 threads).
+- The ECO's timing stage, fill and GDS, and the whole ``signoff run signoff/snipefly_enc_eco.toml``, which compares the ports, clock tree, logic and outline with the base's final database and bounds the added and moved cells at 1,500.
+- The ECO's hand-off views.
+- ``flow/eco.tcl``, which the ECO reuses for its Vt swaps after the route, reads the base constraints, so it judges the setup margin of a swap on a port path at the base budgets.

@@ -8,7 +8,7 @@ The specification is doc/spec.rst, what is seen at the ports and registers is do
 
 ## Status
 
-The RTL, the reference model and the testbench are complete, and the flow is scripted from synthesis to GDS and the hand-off views. The first full pass is signed off on the specification's clock plan: run 24 (runs/run24.rst) ends SIGNOFF PASS with 28 checks passed in a whole sign-off run (`signoff run signoff/snipefly_enc.toml -j 14 --record`, 1 h 59 min), and its figures are in runs/signoff.csv. Run 24 is `make gds` with the flow's default, `CLOCK_TREE=trunk`, from an empty build folder (5 h 27 min). `clk_pix` runs from the middle of the west edge along an M6 trunk to a balanced tree (1,120 um on M6 and 401 um on M7), the memory clock gates hang on an early branch, and the repairs after global route run in a session of their own that reads the constraints with global route parasitics (runs/run22.rst). The detailed router cleared its 39,045 first-pass violations in 8 passes (3 h 44 min at 12 threads), and an ECO stage renames the clock nets that share their buffers' names and swaps threshold voltages (50 for hold, 4 for slew) before fill and GDS. On the final database setup and hold are met in every mode and corner, no pin exceeds a slew or capacitance limit, the clock pin slew at TT is 43.3 ps against 60, LVS and DRC pass, and the static IR drop is 0.99% on VDD and 0.96% on VSS against 3%. Two margins are thin: setup at SS (+6.1 ps) and hold at FF (+5.1 ps). The memory clocks lead the mean register by 42 to 66 ps at FF, more than the plan's 40 ps, and gated branches give 94 to 108 ps of skew (signoff/pending). Run 21 (runs/run21.rst), on the tree builder's one balanced tree (`CLOCK_TREE=builder`), passed the whole sign-off before it. The I/O ECO revision is scripted (`make eco-io`, runs/run25.rst) and meets its budgets on placement parasitics with 328 cells added or moved, but it is not routed yet: its detailed route stopped on DRT-1231 at two scan-enable pins that no edit touched, so it has no GDS and no sign-off run.
+The RTL, the reference model and the testbench are complete, and the flow is scripted from synthesis to GDS and the hand-off views. The first full pass is signed off on the specification's clock plan: run 24 (runs/run24.rst) ends SIGNOFF PASS with 28 checks passed in a whole sign-off run (`signoff run signoff/snipefly_enc.toml -j 14 --record`, 1 h 59 min), and its figures are in runs/signoff.csv. Run 24 is `make gds` with the flow's default, `CLOCK_TREE=trunk`, from an empty build folder (5 h 27 min). `clk_pix` runs from the middle of the west edge along an M6 trunk to a balanced tree (1,120 um on M6 and 401 um on M7), the memory clock gates hang on an early branch, and the repairs after global route run in a session of their own that reads the constraints with global route parasitics (runs/run22.rst). The detailed router cleared its 39,045 first-pass violations in 8 passes (3 h 44 min at 12 threads), and an ECO stage renames the clock nets that share their buffers' names and swaps threshold voltages (50 for hold, 4 for slew) before fill and GDS. On the final database setup and hold are met in every mode and corner, no pin exceeds a slew or capacitance limit, the clock pin slew at TT is 43.3 ps against 60, LVS and DRC pass, and the static IR drop is 0.99% on VDD and 0.96% on VSS against 3%. Two margins are thin: setup at SS (+6.1 ps) and hold at FF (+5.1 ps). The memory clocks lead the mean register by 42 to 66 ps at FF, more than the plan's 40 ps, and gated branches give 94 to 108 ps of skew (signoff/pending). Run 21 (runs/run21.rst), on the tree builder's one balanced tree (`CLOCK_TREE=builder`), passed the whole sign-off before it. The I/O ECO revision is scripted (`make eco-io`, runs/run25.rst) and meets its budgets on placement parasitics with 328 cells added or moved, but it is not routed yet. Its first detailed route stopped on DRT-1231 at two scan-enable pins that no edit touched, and the second, with those nets' wires removed too, had finished its first pass (4,078 violations) when it was stopped, so the revision has no GDS and no sign-off run.
 
 RTL freeze: the RTL is frozen at commit 3d9f4d2, the RTL of the placement runs and of run 16. A later change to rtl/ needs a reason from a report, a review or a failing test.
 
