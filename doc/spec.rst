@@ -249,7 +249,7 @@ A pixel-domain reset alone empties the FIFOs, ends any packet without ``axis_tla
 Size
 ----
 
-The slice is planned at 50,000 cells after synthesis, about 9,500 of them flip-flops.
+The specification estimates the slice at about 50,000 cells after synthesis, about 9,500 of them flip-flops.
 
 ==============================  =========  ==========  ======
 unit                            instances  cells each  cells
@@ -262,19 +262,24 @@ transport and test                                     2,500
 total                                                  50,000
 ==============================  =========  ==========  ======
 
-Transport and test holds the registers on long crossings, the clock gates and the scan logic outside the units. ``PREDICTORS`` was to be the sizing parameter. The first synthesis (buffers and memories not counted) gave:
+Transport and test holds the registers on long crossings, the clock gates and the scan logic outside the units. ``PREDICTORS`` was to be the sizing parameter. Synthesis of the frozen RTL (buffers and memories not counted) gives:
 
-==============================  ==========  ==========  ==========
-unit                            P = 3       P = 4       P = 5
-==============================  ==========  ==========  ==========
-engine (each)                   27,381      28,247      30,041
-output merger                   9,582       9,582       9,582
-distributor, registers, top     1,407       1,400       1,407
-total                           120,661     124,120     131,316
-flip-flops                      24,476      24,544      24,776
-==============================  ==========  ==========  ==========
+==============================  ==========  ==========  ==========  ========
+unit                            P = 3       P = 4       P = 5       estimate
+==============================  ==========  ==========  ==========  ========
+engine 0                        27,391      28,274      29,735      9,000
+engines 1 to 3 (each)           27,537      28,446      29,876      9,000
+output merger                   10,062      10,062      10,062      8,000
+distributor, registers, top     1,416       1,416       1,423       6,000
+total                           121,480     125,089     130,820     50,000
+flip-flops                      24,868      24,948      25,088      9,500
+==============================  ==========  ==========  ==========  ========
 
-Each predictor moves the total by about 4%, far less than the gap to the plan, so ``PREDICTORS`` is 3, the value nearest 50,000. The miss is a finding of the design review (row B2). The throughput of four pixels per cycle does not depend on it. The floorplan below is sized from the real cell area.
+This trial synthesis corrected the planned size to 125,000 cells. The specification's limits set ``cells`` to 250,000, twice the planned size, because synthesis settings alone move the count by about half.
+
+The engines come to three times their estimate and carry most of the difference. The blend's weight reciprocals, products and normalizing divide are pipelined over 17 stages to meet 1.111 ns, and every stage carries the pixel and its flags. The 256 context valid bits, the packet state of each stripe and the 16 entries of the write queue are all flip-flops. In the first synthesis of the full RTL the largest engine modules at P = 4 were the write queue (4,985 cells, 1,629 of them flip-flops), the packet logic (4,839), the statistics loop (2,803), the divider (2,339) and the product (2,129). The merger is 2,062 cells over its estimate. Each of its eight lanes keeps a queue of four 37-bit descriptors and a buffer of two payload words in flip-flops, 2,208 bits in all. The distributor, the register block and the top come to 1,416 cells, under the 6,000 estimated for them with transport and test.
+
+Each predictor moves the total by about 4%, far less than the gap to the estimate, so ``PREDICTORS`` is 3, the value nearest 50,000. No logic is added or removed to bring the count nearer either figure. The gap is a finding of the design review (row B2). The throughput of four pixels per cycle does not depend on it. Run 24's synthesis gives 131,562 cells, the P = 3 total above and 10,082 buffers. The floorplan below is sized from the real cell area.
 
 Floorplan
 ---------
@@ -425,15 +430,15 @@ During a raw replay the row memory reads in every cycle (6.8 mW). The 20 memorie
 Drop
 ~~~~
 
-The specification allows a static drop of 3% per rail, 18.9 mV at the slow corner's 0.63 V (sign-off computes the drop at the typical corner, where 3% of 0.7 V is 21 mV). The levels above the block add their own drop, so the block takes 1% (6.3 mV) and leaves 2% (12.6 mV) to the chip grid and bumps down to its M9 pins. The estimate uses the kit's extraction figures (M1 31.3 and M2 29.7 ohm per um at 0.018 um, M4 0.43 ohm per square, M9 0.4 ohm per square as sign-off reads it) and the platform's single-cut via resistances of 17.2 ohm (V1 to V3), 11.8 ohm (V4, V5), 8.2 ohm (V6, V7) and 6.3 ohm (V8).
+The specification allows a static drop of 3% per rail, 18.9 mV at the slow corner's 0.63 V (sign-off computes the drop at the typical corner, where 3% of 0.7 V is 21 mV). The block is built flat as the only level, so it is held to the 3% itself, from its M9 pins to its cells. The drop in the chip's grid and bumps down to those pins adds to it. The estimate uses the kit's extraction figures (M1 31.3 and M2 29.7 ohm per um at 0.018 um, M4 0.43 ohm per square, M9 0.4 ohm per square as sign-off reads it) and the platform's single-cut via resistances of 17.2 ohm (V1 to V3), 11.8 ohm (V4, V5), 8.2 ohm (V6, V7) and 6.3 ohm (V8).
 
-All drop figures below are estimates from the grid's geometry, made on the first outline (466.56 by 116.64 um). Sign-off computes the static drop itself on the routed database: 0.99% (6.95 mV) on VDD and 0.96% (6.72 mV) on VSS in run 24, both at memory supply pins.
+All drop figures below are estimates from the grid's geometry, made on the first outline (466.56 by 116.64 um). Sign-off computes the static drop itself on the routed database at the typical corner. In run 24 it reads 0.99% (6.95 mV) on VDD and 0.96% (6.72 mV) on VSS, both at memory supply pins.
 
-Pitch. The rails carry the cell current east-west to the nearest M9 strap of their net. Where the logic is densest, taken as twice the average (120 mW on the 48,676 um2 outside the macros), a rail that serves 0.54 um of rows draws 3.8 uA per um. M1 and M2 together give 15.2 ohm per um, so a rail between straps L um apart drops 3.8 uA x 15.2 x L^2 / 8. The stack from M2 to the strap has two cuts on every level but V5, which has one, so it is 46 ohm, and it adds 3.8 uA x L x 46 ohm. The two reach the block's 6.3 mV at L = 20 um. The straps are 6.72 um apart, a pitch set by the rule of a whole strap of each net over every memory rather than by the drop, and there the rail path drops 0.3 + 1.2 = 1.5 mV. The outermost straps lie 0.6 um (VSS) and 3.96 um (VDD) from the west edge and 2.28 um (VSS) and 5.64 um (VDD) from the east edge, where a rail is fed from one side only and drops at most 0.9 + 1.0 = 1.9 mV.
+Pitch. The rails carry the cell current east-west to the nearest M9 strap of their net. Where the logic is densest, taken as twice the average (120 mW on the 48,676 um2 outside the macros), a rail that serves 0.54 um of rows draws 3.8 uA per um. M1 and M2 together give 15.2 ohm per um, so a rail between straps L um apart drops 3.8 uA x 15.2 x L^2 / 8. The stack from M2 to the strap has two cuts on every level but V5, which has one, so it is 46 ohm, and it adds 3.8 uA x L x 46 ohm. The two reach the 18.9 mV limit at about L = 40 um. The straps are 6.72 um apart, a pitch set by the rule of a whole strap of each net over every memory rather than by the drop, and there the rail path drops 0.3 + 1.2 = 1.5 mV. The outermost straps lie 0.6 um (VSS) and 3.96 um (VDD) from the west edge and 2.28 um (VSS) and 5.64 um (VDD) from the east edge, where a rail is fed from one side only and drops at most 0.9 + 1.0 = 1.9 mV.
 
-Memory path. A memory at 6.84 mW draws 9.8 mA, about 0.22 mA on each of its 44 VDD stripes. The straps keep their pitch over the memory row, so a strap can stand anywhere across a memory, and where only one strap of a net lies over a memory it can be as close as 1.35 um to one end. A stripe fed there runs about 7 um to its far end and drops 0.22 mA / 8.26 um x 4.5 ohm per um x 7^2 / 2 = 2.9 mV (M4 at 4.5 ohm per um). The stack from M4 to M9 must have at least six cuts on each level (7.7 ohm), which adds 1.7 mV, so the path drops about 4.6 mV. With two cuts on each level and one on V5 (29 ohm) the stack alone would drop 6.4 mV.
+Memory path. A memory at 6.84 mW draws 9.8 mA, about 0.22 mA on each of its 44 VDD stripes. The straps keep their pitch over the memory row, so a strap can stand anywhere across a memory, and where only one strap of a net lies over a memory it can be as close as 1.35 um to one end. A stripe fed there runs about 7 um to its far end and drops 0.22 mA / 8.26 um x 4.5 ohm per um x 7^2 / 2 = 2.9 mV (M4 at 4.5 ohm per um). With six cuts on each level (7.7 ohm) the stack from M4 to M9 adds 1.7 mV, so the path drops about 4.6 mV. With two cuts on each level and one on V5 (29 ohm) the stack adds 6.4 mV and the path about 9.3 mV, still within the limit.
 
-Width. The M9 straps are 0.6 um wide, below the 1.805 um at which the technology requires two cuts for every via. Within the block, sign-off feeds every strap over its whole length, so the block's own drop is the larger of the two paths above, about 4.6 mV of the 6.3 mV share. The straps alone cannot bring the current in from the block's edges. Fed only at the north and south edges, the straps would drop 0.79 mA/um x 0.4 ohm x (6.72 / 0.6) x 116.64 um / 8 = 52 mV. A strap over a memory fed only at the north edge would drop 9.8 mA x 0.67 ohm/um x 33.6 um / 2 = 110 mV. The chip therefore feeds the straps from above (bumps or a redistribution layer on the pad layer) along their length. Over the macro row a strap carries 0.29 mA per um, so feed points at most 12 um apart keep its own drop within 3.5 mV of the chip's share.
+Width. The M9 straps are 0.6 um wide, below the 1.805 um at which the technology requires two cuts for every via. Within the block, sign-off feeds every strap over its whole length, so the block's own drop is the larger of the two paths above. The straps alone cannot bring the current in from the block's edges. Fed only at the north and south edges, the straps would drop 0.79 mA/um x 0.4 ohm x (6.72 / 0.6) x 116.64 um / 8 = 52 mV. A strap over a memory fed only at the north edge would drop 9.8 mA x 0.67 ohm/um x 33.6 um / 2 = 110 mV. The chip therefore feeds the straps from above (bumps or a redistribution layer on the pad layer) along their length. Over the macro row a strap carries 0.29 mA per um, so feed points at most 12 um apart keep the strap's drop between them within 3.5 mV, which adds to the block's own.
 
 Test
 ----

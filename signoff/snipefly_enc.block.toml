@@ -71,9 +71,3 @@ reason = "register bits 9 to 31 are unused and read 0 (interface description, re
 what = "unread_input"
 names = ["reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "register bits 9 to 31 are unused and writes to them are ignored (interface description, register map)"
-
-# the die that gives the specification's 54% utilization on the 4:1 outline,
-# computed from the final cell area of run 18 (README, Outline for 54% utilization)
-[[goal]]
-figure = "die_area_um2"
-max = 52423

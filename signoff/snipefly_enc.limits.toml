@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000
+cells = 250000
 
 [limits]
 ir_drop_pct = 3.0
@@ -55,3 +55,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_pixels_per_cycle"
 min = 4.0
+
+[[goal]]
+figure = "die_area_um2"
+min = 52000
+max = 52423

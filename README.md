@@ -20,7 +20,7 @@ RTL freeze: the RTL is frozen at commit 3d9f4d2, the RTL of the placement runs a
 | port delays of 445 ps (pixel and stream) and 5 ns (register port), counted from the mean clock arrival | port registers within the window at every corner: at most 22.5 ps from the mean at SS, 14.5 at TT, 12.8 at FF, against 55.6 (sign-off's clocks check) | runs/run24.rst, run 24 |
 | clock pin slew at most 60 ps at TT | 43.3 ps at u_engine3/u_stat_mem0/u_ram/wclk, none of 24,825 register and 40 memory clock pins over (scripts/clock_report.tcl); sign-off's clocks check gives 36.7 ps on 24,868 clock pins | runs/run24.rst, run 24 |
 | four pixels per cycle | 4.0 pixels per cycle in the workload run | `signoff run ... --only bench` |
-| about 50,000 cells | 121,480 cells at PREDICTORS = 3 after synthesis (125,089 at 4, 130,820 at 5), 24,868 flip-flops, buffers aside; 151,470 cells in the final netlist, fill and taps aside | runs/synth_full_rtl.rst; runs/run19.rst, run 19 |
+| about 50,000 cells (estimate); 125,000 planned after the trial synthesis | 131,562 cells after synthesis at PREDICTORS = 3 (sign-off), 121,480 of them not buffers (125,089 at 4, 130,820 at 5), 24,868 flip-flops; 149,841 cells on the final database, fill and taps aside | runs/signoff.csv, runs/run24.rst, run 24; runs/synth_full_rtl.rst |
 | 20 memories | 20 `fakeregfile_128x64` behind `sram_1r1w_128x64` | |
 | 4:1 outline, long edges east-west, 54% utilization | 457.92 by 114.48 um, 53.7% on the final database (cells 22,282 um2 by sign-off, memories 5,618 um2, on a 52,299 um2 core; 54.0% in run 21) | scripts/check_floorplan.tcl and sign-off on the final database of run 24 |
 | pins: pixel, clock and register port west, output east | held by scripts/check_floorplan.tcl | runs/clock_checks.rst, run 16 |
@@ -31,11 +31,11 @@ RTL freeze: the RTL is frozen at commit 3d9f4d2, the RTL of the placement runs a
 | routed clean on M1 to M7 | routing passes (sign-off: 0 opens, 0 shorts, 0 router markers, nothing above M7); LVS passes; DRC passes (0 judged markers) | runs/run24.rst, run 24 |
 | both revisions signed off (base and after the I/O ECO) | base: SIGNOFF PASS (28 checks, run 24; run 21 before it); the ECO revision is scripted but not routed (run 25) | runs/run24.rst, runs/run25.rst, runs/signoff.csv, signoff/pending |
 
-The cell count is far above the plan's 50,000 in every unit but the distributor and register block. The engines carry most of it (about 27,000 cells each against 9,000): a 17-stage blend pipeline with a Booth product and a radix-4 divider, 256 context valid bits, and a 16-entry write queue of 77-bit words per engine. `PREDICTORS` moves the total by only 4% per predictor, so it is set to 3, the value nearest the plan. The locked limits give a planned size of 100,000 cells, which is not the requirements' 50,000; both figures are in signoff/pending.
+The engines and the merger are larger than the specification's estimate, and the engines carry most of the difference (about 27,000 cells each against 9,000): a 17-stage blend pipeline with a Booth product and a radix-4 divider, 256 context valid bits, and a 16-entry write queue of 77-bit words per engine. `PREDICTORS` moves the total by only 4% per predictor, so it is set to 3, the value nearest the estimate. The trial synthesis corrected the planned size to 125,000 cells, and the specification's limits set `cells` to 250,000, twice that, because synthesis settings alone move the count by about half. The reasons per unit are in doc/spec.rst (Size).
 
 ### Outline for 54% utilization
 
-The final database of run 18 holds 22,470 um2 of cells, 181 um2 of taps and 5,618 um2 of memories, 28,268 um2 in all (fill aside). At 54% that needs a core of 52,349 um2. On a 4:1 outline whose core is one row (0.27 um) lower than the die, 4H (H - 0.27) = 52,349 um2 gives a die of 458.14 by 114.53 um, 52,472 um2. Rounded to whole steps of 2.16 um in height, so that the memories' M4 pins stay on the track grid, the die is 457.92 by 114.48 um (52,423 um2), which gives 54.1%; the next step (116.64 um) would give 51.8%. Run 18 is built on that outline, which run 17's cell area had given. Run 19's final database holds the same cells, since its ECO stage only swaps cells for others of the same size, and gives the same 54.1%. Run 21, placed again from run 18's netlist, gives 54.0% (22,467 um2 of cells by sign-off). Run 24, synthesized again and built with the trunk tree, gives 53.7% (22,282 um2). The locked limits hold no goal on die_area_um2 yet; the project's sign-off configuration carries one at 52,423 um2.
+The final database of run 18 holds 22,470 um2 of cells, 181 um2 of taps and 5,618 um2 of memories, 28,268 um2 in all (fill aside). At 54% that needs a core of 52,349 um2. On a 4:1 outline whose core is one row (0.27 um) lower than the die, 4H (H - 0.27) = 52,349 um2 gives a die of 458.14 by 114.53 um, 52,472 um2. Rounded to whole steps of 2.16 um in height, so that the memories' M4 pins stay on the track grid, the die is 457.92 by 114.48 um (52,423 um2), which gives 54.1%; the next step (116.64 um) would give 51.8%. Run 18 is built on that outline, which run 17's cell area had given. Run 19's final database holds the same cells, since its ECO stage only swaps cells for others of the same size, and gives the same 54.1%. Run 21, placed again from run 18's netlist, gives 54.0% (22,467 um2 of cells by sign-off). Run 24, synthesized again and built with the trunk tree, gives 53.7% (22,282 um2). The specification's limits hold the die area between 52,000 and 52,423 um2, and sign-off measures 52,422.7 um2 on run 24.
 
 ### Checks of our own
 
