@@ -21,7 +21,7 @@
                  "+test=gaps",
                  "+test=framing",
                  "+test=boundary",
-                 "+test=late_overflow",
+                 "+test=late_drop",
                  "+test=escape",
                  "+test=control",
                  "+test=resets",

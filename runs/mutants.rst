@@ -3,15 +3,35 @@ Mutants
 
 ``signoff run signoff/snipefly_enc.toml --only mutants`` drew 50 mutants on commit 3d9f4d2 and the checks passed their bars with six survivors. Tests were then added for each survivor, and the run on commit d203fea caught 28 of the 30 drawn over all modules and 18 of the 20 in control logic.
 
+The draw depends only on the RTL, which is unchanged since, so the same 50 mutants were drawn again on the working tree after commit 0fbfe14, with the ``late_drop`` run in the bench (runs/late_drop.rst), at ``-j 4`` in an output folder of its own (8 min 20 s). The check passed: 28 of 30 caught over all modules (one proved equivalent), and 19 of 20 in control logic (one proved equivalent). Mutant 100 is now caught, and 6, 26 and 93 survive.
+
 =========  =========================================================  =========================================================
-survivor   mutant                                                     outcome
+mutant     change                                                     outcome
 =========  =========================================================  =========================================================
 3          engine_packets, last word of a row counted one word on     caught by the overflow run: a zero row whose last word takes the region's last free word under a held stall, with drops not allowed
 104        engine_replay, queued replay cancel compare inverted       caught by the framing run: a raw row cut while its replay waits behind another, then a dense coded row in the freed space
-6          engine_replay, ``started`` set at a finish or cancel        survives: the next row's column 0 is written in the cycle its replay start arrives, after which ``started`` is never read
-100        engine_write_queue, commit frontier ``ahead`` always true   survives: the frontier differs only after a replay word is written behind a later row's words, and either the later row's last word restores it before its descriptor leaves or the row is dropped and its words are never read
-26         memory write clock gate enabled always                     survives: the memory's own write enable still qualifies every write, and only a raised ``scan_en`` would show it
-93         engine front end, abort shift register not reset           survives: a leftover abort bit always meets a row-in-progress flag that is reset, and leaves within 17 cycles; the gate-level simulation from random states is the check for it
+100        engine_write_queue, commit frontier ``ahead`` always true   caught by the late_drop run: ``stripe 6: 1 packets missing from frame 9 row 1 on``
+6          engine_replay, ``started`` set at a finish or cancel        survives, equivalent at the ports (argument below)
+26         memory write enable held high at the memory's pin          survives, equivalent while ``scan_en`` is 0 (proof of the clock gate and reading of the memory model, below)
+93         engine front end, abort shift register not reset           survives, equivalent at the ports (argument below)
 =========  =========================================================  =========================================================
 
-The reasons for the four survivors come from reading the RTL and from debug traces in a scratch copy; no proof was run.
+Mutant 100
+----------
+
+With ``ahead`` always true the frontier follows the last word written to the stripe's region instead of the furthest one. It falls back when the replay of a raw row writes its last word after the next row, coded, has written its own last word beyond the raw block. The commit pointer then stops at the end of the raw block, and the coded row's words are released only by the stripe's next write. In every earlier run the replay's last word came at least 10 cycles before the next coded row's last word, because a next row that starts a frame does not read the row memory and leaves the replay every cycle, and the next write came soon after in any case. The late_drop run now ends with a row that turns raw at its last column, a zero row, and 64 beats of a third row. The third row's reads keep the replay to every other cycle, so its last word is written one cycle after the zero row's last word (probe in a scratch copy), and the third row codes its pixels in one bit each and writes nothing. The mutant leaves the zero row's packet unsent at the end of the run.
+
+Survivor 6
+----------
+
+``started`` tells an active replay that the next row has begun writing, and it is read only while the replay's row is not the row being written. After a finish or a cancel the new active row is either the start arriving in that cycle or the queued row. A start leaves the packet stage in the same cycle as that row's pixel write at its start column, so from the next cycle on the write tag is the row's own, the read limit comes from ``written``, and the original sets ``started`` too while the row is current. The two differ only for a queued row whose start column was 0 and whose whole row had been written before it was promoted. The original would then never read that row, and this cannot happen while the active replay reads each column before the next row writes it, which the specification requires and an assertion in engine_replay checks in every bench run. A probe in a scratch copy that kept the original ``started`` beside the mutated one in all eight replays saw them differ in 46 cycles over the twelve runs, every time while the row was current and ``started`` was not read. This is an argument from reading and from that probe, not a proof.
+
+Survivor 26
+-----------
+
+The mutant holds the memory's ``wen_in`` at 1 while the write clock gate keeps its real enable. The memory model writes only on a rising ``wclk``, and with ``scan_en`` at 0 the gate passes a rising edge only when ``write_enable`` was 1 before it, so the mutant writes exactly the words that the original writes. The clock and its gate are unchanged, so the memory is still clocked only in its access cycles. SymbiYosys proved the gate's part by k-induction (``smtbmc yices``, ``multiclock on``) on ``rtl/clock_gate.sv`` with the kit cell model of tb/models/kit_cells.v, for the property that every rising ``gated_clk`` follows a step with ``enable`` at 1 while ``test_enable`` is 0. A cover of a rising ``gated_clk`` was reached, and with ``test_enable`` left free the same property fails in its base case. The step from that property to equal writes is read from the model's five lines. Only a raised ``scan_en`` shows the mutant, and the bench holds it at 0, as functional operation does.
+
+Survivor 93
+-----------
+
+Without its reset the abort shift register of engine 2's front end keeps shifting through a pixel-domain reset, so an abort of a framing error that the reset interrupted can leave the register after the reset ends. Every valid bit and every row-in-progress flag is reset, and a new pixel enters the shift register only after the reset, behind any leftover abort bit. The bit therefore reaches the statistics stage and the packet stage while no row is in progress there, where it closes nothing, owes no reset and sets no flag. Its only effect is to open the back-end pipeline clock gate for the few cycles that it takes to pass, with no pixel in flight. None of the twelve runs resets the pixel domain while an abort is in flight (probe in a scratch copy), and a run that did would show nothing at the ports by the same argument. The mutant does break the specification's rule that every flip-flop but the reset synchronizers' has a synchronous reset, which the bench cannot see at the ports. This is an argument from reading, not a proof.

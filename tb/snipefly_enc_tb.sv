@@ -159,6 +159,8 @@ module snipefly_enc_tb;
     int stream_start [8];
     int packets_checked = 0;
     int packets_exact = 0;
+    int packets_exact_raw = 0;
+    int packets_exact_dropped = 0;
     int packets_raw_checked = 0;
     int packets_dropped = 0;
     int late_drops = 0;
@@ -416,6 +418,12 @@ module snipefly_enc_tb;
             end
         end
         packets_exact++;
+        packets_exact_raw += int'(header[26]);
+        if (header[24]) begin
+            packets_exact_dropped++;
+            $display("%s: stripe %0d frame %0d row %0d dropped as expected, epoch flag %0d", test_name, stripe,
+                     header[60:45], header[44:33], header[25]);
+        end
     endfunction
 
     function automatic void compare_raw(int stripe, int frame, int row);
@@ -777,6 +785,9 @@ module snipefly_enc_tb;
         pix_row_start = beat_mark[index][14];
         pix_data = beat_mem[index];
         beats_driven++;
+        if (trace && beat_mark[index][15]) begin
+            $display("%s: cycle %0d beat %0d frame start", test_name, pix_cycle, beats_driven);
+        end
     endtask
 
     task automatic set_ready_mode(logic [55:0] argument);
@@ -1022,9 +1033,9 @@ module snipefly_enc_tb;
                                main_order[list].size() - position[s], entry[48:33], entry[32:21]));
             end
         end
-        $display("%s: %0d packets checked, %0d exact, %0d raw after a drop, %0d dropped, %0d late drops, longest stall %0d cycles",
-                 test_name, packets_checked, packets_exact, packets_raw_checked, packets_dropped, late_drops,
-                 longest_stall);
+        $display("%s: %0d packets checked, %0d exact (%0d raw, %0d dropped), %0d raw after a drop, %0d dropped, %0d late drops, longest stall %0d cycles",
+                 test_name, packets_checked, packets_exact, packets_exact_raw, packets_exact_dropped,
+                 packets_raw_checked, packets_dropped, late_drops, longest_stall);
         $display("%s: %0d beats in %0d cycles, at most %0d in consecutive cycles", test_name, transfers, pix_cycle,
                  longest_transfers);
         $display("FIGURE cycles %0d", pix_cycle);

@@ -1,4 +1,4 @@
-CASE_RUNS := workload noise backpressure overflow gaps framing boundary late_overflow escape control resets test_mode
+CASE_RUNS := workload noise backpressure overflow gaps framing boundary late_overflow escape control resets test_mode late_drop
 
 .PHONY: cases
 cases:

@@ -16,7 +16,8 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import images  # noqa: E402
 from snipefly_model import (  # noqa: E402
-    SLICE_COLUMNS, STRIPE_COLUMNS, STRIPES, Control, Frame, SliceEncoder, Statistics, code_row, zero_errors,
+    ESCAPE_Q, PIXEL_MAX, SLICE_COLUMNS, STRIPE_COLUMNS, STRIPES, Control, Frame, SliceEncoder, Statistics, code_row,
+    zero_errors,
 )
 
 PREDICTORS = 3
@@ -226,14 +227,17 @@ class Run:
         if self.sync_mark is None:
             self.idle(RELEASE_BOUND)
 
-    def frame(self, pixels, gaps=None, cut=None, extra_beats=0, hooks=None, only=None):
+    def frame(self, pixels, gaps=None, cut=None, extra_beats=0, hooks=None, only=None, drops=None, late_drops=None):
         """Sends one frame and records it for the model.
 
         cut=(row, beats) ends the frame after that many beats of the row, so the
         next beat with pix_row_start makes a framing error. extra_beats adds beats
         without pix_row_start after the last row (a long row). hooks maps a row, or
         a (row, beat) pair, to an action taken before that beat; an action that
-        returns True (a pixel-domain reset) ends the frame there.
+        returns True (a pixel-domain reset) ends the frame there. drops and
+        late_drops give the model the (stripe, row) pairs that the slice drops,
+        late_drops for a last row whose drop is found after the next frame has
+        started.
         """
         self.start()
         if self.sync_mark is not None:
@@ -275,7 +279,7 @@ class Run:
                 return
             for segment, number in zip(segments, numbers):
                 self.rows.append((segment, number, row, first_beat))
-        record(Frame(pixels, control))
+        record(Frame(pixels, control, drops=drops, late_drops=late_drops))
         self.junk_beats(extra_beats)
 
     def finish(self):
@@ -676,12 +680,16 @@ def run_boundary():
     return run
 
 
-def run_late_overflow():
-    run = Run("late_overflow", seed=18, reg_phase_ps=6607)
+def late_overflow_frames(run):
     run.frame(images.late_overflow(6, PREDICTORS, seed=800))
     run.frame(images.late_overflow(6, PREDICTORS, seed=801))
     run.frame(images.microscopy(4, 802))
     run.check_status(overflow=False)
+
+
+def run_late_overflow():
+    run = Run("late_overflow", seed=18, reg_phase_ps=6607)
+    late_overflow_frames(run)
     run.finish()
     return run
 
@@ -826,6 +834,100 @@ def run_test_mode():
     return run
 
 
+def last_column_overflow(seed, statistics, dark=200):
+    """Row 0 of a frame whose code first passes 2,048 bits at column 127 in every stripe, coded from
+    the given statistics (images.late_overflow starts from fresh ones). The first pixel is 1 and no
+    other is 0, so the row leaves context 0 coding zeros in one bit, as counted_rows does."""
+    rng = random.Random(seed)
+    last = STRIPE_COLUMNS - 1
+    tail = 112
+    target = 2040
+    line = []
+    for stripe in range(STRIPES):
+        spread = 30.0
+        for _ in range(400):
+            base = [1] + [max(1, images.clip(dark + rng.gauss(0, spread))) for _ in range(tail - 1)]
+
+            def aim(x, px, k, bits):
+                if x < tail:
+                    return base[x]
+                if x == last:
+                    return (px + 0x8000) & PIXEL_MAX
+                length = (target - bits) // (last - x)
+                length = max(1 + k, min(length, ESCAPE_Q + k, (0x7FFF >> max(k - 1, 0)) + 1 + k))
+                q = length - 1 - k
+                return (px + (q << (k - 1) if k else q // 2)) & PIXEL_MAX
+
+            result = code_row(None, [0] * STRIPE_COLUMNS, zero_errors(PREDICTORS),
+                              images.stats_copy(statistics[stripe]), PREDICTORS, chooser=aim)
+            if result.overflow_column == last and 0 not in result.pixels:
+                break
+            spread *= 1.05 if result.overflow_column is None else 1 / 1.05
+        else:
+            raise RuntimeError("no overflow at the last column for stripe %d" % stripe)
+        line.extend(result.pixels)
+    return line
+
+
+def unfinished_zero_row(run, statistics, beats):
+    """Sends the first beats of a zero row after the last frame sent, which continues the epoch of
+    statistics. The model codes no part of it, so the run fails if those pixels fill a word."""
+    frame = run.segments[-1]["frames"][-1]
+    for stripe in range(STRIPES):
+        start = stripe * STRIPE_COLUMNS
+        stats = images.stats_copy(statistics[stripe])
+        above = [0] * STRIPE_COLUMNS
+        above_errors = zero_errors(PREDICTORS)
+        for line in frame.pixels:
+            row = code_row(line[start:start + STRIPE_COLUMNS], above, above_errors, stats, PREDICTORS)
+            above = row.pixels
+            above_errors = row.errors
+        pixels = (beats + 1 - stripe % 2) // 2
+        bits = []
+        code_row(None, above, above_errors, stats, PREDICTORS, chooser=lambda x, px, k, total: bits.append(total) or 0)
+        if bits[pixels] >= 64:
+            raise RuntimeError("stripe %d codes %d bits in the unfinished row" % (stripe, bits[pixels]))
+    for t in range(beats):
+        run.beat(0, row_start=t == 0)
+
+
+def run_late_drop():
+    # design.json runs this in place of late_overflow, since the bench takes at most twelve runs
+    run = Run("late_drop", seed=18, reg_phase_ps=6607)
+    late_overflow_frames(run)
+
+    # A drop found after the next frame has started. The output stalls from the counted frame's
+    # first beat. In the stripes whose three rows add up to 65 words, the last words of the last
+    # row find no room, and they are coded after the next frame has started, so that frame stays
+    # in the epoch of the drop: its zero first row turns raw at once and finds no room either, its
+    # other rows are sent raw, and the frame after it starts a new epoch with STATS_RESET at 0.
+    # The stripes of 61 and 62 words keep every row.
+    training = images.flat(4, 0)
+    statistics = trained_statistics(training)
+    totals = [62, 65, 65, 65, 61, 62, 65, 65]
+    late = [stripe for stripe in range(STRIPES) if totals[stripe] == 65]
+    run.frame(training, hooks={1: lambda: run.write_control(0x0FF)})
+    run.frame(counted_rows(470, totals, statistics), hooks={0: run.tready_stall},
+              late_drops={(stripe, 2) for stripe in late})
+    following = images.microscopy(4, 471)
+    following[0] = [0] * SLICE_COLUMNS
+    run.frame(following, hooks={(0, 64): run.tready_always}, drops={(stripe, 0) for stripe in late})
+    run.frame(images.microscopy(4, 472))
+    run.frame(images.microscopy(2, 473))
+    run.check_status(overflow=True)
+
+    # A zero row below a row that turns raw at its last column, with a third row begun behind it.
+    # The third row's reads take every other cycle of the row memory until the end, so the replay
+    # of the raw row writes its last word after the zero row's last word. The third row is left
+    # unfinished and writes no word, so only the commit pointer's frontier releases the zero row.
+    run.write_control(0x1FF)
+    run.frame(training, hooks={1: lambda: run.write_control(0x0FF)})
+    run.frame([last_column_overflow(474, statistics), [0] * SLICE_COLUMNS])
+    unfinished_zero_row(run, statistics, 64)
+    run.finish()
+    return run
+
+
 RUNS = {
     "workload": run_workload,
     "noise": run_noise,
@@ -839,6 +941,7 @@ RUNS = {
     "control": run_control,
     "resets": run_resets,
     "test_mode": run_test_mode,
+    "late_drop": run_late_drop,
 }
 
 
