@@ -33,7 +33,7 @@ A finding is serious when the failing case corrupts coded data or misses a sign-
      - The overflow is decided about 15 stages after the row memory write-back. For an overflow at column 127 with rows back to back, the replay reads column x at cycle 255 + D + 2x and the next row writes it at 256 + w + 2x, so every replayed column already holds the next row when D > w + 1.
      - serious
      - The row memory takes two masked writes per pixel: the errors as soon as they are known and the pixel from the overflow stage, which costs no extra flip-flop because the pixel travels there anyway.
-     - late_overflow
+     - late_drop (its opening frames are the late_overflow run's)
    * - R5
      - Sign-off adds the 2.0 mW estimate to the memory's clock-pin power from its Liberty (1.345 pJ per edge on both clocks, 4.84 mW free-running). That is about 7 mW per memory and 140 mW for the 20, against the 40 mW that the grid was sized for, so the static drop exceeds 3%.
      - serious
