@@ -36,7 +36,7 @@ Pins
 ==================  =====  ==========================================================================
 edge                pins   signals
 ==================  =====  ==========================================================================
-west                172    ``clk_pix`` at the middle (y = 57.24 um), ``pix_*``, ``rst_*``, ``reg_*``, ``clk_reg``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+west                172    ``clk_pix`` at the middle (y = 57.23 um), ``pix_*``, ``rst_*``, ``reg_*``, ``clk_reg``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
 east                150    ``axis_*``, within 80.88 um of the south-east corner
 north, south        0      none (the ECO revision puts ``axis_*`` on the south edge)
 ==================  =====  ==========================================================================

@@ -342,21 +342,25 @@ The output stage sits in the south-east corner, from about x = 420 um and below 
 Pins
 ~~~~
 
-====================  ====  =========================================================================================  ======
-edge                  pins  signals                                                                                    layers
-====================  ====  =========================================================================================  ======
-west                  172   ``clk_pix`` at the middle (y = 57.24 um), all other pins but ``axis_*``                     M4, M6
-east                  150   ``axis_*``, within the south band (y = 0 to 80.88 um)                                       M4, M6
-south, after the ECO  150   ``axis_*``, on the eastern third of the edge (x = 305.28 to 457.92 um)                      M5
-north                 0     none
-====================  ====  =========================================================================================  ======
+The floorplan script places every pin, grouped by interface and in bit order, on the M4 track grid 0.432 um (nine tracks) apart. The order on each edge is:
 
-``clk_pix`` is placed first. The pin placer places the other pins of each edge near the cells that they connect to, again after global placement, so their order follows the placed logic and is given by the block's LEF view. Pins on the west and east edges lie on the horizontal tracks of M4 and M6, and pins on the south edge on the vertical tracks of M5, at least 0.2 um apart. The west edge places 172 pins on 114.48 um, 0.67 um apart on average, and the east edge 150 on 80.88 um, 0.54 um apart, both far coarser than the M4 and M6 pitches of 48 and 64 nm. After the ECO, 150 pins lie on 152.64 um of the south edge, one per 1.02 um. Signals route on M1 to M7, and M8 and M9 carry only power.
+====================  ====  ========================  ===================================================================================================
+edge                  pins  span                      order (south to north on the west and east edges, east to west on the south edge)
+====================  ====  ========================  ===================================================================================================
+west                  18    y = 34.76 to 42.11 um     ``scan_in[0]`` to ``[7]``, ``scan_en``, ``test_mode``, ``scan_out[0]`` to ``[7]``
+west                  69    y = 43.40 to 72.78 um     ``pix_data[0]`` to ``[31]``, ``clk_pix`` at y = 57.23 um, ``pix_data[32]`` to ``[63]``, ``pix_valid``, ``pix_frame_start``, ``pix_row_start``, ``rst_pix_n``
+west                  85    y = 74.08 to 110.36 um    ``clk_reg``, ``rst_reg_n``, ``reg_req``, ``reg_write``, ``reg_ack``, ``reg_addr[0]`` to ``[15]``, ``reg_wdata[0]`` to ``[31]``, ``reg_rdata[0]`` to ``[31]``
+east                  150   y = 1.02 to 65.39 um      ``axis_tready``, ``axis_tvalid``, ``axis_tlast``, ``axis_tid[0]`` to ``[2]``, ``axis_tkeep[0]`` to ``[15]``, ``axis_tdata[0]`` to ``[127]``
+south, after the ECO  150   x = 457.41 to 305.82 um   the east edge's order, one M5 track position every 1.02 um
+north                 0
+====================  ====  ========================  ===================================================================================================
+
+``clk_pix`` stands on the M4 track nearest the middle of the west edge, with the pixel bus on both sides of it. The test pins lie to the south and the register port to the north, two pitches from the pixel bus. The stream pins start at the south-east corner, beside the output stage, and end 13.5 um below the memories' keep-out. A pin is 48 by 24 nm, inside the die, since the router cannot reach a pin centred on the edge (DRT-0255). Signals route on M1 to M7, and M8 and M9 carry only power. scripts/check_floorplan.tcl holds every pin to its edge, its band and this order.
 
 Clocks
 ------
 
-``clk_pix`` enters at the middle of the west edge (y = 57.24 um) and runs east along a trunk of four BUFx24 buffers, at 2 um and at a sixth, a third and half of the die width, to the middle of the strip. From there branches of BUFx24 halve the strip twice, and the third level ends in eight taps, one BUFx16f for each eighth of the strip at the trunk's height. The trunk and branch nets are routed on M6 and M7 in a global route of their own. Below each tap the flow's tree builder makes a balanced subtree with LVT buffers (BUFx8 to BUFx16f, BUFx24 at each root), clusters of up to 16 registers within 30 um, and clock wires on M4 to M7. A leaf buffer more than 20 um from the centre of its registers is moved to it. The registers are then grouped by the gate above them, or by tap where ungated, and delay buffers in front of each early group bring it up to the arrival that 95% of the registers reach at SS. Sign-off holds the registers on port paths to within 5% of the period or 30 ps of their mean clock arrival, whichever is larger. At ``clk_pix`` 5% is 56 ps, more than 30 ps, so the 5% figure binds (500 ps at ``clk_reg`` and in the shift mode). The ``pix_*`` registers at the west end and the ``axis_*`` registers at the east end, about 450 um apart, all fall in this window, so the tree is balanced along the whole strip rather than by region.
+``clk_pix`` enters at the middle of the west edge (y = 57.23 um) and runs east along a trunk of four BUFx24 buffers, at 2 um and at a sixth, a third and half of the die width, to the middle of the strip. From there branches of BUFx24 halve the strip twice, and the third level ends in eight taps, one BUFx16f for each eighth of the strip at the trunk's height. The trunk and branch nets are routed on M6 and M7 in a global route of their own. Below each tap the flow's tree builder makes a balanced subtree with LVT buffers (BUFx8 to BUFx16f, BUFx24 at each root), clusters of up to 16 registers within 30 um, and clock wires on M4 to M7. A clock buffer more than 20 um from the centre of its loads is moved to it, leaf buffers first and then the buffers above them. The registers are then grouped by the gate above them, or by tap where ungated, and delay buffers in front of each early group bring it up to the arrival that 95% of the registers reach, with a target at SS and one at FF and each group given the mean of the two corners' buffer counts. Leaf clusters that stay early get delay buffers at their leaf buffer. Scan chains keep the flip-flops of each clock group together (Test), since a chain hop between groups parts high in the tree, where the derates leave no common path. Sign-off holds the registers on port paths to within 5% of the period or 30 ps of their mean clock arrival, whichever is larger. At ``clk_pix`` 5% is 56 ps, more than 30 ps, so the 5% figure binds (500 ps at ``clk_reg`` and in the shift mode). The ``pix_*`` registers at the west end and the ``axis_*`` registers at the east end, about 450 um apart, all fall in this window, so the tree is balanced along the whole strip rather than by region.
 
 A clock gate of more than 500 registers takes the clock from a BUFx16f of its own on the tap level and drives a four-level subtree. The other gates hang on the taps' subtrees, so a gated register is reached through its gate and a small tree after it, and the gated branches set the skew (108 ps at SS, 94 ps at FF and 98 ps at TT on the final database of run 24 in the run records).
 
@@ -371,7 +375,7 @@ output FIFO         64 data, 14 address, 2 enable (mask tied high)         4    
 total                                                                             1,960
 ==================  =====================================================  =====  ==========
 
-At FF a register's clock-to-QN is about 40 ps, 23 ps short of the memory's hold with the typical-view derate and the hold uncertainty (50 x 1.1 + 8 = 63 ps). The plan drives the memory clock pins from an early branch that leads the registers by about 40 ps at FF (about 70 ps at SS, since buffer delays at FF are about 0.55 of those at SS), paid from the write path's setup slack. As built, each memory clock pin is driven by its own ICGx4 gate, with no buffer after it. The gates were upsized from the wrapper's ICGx1 in the clock tree stage, because ICGx1 gave the memory clock pins 154 ps of slew at TT against the 60 ps limit. The memory gates of each eighth take the clock from a BUFx16f of their own on the tap level, and delay buffers in front of each gate set it 70 ps before the register mean at SS. Since that balance is computed with placement parasitics, the memory clocks lead the mean register by 54 to 100 ps at SS and 42 to 66 ps at FF on the final database of run 24. Hold repair covers the memory inputs where the lead falls short, and the run records count its cells.
+At FF a register's clock-to-QN is about 40 ps, 23 ps short of the memory's hold with the typical-view derate and the hold uncertainty (50 x 1.1 + 8 = 63 ps). The plan drives the memory clock pins from an early branch that leads the registers by about 40 ps at FF (about 70 ps at SS, since buffer delays at FF are about 0.55 of those at SS), paid from the write path's setup slack. As built, each memory clock pin is driven by its own ICGx4 gate, with no buffer after it. The gates were upsized from the wrapper's ICGx1 in the clock tree stage, because ICGx1 gave the memory clock pins 154 ps of slew at TT against the 60 ps limit. The memory gates of each eighth take the clock from a BUFx16f of their own on the tap level, and delay buffers in front of each gate set it 30 ps before the register mean at FF, read with the early arrivals. The memory inputs need 37 to 47 ps of lead at FF for their hold, and the read gates' enables keep setup up to about 98 ps (runs/clock_study.rst, from run 24's routed database, where routing added 10 to 22 ps to the lead that the tree stage set). Run 24 set 70 ps at SS instead and led by 42 to 66 ps at FF. Hold repair covers the memory inputs where the lead falls short, and the run records count its cells.
 
 ``clk_reg`` has a small tree of its own at the west end, where all its registers lie.
 
@@ -452,7 +456,7 @@ chain    clock        registers
 7        ``clk_reg``  41, the register block and the ``clk_reg`` side of the crossings
 =======  ===========  ==========================================================================================
 
-Every chain stays in one clock domain, so no lockup latch is needed. No chain ends on the first stage of a synchronizer. Scan shifts at 100 MHz in the mode ``shift``, with both clocks at 10 ns, ``scan_en`` at 1 and ``test_mode`` at 1. ``test_mode`` makes each reset synchronizer pass its reset pin directly, so that the reset pins act at once during test. In functional operation both are held at 0.
+Within its band a chain runs east along the lower half and back west along the upper half, with the flip-flops of each clock group (the gate above them, or the tap's eighth of the strip where ungated) kept together in the order of the group's mean position. On run 24, whose chains followed position alone, 9,013 of 9,430 hops between clock groups needed a hold cell against 788 of 8,298 hops inside one (runs/clock_study.rst). Every chain stays in one clock domain, so no lockup latch is needed. No chain ends on the first stage of a synchronizer. Scan shifts at 100 MHz in the mode ``shift``, with both clocks at 10 ns, ``scan_en`` at 1 and ``test_mode`` at 1. ``test_mode`` makes each reset synchronizer pass its reset pin directly, so that the reset pins act at once during test. In functional operation both are held at 0.
 
 Clock-domain crossings
 ----------------------

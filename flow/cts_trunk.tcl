@@ -169,31 +169,66 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf BUFx24_ASAP7_75t_
   -dont_use_dummy_load -repair_clock_nets
 report_cts
 
-# leaf buffers more than 20 um from the centre of their sinks move to it. The
-# builder pushes a leaf whose tree point falls on a macro out to the macro's
-# edge, up to 50 um from its registers (engine 3's write queue), and it moves
-# large gates up to 55 um away from the buffers placed beside them.
-set moved 0
-foreach inst [$block getInsts] {
-  if {![regexp {^BUF} [[$inst getMaster] getName]] ||
-      [regexp {(^|/)clk_pix_(trunk|branch|tap)_} [$inst getName]]} continue
-  set sinks {}
+# clock buffers more than 20 um from the centre of their loads move to it,
+# leaf buffers first and then the buffers above them. The builder pushes a leaf
+# whose tree point falls on a macro out to the macro's edge, up to 50 um from
+# its registers (engine 3's write queue), and it moves large gates up to 55 um
+# away from the buffers placed beside them. A branch buffer is centred on all
+# its loads, buffers included: centred on its registers alone, a buffer of
+# engine 1's pipeline gate with one register and seven leaves sat 60 um from
+# the leaves, which arrived 43 to 53 ps after the register mean at FF (run 24).
+# The roots below gates and taps stay beside them.
+proc tree_loads {inst} {
+  set loads {}
   foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {[regexp {^(DFF|SDF|ICG)} [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-      lappend sinks $iterm
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
     }
   }
-  if {![llength $sinks]} continue
-  lassign [centroid $sinks] x y
-  lassign [center $inst] buffer_x buffer_y
-  if {hypot($x - $buffer_x, $y - $buffer_y) > 20.0} {
-    set master [$inst getMaster]
-    $inst setPlacementStatus PLACED
-    $inst setLocation [expr {round($x * $dbu - [$master getWidth] / 2)}] [expr {round($y * $dbu - [$master getHeight] / 2)}]
-    incr moved
+  return $loads
+}
+
+set clock_buffers {}
+set frontier [lmap port {clk_pix clk_reg} {[$block findBTerm $port] getNet}]
+while {[llength $frontier]} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^BUF} $master]} {
+        lappend clock_buffers $inst
+        lappend next [[$inst findITerm Y] getNet]
+      } elseif {[regexp {^ICG} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend next [[$inst findITerm GCLK] getNet]
+      }
+    }
+  }
+  set frontier $next
+}
+
+set moved 0
+foreach pass {leaf branch} {
+  foreach inst [lreverse $clock_buffers] {
+    if {[regexp {(^|/)clk_pix_(trunk|branch|tap|memory|gate)_} [$inst getName]]} continue
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$pass eq "branch" && ($driver eq "NULL" || [regexp {^ICG} [[[$driver getInst] getMaster] getName]] ||
+        [regexp {(^|/)clk_pix_} [[$driver getInst] getName]])} continue
+    set loads [tree_loads $inst]
+    set buffers [llength [lsearch -all -inline -regexp [lmap iterm $loads {[[$iterm getInst] getMaster] getName}] {^BUF}]]
+    if {![llength $loads] || ($pass eq "leaf") != ($buffers == 0)} continue
+    lassign [centroid $loads] x y
+    lassign [center $inst] buffer_x buffer_y
+    if {hypot($x - $buffer_x, $y - $buffer_y) > 20.0} {
+      set master [$inst getMaster]
+      $inst setPlacementStatus PLACED
+      $inst setLocation [expr {round($x * $dbu - [$master getWidth] / 2)}] [expr {round($y * $dbu - [$master getHeight] / 2)}]
+      incr moved
+    }
   }
 }
-puts "cts: $moved leaf buffers moved to their sinks"
+puts "cts: $moved clock buffers moved to their loads"
 
 # clock arrivals with the tree built. With both corners loaded, a pin's late
 # arrival is that of SS with its derate, and the balance below works on it.
@@ -208,10 +243,22 @@ proc late_arrival {iterm} {
   return [get_property [timer_pin $iterm] arrival_max_rise]
 }
 
+# with both corners loaded, a pin's early arrival is that of FF with its derate
+proc early_arrival {iterm} {
+  return [get_property [timer_pin $iterm] arrival_min_rise]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
 # register clock pins grouped by the gate above them, or by tap where ungated;
-# each group is delayed at its gate's clock pin or at its tap's register tree
+# each group is delayed at its gate's clock pin or at its tap's register tree.
+# Registers are also grouped by the leaf buffer that drives them.
 set groups {}
 set entries {}
+set leaves {}
+set leaf_entries {}
 set frontier [list [list [[$block findBTerm clk_pix] getNet] {}]]
 while {[llength $frontier]} {
   set next {}
@@ -238,72 +285,172 @@ while {[llength $frontier]} {
         lappend next [list [[$inst findITerm GCLK] getNet] [$inst getName]]
       } elseif {[regexp {^(DFF|SDF)} $master]} {
         dict lappend groups $group $iterm
+        set driver [[$net getFirstOutput] getInst]
+        if {![regexp {^BUF} [[$driver getMaster] getName]] || [regexp {(^|/)clk_pix_} [$driver getName]]} continue
+        set masters [lmap load [tree_loads $driver] {[[$load getInst] getMaster] getName}]
+        if {[llength [lsearch -all -regexp $masters {^(BUF|ICG)}]]} {
+          dict set leaves [$inst getName] [list $iterm]
+          dict set leaf_entries [$inst getName] $iterm
+        } else {
+          dict lappend leaves [$driver getName] $iterm
+          dict set leaf_entries [$driver getName] [$driver findITerm A]
+        }
       }
     }
   }
   set frontier $next
 }
 
-# delay buffers in front of early groups, up to the arrival that 95% of the
-# registers reach, and in front of each memory gate up to 70 ps before the
-# register mean. The builder's own balance inserts nothing below roots given
-# by -clk_nets and finds no paths to their registers (CTS-0179). The lead at
-# SS gives about 40 ps at FF, where the memory inputs need their hold. Each
-# round measures the buffer delay afresh.
-set buffer_delay 25.0
-set memory_lead 70.0
+proc spread {label} {
+  global groups
+  foreach side {late early} {
+    set all {}
+    set means {}
+    dict for {group iterms} $groups {
+      set times [lmap iterm $iterms {${side}_arrival $iterm}]
+      lappend means [mean $times]
+      lappend all {*}$times
+    }
+    puts [format "cts: %s, %s arrivals: skew %.1f ps, group means %.1f ps apart" $label \
+      [expr {$side eq "late" ? "SS" : "FF"}] \
+      [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}] \
+      [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]]
+  }
+}
+spread "before the balance"
+
+# arrival that 95% of the registers reach, by group means
+proc target {means sizes total} {
+  set count 0
+  foreach {group mean} [lsort -real -stride 2 -index 1 $means] {
+    incr count [dict get $sizes $group]
+    if {$count >= 0.95 * $total} {
+      return $mean
+    }
+  }
+}
+
+# Delay buffers balance at SS and FF together. A BUFx2 chain and the large
+# gates' deep subtrees do not scale alike from SS to FF: balanced at SS alone,
+# run 24's routed group means stood 30 ps apart at FF, the large gates early.
+# Each entry gets the mean of the two corners' buffer counts.
+set buffer_delays {late 25.0 early 14.0}
 set delay_buffers {}
-for {set round 1} {$round <= 3} {incr round} {
-  set means {}
-  set all {}
-  dict for {group iterms} $groups {
-    set times [lmap iterm $iterms {late_arrival $iterm}]
-    dict set means $group [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    lappend all {*}$times
-  }
-  set register_mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
-  if {$round == 1} {
-    foreach {group mean} [lrange [lsort -real -decreasing -stride 2 -index 1 $means] 0 19] {
-      puts [format "cts: late group %-60s %4d registers, mean %.1f ps" $group [llength [dict get $groups $group]] $mean]
-    }
-    set count 0
-    foreach {group mean} [lsort -real -stride 2 -index 1 $means] {
-      incr count [llength [dict get $groups $group]]
-      if {$count >= 0.95 * [llength $all]} {
-        set target $mean
-        break
-      }
-    }
-  }
+
+proc measure_buffers {inserted} {
   set delays {}
-  foreach {group mean} $means {
-    lappend delays [dict get $entries $group] [expr {$target - $mean}]
+  foreach side {late early} {
+    dict set delays $side [mean [lmap inst $inserted {
+      expr {[${side}_arrival [$inst findITerm Y]] - [${side}_arrival [$inst findITerm A]]}
+    }]]
   }
-  foreach gate $memory_gates {
-    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend delays [$gate findITerm CLK] [expr {$register_mean - $memory_lead - [late_arrival $iterm]}]
-      }
-    }
-  }
-  puts [format "cts: round %d, register mean %.1f ps, target %.1f ps, buffer delay %.1f ps" $round $register_mean $target $buffer_delay]
+  return $delays
+}
+
+proc buffer_count {delays} {
+  global buffer_delays
+  return [expr {int(round(([dict get $delays late] / [dict get $buffer_delays late] + \
+    [dict get $delays early] / [dict get $buffer_delays early]) / 2.0))}]
+}
+
+proc insert_delays {entry count} {
   set inserted {}
-  foreach {iterm delay} $delays {
-    for {set i 0} {$i < int($delay / $buffer_delay + 0.5)} {incr i} {
-      set net [add_buffer BUFx2_ASAP7_75t_L [list $iterm] {*}[center [$iterm getInst]] clk_pix_delay]
-      lappend inserted [[$net getFirstOutput] getInst]
+  for {set i 0} {$i < $count} {incr i} {
+    set net [add_buffer BUFx2_ASAP7_75t_L [list $entry] {*}[center [$entry getInst]] clk_pix_delay]
+    lappend inserted [[$net getFirstOutput] getInst]
+  }
+  return $inserted
+}
+
+set sizes {}
+dict for {group iterms} $groups {
+  dict set sizes $group [llength $iterms]
+}
+set register_count [tcl::mathop::+ {*}[dict values $sizes]]
+
+# delay buffers in front of early groups, up to the arrival that 95% of the
+# registers reach at each corner. The builder's own balance inserts nothing
+# below roots given by -clk_nets and finds no paths to their registers
+# (CTS-0179). Each round measures the buffer delay afresh.
+for {set round 1} {$round <= 3} {incr round} {
+  set residuals {}
+  foreach side {late early} {
+    set means {}
+    dict for {group iterms} $groups {
+      dict set means $group [mean [lmap iterm $iterms {${side}_arrival $iterm}]]
     }
+    if {$round == 1} {
+      dict set targets $side [target $means $sizes $register_count]
+    }
+    dict for {group mean} $means {
+      dict set residuals $group $side [expr {[dict get $targets $side] - $mean}]
+    }
+  }
+  if {$round == 1} {
+    foreach {group mean} [lrange [lsort -real -decreasing -stride 2 -index 1 $means] 0 9] {
+      puts [format "cts: late group %-60s %4d registers, FF mean %.1f ps" $group [dict get $sizes $group] $mean]
+    }
+  }
+  puts [format "cts: round %d, targets %.1f ps at SS and %.1f ps at FF, buffer delays %.1f and %.1f ps" $round \
+    [dict get $targets late] [dict get $targets early] [dict get $buffer_delays late] [dict get $buffer_delays early]]
+  set inserted {}
+  dict for {group delays} $residuals {
+    lappend inserted {*}[insert_delays [dict get $entries $group] [buffer_count $delays]]
   }
   if {![llength $inserted]} break
   estimate_parasitics -placement
-  set buffer_delay [expr {[tcl::mathop::+ {*}[lmap inst $inserted {
-    expr {[late_arrival [$inst findITerm Y]] - [late_arrival [$inst findITerm A]]}
-  }]] / [llength $inserted]}]
+  set buffer_delays [measure_buffers $inserted]
   lappend delay_buffers {*}$inserted
 }
-puts "cts: [llength $delay_buffers] delay buffers"
+
+# Leaf clusters early on the same targets get delay buffers at their leaf
+# buffer, and a register on a branch buffer beside other buffers at its own
+# clock pin. The gates of 500 registers and more spread their registers over
+# 30 to 130 ps at SS in run 24 below a group mean that the balance had met.
+set inserted {}
+dict for {leaf iterms} $leaves {
+  set delays {}
+  foreach side {late early} {
+    dict set delays $side [expr {[dict get $targets $side] - [mean [lmap iterm $iterms {${side}_arrival $iterm}]]}]
+  }
+  lappend inserted {*}[insert_delays [dict get $leaf_entries $leaf] [buffer_count $delays]]
+}
+puts "cts: [llength $inserted] delay buffers at leaf clusters"
+if {[llength $inserted]} {
+  estimate_parasitics -placement
+}
+lappend delay_buffers {*}$inserted
+puts "cts: [llength $delay_buffers] delay buffers at groups and leaves"
+spread "after the balance"
+
+# Memory gates are set against the FF register mean, where the memory inputs
+# need their hold. In run 24 the inputs needed at most 37 ps of lead at FF on
+# the routed tree, and the routed lead came out 10 to 22 ps (mean 15 ps) above
+# the placement estimate's, so 30 ps here gives about 45 ps after the route.
+set memory_lead 30.0
+set register_mean [mean [lmap iterm [concat {*}[dict values $groups]] {early_arrival $iterm}]]
+proc memory_arrival {gate} {
+  set times {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend times [early_arrival $iterm]
+    }
+  }
+  return [mean $times]
+}
+
+set inserted {}
+foreach gate $memory_gates {
+  set delay [expr {$register_mean - $memory_lead - [memory_arrival $gate]}]
+  lappend inserted {*}[insert_delays [$gate findITerm CLK] [expr {int(round($delay / [dict get $buffer_delays early]))}]]
+}
+lappend delay_buffers {*}$inserted
+puts "cts: [llength $inserted] delay buffers at memory gates, [llength $delay_buffers] in all"
 
 estimate_parasitics -placement
+set leads [lmap gate $memory_gates {expr {$register_mean - [memory_arrival $gate]}}]
+puts [format "cts: memory lead at FF %.1f to %.1f ps" [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+
 legalize
 check_placement -verbose
 global_connect

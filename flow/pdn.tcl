@@ -15,7 +15,10 @@ define_pdn_grid -name core -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M9 -width 0.6 -spacing 2.76 -pitch 6.72 -offset 0.6
-add_pdn_connect -grid core -layers {M1 M2}
+# the rails meet every 0.54 um: at the default 36 nm pitch the 1,744 rail
+# arrays drew 5.0 million V1 cuts, which every detailed routing worker reads,
+# and the route of run 24 peaked at 47.7 GB
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch {0.54 0.54}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.078 0.078} -max_columns 2
 
 # memories: each M9 strap over a memory stacks down to every M4 supply stripe

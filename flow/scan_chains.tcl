@@ -51,6 +51,45 @@ proc serpentine {flops} {
   return [concat $lower $upper]
 }
 
+# clock group of a flop: the gate that drives its clock pin, or for an ungated
+# flop the tap of its eighth of the strip
+set eighth [expr {[[$block getDieArea] xMax] / 8}]
+proc clock_group {flop} {
+  global eighth
+  lassign $flop inst x y
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return "tap [expr {$x / $eighth}]"
+}
+
+# the serpentine with the flops of each clock group kept together, in the order
+# of the group's mean position. A hop between two groups parts high in the
+# tree, where the derates leave no common path, and needed a hold cell in 96%
+# of cases on run 24 against 9% inside a group (runs/clock_study.rst).
+proc grouped {flops} {
+  set position 0
+  set sums {}
+  set counts {}
+  set keyed {}
+  foreach flop $flops {
+    set group [clock_group $flop]
+    dict incr counts $group
+    dict set sums $group [expr {([dict exists $sums $group] ? [dict get $sums $group] : 0) + $position}]
+    lappend keyed [list $flop $group $position]
+    incr position
+  }
+  set ordered {}
+  foreach entry $keyed {
+    lassign $entry flop group position
+    lappend ordered [list $flop [expr {double([dict get $sums $group]) / [dict get $counts $group]}] $position]
+  }
+  return [lmap entry [lsort -real -index 1 [lsort -integer -index 2 $ordered]] {lindex $entry 0}]
+}
+
 # 7 chains on clk_pix in horizontal bands of equal length, 1 on clk_reg; each
 # starts and ends at the west edge, where the scan ports are
 set chains {}
@@ -59,9 +98,9 @@ set count [llength $pix]
 for {set chain 0} {$chain < 7} {incr chain} {
   set first [expr {$chain * $count / 7}]
   set last [expr {($chain + 1) * $count / 7 - 1}]
-  lappend chains clk_pix [serpentine [lrange $pix $first $last]]
+  lappend chains clk_pix [grouped [serpentine [lrange $pix $first $last]]]
 }
-lappend chains clk_reg [serpentine [dict get $domains clk_reg]]
+lappend chains clk_reg [grouped [serpentine [dict get $domains clk_reg]]]
 if {[dict size $domains] != 2} {
   error "scan: flops on clocks [dict keys $domains]"
 }
@@ -126,7 +165,11 @@ foreach {clock flops} $ordered {
   lassign [[lindex $flops end 0] getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  puts "scan: chain $index on $clock, [llength $flops] flops"
+  set hops 0
+  foreach previous [lrange $flops 0 end-1] flop [lrange $flops 1 end] {
+    incr hops [expr {[clock_group $previous] ne [clock_group $flop]}]
+  }
+  puts "scan: chain $index on $clock, [llength $flops] flops, $hops hops between clock groups"
   incr index
 }
 close $report

@@ -88,25 +88,54 @@ proc legalize {} {
   detailed_placement
 }
 
-# pins by edge: the pixel clock in the middle of the west edge, the stream on the east edge
+# pins by script, grouped by interface and in bit order, on M4 tracks 0.432 um
+# apart and inside the die (DRT-0255 on a pin centred on the edge). West,
+# south to north: test, pixel bus with clk_pix at the middle, register port.
+# East, from the south-east corner up to below the memories: the stream.
+proc bus {name width} {
+  set bits {}
+  for {set bit 0} {$bit < $width} {incr bit} {
+    lappend bits "$name\[$bit\]"
+  }
+  return $bits
+}
+
+proc port_order {edge} {
+  if {$edge eq "west"} {
+    return [list \
+      {*}[bus scan_in 8] scan_en test_mode {*}[bus scan_out 8] {} {} \
+      {*}[bus pix_data 32] clk_pix {*}[lrange [bus pix_data 64] 32 end] \
+      pix_valid pix_frame_start pix_row_start rst_pix_n {} {} \
+      clk_reg rst_reg_n reg_req reg_write reg_ack {*}[bus reg_addr 16] {*}[bus reg_wdata 32] {*}[bus reg_rdata 32]]
+  }
+  return [list axis_tready axis_tvalid axis_tlast {*}[bus axis_tid 3] {*}[bus axis_tkeep 16] {*}[bus axis_tdata 128]]
+}
+
 proc place_ports {} {
   set block [ord::get_db_block]
-  set height [expr {[[$block getDieArea] yMax] / double([$block getDbUnitsPerMicron])}]
-  set west {}
-  set east {}
-  foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {[string match axis_* $name]} {
-      lappend east $name
-    } elseif {$name ne "clk_pix"} {
-      lappend west $name
+  set dbu [$block getDbUnitsPerMicron]
+  set width [expr {[[$block getDieArea] xMax] / double($dbu)}]
+  set height [expr {[[$block getDieArea] yMax] / double($dbu)}]
+  set pitch 0.432
+
+  # clk_pix on the M4 track nearest the middle of the west edge
+  set west [port_order west]
+  set clock_y [expr {0.012 + 0.048 * round(($height / 2 - 0.012) / 0.048)}]
+  set first_y [expr {$clock_y - [lsearch -exact $west clk_pix] * $pitch}]
+  set placed 0
+  foreach {edge x y} [list west 0 $first_y east $width [expr {0.012 + 0.048 * 21}]] {
+    foreach name [port_order $edge] {
+      if {$name ne ""} {
+        if {[$block findBTerm $name] eq "NULL"} {
+          error "place_ports: no port $name"
+        }
+        place_pin -pin_name $name -layer M4 -location "$x $y" -pin_size {0.048 0.024} -force_to_die_boundary
+        incr placed
+      }
+      set y [expr {$y + $pitch}]
     }
   }
-  # inside the die and on an M4 track, where the router can reach it (DRT-0255
-  # on a pin centred on the edge)
-  place_pin -pin_name clk_pix -layer M4 -location "0 [expr {$height / 2}]" -pin_size {0.048 0.024} \
-    -force_to_die_boundary
-  set_io_pin_constraint -pin_names $west -region left:*
-  set_io_pin_constraint -pin_names $east -region right:*
-  place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 0.2
+  if {$placed != [llength [$block getBTerms]]} {
+    error "place_ports: $placed of [llength [$block getBTerms]] ports placed"
+  }
 }

@@ -160,14 +160,52 @@ if {[llength $intruders]} {
   pass "memory keep-outs clear of rows[expr {$legal ? " and cells" : ", blockages in place"}]"
 }
 
-# pin sides: stream on the east edge, everything else west, clk_pix mid-west
+# pins: edge, band and order by interface. West, south to north: test,
+# pixel bus around clk_pix at the middle, register port. The stream on the
+# east edge below the memories' keep-out, from the south-east corner up, or
+# with REVISION=eco on the eastern third of the south edge, from east to west.
+proc bits {name width} {
+  set names {}
+  for {set bit 0} {$bit < $width} {incr bit} {
+    lappend names "$name\[$bit\]"
+  }
+  return $names
+}
+set order(west) [list {*}[bits scan_in 8] scan_en test_mode {*}[bits scan_out 8] \
+  {*}[bits pix_data 32] clk_pix {*}[lrange [bits pix_data 64] 32 end] pix_valid pix_frame_start pix_row_start rst_pix_n \
+  clk_reg rst_reg_n reg_req reg_write reg_ack {*}[bits reg_addr 16] {*}[bits reg_wdata 32] {*}[bits reg_rdata 32]]
+set order(stream) [list axis_tready axis_tvalid axis_tlast {*}[bits axis_tid 3] {*}[bits axis_tkeep 16] {*}[bits axis_tdata 128]]
+set eco [expr {[info exists ::env(REVISION)] && $::env(REVISION) eq "eco"}]
+set memory_bottom [$die yMax]
+foreach inst $macros {
+  set memory_bottom [expr {min($memory_bottom, [[$inst getBBox] yMin])}]
+}
 set misplaced {}
+set found(west) {}
+set found(stream) {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} continue
   set box [$bterm getBBox]
-  set side [expr {[$box xMin] <= [$die xMin] ? "west" : ([$box xMax] >= [$die xMax] ? "east" : "other")}]
-  set wanted [expr {[string match axis_* $name] ? "east" : "west"}]
+  set side [expr {[$box xMin] <= [$die xMin] ? "west" : ([$box xMax] >= [$die xMax] ? "east" :
+    ([$box yMin] <= [$die yMin] ? "south" : "other"))}]
+  if {[string match axis_* $name]} {
+    set wanted [expr {$eco ? "south" : "east"}]
+    if {$eco} {
+      lappend found(stream) [list $name [expr {-[$box xCenter]}]]
+      if {[$box xMin] < [$die xMax] * 2 / 3} {
+        lappend misplaced "$name west of the eastern third"
+      }
+    } else {
+      lappend found(stream) [list $name [$box yCenter]]
+      if {[$box yMax] > $memory_bottom - $keep_out} {
+        lappend misplaced "$name beside the memories"
+      }
+    }
+  } else {
+    set wanted west
+    lappend found(west) [list $name [$box yCenter]]
+  }
   if {$side ne $wanted} {
     lappend misplaced "$name ($side)"
   }
@@ -182,10 +220,21 @@ foreach bterm [$block getBTerms] {
     lappend misplaced "clk_pix off the middle of the west edge"
   }
 }
+foreach group {west stream} {
+  set placed [lmap entry [lsort -integer -index 1 $found($group)] {lindex $entry 0}]
+  if {$placed ne $order($group)} {
+    set index 0
+    while {[lindex $placed $index] eq [lindex $order($group) $index]} {
+      incr index
+    }
+    lappend misplaced "$group pins out of order at [lindex $placed $index], [lindex $order($group) $index] expected"
+  }
+}
 if {[llength $misplaced]} {
   fail "pins misplaced: [lrange $misplaced 0 9]"
 } else {
-  pass "pins on their edges, clk_pix mid-west"
+  pass [format "pins on their edges in order, clk_pix mid-west, stream %s" \
+    [expr {$eco ? "on the south edge's eastern third" : "below y = [um [expr {$memory_bottom - $keep_out}]] um"}]]
 }
 
 # routing layers: signals up to M7 in the flow, power straps on M8 and M9 only
