@@ -328,7 +328,7 @@ pair        memories (R0, MY)                             west edge x
 8, 9        FIFOs 0 and 1, FIFOs 2 and 3                  374.17, 416.02
 ==========  ============================================  ===========
 
-The pair pitch is 16.73 + 25.15 = 41.88 um, and the floorplan script snaps each pair to the site grid (0.054 um). The band from x = 0 to 14 um at the west end has no memory and holds the pin registers, the distributor and the register block. The last channel (x = 432.75 to 457.92 um) runs to the east edge. Each engine's logic lies in the south band below its four memories, and the merger lies below the FIFOs. The flow does not yet hold the units to this order.
+The pair pitch is 16.73 + 25.15 = 41.88 um, and the floorplan script snaps each pair to the site grid (0.054 um). The band from x = 0 to 14 um at the west end has no memory and holds the pin registers, the distributor and the register block. The last channel (x = 432.75 to 457.92 um) runs to the east edge. Each engine's logic lies in the south band below its four memories, and the merger lies below the FIFOs. Global placement starts each unit in a slice that ends at the middles of the channels: the distributor and register block west of the first pair, each engine over its two pairs and the merger from its FIFO pairs to the east edge. The engines need more room than their slices give at the placement density, so they spill a little beyond them. In run 26, 71 to 77% of each of engines 0 to 2's cell area, 57% of engine 3's and 97% of the merger's lies in its own slice after global placement, against 36 to 60% for the engines in run 24.
 
 Buses and long crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~
