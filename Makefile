@@ -35,7 +35,7 @@ export TMPDIR := /tmp
 OPENROAD := openroad -no_init -exit -threads 8
 RTL := $(shell python3 -c 'import glob, json; print(" ".join(f for p in json.load(open("design.json"))["files"] for f in sorted(glob.glob(p))))')
 
-.PHONY: all synth scan floorplan pdn global_place place cts cts_repair global_route route eco final gds views eco-io check ci ci-bench signoff early clean FORCE
+.PHONY: all synth scan floorplan pdn global_place place cts cts_repair global_route route eco final gds views eco-io eco-io-views check ci ci-bench signoff early clean FORCE
 all: gds
 
 synth: $(FLOW_DIR)/synth.v
@@ -131,13 +131,19 @@ $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.stamp | $(FLOW_DIR)/$(ROUTED).odb
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.stamp | $(FLOW_DIR)/final.odb
 	scripts/stream_gds.sh
 
-# hand-off views, one corner per session; the abstract session writes the SPEF that each corner reads
-$(FLOW_DIR)/views/snipefly_enc.gds: $(FLOW_DIR)/views.stamp | $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
-	$(OPENROAD) flow/views_abstract.tcl 2>&1 | tee $(FLOW_DIR)/views.log
-	VIEW_CORNER=SS $(OPENROAD) flow/views.tcl 2>&1 | tee -a $(FLOW_DIR)/views.log
-	VIEW_CORNER=TT $(OPENROAD) flow/views.tcl 2>&1 | tee -a $(FLOW_DIR)/views.log
-	VIEW_CORNER=FF $(OPENROAD) flow/views.tcl 2>&1 | tee -a $(FLOW_DIR)/views.log
-	cp $(FLOW_DIR)/final.gds $@
+# Hand-off views of a build folder (FOLDER/views/snipefly_enc.gds). The
+# abstract session writes the SPEF that the others read; then each corner has
+# a session for its timing model and one for each mode's constraints.
+# VIEW_FUNC_SDC lists the functional mode's files in reading order.
+VIEW_FUNC_SDC ?= constraints/func.sdc
+%/views/snipefly_enc.gds: | %/final.odb %/final.gds
+	FLOW_DIR=$* $(OPENROAD) flow/views_abstract.tcl 2>&1 | tee $*/views.log
+	for corner in SS TT FF; do for mode in "" func shift; do \
+	  FLOW_DIR=$* VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_FUNC_SDC="$(VIEW_FUNC_SDC)" \
+	    $(OPENROAD) flow/views.tcl 2>&1 | tee -a $*/views.log || exit 1; \
+	done; done
+	cp $*/final.gds $@
+$(FLOW_DIR)/views/snipefly_enc.gds: $(FLOW_DIR)/views.stamp
 
 # The I/O ECO revision on the signed-off base database (doc/integration.rst):
 # the edits and their global route, then the base's detailed route, timing
@@ -145,11 +151,15 @@ $(FLOW_DIR)/views/snipefly_enc.gds: $(FLOW_DIR)/views.stamp | $(FLOW_DIR)/final.
 ECO_DIR := build/eco
 eco-io: $(ECO_DIR)/final.gds
 
-$(eval $(call stamp,eco_io_edit,$(FLOW_DIR)/gds.stamp flow/setup.tcl flow/checks.tcl flow/tree_timing.tcl flow/eco_io.tcl constraints/func.sdc eco/budgets.sdc eco/access_pins.txt))
+$(eval $(call stamp,eco_io_edit,$(FLOW_DIR)/gds.stamp flow/setup.tcl flow/checks.tcl flow/tree_timing.tcl flow/eco_io.tcl constraints/func.sdc eco/budgets.sdc))
 $(eval $(call stamp,eco_io_route,$(FLOW_DIR)/eco_io_edit.stamp flow/setup.tcl flow/checks.tcl flow/detail_route.tcl,end_iter=$(DROUTE_END_ITER) threads=$(ROUTE_THREADS)))
-$(eval $(call stamp,eco_io_eco,$(FLOW_DIR)/eco_io_route.stamp flow/setup.tcl flow/checks.tcl flow/tree_timing.tcl flow/net_names.tcl flow/eco_extract.tcl flow/eco.tcl constraints/func.sdc))
+$(eval $(call stamp,eco_io_eco,$(FLOW_DIR)/eco_io_route.stamp flow/setup.tcl flow/checks.tcl flow/tree_timing.tcl flow/net_names.tcl flow/eco_extract.tcl flow/eco.tcl flow/eco_io_swaps.tcl constraints/func.sdc eco/budgets.sdc))
 $(eval $(call stamp,eco_io_final,$(FLOW_DIR)/eco_io_eco.stamp flow/setup.tcl flow/checks.tcl flow/final.tcl))
 $(eval $(call stamp,eco_io_gds,$(FLOW_DIR)/eco_io_final.stamp scripts/stream_gds.sh scripts/check_stream.py))
+$(eval $(call stamp,eco_io_views,$(FLOW_DIR)/eco_io_gds.stamp flow/setup.tcl flow/views_checks.tcl flow/views_abstract.tcl flow/views.tcl constraints/func.sdc constraints/shift.sdc eco/budgets.sdc))
+eco-io-views: $(ECO_DIR)/views/snipefly_enc.gds
+$(ECO_DIR)/views/snipefly_enc.gds: $(FLOW_DIR)/eco_io_views.stamp
+$(ECO_DIR)/views/snipefly_enc.gds: VIEW_FUNC_SDC := constraints/func.sdc eco/budgets.sdc
 
 $(ECO_DIR)/global_route.odb: $(FLOW_DIR)/eco_io_edit.stamp | $(FLOW_DIR)/final.odb
 	@mkdir -p $(ECO_DIR)
@@ -160,7 +170,7 @@ $(ECO_DIR)/route.odb: $(FLOW_DIR)/eco_io_route.stamp | $(ECO_DIR)/global_route.o
 
 $(ECO_DIR)/eco.odb: $(FLOW_DIR)/eco_io_eco.stamp | $(ECO_DIR)/route.odb
 	FLOW_DIR=$(ECO_DIR) $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(ECO_DIR)/eco.log
-	FLOW_DIR=$(ECO_DIR) $(OPENROAD) flow/eco.tcl 2>&1 | tee -a $(ECO_DIR)/eco.log
+	FLOW_DIR=$(ECO_DIR) $(OPENROAD) flow/eco_io_swaps.tcl 2>&1 | tee -a $(ECO_DIR)/eco.log
 
 $(ECO_DIR)/final.odb: $(FLOW_DIR)/eco_io_final.stamp | $(ECO_DIR)/eco.odb
 	FLOW_DIR=$(ECO_DIR) ROUTED=eco $(OPENROAD) flow/final.tcl 2>&1 | tee $(ECO_DIR)/final.log

@@ -6,24 +6,28 @@ Snipefly-ENC is a flat hard block of 457.92 by 114.48 um in ASAP7, with its core
 Views
 -----
 
-``make views`` writes the hand-off views below into ``build/flow/views/`` from the final database (``flow/views_abstract.tcl``, then ``flow/views.tcl`` once for each corner). The ECO revision is to get the same file names. Each file is checked as it is written: the Liberty and LEF models have a pin for every port, the LEF's supply pins are the M9 straps alone, the netlist and SPEF name every signal port, and the chain file holds every scan flip-flop once.
+``make views`` writes the hand-off views below into ``build/flow/views/`` from the final database. ``flow/views_abstract.tcl`` writes the abstract, the netlist, the chain file and the SPEF, and ``flow/views.tcl`` then runs three times at each corner: once for the timing model and once for the constraints of each mode. The same rule writes the views of any build folder that holds a ``final.odb`` and a ``final.gds`` into that folder's ``views/``, with the same file names. For the ECO revision this is ``make build/eco/views/snipefly_enc.gds VIEW_FUNC_SDC="constraints/func.sdc eco/budgets.sdc"``, since its functional constraints add the after-ECO budgets. Each file is checked as it is written: the LEF model has a pin for every port, the LEF's supply pins are the M9 straps alone, the netlist and SPEF name every signal port, and the chain file holds every scan flip-flop once.
 
-==========================  ==================================================================================================
-file                        content
-==========================  ==================================================================================================
-``snipefly_enc.gds``        layout, streamed from the final database
-``snipefly_enc.lef``        abstract: outline, signal pins, the VDD and VSS M9 straps as supply pins, obstructions on M1 to M9
-``snipefly_enc_ss.lib``     timing model at SS (0.63 V, 100 C)
-``snipefly_enc_tt.lib``     timing model at TT (0.7 V, 25 C)
-``snipefly_enc_ff.lib``     timing model at FF (0.77 V, 0 C)
-``snipefly_enc.v``          final netlist, with scan and the clock tree
-``snipefly_enc.spef``       parasitics of the final layout (the kit has one set of extraction rules)
-``snipefly_enc_func.sdc``   constraints of the functional mode
-``snipefly_enc_shift.sdc``  constraints of the scan shift mode
-``snipefly_enc.chains``     scan chains in shift order, with their lengths
-==========================  ==================================================================================================
+==============================  ==================================================================================================
+file                            content
+==============================  ==================================================================================================
+``snipefly_enc.gds``            layout, streamed from the final database
+``snipefly_enc.lef``            abstract: outline, signal pins, the VDD and VSS M9 straps as supply pins, obstructions on M1 to M9
+``snipefly_enc_ss.lib``         timing model at SS (0.63 V, 100 C)
+``snipefly_enc_tt.lib``         timing model at TT (0.7 V, 25 C)
+``snipefly_enc_ff.lib``         timing model at FF (0.77 V, 0 C)
+``snipefly_enc.v``              final netlist, with scan and the clock tree
+``snipefly_enc.spef``           parasitics of the final layout (the kit has one set of extraction rules)
+``snipefly_enc_func_ss.sdc``    constraints of the functional mode at SS (``_tt`` and ``_ff`` at TT and FF)
+``snipefly_enc_shift_ss.sdc``   constraints of the scan shift mode at SS (``_tt`` and ``_ff`` at TT and FF)
+``snipefly_enc.chains``         scan chains in shift order, with their lengths
+==============================  ==================================================================================================
 
-Each Liberty file is written in a session with only its own corner loaded, from the functional constraints without a driving cell on the ports and with the SPEF of the final layout, so that neither the slow clock-to-output nor the port driver enters the fast view. The Liberty models list VDD and VSS as plain input pins. The constraint files are copies of the project's own, which call ``at_mean_arrival`` from the sign-off command's SDC library to count the port budgets from the built tree, so a chip team must give those delays as numbers from the clock report. Every path through the memories rests on the kit's typical-only memory view with a 10% derate, so its timing is an estimate. The memories are the kit's ``fakeregfile_128x64``, which has an abstract but no layout, so the GDS holds empty references to it. For hold across the block's edge, flat timing of the chip with the netlist and SPEF is the reference, not the Liberty model.
+Each Liberty file is written in a session with only its own corner loaded, from the functional constraints without a driving cell on the ports and with the SPEF of the final layout, so that neither the slow clock-to-output nor the port driver enters the fast view. The Liberty models give VDD and VSS as pg_pin groups (primary_power and primary_ground) with a voltage_map at the kit's voltage of the corner, as the kit's Liberty files give it, and every signal pin names them as its related supplies. Each model is read back by OpenSTA, which must find a port for every signal port.
+
+The project's constraints count each port delay from the clock's arrival at a register near the mean of the tree (``at_mean_arrival`` of the sign-off command's SDC library). The written constraint files give that delay as a number from the clock edge instead, so there is one file for each mode and corner. An input delay is the budget plus the derated arrival at the reference register, the late arrival for ``-max`` and the early one for ``-min``, and an output delay is the budget less that arrival. The head of each file names the register and both arrivals, and the file ends with ``set_propagated_clock [all_clocks]``, since the numbers include the latency of the block's own tree. On run 24's final database at SS, for example, ``clk_pix`` reaches its reference register 546.9 ps late and 472.7 ps early, so the 445 ps budget of ``pix_*`` is written as an input delay of 991.927 ps with ``-max`` and 472.698 ps with ``-min``. Each file must run with SDC commands alone, and OpenSTA, reading it with the kit's Liberty files and the netlist and SPEF of the views, must give every signal port the setup and hold slack that the project's constraints give it on the final database, to within 0.01 ps. In the shift mode OpenSTA passes no clock through the gates held open by ``scan_en``, so the shift files count from an ungated register, 0.9 to 2.3 ps later than the register that sign-off names (run 24).
+
+Every path through the memories rests on the kit's typical-only memory view with a 10% derate, so its timing is an estimate. The memories are the kit's ``fakeregfile_128x64``, which has an abstract but no layout, so the GDS holds empty references to it. For hold across the block's edge, flat timing of the chip with the netlist and SPEF is the reference, not the Liberty model.
 
 Placement and abutment
 ----------------------

@@ -191,8 +191,8 @@ if {[dict get $counts added] + [dict get $counts moved] > 1500} {
   error "eco_io: more than 1,500 cells added or moved"
 }
 
-# wires of every net on a changed cell, a moved pin or a pin in
-# eco/access_pins.txt go, and the global router routes those nets again
+# wires of every net on a changed cell or a moved pin go, and the global
+# router routes those nets again
 set nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -209,20 +209,122 @@ foreach inst [$block getInsts] {
 foreach bterm $ports {
   dict set nets [[$bterm getNet] getName] [$bterm getNet]
 }
-set file [open eco/access_pins.txt]
-foreach line [split [read $file] "\n"] {
-  if {[regexp {^\s*(#|$)} $line]} continue
-  if {![regexp {^(.*)/([^/]+)$} [string trim $line] -> name pin]} {
-    error "eco_io: eco/access_pins.txt: unread line '$line'"
+# The detailed router's first pass works in boxes of 7 gcells from the die's
+# origin and keeps the wires that it finds. A kept wire that ends on one of
+# its pins exactly on a seam between two boxes brings that pin into the box
+# across the seam too, and where the pin has no access point in that box the
+# route stops with DRT-1231 (run 25). Every net with such a wire end loses
+# its wires as well.
+set grid [$block getGCellGrid]
+set seams {}
+foreach axis {x y} lines [list [$grid getGridX] [$grid getGridY]] {
+  set list {}
+  for {set index 0} {$index < [llength $lines]} {incr index 7} {
+    lappend list [lindex $lines $index]
   }
-  set inst [$block findInst $name]
-  if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
-    error "eco_io: eco/access_pins.txt: no pin $line"
-  }
-  set net [[$inst findITerm $pin] getNet]
-  dict set nets [$net getName] $net
+  dict set seams $axis $list
 }
-close $file
+
+proc crosses_seam {axis low high} {
+  global seams
+  set list [dict get $seams $axis]
+  set index [lsearch -bisect -integer $list [expr {$low - 1}]]
+  set next [lindex $list [expr {$index + 1}]]
+  return [expr {$next ne "" && $next <= $high}]
+}
+
+proc on_seam {axis value} {
+  global seams
+  return [expr {[lsearch -exact -integer -sorted [dict get $seams $axis] $value] >= 0}]
+}
+
+# pin shapes in die coordinates: layer, then the box
+proc pin_shapes {iterm} {
+  set inst [$iterm getInst]
+  set box [$inst getBBox]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set orient [$inst getOrient]
+  set shapes {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach geometry [$mpin getGeometry] {
+      set layer [$geometry getTechLayer]
+      if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+      lassign [list [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]] x0 y0 x1 y1
+      if {$orient in {MY R180}} {
+        lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+      }
+      if {$orient in {MX R180}} {
+        lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+      }
+      lappend shapes [list [$layer getName] [expr {[$box xMin] + $x0}] [expr {[$box yMin] + $y0}] \
+        [expr {[$box xMin] + $x1}] [expr {[$box yMin] + $y1}] [expr {[$layer getWidth] / 2}]]
+    }
+  }
+  return $shapes
+}
+
+set decoder [odb::dbWireDecoder]
+set seam_ends {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $nets [$net getName]]} continue
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    if {[crosses_seam x [expr {[$box xMin] - 10}] [expr {[$box xMax] + 10}]]
+        || [crosses_seam y [expr {[$box yMin] - 10}] [expr {[$box yMax] + 10}]]} {
+      lappend pins $iterm
+    }
+  }
+  if {![llength $pins]} continue
+
+  # wire ends and via points on a seam, with their layers
+  set ends {}
+  set layer ""
+  set point {}
+  $decoder begin [$net getWire]
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+      set layer [[$decoder getLayer] getName]
+      continue
+    }
+    if {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [$decoder getPoint] 0 1]
+      set layers [list $layer]
+    } elseif {$op in [list $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_VIA]} {
+      set via [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+      set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      set layer [lindex [lsearch -inline -all -exact -not $layers $layer] 0]
+    } else {
+      continue
+    }
+    lassign $point x y
+    if {[llength $point] && ([on_seam x $x] || [on_seam y $y])} {
+      foreach item $layers {
+        lappend ends [list $item $x $y]
+      }
+    }
+  }
+  if {![llength $ends]} continue
+
+  foreach iterm $pins {
+    foreach shape [pin_shapes $iterm] {
+      lassign $shape layer x0 y0 x1 y1 half
+      foreach end $ends {
+        lassign $end end_layer x y
+        if {$end_layer eq $layer && $x >= $x0 - $half && $x <= $x1 + $half && $y >= $y0 - $half && $y <= $y1 + $half} {
+          dict set seam_ends [$net getName] "[$iterm getName] ($x, $y)"
+        }
+      }
+    }
+  }
+}
+odb::delete_dbWireDecoder $decoder
+dict for {name end} $seam_ends {
+  puts "eco_io: a wire of $name ends on a router seam at $end"
+  dict set nets $name [$block findNet $name]
+}
+puts "eco_io: [dict size $seam_ends] nets with a wire end on a router seam"
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

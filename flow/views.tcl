@@ -5,6 +5,10 @@ set corner $::env(VIEW_CORNER)
 if {$corner ni {SS TT FF}} {
   error "views: VIEW_CORNER is '$corner', not SS, TT or FF"
 }
+set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : ""}]
+if {$mode ni {"" func shift}} {
+  error "views: VIEW_MODE is '$mode', not func or shift"
+}
 set ::clock_tree_built 1
 read_db $flow_dir/final.odb
 
@@ -25,32 +29,182 @@ if {![file exists $spef] || [file mtime $spef] < [file mtime $flow_dir/final.odb
 read_spef $spef
 check_annotation
 
-# Functional constraints without the port drivers. write_timing_model would
-# count an input's driving cell into every arc from it, the clock ports' too.
-set constraints $flow_dir/views_[string tolower $corner].sdc
-set stream [open constraints/func.sdc]
-set text [read $stream]
-close $stream
-if {[regexp -line {^\s*set_driving_cell\M.*\\$} $text line]} {
-  error "views: constraints/func.sdc continues a set_driving_cell line: $line"
+# each mode's constraints in reading order; the ECO revision adds its budgets to func
+set sdc_files [dict create func constraints/func.sdc shift constraints/shift.sdc]
+if {[info exists ::env(VIEW_FUNC_SDC)] && [string trim $::env(VIEW_FUNC_SDC)] ne ""} {
+  dict set sdc_files func $::env(VIEW_FUNC_SDC)
 }
-set dropped [regsub -all -line {^\s*set_driving_cell\M.*$} $text {} text]
-set stream [open $constraints w]
-puts -nonewline $stream $text
-close $stream
-puts "views: $constraints, constraints/func.sdc without its $dropped set_driving_cell lines"
-sta::redirect_string_begin
-read_sdc $constraints
-set text [sta::redirect_string_end]
-puts -nonewline $text
-if {[regexp -line {^.*(WARNING|ERROR).*$} $text line]} {
-  error "views: $constraints: $line"
-}
-report_worst_slack -max
-report_worst_slack -min
 
-# timing model
-set model $views_dir/snipefly_enc_[string tolower $corner].lib
-file delete $model
-write_timing_model -library_name snipefly_enc_[string tolower $corner] -cell_name $top $model
-check_liberty_ports $model
+# arrival of the clock's rising edge at a register, from the clock edge: the
+# latest late arrival for -max, the earliest early one for -min
+proc reference_arrival {clock pin side} {
+  set vertex [lindex [$pin vertices] 0]
+  set edge [[sta::find_clock $clock] time rise]
+  set found {}
+  set paths [$vertex path_iterator rise $side]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> name] && $name eq $clock} {
+      lappend found [sta::time_sta_ui [expr {[$path arrival] - $edge}]]
+    }
+  }
+  $paths finish
+  if {![llength $found]} {
+    error "views: no propagated rising edge of $clock at [sta::get_full_name $pin]"
+  }
+  return [tcl::mathfunc::$side {*}$found]
+}
+
+if {$mode eq ""} {
+  # Functional constraints without the port drivers. write_timing_model would
+  # count an input's driving cell into every arc from it, the clock ports' too.
+  set constraints $flow_dir/views_[string tolower $corner].sdc
+  set text ""
+  set dropped 0
+  foreach file [dict get $sdc_files func] {
+    set stream [open $file]
+    set part [read $stream]
+    close $stream
+    if {[regexp -line {^\s*set_driving_cell\M.*\\$} $part line]} {
+      error "views: $file continues a set_driving_cell line: $line"
+    }
+    incr dropped [regsub -all -line {^\s*set_driving_cell\M.*$} $part {} part]
+    append text $part
+  }
+  set stream [open $constraints w]
+  puts -nonewline $stream $text
+  close $stream
+  puts "views: $constraints, [join [dict get $sdc_files func] { and }] without their $dropped set_driving_cell lines"
+  read_constraints $constraints
+  report_worst_slack -max
+  report_worst_slack -min
+
+  # timing model
+  set library snipefly_enc_[string tolower $corner]
+  set model $views_dir/$library.lib
+  file delete $model
+  write_timing_model -library_name $library -cell_name $top $model
+
+  # Supplies as pg_pins at the kit's voltages of the corner, where
+  # write_timing_model gives plain input pins.
+  set voltages [kit_voltages [corner_libs $corner]]
+  set stream [open $model]
+  set text [read $stream]
+  close $stream
+  set power {}
+  set ground {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    switch [$bterm getSigType] {
+      POWER { lappend power [$bterm getName] }
+      GROUND { lappend ground [$bterm getName] }
+    }
+  }
+  if {[llength $power] != 1 || [llength $ground] != 1} {
+    error "views: the block has the supplies $power and $ground, one of each expected"
+  }
+  set maps ""
+  foreach {name type kit_name} [list $power primary_power VDD $ground primary_ground VSS] {
+    if {![dict exists $voltages $kit_name]} {
+      error "views: the kit's $corner Liberty maps no $kit_name"
+    }
+    set group "pg_pin(\"$name\") \{\n      voltage_name : $name;\n      pg_type : $type;\n    \}"
+    if {[regsub "pin\\(\"$name\"\\)\\s*\\{\[^{}\]*\\}" $text $group text] != 1} {
+      error "views: $model has no plain pin $name"
+    }
+    append maps "  voltage_map ($name, [dict get $voltages $kit_name]);\n"
+  }
+  if {![regsub {\n\s*voltage_unit\s*:[^;\n]*;\n} $text "&$maps" text]} {
+    error "views: $model has no voltage_unit"
+  }
+  regsub -all {\n([ \t]*)pin\("[^"]+"\)\s*\{\n} $text "&\\1  related_power_pin : $power;\n\\1  related_ground_pin : $ground;\n" text
+  set stream [open $model w]
+  puts -nonewline $stream $text
+  close $stream
+  check_liberty_ports $model $voltages
+  check_liberty_read $model $library
+} else {
+  # the mode's constraints as sign-off reads them, and the port slacks they give
+  set files [dict get $sdc_files $mode]
+  foreach file $files {
+    read_constraints $file
+  }
+  set reference {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set port [get_ports [$bterm getName]]
+    dict set reference [$bterm getName] [list [get_property $port slack_max] [get_property $port slack_min]]
+  }
+  report_worst_slack -max
+  report_worst_slack -min
+
+  # Copy with every port delay that counts from a register's clock arrival
+  # turned into a number from the clock edge, at this corner.
+  set copy $views_dir/snipefly_enc_${mode}_[string tolower $corner].sdc
+  set references {}
+  set body ""
+  foreach file $files {
+    set stream [open $file]
+    set lines [split [string trimright [read $stream]] "\n"]
+    close $stream
+    set clocks {}
+    foreach line $lines {
+      if {[regexp {\\$} $line]} {
+        error "views: $file continues a line: $line"
+      }
+      if {[regexp {^\s*source\s+(\S+)\s*$} $line -> library] && [file tail $library] eq "sdc.tcl"} {
+        continue
+      }
+      if {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $line -> variable clock]} {
+        dict set clocks $variable $clock
+        if {![dict exists $references $clock]} {
+          lassign [at_mean_arrival $clock] - name - pin
+          if {$pin eq ""} {
+            error "views: $clock has no reference register at $corner"
+          }
+          dict set references $clock [list [sta::get_full_name $pin] \
+            [reference_arrival $clock $pin max] [reference_arrival $clock $pin min]]
+        }
+        continue
+      }
+      if {[regexp {^(\s*)(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+-(max|min)\s+(\S+)\s+(.*)$} $line \
+            -> indent command variable side delay rest]} {
+        if {![dict exists $clocks $variable] || ![string is double -strict $delay]} {
+          error "views: $file: no clock or delay in: $line"
+        }
+        set clock [dict get $clocks $variable]
+        lassign [dict get $references $clock] pin late early
+        set latency [expr {$side eq "max" ? $late : $early}]
+        set delay [expr {$command eq "set_input_delay" ? $delay + $latency : $delay - $latency}]
+        append body "$indent$command -clock $clock -$side [format %.3f $delay] $rest\n"
+        continue
+      }
+      if {[regexp {\$|at_mean_arrival|mean_clock_arrival} $line]} {
+        error "views: $file: cannot resolve: $line"
+      }
+      append body "$line\n"
+    }
+    append body "\n"
+  }
+  regsub {^\n+} $body {} body
+  set stream [open $copy w]
+  puts $stream "# [join $files { and }] at $corner, written by flow/views.tcl on $flow_dir/final.odb"
+  puts $stream "#"
+  puts $stream "# Port delays count from the clock edge. Each is the budget plus (input) or"
+  puts $stream "# minus (output) the clock's derated arrival at a reference register, the"
+  puts $stream "# late one for -max and the early one for -min:"
+  dict for {clock values} $references {
+    lassign $values pin late early
+    puts $stream "#   $clock at $pin: late [format %.3f $late] ps, early [format %.3f $early] ps"
+  }
+  puts $stream ""
+  puts -nonewline $stream $body
+  puts $stream "# the clock tree is built, and the port delays above include its latency"
+  puts $stream "set_propagated_clock \[all_clocks\]"
+  close $stream
+  dict for {clock values} $references {
+    lassign $values pin late early
+    puts "views: $mode $corner: $clock at $pin, late [format %.3f $late] ps, early [format %.3f $early] ps"
+  }
+  check_sdc_commands $copy
+  check_sdc_budgets $copy $corner $reference
+}

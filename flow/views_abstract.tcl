@@ -6,6 +6,9 @@ set block [ord::get_db_block]
 set views_dir $flow_dir/views
 file mkdir $views_dir
 
+# the constraint files of a mode and corner come from flow/views.tcl
+file delete {*}[glob -nocomplain $views_dir/*.sdc]
+
 # Abstract. The supply pins also hold small M1 and M2 squares where the rails
 # meet the east and west edges; they are taken out in this session, which
 # saves no database, so that the chip connects the supplies on M9 alone.
@@ -36,13 +39,6 @@ set netlist $views_dir/snipefly_enc.v
 file delete $netlist
 write_verilog -remove_cells $physical_cells $netlist
 check_netlist $netlist $physical_cells
-
-# constraints
-foreach mode {func shift} {
-  set copy $views_dir/snipefly_enc_$mode.sdc
-  file copy -force constraints/$mode.sdc $copy
-  check_view $copy
-}
 
 # Scan chains in shift order, scan_in first, with the netlist's instance
 # names: the database escapes their brackets.

@@ -32,17 +32,276 @@ proc compare_ports {file found expected} {
   puts "views: $file has a pin for each of the [llength $expected] ports"
 }
 
-# every port of the block as a pin of the model, the supplies included
-proc check_liberty_ports {file} {
+# every signal port as a pin of the model, and every supply as a pg_pin at
+# the kit's voltage of the corner (voltage_map name to volts)
+proc check_liberty_ports {file voltages} {
   check_view $file
   set stream [open $file]
   set text [read $stream]
   close $stream
+  set signal_ports {}
+  set supplies {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    switch [$bterm getSigType] {
+      POWER { dict set supplies [$bterm getName] primary_power }
+      GROUND { dict set supplies [$bterm getName] primary_ground }
+      default { lappend signal_ports [$bterm getName] }
+    }
+  }
   set pins {}
   foreach {match name} [regexp -all -inline {\mpin\s*\(\s*"?([^")\s]+)"?\s*\)} $text] {
     lappend pins $name
   }
-  compare_ports $file [lsort $pins] [block_ports]
+  compare_ports $file [lsort $pins] [lsort $signal_ports]
+  set related [llength [regexp -all -inline {\mrelated_power_pin\s*:} $text]]
+  if {$related != [llength $pins]} {
+    error "views: $file gives related_power_pin on $related of its [llength $pins] pins"
+  }
+
+  set maps {}
+  foreach {match name volts} [regexp -all -inline {\mvoltage_map\s*\(\s*"?(\w+)"?\s*,\s*([-+.0-9eE]+)\s*\)\s*;} $text] {
+    dict set maps $name $volts
+  }
+  set pg_pins {}
+  foreach {match name body} [regexp -all -inline {\mpg_pin\s*\(\s*"?([^")\s]+)"?\s*\)\s*\{([^{}]*)\}} $text] {
+    if {![regexp {\mpg_type\s*:\s*"?(\w+)"?\s*;} $body -> type]
+        || ![regexp {\mvoltage_name\s*:\s*"?(\w+)"?\s*;} $body -> voltage]} {
+      error "views: $file: pg_pin $name lacks a pg_type or a voltage_name"
+    }
+    dict set pg_pins $name [list $type $voltage]
+  }
+  if {[lsort [dict keys $pg_pins]] ne [lsort [dict keys $supplies]]} {
+    error "views: $file has the pg_pins [dict keys $pg_pins] for the supplies [dict keys $supplies]"
+  }
+  dict for {name type} $supplies {
+    lassign [dict get $pg_pins $name] found voltage
+    if {$found ne $type} {
+      error "views: $file: pg_pin $name is $found, not $type"
+    }
+    if {![dict exists $maps $voltage] || ![dict exists $voltages $voltage]
+        || [dict get $maps $voltage] != [dict get $voltages $voltage]} {
+      error "views: $file: pg_pin $name is at voltage $voltage, mapped to '[expr {[dict exists $maps $voltage] ? [dict get $maps $voltage] : {}}]' V, the kit's is '[expr {[dict exists $voltages $voltage] ? [dict get $voltages $voltage] : {}}]' V"
+    }
+    puts "views: $file: $name is a $type pg_pin at [dict get $maps $voltage] V"
+  }
+}
+
+# supply voltages in the headers of the kit's Liberty files, which must agree
+proc kit_voltages {files} {
+  set voltages {}
+  foreach file $files {
+    set stream [open $file]
+    if {[string match *.gz $file]} {
+      zlib push gunzip $stream
+    }
+    set found {}
+    while {[gets $stream line] >= 0 && ![regexp {^\s*cell\s*\(} $line]} {
+      if {[regexp {^\s*voltage_map\s*\(\s*"?(\w+)"?\s*,\s*([-+.0-9eE]+)\s*\)} $line -> name volts]} {
+        dict set found $name $volts
+      }
+    }
+    close $stream
+    if {![dict size $found]} {
+      error "views: no voltage_map in the header of $file"
+    }
+    dict for {name volts} $found {
+      if {[dict exists $voltages $name] && [dict get $voltages $name] != $volts} {
+        error "views: $file maps $name to $volts V, another of the corner's files to [dict get $voltages $name] V"
+      }
+      dict set voltages $name $volts
+    }
+  }
+  return $voltages
+}
+
+# An OpenSTA session of its own on a script; its output lines, which must
+# end with the script's last line.
+proc run_sta {script name} {
+  global flow_dir
+  if {[auto_execok sta] eq ""} {
+    error "views: no sta on the path"
+  }
+  set file $flow_dir/$name.tcl
+  set log $flow_dir/$name.log
+  set stream [open $file w]
+  puts $stream $script
+  puts $stream {puts "sta: done"}
+  close $stream
+  if {[catch {exec sta -no_init -no_splash -exit $file >& $log} message]} {
+    error "views: sta $file failed ($message), see $log"
+  }
+  set stream [open $log]
+  set lines [split [string trimright [read $stream]] "\n"]
+  close $stream
+  if {[lindex $lines end] ne "sta: done"} {
+    error "views: sta $file stopped before its end, see $log"
+  }
+  return [lrange $lines 0 end-1]
+}
+
+# the model read back by OpenSTA alone, with a pin for each signal port and
+# the supplies as pg_pins, which OpenSTA keeps out of the ports
+proc check_liberty_read {file library} {
+  global top
+  set ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    lappend ports [$bterm getName] [expr {[$bterm getSigType] in {POWER GROUND}}]
+  }
+  set script [join [list [list set model $file] [list set cell $library/$top] [list set ports $ports]] "\n"]
+  append script {
+sta::redirect_string_begin
+read_liberty $model
+set text [sta::redirect_string_end]
+foreach line [split $text "\n"] {
+  if {[string trim $line] ne ""} {
+    puts "read: $line"
+  }
+}
+foreach {name supply} $ports {
+  puts [list pin $name $supply [llength [get_lib_pins -quiet $cell/$name]]]
+}
+}
+  set found 0
+  foreach line [run_sta $script views_[file rootname [file tail $file]]_read] {
+    if {[regexp {^read: (.*)$} $line -> message]} {
+      error "views: OpenSTA reading $file: $message"
+    } elseif {[llength $line] == 4 && [lindex $line 0] eq "pin"} {
+      lassign $line - name supply count
+      if {$count != !$supply} {
+        error "views: OpenSTA finds $count ports named $name in $file"
+      }
+      incr found
+    } else {
+      error "views: unread line of OpenSTA reading $file: $line"
+    }
+  }
+  if {$found != [llength $ports] / 2} {
+    error "views: OpenSTA looked up $found of the [expr {[llength $ports] / 2}] ports in $file"
+  }
+  puts "views: $file reads into OpenSTA with a port for each signal port and none for the supplies"
+}
+
+# a constraint file as OpenSTA reads it, without a warning
+proc read_constraints {file} {
+  sta::redirect_string_begin
+  read_sdc $file
+  set text [sta::redirect_string_end]
+  puts -nonewline $text
+  if {[regexp -line {^.*(WARNING|ERROR|Warning|Error).*$} $text line]} {
+    error "views: $file: $line"
+  }
+}
+
+# SDC commands alone: Tcl runs the file with no other command defined, so
+# that a call of the sign-off command's library or of any other proc fails
+proc check_sdc_commands {file} {
+  check_view $file
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  foreach name {at_mean_arrival mean_clock_arrival clock_arrival} {
+    if {[string first $name $text] >= 0} {
+      error "views: $file names $name"
+    }
+  }
+  set commands {
+    all_clocks all_inputs all_outputs all_registers create_clock create_generated_clock
+    create_voltage_area current_design current_instance get_cells get_clocks get_lib_cells
+    get_lib_pins get_libs get_nets get_pins get_ports group_path sdc_version set_case_analysis
+    set_clock_gating_check set_clock_groups set_clock_latency set_clock_sense
+    set_clock_transition set_clock_uncertainty set_data_check set_disable_timing set_drive
+    set_driving_cell set_false_path set_fanout_load set_hierarchy_separator set_ideal_latency
+    set_ideal_network set_ideal_transition set_input_delay set_input_transition
+    set_level_shifter_strategy set_level_shifter_threshold set_load set_logic_dc set_logic_one
+    set_logic_zero set_max_area set_max_capacitance set_max_delay set_max_dynamic_power
+    set_max_fanout set_max_leakage_power set_max_time_borrow set_max_transition
+    set_min_capacitance set_min_delay set_min_porosity set_multicycle_path
+    set_operating_conditions set_output_delay set_port_fanout_number set_propagated_clock
+    set_resistance set_sense set_timing_derate set_units set_voltage set_wire_load_min_block_size
+    set_wire_load_mode set_wire_load_model set_wire_load_selection_group
+  }
+  set child [interp create]
+  foreach name [$child eval {info commands}] {
+    if {$name ni {set expr list}} {
+      $child hide $name
+    }
+  }
+  foreach name $commands {
+    interp alias $child $name {} list
+  }
+  set failed [catch {$child eval $text} message]
+  interp delete $child
+  if {$failed} {
+    error "views: $file is not plain SDC: $message"
+  }
+  puts "views: $file holds SDC commands alone"
+}
+
+# The written constraints read by OpenSTA on the netlist and parasitics of the
+# views, with the kit's Liberty alone, must give each signal port the setup
+# and hold slack that the project's constraints give it on the final database.
+proc check_sdc_budgets {sdc corner reference} {
+  global flow_dir top macro_lib
+  set views_dir $flow_dir/views
+  set script [join [list \
+    [list set libs [concat [corner_libs $corner] $macro_lib]] \
+    [list set netlist $views_dir/$top.v] \
+    [list set spef $views_dir/$top.spef] \
+    [list set sdc $sdc] \
+    [list set top $top] \
+    [list set ports [dict keys $reference]]] "\n"]
+  append script {
+suppress_msg 1212 1111
+foreach lib $libs {
+  read_liberty $lib
+}
+read_verilog $netlist
+link_design $top
+read_spef $spef
+sta::redirect_string_begin
+read_sdc $sdc
+set text [sta::redirect_string_end]
+foreach line [split $text "\n"] {
+  if {[string trim $line] ne ""} {
+    puts "read: $line"
+  }
+}
+foreach name $ports {
+  set port [get_ports $name]
+  puts [list port $name [get_property $port slack_max] [get_property $port slack_min]]
+}
+}
+  set found {}
+  foreach line [run_sta $script views_[file rootname [file tail $sdc]]_budgets] {
+    if {[regexp {^read: (.*)$} $line -> message]} {
+      error "views: OpenSTA reading $sdc: $message"
+    } elseif {[llength $line] == 4 && [lindex $line 0] eq "port"} {
+      dict set found [lindex $line 1] [lrange $line 2 3]
+    } else {
+      error "views: unread line of OpenSTA timing $sdc: $line"
+    }
+  }
+  set worst 0.0
+  set faults {}
+  dict for {name expected} $reference {
+    if {![dict exists $found $name]} {
+      lappend faults "$name missing"
+      continue
+    }
+    foreach side {max min} want $expected got [dict get $found $name] {
+      if {$want eq $got} continue
+      if {[string is double -strict $want] && [string is double -strict $got]} {
+        set difference [expr {abs($want - $got)}]
+        set worst [expr {max($worst, $difference)}]
+        if {$difference <= 0.01} continue
+      }
+      lappend faults "$name $side slack $got ps, $want ps on the final database"
+    }
+  }
+  if {[llength $faults]} {
+    error "views: $sdc gives [llength $faults] other port slacks: [join [lrange $faults 0 9] {; }]"
+  }
+  puts "views: $sdc gives each of the [dict size $reference] signal ports its slack on the final database (largest difference [format %.4f $worst] ps)"
 }
 
 # every port as a pin, and the supplies on the M9 straps alone

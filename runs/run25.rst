@@ -52,3 +52,33 @@ Open
 - The ECO's timing stage, fill and GDS, and the whole ``signoff run signoff/snipefly_enc_eco.toml``, which compares the ports, clock tree, logic and outline with the base's final database and bounds the added and moved cells at 1,500.
 - The ECO's hand-off views.
 - ``flow/eco.tcl``, which the ECO reuses for its Vt swaps after the route, reads the base constraints, so it judges the setup margin of a swap on a port path at the base budgets.
+
+Access points
+-------------
+
+The two pins had access points. The router's pin access stage, run alone (``pin_access``) on an edit stage built without the two nets' wires removed, finds a point on every pin, as it did in the route that stopped::
+
+   #unique  instances     = 567
+   #stdCellPinNoAp        = 0
+   #stdCellPinCnt         = 526626
+
+Both SE pins get their points at 0.225 um or more from the cell's west edge, on the pin's M1 stub and its M2 bar, in this run and in ``pin_access`` on the base's database before its route. Both cells stand across a seam of the router's first pass, which works in boxes of 7 gcells (3.99 um) from the die's origin. The seam is at x = 215.46 um for ``skid_valid[1]_reg`` (placed at 215.244 um) and at 430.92 um for ``beat_low[56]_reg`` (at 430.704 um). The M2 bar starts 5 nm west of the seam, and every access point lies 9 nm or more east of it. The kept wire of each scan-enable net comes along the bar from the west and ends exactly on the seam, where two workers of the base's first pass joined it (decoded from the database)::
+
+   net1573  M2 (214713, 30555) to (215460, 30555), (215460, 30555) to (215469, 30555)
+   net1442  M2 (430569, 62865) to (430920, 62865), (430920, 62865) to (430929, 62865)
+
+A point on a seam lies in the boxes on both sides, so the worker west of the seam meets the pin at the kept wire's end but has none of its access points in its box. This mechanism is read from the geometry; the router's debug output was not used. The base's first pass had no wires to keep, so it never met this. The edit plays no part: the same wire ends are in run 24's routed database. The other suspects were checked as well. The nets' guides cover both sides of the seam, no other net's wire lies on the M2 bar east of the seam, and although the edit changes the instance classes (571 unique instances against 555) and the number of points on these pins, every point lies east of the seam in both runs.
+
+The edit stage now removes the wires of every net that has a wire end on one of its own pins exactly on a first-pass seam, and ``eco/access_pins.txt`` is gone. On run 24's routed database 16 nets have such an end. Besides the two scan-enable nets there is a third (``partial_8[83]_reg/SE``, whose bar reaches 18 nm past the seam) and 13 write-mask nets at the memories' ``wmask_in[7]`` pins on the seam at y = 103.74 um. Only the first two stopped the route, but telling them apart needs each instance class's access points, which the database gives the Tcl interface only as each pin's preferred point. The edit stage was run again with the query (7 minutes at 8 threads):
+
+==========================================  =============  ===========
+edit stage                                  pin list       seam query
+==========================================  =============  ===========
+nets whose wires are removed                524            538
+wire ends on a first-pass seam left         14             0
+pins without an access point (pin_access)   0              0
+cells added, moved, resized                 150, 178, 57   150, 178, 57
+SS setup, worst (placement parasitics)      +19.4 ps       +19.4 ps
+==========================================  =============  ===========
+
+No detailed route was run on it, so the absence of DRT-1231 rests on the query and not on a route. ``pin_access`` does not show DRT-1231, since it reports no pin without a point even on the database whose route stopped. The later passes work on boxes shifted by a few gcells, and if they are shifted by 2 and 5 gcells (OpenROAD's defaults, not read from this build), 73 and 61 pins have kept wire ends on those seams. The query leaves them, since those passes only rework boxes with violations; whether such an end can stop a later pass was not checked. The route of run 25 was 20% into its second pass, without DRT-1231, when it was stopped.

@@ -32,14 +32,7 @@ sdc = ["constraints/func.sdc", "eco/budgets.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# the after-ECO budgets of the pixel input and the stream
-[[timing.port]]
-name = "pix_*"
-modes = ["func"]
-input_ns = [0.0, 0.535]
-
-[[timing.port]]
-name = "axis_*"
-modes = ["func"]
-input_ns = [0.0, 0.580]
-output_ns = [0.0, 0.580]
+# The after-ECO budgets (535 and 580 ps) come from eco/budgets.sdc in the
+# func mode. A [[timing.port]] entry here cannot set them: the first matching
+# entry binds and the locked pix_* and axis_* entries (0.445 ns) come first,
+# so the sdc check holds the ECO's constraints to those.
