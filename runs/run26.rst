@@ -1,0 +1,82 @@
+Run 26: the closure build
+=========================
+
+Run 26 builds the block again from run 24's netlist (the same RTL and synthesis script) with five changes, each made at the cause that a reading of run 24 found:
+
+* every pin placed by script, grouped by interface and in bit order (doc/spec.rst, Pins), and held to its edge, band and order by scripts/check_floorplan.tcl (runs/check_floorplan_moved_pin.rst);
+* the units started in their slices before the Nesterov placement (runs/placement_regions.rst);
+* the rail V1 arrays at 0.54 um pitch, which cut the detailed router's memory (runs/route_memory.rst);
+* scan chains that keep each clock group together, and a tree stage that re-centres every clock buffer, balances at SS and FF and sets the memory lead at FF (runs/clock_study.rst).
+
+It ran as ``make FLOW_DIR=<folder> route`` at 8 threads and the route at 12, on 15 cores, with the synthesized netlist of run 24 in the folder. The figures below are the stages' own reports.
+
+Global placement
+----------------
+
+The units lie in data-flow order west to east, each engine beneath its own two memory pairs and the merger beneath the FIFOs (runs/place_units.png). Engine 3 spills under the first FIFO pair, and a few hundred of engine 2's cells sit inside engine 3's area in the south. The share of each unit's cell area inside its own slice, and the HPWL, against run 24:
+
+=====================  ==============  ==============
+global placement       run 24          run 26
+=====================  ==============  ==============
+engine 0 in its slice  50.8%           73.7%
+engine 1               36.2%           76.9%
+engine 2               37.9%           71.0%
+engine 3               59.5%           57.4%
+merger                 95.5%           96.5%
+HPWL                   619,576 um      622,753 um
+SS setup, worst/total  -3,777/-7.50M   -3,919/-7.03M
+=====================  ==============  ==============
+
+The placement slack is taken before any buffering, so only its total means much. The scan stitching found 29 to 181 hops between clock groups in each ``clk_pix`` chain, 863 in all, where run 24's chains had 9,430 hops from one gate to another.
+
+Placement, tree and repair
+--------------------------
+
+``repair_design`` put 2,444 buffers on 746 nets against run 24's 1,348 on 428: with the units in order, the distributor's feeds to engine 3 and engine 0's to the merger cross most of the strip. The placed setup slack at SS is +9.9 ps (run 24: +10.3).
+
+The tree stage moved 39 clock buffers to the centre of their loads and added 521 delay buffers (398 at groups and leaf clusters, 123 at memory gates)::
+
+   cts: before the balance, SS arrivals: skew 130.6 ps, group means 102.0 ps apart
+   cts: before the balance, FF arrivals: skew 71.8 ps, group means 58.2 ps apart
+   cts: after the balance, SS arrivals: skew 46.0 ps, group means 25.4 ps apart
+   cts: after the balance, FF arrivals: skew 27.7 ps, group means 13.8 ps apart
+   cts: memory lead at FF 27.6 to 39.9 ps
+
+These are placement-parasitic figures. Run 24's tree stage left 125.9 ps of skew at SS on the same estimate (runs/clock_study.rst). The hold repair after the tree found 1,991 endpoints and inserted 1,969 hold buffers, against 12,832 endpoints and 9,535 buffers in run 24.
+
+Global route
+------------
+
+The global route has no overflow. It is 4.5% longer than run 24's (1,226,307 against 1,173,341 um; 23.8% of the resources against 22.3%), the price of the units' order. Cell density in 20 um tiles is more even: 2 of 132 tiles above 60% against 13, and 12 below 15% against 8, most of them in the channels between memories and at the east end::
+
+   tiles 132, under 15%: 12, over 60%: 2        (run 24: under 15%: 8, over 60%: 13)
+
+After the repairs (97 buffers for slew, 38 and 720 resizes for setup, 325 hold buffers) the worst paths at SS are engine packet and write-queue registers and the enables of engine 3's row-memory read gates::
+
+   u_engine2/u_write_queue/g_entry[6].beyond_reg/D    slack 5.24
+   u_engine3/u_row_mem0/u_read_gate/u_icg/ENA         slack 5.54
+   u_engine1/u_packets/desc_frame[11]_reg/D           slack 7.53
+
+=====================================  ==============  ==============
+global route, func, GRT parasitics     run 24          run 26
+=====================================  ==============  ==============
+SS setup, worst                        +5.7 ps         +5.2 ps
+FF hold, worst                         +9.5 ps         +10.0 ps
+SS hold, worst                         +9.1 ps         +19.9 ps
+hold buffers after the tree            9,535           1,969
+=====================================  ==============  ==============
+
+Detailed route
+--------------
+
+The route ran at 12 threads with no swap in use. Its first pass took 51 minutes and left 40,250 violations (run 24: 59 minutes, 39,045), and its memory peaked at 33.0 GB, against 46.9 GB in run 24's first pass. The second pass held 32.7 to 35.2 GB through its first 40%::
+
+   [INFO DRT-0199]   Number of violations = 40250.
+   [INFO DRT-0267] cpu time = 09:42:24, elapsed time = 00:50:59, memory = 30560.15 (MB), peak = 33013.03 (MB)
+
+Not done
+--------
+
+- The route was stopped in its second pass at the end of a working session, so run 26 has no routed database, ECO stage, GDS or sign-off run. The next run resumes from its global route.
+- The routed skew, memory lead, power and IR drop, and the margins on the sign-off run, are not known yet.
+- The scan chain script looks up each flip-flop's clock driver on the whole clock net, which makes the stitching take about 8 minutes.
