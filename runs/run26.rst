@@ -69,14 +69,16 @@ hold buffers after the tree            9,535           1,969
 Detailed route
 --------------
 
-The route ran at 12 threads with no swap in use. Its first pass took 51 minutes and left 40,250 violations (run 24: 59 minutes, 39,045), and its memory peaked at 33.0 GB, against 46.9 GB in run 24's first pass. The second pass held 32.7 to 35.2 GB through its first 40%::
+The route ran at 12 threads with no swap in use. Its first pass took 51 minutes and left 40,250 violations (run 24: 59 minutes, 39,045), and its memory peaked at 33.0 GB, against 46.9 GB in run 24's first pass. The second pass took 72 minutes and left 4,630 violations (run 24: 83 minutes, 4,189), with a peak of 36.1 GB against 47.7 GB::
 
    [INFO DRT-0199]   Number of violations = 40250.
    [INFO DRT-0267] cpu time = 09:42:24, elapsed time = 00:50:59, memory = 30560.15 (MB), peak = 33013.03 (MB)
+   [INFO DRT-0199]   Number of violations = 4630.
+   [INFO DRT-0267] cpu time = 13:40:28, elapsed time = 01:12:05, memory = 32572.49 (MB), peak = 36085.55 (MB)
 
 Not done
 --------
 
-- The route was stopped in its second pass at the end of a working session, so run 26 has no routed database, ECO stage, GDS or sign-off run. The next run resumes from its global route.
+- The route was stopped in its third pass at the end of a working session, so run 26 has no routed database, ECO stage, GDS or sign-off run. The next run resumes from its global route.
 - The routed skew, memory lead, power and IR drop, and the margins on the sign-off run, are not known yet.
 - The scan chain script looks up each flip-flop's clock driver on the whole clock net, which makes the stitching take about 8 minutes.

@@ -10,7 +10,7 @@ The specification is doc/spec.rst, what is seen at the ports and registers is do
 
 The RTL, the reference model and the testbench are complete, and the flow is scripted from synthesis to GDS and the hand-off views. The first full pass is signed off on the specification's clock plan: run 24 (runs/run24.rst) ends SIGNOFF PASS with 28 checks passed in a whole sign-off run (`signoff run signoff/snipefly_enc.toml -j 14 --record`, 1 h 59 min), and its figures are in runs/signoff.csv. Run 24 is `make gds` with the flow's default, `CLOCK_TREE=trunk`, from an empty build folder (5 h 27 min). `clk_pix` runs from the middle of the west edge along an M6 trunk to a balanced tree (1,120 um on M6 and 401 um on M7), the memory clock gates hang on an early branch, and the repairs after global route run in a session of their own that reads the constraints with global route parasitics (runs/run22.rst). The detailed router cleared its 39,045 first-pass violations in 8 passes (3 h 44 min at 12 threads), and an ECO stage renames the clock nets that share their buffers' names and swaps threshold voltages (50 for hold, 4 for slew) before fill and GDS. On the final database setup and hold are met in every mode and corner, no pin exceeds a slew or capacitance limit, the clock pin slew at TT is 43.3 ps against 60, LVS and DRC pass, and the static IR drop is 0.99% on VDD and 0.96% on VSS against 3%. Two margins are thin: setup at SS (+6.1 ps) and hold at FF (+5.1 ps). The memory clocks lead the mean register by 42 to 66 ps at FF, more than the plan's 40 ps, and gated branches give 94 to 108 ps of skew (signoff/pending). Run 21 (runs/run21.rst), on the tree builder's one balanced tree (`CLOCK_TREE=builder`), passed the whole sign-off before it. The I/O ECO revision is scripted (`make eco-io`, runs/run25.rst) and meets its budgets on placement parasitics with 328 cells added or moved, but it is not routed yet. Its first detailed route stopped on DRT-1231 at two scan-enable pins that no edit touched, and the second, with those nets' wires removed too, had finished its first pass (4,078 violations) when it was stopped, so the revision has no GDS and no sign-off run.
 
-A closure build, run 26 (runs/run26.rst), takes the base's open findings at their cause and is routed on the flow of this commit, but it is not signed off yet: its detailed route was stopped in the second pass, so run 24 stays the signed-off base and the ECO is still to go on run 26. The pins are placed by script in interface groups and bit order, the units are started in their slices and come out in data-flow order beneath their memories, the rail V1 arrays are drawn at 0.54 um pitch (the route's first pass peaked at 33.0 GB at 12 threads, against 46.9 GB, with no swap in use; runs/route_memory.rst), and scan chains that keep each clock group together cut the hold buffers after the tree from 9,535 to 1,969. Its tree stage gives 46 ps of skew at SS and 28 ps at FF on placement parasitics. At global route it meets setup (+5.2 ps at SS) and hold (+10.0 ps at FF) with no overflow. The bench's late_drop run now provokes a drop that is found after the next frame has started, and the views write constraint files with the port delays as numbers and Liberty models with supply pins (runs/views_trial.rst, on run 24's database).
+A closure build, run 26 (runs/run26.rst), takes the base's open findings at their cause and is routed on the flow of this commit, but it is not signed off yet: its detailed route was stopped in the third pass, so run 24 stays the signed-off base and the ECO is still to go on run 26. The pins are placed by script in interface groups and bit order, the units are started in their slices and come out in data-flow order beneath their memories, the rail V1 arrays are drawn at 0.54 um pitch (the route's first two passes peaked at 33.0 and 36.1 GB at 12 threads, against 46.9 and 47.7 GB, with no swap in use; runs/route_memory.rst), and scan chains that keep each clock group together cut the hold buffers after the tree from 9,535 to 1,969. Its tree stage gives 46 ps of skew at SS and 28 ps at FF on placement parasitics. At global route it meets setup (+5.2 ps at SS) and hold (+10.0 ps at FF) with no overflow. The bench's late_drop run now provokes a drop that is found after the next frame has started, and the views write constraint files with the port delays as numbers and Liberty models with supply pins (runs/views_trial.rst, on run 24's database).
 
 RTL freeze: the RTL is frozen at commit 3d9f4d2, the RTL of the placement runs and of run 16. A later change to rtl/ needs a reason from a report, a review or a failing test.
 
