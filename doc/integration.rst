@@ -37,15 +37,42 @@ The block is placed with its long edges running east-west. The adjacent slice ab
 Pins
 ----
 
-==================  =====  ==========================================================================
-edge                pins   signals
-==================  =====  ==========================================================================
-west                172    ``clk_pix`` at the middle (y = 57.23 um), ``pix_*``, ``rst_*``, ``reg_*``, ``clk_reg``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-east                150    ``axis_*``, within 80.88 um of the south-east corner
-north, south        0      none (the ECO revision puts ``axis_*`` on the south edge)
-==================  =====  ==========================================================================
+Every signal pin is placed by the floorplan script, grouped by interface and in bit order. Pins on the west and east edges are on M4, one every 0.432 um. The west edge holds, from south to north, the scan and test pins, the pixel bus with ``clk_pix`` on the M4 track nearest the middle of the edge, and the register port, which begins with ``clk_reg`` and ``rst_reg_n``. The stream runs up the east edge from the south-east corner in the order of the output register bits: ``axis_tready``, ``axis_tvalid``, ``axis_tlast``, then ``axis_tid``, ``axis_tkeep`` and ``axis_tdata``, each from bit 0. The north edge has no pins. The full order of each group is given in the specification (Pins), and the pin shapes in the LEF view.
 
-West and east pins are on M4 and M6, at least 0.2 um apart, and south pins of the ECO revision on M5. Apart from ``clk_pix``, the order of the pins along an edge follows the placed logic and is given by the LEF view.
+The tables below are printed by ``scripts/pin_map.tcl`` from run 26's floorplan database, with ``REVISION=eco`` for the ECO revision. Positions are pin centres along the edge in um (y on the west and east edges, x on the south edge), and the first pin of a row is its southernmost or westernmost. Run 26's global route database gives the same base table. Run 24, whose databases give the supply and view figures in these notes, had its pins set by the pin placer on M4 and M6, so its views do not match these tables.
+
+Base revision:
+
+=============  ====  =====  ==========================  ==============================  ====  ==========
+interface      edge  layer  first pin (um)              last pin (um)                   pins  pitch (um)
+=============  ====  =====  ==========================  ==============================  ====  ==========
+scan and test  west  M4     ``scan_in[0]`` y = 34.764   ``scan_out[7]`` y = 42.108      18    0.432
+pixel bus      west  M4     ``pix_data[0]`` y = 43.404  ``rst_pix_n`` y = 72.780        69    0.432
+register port  west  M4     ``clk_reg`` y = 74.076      ``reg_rdata[31]`` y = 110.364   85    0.432
+stream         east  M4     ``axis_tready`` y = 1.020   ``axis_tdata[127]`` y = 65.388  150   0.432
+=============  ====  =====  ==========================  ==============================  ====  ==========
+
+In the ECO revision the 150 stream pins, ``axis_tready`` included, move to the eastern third of the south edge on M5, and every other pin stays. They keep their order up the east edge, taken from east to west round the corner, so ``axis_tready`` is the easternmost. Each pin stands on the M5 track nearest its equal share of the third, so the spacing varies by one track. No ECO database of run 26 exists yet, so this table is computed rather than read from the ECO's result: ``REVISION=eco`` runs the pin moves of ``flow/eco_io.tcl`` on the floorplan database in memory before the table is printed. Applied to run 24's final database, the same computation gives the same stream row as the database of run 25, the ECO on run 24 after its edit stage.
+
+ECO revision:
+
+=============  =====  =====  ===============================  =============================  ====  ==============
+interface      edge   layer  first pin (um)                   last pin (um)                  pins  pitch (um)
+=============  =====  =====  ===============================  =============================  ====  ==============
+scan and test  west   M4     ``scan_in[0]`` y = 34.764        ``scan_out[7]`` y = 42.108     18    0.432
+pixel bus      west   M4     ``pix_data[0]`` y = 43.404       ``rst_pix_n`` y = 72.780       69    0.432
+register port  west   M4     ``clk_reg`` y = 74.076           ``reg_rdata[31]`` y = 110.364  85    0.432
+stream         south  M5     ``axis_tdata[127]`` x = 305.772  ``axis_tready`` x = 457.404    150   1.008 to 1.056
+=============  =====  =====  ===============================  =============================  ====  ==============
+
+The clock pins are the same in both revisions:
+
+===========  ====  =====  =============
+clock        edge  layer  position (um)
+===========  ====  =====  =============
+``clk_pix``  west  M4     y = 57.228
+``clk_reg``  west  M4     y = 74.076
+===========  ====  =====  =============
 
 Supply
 ------
@@ -86,4 +113,4 @@ Late I/O revision
 
 The top-level revision moves the link framer into the eastern end of the frame-statistics block, below the slice. It awaits the package team's bump-map approval, so both revisions are delivered and the chip uses the one that matches the approved bump map.
 
-The ECO revision is made on the routed base database by ``make eco-io`` (``flow/eco_io.tcl``), into build/eco/. It moves every ``axis_*`` pin, ``axis_tready`` included, to the eastern third of the south edge (150 pins on M5 between x = 305.28 and 457.92 um), in their order up the east edge taken from east to west round the corner, and every other pin stays. The port buffers move to their pins, and only the port paths are repaired. Its budgets are the after-ECO column above (``eco/budgets.sdc``, read after the base constraints). The clock tree is frozen, cycle behavior is unchanged and compared with the frozen RTL by sign-off, and at most 1,500 instances are added or moved. ``build/eco/changes.txt`` lists every cell that the ECO added, moved or resized, and the ECO's sign-off configuration (``signoff/snipefly_enc_eco.toml``) compares its final database with the base's for the ports, the clock tree, the logic and the outline.
+The ECO revision is made on the routed base database by ``make eco-io`` (``flow/eco_io.tcl``), into build/eco/. It moves every ``axis_*`` pin, ``axis_tready`` included, to the eastern third of the south edge (150 pins on M5, given under Pins), in their order up the east edge taken from east to west round the corner, and every other pin stays. The port buffers move to their pins, and only the port paths are repaired. Its budgets are the after-ECO column above (``eco/budgets.sdc``, read after the base constraints). The clock tree is frozen, cycle behavior is unchanged and compared with the frozen RTL by sign-off, and at most 1,500 instances are added or moved. ``build/eco/changes.txt`` lists every cell that the ECO added, moved or resized, and the ECO's sign-off configuration (``signoff/snipefly_enc_eco.toml``) compares its final database with the base's for the ports, the clock tree, the logic and the outline.

@@ -351,7 +351,7 @@ west                  18    y = 34.76 to 42.11 um     ``scan_in[0]`` to ``[7]``,
 west                  69    y = 43.40 to 72.78 um     ``pix_data[0]`` to ``[31]``, ``clk_pix`` at y = 57.23 um, ``pix_data[32]`` to ``[63]``, ``pix_valid``, ``pix_frame_start``, ``pix_row_start``, ``rst_pix_n``
 west                  85    y = 74.08 to 110.36 um    ``clk_reg``, ``rst_reg_n``, ``reg_req``, ``reg_write``, ``reg_ack``, ``reg_addr[0]`` to ``[15]``, ``reg_wdata[0]`` to ``[31]``, ``reg_rdata[0]`` to ``[31]``
 east                  150   y = 1.02 to 65.39 um      ``axis_tready``, ``axis_tvalid``, ``axis_tlast``, ``axis_tid[0]`` to ``[2]``, ``axis_tkeep[0]`` to ``[15]``, ``axis_tdata[0]`` to ``[127]``
-south, after the ECO  150   x = 457.41 to 305.82 um   the east edge's order, one M5 track position every 1.02 um
+south, after the ECO  150   x = 457.40 to 305.77 um   the east edge's order, each on the M5 track nearest its 1.02 um share
 north                 0
 ====================  ====  ========================  ===================================================================================================
 
