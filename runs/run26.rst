@@ -47,9 +47,11 @@ These are placement-parasitic figures. Run 24's tree stage left 125.9 ps of skew
 Global route
 ------------
 
-The global route has no overflow. It is 4.5% longer than run 24's (1,226,307 against 1,173,341 um; 23.8% of the resources against 22.3%), the price of the units' order. Cell density in 20 um tiles is more even: 2 of 132 tiles above 60% against 13, and 12 below 15% against 8, most of them in the channels between memories and at the east end::
+The global route has no overflow. It is 4.5% longer than run 24's (1,226,307 against 1,173,341 um; 23.8% of the resources against 22.3%), the price of the units' order. Cell density in 20 um tiles (scripts/cell_density.tcl, cells cut at the tile edges) is more even: 1 of 130 tiles above 60% against 12, and 2 below 15% against 3::
 
-   tiles 132, under 15%: 12, over 60%: 2        (run 24: under 15%: 8, over 60%: 13)
+   tiles 130, under 15%: 2, over 60%: 1        (run 24: under 15%: 3, over 60%: 12)
+
+The script first gave each cell to the tile of its south-west corner, which read 2 tiles over 60% and 12 under 15% here (runs/congestion.rst). The congestion map from the router's guides (runs/congestion.rst, runs/congestion_run26.png) has no tile over 100% on any layer, and three over 80% (one on M4, two on M5), all at the mouth of the channel between pairs 5 and 6; run 24 had none over 80%. Run 26's demand gathers along the south edge of the memory row from engine 2 to the FIFOs, where run 24's lay in a band through the middle of the strip.
 
 After the repairs (97 buffers for slew, 38 and 720 resizes for setup, 325 hold buffers) the worst paths at SS are engine packet and write-queue registers and the enables of engine 3's row-memory read gates::
 
