@@ -201,15 +201,44 @@ ci:
 ci-bench:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j 6
 
-# the whole sign-off and the project's own checks on the final database
-signoff: gds
-	signoff run $(SIGNOFF) -j 8
+# Both revisions from the stages whose inputs changed: the base to GDS, its
+# whole sign-off and the project's own checks, then the I/O ECO on the base's
+# final database, its sign-off and checks. Each part's wall time goes to
+# SIGNOFF_TIMES; a verdict other than PASS fails.
+SIGNOFF_ECO := signoff/snipefly_enc_eco.toml
+SIGNOFF_JOBS ?= 14
+SIGNOFF_TIMES ?= $(FLOW_DIR)/signoff_times.txt
+TIMED = scripts/timed.sh $(SIGNOFF_TIMES)
+.PHONY: signoff-base signoff-eco checks-base checks-eco
+signoff:
+	$(MAKE) signoff-base
+	$(MAKE) signoff-eco
+	$(TIMED) xcheck $(MAKE) xcheck
+
+signoff-base:
+	$(TIMED) base-gds $(MAKE) gds
+	$(TIMED) base-signoff signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS)
+	scripts/verdict.sh build/signoff/snipefly_enc/report.json
+	$(TIMED) base-checks $(MAKE) checks-base
+
+signoff-eco:
+	$(TIMED) eco-gds $(MAKE) eco-io
+	$(TIMED) eco-signoff signoff run $(SIGNOFF_ECO) -j $(SIGNOFF_JOBS)
+	scripts/verdict.sh build/signoff/snipefly_enc_eco/report.json
+	$(TIMED) eco-checks $(MAKE) checks-eco
+
+# the project's own checks on a revision's final database and its views
+checks-base: views
 	$(MAKE) check PLACED=$(FLOW_DIR)/final.odb EARLY=0
-	$(MAKE) views
 	$(MAKE) clock-report CLOCK_DATABASE=$(FLOW_DIR)/final.odb CLOCK_SPEF=$(FLOW_DIR)/views/snipefly_enc.spef
 	$(MAKE) scan-flush SCAN_DATABASE=$(FLOW_DIR)/final.odb
 	$(if $(filter trunk,$(CLOCK_TREE)),$(MAKE) trunk-layers TRUNK_DATABASE=$(FLOW_DIR)/final.odb)
-	$(MAKE) xcheck
+
+checks-eco: eco-io-views
+	REVISION=eco $(MAKE) check PLACED=$(ECO_DIR)/final.odb EARLY=0
+	$(MAKE) clock-report FLOW_DIR=$(ECO_DIR) CLOCK_DATABASE=$(ECO_DIR)/final.odb CLOCK_SPEF=$(ECO_DIR)/views/snipefly_enc.spef
+	$(MAKE) scan-flush FLOW_DIR=$(ECO_DIR) SCAN_DATABASE=$(ECO_DIR)/final.odb
+	$(if $(filter trunk,$(CLOCK_TREE)),$(MAKE) trunk-layers TRUNK_DATABASE=$(ECO_DIR)/final.odb)
 
 clean:
 	rm -rf $(FLOW_DIR)

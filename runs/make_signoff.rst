@@ -1,0 +1,17 @@
+make signoff
+============
+
+``make signoff`` takes both revisions from the stages whose inputs changed: the base to GDS, its whole sign-off run and the project's own checks (``checks-base``: the floorplan check, the views, the clock report, the scan flush and the trunk layers), then the I/O ECO on the base's final database, its sign-off run and the same checks on the ECO's database (``checks-eco``), and last the four-state reset check. ``make signoff-base`` and ``make signoff-eco`` run each half alone. ``scripts/timed.sh`` appends each part's wall time and exit status to build/flow/signoff_times.txt. ``signoff run`` exits 0 on SIGNOFF OPEN, so ``scripts/verdict.sh`` reads the verdict from the run's report.json and fails on anything but PASS.
+
+``scripts/verdict.sh`` on bad inputs::
+
+   $ scripts/verdict.sh /tmp/v.json          # {"verdict": "OPEN"}
+   verdict: /tmp/v.json gives SIGNOFF OPEN, not PASS        (exit status 1)
+   $ scripts/verdict.sh /tmp/n.json          # {}
+   verdict: /tmp/n.json has no verdict                       (exit status 1)
+   $ scripts/verdict.sh /tmp/none.json
+   verdict: /tmp/none.json is missing or empty               (exit status 1)
+   $ scripts/verdict.sh $RUN24/signoff/snipefly_enc/report.json
+   verdict: .../report.json gives SIGNOFF PASS               (exit status 0)
+
+The whole target has not been run from a clean checkout. The parts' times on this machine are those of runs 24 and 26 (runs/run24.rst, runs/run26.rst).
