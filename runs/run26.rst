@@ -71,12 +71,41 @@ hold buffers after the tree            9,535           1,969
 Detailed route
 --------------
 
-The route ran at 12 threads with no swap in use. Its first pass took 51 minutes and left 40,250 violations (run 24: 59 minutes, 39,045), and its memory peaked at 33.0 GB, against 46.9 GB in run 24's first pass. The second pass took 72 minutes and left 4,630 violations (run 24: 83 minutes, 4,189), with a peak of 36.1 GB against 47.7 GB::
+The route ran at 12 threads with no swap in use. A first attempt was stopped in its third pass at the end of a working session, and the route was run again from the saved global route (``make FLOW_DIR=<folder> route``, 15:15 to 18:26). It repeated the first attempt's passes exactly (40,250 and 4,630 violations) and ended clean in 8 passes, in 3 h 7 min of routing against run 24's 3 h 41 min. The peak was 35.9 GB, in the second pass, against run 24's 47.7 GB, so the route fits the machine's 47 GB with 11 GB to spare::
 
    [INFO DRT-0199]   Number of violations = 40250.
-   [INFO DRT-0267] cpu time = 09:42:24, elapsed time = 00:50:59, memory = 30560.15 (MB), peak = 33013.03 (MB)
+   [INFO DRT-0267] cpu time = 09:47:11, elapsed time = 00:51:46, memory = 30803.63 (MB), peak = 33228.59 (MB)
    [INFO DRT-0199]   Number of violations = 4630.
-   [INFO DRT-0267] cpu time = 13:40:28, elapsed time = 01:12:05, memory = 32572.49 (MB), peak = 36085.55 (MB)
+   [INFO DRT-0267] cpu time = 12:42:05, elapsed time = 01:06:56, memory = 32581.23 (MB), peak = 35944.81 (MB)
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 34:11:46, elapsed time = 03:07:01, memory = 31857.59 (MB), peak = 35944.81 (MB)
+
+======  =================  ===========  =================  ===========
+pass    run 24 violations  time         run 26 violations  time
+======  =================  ===========  =================  ===========
+0       39,045             59 min       40,250             52 min
+1       4,189              83 min       4,630              67 min
+2       2,265              44 min       2,446              35 min
+3       64                 21 min       84                 17 min
+4 to 6  8, 7, 7            6 min        17, 15, 15         6 min
+7       0                  7 min        0                  10 min
+all                        3 h 41 min                      3 h 7 min
+peak                       47.7 GB                         35.9 GB
+======  =================  ===========  =================  ===========
+
+The routed wire is 963,901 um against run 24's 901,731 um (+6.9%), with 1,460,907 vias. M2 carries less and M4 to M7 more, as the congestion map of the global route showed (runs/congestion.rst):
+
+=====  ==========  ==========
+layer  run 24      run 26
+=====  ==========  ==========
+M2     210,301 um  206,377 um
+M3     358,654 um  353,535 um
+M4     214,831 um  257,567 um
+M5     59,847 um   69,020 um
+M6     56,203 um   74,142 um
+M7     1,892 um    3,256 um
+=====  ==========  ==========
 
 Not done
 --------
