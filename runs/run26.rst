@@ -107,9 +107,89 @@ M6     56,203 um   74,142 um
 M7     1,892 um    3,256 um
 =====  ==========  ==========
 
+ECO stage, final and GDS
+------------------------
+
+``make FLOW_DIR=<folder> gds`` then took 9 minutes (18:26 to 18:35). Before its swaps the routed database met setup by +16.6 ps at SS and hold by +2.4 ps at FF; 19 swaps for hold and 7 for slew left hold at +6.1 ps at FF. The GDS passes ``scripts/check_stream.py``::
+
+   slack: func   SS  setup worst     16.6 ps  total        0.0 ps
+   slack: func   FF  hold  worst      6.1 ps  total        0.0 ps
+   stream: 1460907 signal vias of 6 kinds in the DEF
+
+Sign-off
+--------
+
+``signoff run signoff/snipefly_enc.toml -j 14 --record`` ran on the final database and GDS from 18:35 to 20:26 (1 h 51 min at 14 jobs), beside the project's own checks and the ECO's edit stage (runs/run27.rst). It ends SIGNOFF FAIL on one check, clocks::
+
+   FAIL  clocks       14 of 16 items passed, 5740 s
+           fail slew/func/TT: 62.605 ps (at most 60), u_engine2/u_write_queue/entries[435]_reg/CLK; 4 of 24868 pins over
+           fail slew/shift/TT: 62.605 ps (at most 60), u_engine2/u_write_queue/entries[435]_reg/CLK; 4 of 24868 pins over
+   SIGNOFF FAIL snipefly_enc (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... cell_area_um2=21326 wire_length_um=9.639e+05 power_mw=147.58 period_ns=1.111 setup_slack_ns=0.016598 hold_slack_ns=0.006022 ...
+
+The run wrote its figures to runs/signoff.csv, which keeps run 24's, the signed-off base's. Every other check passes, timing included: setup and hold are met in both modes at every corner, and the port registers sit within the window. The four clock pins over the 60 ps limit at TT are flip-flops of engine 2's write queue (``entries[435]``, ``[193]``, ``[445]`` and ``[446]``, 60.2 to 62.6 ps), on the leaf nets of two entry clock gates (``g_entry[10]`` and ``g_entry[13]``). Each such leaf net drives 7 flip-flops from a BUFx16f over some 26 by 25 um, up into the channel between memory pairs 5 and 6, so the wire sets the slew. A trial that swapped the five worst leaf drivers from LVT to SLVT on the routed database (no wire moved) took the worst pin only from 62.6 to 61.7 ps, so a Vt swap cannot mend it. The leaf nets have to be split, with a clone of each driver placed among its far flip-flops, and that needs a routed ECO.
+
+=====================================  ================  ========================================================
+worst slack (sign-off)                 ps                path class
+=====================================  ================  ========================================================
+setup, func, SS                        +16.6             engine 1: ``read_pointers[10]`` to ``u_packets/desc_valid``
+setup, func, TT / FF                   +195.7 / +288.3   ``axis_tready`` into the output stage's ``priority_mask``
+hold, func and shift, SS               +9.0              ``scan_in[1]`` to the first flip-flop of chain 1
+hold, func and shift, TT               +12.9             distributor skid register to its neighbour
+hold, func and shift, FF               +6.0              engine 1 front end: ``contexts_held[24]`` to ``contexts[17]``
+=====================================  ================  ========================================================
+
+Two hold margins are under 10 ps. At FF the path is a flip-flop feeding the next one with no logic between, inside engine 1's gated pipeline clock, whose capture leaf arrives 22 ps after the launch leaf once reconvergence is credited; the ECO stage's hold swaps stop at 6 ps, which is where this path was left. At SS the path runs from the ``scan_in[1]`` port, whose minimum input delay is 0 at the mean register arrival, to the first flip-flop of its chain, so its margin is the short path from the pin less the lateness of that flip-flop's clock against the mean arrival.
+
+The project's own checks on the final database: ``make check`` passes (utilization 51.9%, SLVT 0.7% of 139,793 cells, 8 chains of 3,546, one of 3,547 and 41 flip-flops, pins on their edges in order), ``make scan-flush`` passes on all 8 chains, ``make trunk-layers`` passes (1,027.5 um on M6, 421.1 um on M7), and ``make views`` passes (52 min at 8 threads; each constraint file gives every signal port its final-database slack within 0.001 ps). ``make clock-report`` with the views' SPEF fails at TT on the same pin as sign-off (62.6 ps).
+
+Clock tree
+----------
+
+``scripts/clock_report.tcl`` on the final databases, one corner a session, with the views' SPEF:
+
+========================================  ======================  ======================
+clk_pix                                   run 24                  run 26
+========================================  ======================  ======================
+skew, SS / FF / TT                        108 / 94 / 98 ps        71 / 48 / 56 ps
+insertion delay, mean at SS / FF / TT     510 / 333 / 398 ps      520 / 342 / 407 ps
+memory lead on the register mean, FF      42 to 66 ps             36 to 59 ps
+memory lead, SS / TT                      54 to 100 / 45 to 78    47 to 91 / 39 to 70 ps
+port registers from the mean, SS          -22 to +15 ps           -19 to +34 ps (window 56)
+worst clock pin slew, TT                  43.3 ps                 62.6 ps
+clock buffers                             3,041                   3,051
+========================================  ======================  ======================
+
+The balance in the tree stage holds after routing: skew falls by a third to a half at every corner. The memory lead at FF (36 to 59 ps) is closer to the 37 to 47 ps that runs/clock_study.rst derives than run 24's, but still spreads 23 ps across the 40 memories, and reaches 59 ps on the memories farthest from their gates.
+
+Before and after
+----------------
+
+=========================================  =====================  =====================
+figure                                     run 24                 run 26
+=========================================  =====================  =====================
+verdict                                    SIGNOFF PASS           SIGNOFF FAIL (clocks)
+setup, func, SS                            +6.1 ps                +16.6 ps
+setup, func, TT / FF                       +220.5 / +315.2 ps     +195.7 / +288.3 ps
+TNS, func, every corner                    0                      0
+hold, SS / TT / FF                         +10.3 / +9.8 / +5.1    +9.0 / +12.9 / +6.0 ps
+hold buffers after the tree                9,535                  1,969
+clock skew, SS / FF / TT                   108 / 94 / 98 ps       71 / 48 / 56 ps
+memory lead at FF                          42 to 66 ps            36 to 59 ps
+clock pin slew, TT (sign-off)              36.7 ps                62.6 ps
+cells on the final database                149,841                139,793
+cell area / utilization                    22,282 um2 / 53.7%     21,326 um2 / 51.9%
+wire length                                901,731 um             963,901 um
+detailed route time, 12 threads            3 h 41 min             3 h 7 min
+route peak memory                          47.7 GB (with swap)    35.9 GB (no swap)
+first-pass violations                      39,045                 40,250
+static IR drop, VDD / VSS                  0.99% / 0.96%          0.99% / 1.00%
+power, workload at TT                      148.0 mW               147.6 mW
+=========================================  =====================  =====================
+
 Not done
 --------
 
-- The route was stopped in its third pass at the end of a working session, so run 26 has no routed database, ECO stage, GDS or sign-off run. The next run resumes from its global route.
-- The routed skew, memory lead, power and IR drop, and the margins on the sign-off run, are not known yet.
+- Sign-off fails on the clock pin slew at TT (4 pins of engine 2's write queue, 62.6 ps against 60). The leaf nets are to be split by a scripted ECO on the routed database, followed by the ECO stage, GDS and a new sign-off run; until then run 24 stays the signed-off base.
+- The memory lead at FF spreads from 36 to 59 ps, above the 37 to 47 ps that the memory inputs need.
 - The scan chain script looks up each flip-flop's clock driver on the whole clock net, which makes the stitching take about 8 minutes.
