@@ -35,7 +35,7 @@ export TMPDIR := /tmp
 OPENROAD := openroad -no_init -exit -threads 8
 RTL := $(shell python3 -c 'import glob, json; print(" ".join(f for p in json.load(open("design.json"))["files"] for f in sorted(glob.glob(p))))')
 
-.PHONY: all synth scan floorplan pdn global_place place cts cts_repair global_route route eco final gds views eco-io eco-io-views check ci ci-bench signoff early clean FORCE
+.PHONY: all synth scan floorplan pdn global_place place cts cts_repair global_route route leaf eco final gds views eco-io eco-io-views check ci ci-bench signoff early clean FORCE
 all: gds
 
 synth: $(FLOW_DIR)/synth.v
@@ -48,6 +48,7 @@ cts: $(FLOW_DIR)/cts.odb
 cts_repair: $(FLOW_DIR)/cts_repair.odb
 global_route: $(FLOW_DIR)/global_route.odb
 route: $(FLOW_DIR)/route.odb
+leaf: $(FLOW_DIR)/leaf/route.odb
 eco: $(FLOW_DIR)/eco.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
@@ -75,7 +76,10 @@ $(eval $(call stamp,cts,$(FLOW_DIR)/place.stamp flow/setup.tcl flow/checks.tcl $
 $(eval $(call stamp,cts_repair,$(FLOW_DIR)/cts.stamp flow/setup.tcl flow/checks.tcl flow/tree_timing.tcl flow/cts_repair.tcl constraints/func.sdc constraints/shift.sdc))
 $(eval $(call stamp,global_route,$(FLOW_DIR)/cts_repair.stamp flow/setup.tcl flow/checks.tcl flow/tree_timing.tcl $(GLOBAL_ROUTE_SCRIPTS) constraints/func.sdc constraints/shift.sdc))
 $(eval $(call stamp,route,$(FLOW_DIR)/global_route.stamp flow/setup.tcl flow/checks.tcl flow/detail_route.tcl,end_iter=$(DROUTE_END_ITER) threads=$(ROUTE_THREADS)))
-$(eval $(call stamp,eco,$(FLOW_DIR)/route.stamp flow/setup.tcl flow/checks.tcl flow/tree_timing.tcl flow/net_names.tcl flow/eco_extract.tcl flow/eco.tcl constraints/func.sdc))
+# the clock leaf split on the first route and its own route, in leaf/
+$(eval $(call stamp,leaf_edit,$(FLOW_DIR)/route.stamp flow/setup.tcl flow/checks.tcl flow/tree_timing.tcl flow/net_names.tcl flow/eco_extract.tcl flow/eco_routed.tcl flow/eco_leaf.tcl constraints/func.sdc))
+$(eval $(call stamp,leaf_route,$(FLOW_DIR)/leaf_edit.stamp flow/setup.tcl flow/checks.tcl flow/detail_route.tcl,end_iter=$(DROUTE_END_ITER) threads=$(ROUTE_THREADS)))
+$(eval $(call stamp,eco,$(FLOW_DIR)/leaf_route.stamp flow/setup.tcl flow/checks.tcl flow/tree_timing.tcl flow/net_names.tcl flow/eco_extract.tcl flow/eco.tcl constraints/func.sdc))
 $(eval $(call stamp,final,$(FLOW_DIR)/$(ROUTED).stamp flow/setup.tcl flow/checks.tcl flow/final.tcl,routed=$(ROUTED)))
 $(eval $(call stamp,gds,$(FLOW_DIR)/final.stamp scripts/stream_gds.sh scripts/check_stream.py))
 $(eval $(call stamp,views,$(FLOW_DIR)/gds.stamp flow/setup.tcl flow/views_checks.tcl flow/views_abstract.tcl flow/views.tcl constraints/func.sdc constraints/shift.sdc))
@@ -121,9 +125,21 @@ $(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/global_route.stamp | $(FLOW_DIR)/cts_r
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.stamp | $(FLOW_DIR)/global_route.odb
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(FLOW_DIR)/route.log
 
-$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.stamp | $(FLOW_DIR)/route.odb
-	$(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(FLOW_DIR)/eco.log
-	$(OPENROAD) flow/eco.tcl 2>&1 | tee -a $(FLOW_DIR)/eco.log
+# Clock pins within 4 ps of the 60 ps slew limit at TT have their leaf nets
+# split (flow/eco_leaf.tcl); the touched nets are routed again, and the ECO
+# stage starts from that route.
+LEAF_DIR := $(FLOW_DIR)/leaf
+$(LEAF_DIR)/global_route.odb: $(FLOW_DIR)/leaf_edit.stamp | $(FLOW_DIR)/route.odb
+	@mkdir -p $(LEAF_DIR)
+	$(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(LEAF_DIR)/eco_leaf.log
+	FLOW_DIR=$(LEAF_DIR) BASE_DIR=$(FLOW_DIR) $(OPENROAD) flow/eco_leaf.tcl 2>&1 | tee -a $(LEAF_DIR)/eco_leaf.log
+
+$(LEAF_DIR)/route.odb: $(FLOW_DIR)/leaf_route.stamp | $(LEAF_DIR)/global_route.odb
+	FLOW_DIR=$(LEAF_DIR) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LEAF_DIR)/route.log
+
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.stamp | $(LEAF_DIR)/route.odb
+	ECO_ROUTE=leaf/route $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(FLOW_DIR)/eco.log
+	ECO_ROUTE=leaf/route $(OPENROAD) flow/eco.tcl 2>&1 | tee -a $(FLOW_DIR)/eco.log
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.stamp | $(FLOW_DIR)/$(ROUTED).odb
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_DIR)/final.log

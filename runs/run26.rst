@@ -190,6 +190,6 @@ power, workload at TT                      148.0 mW               147.6 mW
 Not done
 --------
 
-- Sign-off fails on the clock pin slew at TT (4 pins of engine 2's write queue, 62.6 ps against 60). The leaf nets are to be split by a scripted ECO on the routed database, followed by the ECO stage, GDS and a new sign-off run; until then run 24 stays the signed-off base.
+- Sign-off fails on the clock pin slew at TT (4 pins of engine 2's write queue, 62.6 ps against 60). The leaf split stage (``make leaf``, flow/eco_leaf.tcl, runs/eco_leaf.rst) now stands between the route and the ECO stage; its route, the ECO stage, GDS and a new sign-off run of run 26 are still to come, and until then run 24 stays the signed-off base.
 - The memory lead at FF spreads from 36 to 59 ps, above the 37 to 47 ps that the memory inputs need.
 - The scan chain script looks up each flip-flop's clock driver on the whole clock net, which makes the stitching take about 8 minutes.

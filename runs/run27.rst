@@ -31,6 +31,8 @@ nets whose wires were removed               522           514
 
 ``build/eco/changes.txt`` lists each of the 365 cells, and none is a flip-flop, clock cell or memory. The 13 nets with a kept wire end on a first-pass box boundary on their own pin are the write-mask inputs of every memory, on the same pin (``wmask_in[7]``), where run 24's database had 16 nets; the edit stage removes their wires with the edited ones (runs/run25.rst, Access points).
 
+The seam query and the legalization of edits now live in ``flow/eco_routed.tcl``, which the clock leaf split shares (runs/eco_leaf.rst). The edit stage run again from that version on run 26's database, in a trial folder, gave the same counts (125, 177 and 63 cells, 13 seam nets, 514 nets) and the same four slack lines.
+
 Not done
 --------
 

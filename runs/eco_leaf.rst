@@ -1,0 +1,16 @@
+Clock leaf split on run 26
+==========================
+
+Run 26's sign-off fails on 4 clock pins of engine 2's write queue at TT (60.2 to 62.6 ps against 60 ps; runs/run26.rst). Each sits on the leaf net of a write-queue entry gate, which drives 6 or 7 flip-flops from a BUFx16f over some 26 by 25 um, up into the channel between memory pairs 5 and 6. A first trial swapped the drivers of the leaf nets over 56 ps from LVT to SLVT on the routed database (no wire moved) and read the slew again at TT with the routed SPEF: the worst pin fell only from 62.6 to 61.7 ps, since the leaf's wire sets it. That trial's script was not kept.
+
+``flow/eco_leaf.tcl`` splits such leaf nets instead. It reads the routed database with its SPEF at TT alone, takes every clock net whose register, memory or gate pin is over 56 ps, and moves the farther half of its sinks to a copy of its driver, fed from the driver's own input net and placed at their centroid. Only the copies are legalized, and the touched nets, with the nets whose kept wire ends on a router seam at their pin (flow/eco_routed.tcl, shared with the I/O ECO), lose their wires for the incremental global route.
+
+A trial on run 26's routed database (``FLOW_DIR=<trial> BASE_DIR=<run 26> openroad flow/eco_leaf.tcl``, 4 threads) printed::
+
+   eco_leaf: 5 leaf nets with a clock pin over 56.0 ps at TT
+   eco_leaf: clknet_3_4_0_u_engine2\/u_write_queue\/g_entry\[10\].entry_clk (62.6 ps, 7 sinks): 4 sinks to clkleaf_split_1 (BUFx16f_ASAP7_75t_L)
+   eco_leaf: clknet_3_4_0_u_engine2\/u_write_queue\/g_entry\[13\].entry_clk (62.5 ps, 6 sinks): 3 sinks to clkleaf_split_3 (BUFx16f_ASAP7_75t_L)
+   eco_leaf: 13 nets with a wire end on a router seam
+   eco_leaf: wires of 28 nets removed
+
+Legalization moved the five copies by 9.4 um at most. The stage has not been routed: the detailed route, the ECO stage, GDS and a new sign-off run are still to come, and the slew at the split leaves is known only on placement parasitics, which say nothing about the routed figure. The stage is not yet part of ``make gds``.
