@@ -13,4 +13,9 @@ A trial on run 26's routed database (``FLOW_DIR=<trial> BASE_DIR=<run 26> openro
    eco_leaf: 13 nets with a wire end on a router seam
    eco_leaf: wires of 28 nets removed
 
-Legalization moved the five copies by 9.4 um at most. The stage has not been routed: the detailed route, the ECO stage, GDS and a new sign-off run are still to come, and the slew at the split leaves is known only on placement parasitics, which say nothing about the routed figure. The stage is not yet part of ``make gds``.
+Legalization moved the five copies by 9.4 um at most. ``make leaf`` then ran the stage on run 26's build folder (the same five splits) and started its route at 12 threads. Although only 28 nets lost their wires, the router's first pass worked over the whole block, as the I/O ECO's did (runs/run25.rst), and left 2,097 violations after 50 minutes, with a peak of 36.4 GB::
+
+   [INFO DRT-0199]   Number of violations = 2097.
+   [INFO DRT-0267] cpu time = 09:36:32, elapsed time = 00:50:30, memory = 33575.97 (MB), peak = 36405.35 (MB)
+
+The second pass was at 40% after 18 minutes (1,975 violations) when the run was stopped at the end of a working session, so the leaf route has no routed database. Its route, the ECO stage, GDS and a new sign-off run are still to come, and the slew at the split leaves is known only on placement parasitics, which say nothing about the routed figure.
