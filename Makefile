@@ -22,7 +22,7 @@ else
 $(error CLOCK_TREE is builder or trunk, not $(CLOCK_TREE))
 endif
 # the detailed router's threads; a route repeats exactly only at the same count
-ROUTE_THREADS ?= 12
+ROUTE_THREADS ?= 14
 
 export FLOW_DIR PLACE_DENSITY DROUTE_END_ITER ROUTE_THREADS
 export PREDICTORS := $(SYNTH_PREDICTORS)
@@ -48,7 +48,7 @@ cts: $(FLOW_DIR)/cts.odb
 cts_repair: $(FLOW_DIR)/cts_repair.odb
 global_route: $(FLOW_DIR)/global_route.odb
 route: $(FLOW_DIR)/route.odb
-leaf: $(FLOW_DIR)/leaf/route.odb
+leaf: $(FLOW_DIR)/leaf.odb
 eco: $(FLOW_DIR)/eco.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
@@ -75,11 +75,10 @@ $(eval $(call stamp,place,$(FLOW_DIR)/global_place.stamp flow/setup.tcl flow/che
 $(eval $(call stamp,cts,$(FLOW_DIR)/place.stamp flow/setup.tcl flow/checks.tcl $(CTS_SCRIPTS) constraints/func.sdc constraints/shift.sdc))
 $(eval $(call stamp,cts_repair,$(FLOW_DIR)/cts.stamp flow/setup.tcl flow/checks.tcl flow/tree_timing.tcl flow/cts_repair.tcl constraints/func.sdc constraints/shift.sdc))
 $(eval $(call stamp,global_route,$(FLOW_DIR)/cts_repair.stamp flow/setup.tcl flow/checks.tcl flow/tree_timing.tcl $(GLOBAL_ROUTE_SCRIPTS) constraints/func.sdc constraints/shift.sdc))
-$(eval $(call stamp,route,$(FLOW_DIR)/global_route.stamp flow/setup.tcl flow/checks.tcl flow/detail_route.tcl,end_iter=$(DROUTE_END_ITER) threads=$(ROUTE_THREADS)))
-# the clock leaf split on the first route and its own route, in leaf/
-$(eval $(call stamp,leaf_edit,$(FLOW_DIR)/route.stamp flow/setup.tcl flow/checks.tcl flow/tree_timing.tcl flow/net_names.tcl flow/eco_extract.tcl flow/eco_routed.tcl flow/eco_leaf.tcl constraints/func.sdc))
-$(eval $(call stamp,leaf_route,$(FLOW_DIR)/leaf_edit.stamp flow/setup.tcl flow/checks.tcl flow/detail_route.tcl,end_iter=$(DROUTE_END_ITER) threads=$(ROUTE_THREADS)))
-$(eval $(call stamp,eco,$(FLOW_DIR)/leaf_route.stamp flow/setup.tcl flow/checks.tcl flow/tree_timing.tcl flow/net_names.tcl flow/eco_extract.tcl flow/eco.tcl constraints/func.sdc))
+# the clock leaf split on the global route, ahead of the detailed route
+$(eval $(call stamp,leaf,$(FLOW_DIR)/global_route.stamp flow/setup.tcl flow/checks.tcl flow/tree_timing.tcl flow/eco_routed.tcl flow/leaf_split.tcl constraints/func.sdc))
+$(eval $(call stamp,route,$(FLOW_DIR)/leaf.stamp flow/setup.tcl flow/checks.tcl flow/detail_route.tcl,end_iter=$(DROUTE_END_ITER) threads=$(ROUTE_THREADS)))
+$(eval $(call stamp,eco,$(FLOW_DIR)/route.stamp flow/setup.tcl flow/checks.tcl flow/tree_timing.tcl flow/net_names.tcl flow/eco_extract.tcl flow/eco.tcl constraints/func.sdc))
 $(eval $(call stamp,final,$(FLOW_DIR)/$(ROUTED).stamp flow/setup.tcl flow/checks.tcl flow/final.tcl,routed=$(ROUTED)))
 $(eval $(call stamp,gds,$(FLOW_DIR)/final.stamp scripts/stream_gds.sh scripts/check_stream.py))
 $(eval $(call stamp,views,$(FLOW_DIR)/gds.stamp flow/setup.tcl flow/views_checks.tcl flow/views_abstract.tcl flow/views.tcl constraints/func.sdc constraints/shift.sdc))
@@ -122,24 +121,18 @@ $(FLOW_DIR)/cts_repair.odb: $(FLOW_DIR)/cts_repair.stamp | $(FLOW_DIR)/cts.odb
 $(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/global_route.stamp | $(FLOW_DIR)/cts_repair.odb
 	rm -f $(FLOW_DIR)/global_route.log; for script in $(GLOBAL_ROUTE_SCRIPTS); do $(OPENROAD) $$script 2>&1 | tee -a $(FLOW_DIR)/global_route.log || exit 1; done
 
-$(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.stamp | $(FLOW_DIR)/global_route.odb
-	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(FLOW_DIR)/route.log
+# Clock pins within 10 ps of the 60 ps slew limit at TT on global route
+# parasitics have their leaf nets split (flow/leaf_split.tcl) before the
+# detailed route, which starts from that database.
+$(FLOW_DIR)/leaf.odb: $(FLOW_DIR)/leaf.stamp | $(FLOW_DIR)/global_route.odb
+	$(OPENROAD) flow/leaf_split.tcl 2>&1 | tee $(FLOW_DIR)/leaf.log
 
-# Clock pins within 4 ps of the 60 ps slew limit at TT have their leaf nets
-# split (flow/eco_leaf.tcl); the touched nets are routed again, and the ECO
-# stage starts from that route.
-LEAF_DIR := $(FLOW_DIR)/leaf
-$(LEAF_DIR)/global_route.odb: $(FLOW_DIR)/leaf_edit.stamp | $(FLOW_DIR)/route.odb
-	@mkdir -p $(LEAF_DIR)
-	$(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(LEAF_DIR)/eco_leaf.log
-	FLOW_DIR=$(LEAF_DIR) BASE_DIR=$(FLOW_DIR) $(OPENROAD) flow/eco_leaf.tcl 2>&1 | tee -a $(LEAF_DIR)/eco_leaf.log
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.stamp | $(FLOW_DIR)/leaf.odb
+	ROUTE_FROM=leaf $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(FLOW_DIR)/route.log
 
-$(LEAF_DIR)/route.odb: $(FLOW_DIR)/leaf_route.stamp | $(LEAF_DIR)/global_route.odb
-	FLOW_DIR=$(LEAF_DIR) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LEAF_DIR)/route.log
-
-$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.stamp | $(LEAF_DIR)/route.odb
-	ECO_ROUTE=leaf/route $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(FLOW_DIR)/eco.log
-	ECO_ROUTE=leaf/route $(OPENROAD) flow/eco.tcl 2>&1 | tee -a $(FLOW_DIR)/eco.log
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.stamp | $(FLOW_DIR)/route.odb
+	$(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(FLOW_DIR)/eco.log
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee -a $(FLOW_DIR)/eco.log
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.stamp | $(FLOW_DIR)/$(ROUTED).odb
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_DIR)/final.log

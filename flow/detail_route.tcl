@@ -1,6 +1,9 @@
 source flow/setup.tcl
 source flow/checks.tcl
-read_db $flow_dir/global_route.odb
+# ROUTE_FROM names the globally routed database under the folder
+# (global_route, or leaf after the clock leaf split)
+set route_from [expr {[info exists ::env(ROUTE_FROM)] ? $::env(ROUTE_FROM) : "global_route"}]
+read_db $flow_dir/$route_from.odb
 set_thread_count $::env(ROUTE_THREADS)
 if {![grt::have_routes]} {
   error "route: the database holds no global route"

@@ -20,11 +20,10 @@ source flow/net_names.tcl
 source flow/checks.tcl
 source flow/tree_timing.tcl
 set ::clock_tree_built 1
-set routed [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "route"}]
-read_db $flow_dir/$routed.odb
+read_db $flow_dir/route.odb
 rename_shared_net_names
 read_timing_mode func placement
-read_spef $flow_dir/$routed.spef
+read_spef $flow_dir/route.spef
 report_mode_slack eco_before func
 
 # margins in ps: sign-off extracts on its own and read 4.5 ps less hold than

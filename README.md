@@ -64,14 +64,14 @@ The tools are the machine's own: Yosys (with `read_slang`), OpenROAD, Verilator,
 | `make model` | codes and decodes the model's test images at PREDICTORS 3, 4 and 5 and fails on any mismatch |
 | `make cases` | writes the testbench cases in tests/cases/ again from the model |
 | `make place` | synthesis, scan swap, floorplan, power grid, global and detailed placement |
-| `make route` | clock tree, repair after the tree (func, then shift), global route with repair, detailed route (`DROUTE_END_ITER=N` stops the router after pass N and saves the dirty route; runs 17 and 18 used 0, run 19 the default). `CLOCK_TREE=trunk` (the default, runs 22 to 24) builds the specification's M6 trunk with an early memory branch (flow/cts_trunk.tcl), routes the trunk on M6 and M7, and repairs in a session of its own; `CLOCK_TREE=builder` (run 21) builds one balanced tree with the tree builder |
-| `make leaf` | the clock leaf split on the routed database (flow/eco_leaf.tcl): a leaf net with a clock pin within 4 ps of the 60 ps slew limit at TT gets a copy of its driver among its far sinks, and the touched nets are routed again into build/flow/leaf/ (runs/eco_leaf.rst; not yet run to its end) |
-| `make gds` | the leaf split, then the ECO stage on its route (threshold-voltage swaps for hold and slew; no wire moved), fill, the final database, DEF and netlist, and the GDS (`ROUTED=route` takes the routed database without the ECO) |
+| `make route` | clock tree, repair after the tree (func, then shift), global route with repair, the clock leaf split, detailed route (`DROUTE_END_ITER=N` stops the router after pass N and saves the dirty route; runs 17 and 18 used 0, run 19 the default). `CLOCK_TREE=trunk` (the default, runs 22 to 24) builds the specification's M6 trunk with an early memory branch (flow/cts_trunk.tcl), routes the trunk on M6 and M7, and repairs in a session of its own; `CLOCK_TREE=builder` (run 21) builds one balanced tree with the tree builder |
+| `make leaf` | the clock leaf split on the global route (flow/leaf_split.tcl): a leaf net with a clock pin within 10 ps of the 60 ps slew limit at TT on global route parasitics gets a copy of its driver among its far sinks, placed and globally routed, before the detailed route (`make route` starts from it) |
+| `make gds` | the ECO stage on the detailed route (threshold-voltage swaps for hold and slew; no wire moved), fill, the final database, DEF and netlist, and the GDS (`ROUTED=route` takes the routed database without the ECO) |
 | `make eco-io` | the I/O ECO revision on the base's final database into build/eco/: the axis_* pins to the south edge, their port cells moved and the port paths repaired at the after-ECO budgets (flow/eco_io.tcl, eco/budgets.sdc), then the detailed route, timing ECO, fill and GDS stages of the base; build/eco/changes.txt lists the disturbed cells |
 | `make views` | the hand-off views of doc/integration.rst in build/flow/views/: LEF, netlist, SPEF, constraints, chain file and one Liberty model per corner |
 | `make signoff` | both revisions from the stages whose inputs changed: the base to GDS, its whole `signoff run` and the checks of our own on its final database and views (`make signoff-base`), then the I/O ECO, its sign-off run and checks (`make signoff-eco`); each part's time goes to build/flow/signoff_times.txt, and any verdict but PASS fails it (runs/make_signoff.rst). It runs outside CI and has not been run whole |
 | `make check`, `make clock-report`, `make scan-flush`, `make xcheck`, `make trunk-layers` | the checks of our own, one at a time |
 
-Each stage saves a database in build/flow/ and runs again only when the content of its inputs changes. OpenROAD runs at 8 threads, and the detailed route at `ROUTE_THREADS` (12 by default; the router repeats exactly only at a fixed count). From an empty build folder `make gds` took 5 h 27 min on 15 cores in run 24 (3 h 44 min of it the detailed route; 2 h 38 min in run 21 with the builder's tree). In run 26 the detailed route took 3 h 11 min and peaked at 35.9 GB at 12 threads, with no swap in use, and the ECO stage, final database and GDS 9 minutes; the whole sign-off run takes about 2 hours at 14 jobs (1 h 51 min on run 26), and the views 52 minutes.
+Each stage saves a database in build/flow/ and runs again only when the content of its inputs changes. OpenROAD runs at 8 threads, and the detailed route at `ROUTE_THREADS` (14 by default since run 28, 12 before; the router repeats exactly only at a fixed count). From an empty build folder `make gds` took 5 h 27 min on 15 cores in run 24 (3 h 44 min of it the detailed route; 2 h 38 min in run 21 with the builder's tree). In run 26 the detailed route took 3 h 11 min and peaked at 35.9 GB at 12 threads, with no swap in use, and the ECO stage, final database and GDS 9 minutes; the whole sign-off run takes about 2 hours at 14 jobs (1 h 51 min on run 26), and the views 52 minutes.
 
 build/ is a working folder and is not part of the repository.
