@@ -160,7 +160,7 @@ $(FLOW_DIR)/views/snipefly_enc.gds: $(FLOW_DIR)/views.stamp
 ECO_DIR := build/eco
 eco-io: $(ECO_DIR)/final.gds
 
-$(eval $(call stamp,eco_io_edit,$(FLOW_DIR)/gds.stamp flow/setup.tcl flow/checks.tcl flow/tree_timing.tcl flow/eco_io.tcl constraints/func.sdc eco/budgets.sdc))
+$(eval $(call stamp,eco_io_edit,$(FLOW_DIR)/gds.stamp flow/setup.tcl flow/checks.tcl flow/tree_timing.tcl flow/eco_routed.tcl flow/eco_io.tcl constraints/func.sdc eco/budgets.sdc))
 $(eval $(call stamp,eco_io_route,$(FLOW_DIR)/eco_io_edit.stamp flow/setup.tcl flow/checks.tcl flow/detail_route.tcl,end_iter=$(DROUTE_END_ITER) threads=$(ROUTE_THREADS)))
 $(eval $(call stamp,eco_io_eco,$(FLOW_DIR)/eco_io_route.stamp flow/setup.tcl flow/checks.tcl flow/tree_timing.tcl flow/net_names.tcl flow/eco_extract.tcl flow/eco.tcl flow/eco_io_swaps.tcl constraints/func.sdc eco/budgets.sdc))
 $(eval $(call stamp,eco_io_final,$(FLOW_DIR)/eco_io_eco.stamp flow/setup.tcl flow/checks.tcl flow/final.tcl))

@@ -19,24 +19,19 @@ proc legalize_edits {} {
   }
 }
 
-# The detailed router's first pass works in boxes of 7 gcells from the die's
-# origin and keeps the wires that it finds. A kept wire that ends on one of
-# its pins exactly on a seam between two boxes brings that pin into the box
-# across the seam too, and where the pin has no access point in that box the
-# route stops with DRT-1231 (run 25). Every net with such a wire end loses
-# its wires as well.
+# The detailed router works in boxes of 7 gcells and keeps the wires that it
+# finds. A kept wire that ends on one of its pins exactly on a seam between
+# two boxes brings that pin into the box across the seam too, and where the
+# pin has no access point in that box the route stops with DRT-1231 (run 25,
+# first pass). Each pass shifts its boxes by 0 to 6 gcells, so every gcell
+# line is a seam in some pass (run 29 stopped in its third pass, shifted by
+# 5, on a line that the first pass's seams missed). Every net with a wire end
+# on a gcell line at one of its pins loses its wires as well.
 proc add_seam_nets {nets tag} {
   global seams
   set block [ord::get_db_block]
   set grid [$block getGCellGrid]
-  set seams {}
-  foreach axis {x y} lines [list [$grid getGridX] [$grid getGridY]] {
-    set list {}
-    for {set index 0} {$index < [llength $lines]} {incr index 7} {
-      lappend list [lindex $lines $index]
-    }
-    dict set seams $axis $list
-  }
+  set seams [dict create x [$grid getGridX] y [$grid getGridY]]
 
   set decoder [odb::dbWireDecoder]
   set seam_ends {}

@@ -1,16 +1,16 @@
 name,figure,value
 snipefly_enc,bench_cycles,18234
 snipefly_enc,bench_pixels_per_cycle,4
-snipefly_enc,cell_area_um2,22281.8
+snipefly_enc,cell_area_um2,21327.5
 snipefly_enc,core_area_um2,52299
 snipefly_enc,die_area_um2,52422.7
 snipefly_enc,excepted_endpoints,7136
 snipefly_enc,exceptions,15
-snipefly_enc,hold_slack_ns,0.005105
+snipefly_enc,hold_slack_ns,0.006846
 snipefly_enc,max_delays_ns,7.111
 snipefly_enc,period_ns,1.111
-snipefly_enc,power_mw,148.015
-snipefly_enc,setup_slack_ns,0.006086
+snipefly_enc,power_mw,147.586
+snipefly_enc,setup_slack_ns,0.022178
 snipefly_enc,synth_cells,131562
 snipefly_enc,timed_endpoints,104134
-snipefly_enc,wire_length_um,901731
+snipefly_enc,wire_length_um,963681
