@@ -25,7 +25,7 @@ file                            content
 
 Each Liberty file is written in a session with only its own corner loaded, from the functional constraints without a driving cell on the ports and with the SPEF of the final layout, so that neither the slow clock-to-output nor the port driver enters the fast view. The Liberty models give VDD and VSS as pg_pin groups (primary_power and primary_ground) with a voltage_map at the kit's voltage of the corner, as the kit's Liberty files give it, and every signal pin names them as its related supplies. Each model is read back by OpenSTA, which must find a port for every signal port.
 
-The project's constraints count each port delay from the clock's arrival at a register near the mean of the tree (``at_mean_arrival`` of the sign-off command's SDC library). The written constraint files give that delay as a number from the clock edge instead, so there is one file for each mode and corner. An input delay is the budget plus the derated arrival at the reference register, the late arrival for ``-max`` and the early one for ``-min``, and an output delay is the budget less that arrival. The head of each file names the register and both arrivals, and the file ends with ``set_propagated_clock [all_clocks]``, since the numbers include the latency of the block's own tree. On run 26's final database at SS, for example, ``clk_pix`` reaches its reference register 557.6 ps late and 482.0 ps early, so the 445 ps budget of ``pix_*`` is written as an input delay of 1002.595 ps with ``-max`` and 481.958 ps with ``-min``. Each file must run with SDC commands alone, and OpenSTA, reading it with the kit's Liberty files and the netlist and SPEF of the views, must give every signal port the setup and hold slack that the project's constraints give it on the final database, to within 0.01 ps. In the shift mode OpenSTA passes no clock through the gates held open by ``scan_en``, so the shift files count from an ungated register, 0.9 to 2.3 ps later than the register that sign-off names in run 24 (not measured again on run 26).
+The project's constraints count each port delay from the clock's arrival at a register near the mean of the tree (``at_mean_arrival`` of the sign-off command's SDC library). The written constraint files give that delay as a number from the clock edge instead, so there is one file for each mode and corner. An input delay is the budget plus the derated arrival at the reference register, the late arrival for ``-max`` and the early one for ``-min``, and an output delay is the budget less that arrival. The head of each file names the register and both arrivals, and the file ends with ``set_propagated_clock [all_clocks]``, since the numbers include the latency of the block's own tree. On run 28's final database at SS, for example, ``clk_pix`` reaches its reference register 556.2 ps late and 484.2 ps early, so the 445 ps budget of ``pix_*`` is written as an input delay of 1001.224 ps with ``-max`` and 484.155 ps with ``-min``. Each file must run with SDC commands alone, and OpenSTA, reading it with the kit's Liberty files and the netlist and SPEF of the views, must give every signal port the setup and hold slack that the project's constraints give it on the final database, to within 0.01 ps. In the shift mode OpenSTA passes no clock through the gates held open by ``scan_en``, so the shift files count from an ungated register, 0.9 to 2.3 ps later than the register that sign-off names in run 24 (not measured again on runs 26 and 28).
 
 Every path through the memories rests on the kit's typical-only memory view with a 10% derate, so its timing is an estimate. The memories are the kit's ``fakeregfile_128x64``, which has an abstract but no layout, so the GDS holds empty references to it. For hold across the block's edge, flat timing of the chip with the netlist and SPEF is the reference, not the Liberty model.
 
@@ -39,7 +39,7 @@ Pins
 
 Every signal pin is placed by the floorplan script, grouped by interface and in bit order. Pins on the west and east edges are on M4, one every 0.432 um. The west edge holds, from south to north, the scan and test pins, the pixel bus with ``clk_pix`` on the M4 track nearest the middle of the edge, and the register port, which begins with ``clk_reg`` and ``rst_reg_n``. The stream runs up the east edge from the south-east corner in the order of the output register bits: ``axis_tready``, ``axis_tvalid``, ``axis_tlast``, then ``axis_tid``, ``axis_tkeep`` and ``axis_tdata``, each from bit 0. The north edge has no pins. The full order of each group is given in the specification (Pins), and the pin shapes in the LEF view.
 
-The tables below are printed by ``scripts/pin_map.tcl`` from run 26's floorplan database, with ``REVISION=eco`` for the ECO revision. Positions are pin centres along the edge in um (y on the west and east edges, x on the south edge), and the first pin of a row is its southernmost or westernmost. Run 26's global route database gives the same base table. Run 24, the earlier signed-off base, had its pins set by the pin placer on M4 and M6.
+The tables below are printed by ``scripts/pin_map.tcl`` from run 26's floorplan database, with ``REVISION=eco`` for the ECO revision. Run 28's final database, the signed-off base, prints the same base table. Positions are pin centres along the edge in um (y on the west and east edges, x on the south edge), and the first pin of a row is its southernmost or westernmost. Run 26's global route database gives the same base table. Run 24, the earlier signed-off base, had its pins set by the pin placer on M4 and M6.
 
 Base revision:
 
@@ -79,7 +79,7 @@ Supply
 
 The supply pins are the block's VDD and VSS straps on M9, 0.6 um wide, running north-south over the full height. The straps of each net are 6.72 um apart, with VSS centred at x = 0.6 + 6.72 k um and VDD at 3.96 + 6.72 k um (70 VSS and 69 VDD straps), so a whole strap of each net lies over every memory. Identical slices stacked north-south line up strap for strap.
 
-The specification allows 3% of static drop per rail, and the block is held to the whole 3% from its M9 pins to its cells. Sign-off reads 0.99% (6.95 mV) on VDD and 0.96% (6.72 mV) on VSS at TT in run 24, and 0.99% (6.94 mV) and 1.00% (7.01 mV) in run 26, at memory supply pins, with the block fed over the whole length of every strap. The drop in the chip's bumps and grid down to the M9 pins adds to these figures. The straps cannot carry the block's current in from its edges, so the chip must feed them from above, at points no more than about 12 um apart along each strap over the memory row. The grid is sized for up to 257 mW at TT (367 mA per rail), 137 mW of it the memories' estimate and about 120 mW the logic's, scaled from the plan by the cell count. The block takes 148.0 mW at TT in its workload (run 24; 147.6 mW in run 26).
+The specification allows 3% of static drop per rail, and the block is held to the whole 3% from its M9 pins to its cells. Sign-off reads 0.99% (6.94 mV) on VDD, at a memory supply pin, and 1.00% (7.03 mV) on VSS, at a clock buffer of the output stage, at TT in run 28 (run 24: 0.99% and 0.96%), with the block fed over the whole length of every strap. The drop in the chip's bumps and grid down to the M9 pins adds to these figures. The straps cannot carry the block's current in from its edges, so the chip must feed them from above, at points no more than about 12 um apart along each strap over the memory row. The grid is sized for up to 257 mW at TT (367 mA per rail), 137 mW of it the memories' estimate and about 120 mW the logic's, scaled from the plan by the cell count. The block takes 147.6 mW at TT in its workload (run 28; 148.0 mW in run 24).
 
 Clocks and resets
 -----------------

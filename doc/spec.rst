@@ -436,7 +436,7 @@ Drop
 
 The specification allows a static drop of 3% per rail, 18.9 mV at the slow corner's 0.63 V (sign-off computes the drop at the typical corner, where 3% of 0.7 V is 21 mV). The block is built flat as the only level, so it is held to the 3% itself, from its M9 pins to its cells. The drop in the chip's grid and bumps down to those pins adds to it. The estimate uses the kit's extraction figures (M1 31.3 and M2 29.7 ohm per um at 0.018 um, M4 0.43 ohm per square, M9 0.4 ohm per square as sign-off reads it) and the platform's single-cut via resistances of 17.2 ohm (V1 to V3), 11.8 ohm (V4, V5), 8.2 ohm (V6, V7) and 6.3 ohm (V8).
 
-All drop figures below are estimates from the grid's geometry, made on the first outline (466.56 by 116.64 um). Sign-off computes the static drop itself on the routed database at the typical corner. In run 24 it reads 0.99% (6.95 mV) on VDD and 0.96% (6.72 mV) on VSS, both at memory supply pins.
+All drop figures below are estimates from the grid's geometry, made on the first outline (466.56 by 116.64 um). Sign-off computes the static drop itself on the routed database at the typical corner. In run 28, the signed-off base, it reads 0.99% (6.94 mV) on VDD at a memory supply pin and 1.00% (7.03 mV) on VSS at a clock buffer of the output stage.
 
 Pitch. The rails carry the cell current east-west to the nearest M9 strap of their net. Where the logic is densest, taken as twice the average (120 mW on the 48,676 um2 outside the macros), a rail that serves 0.54 um of rows draws 3.8 uA per um. M1 and M2 together give 15.2 ohm per um, so a rail between straps L um apart drops 3.8 uA x 15.2 x L^2 / 8. The stack from M2 to the strap has two cuts on every level but V5, which has one, so it is 46 ohm, and it adds 3.8 uA x L x 46 ohm. The two reach the 18.9 mV limit at about L = 40 um. The straps are 6.72 um apart, a pitch set by the rule of a whole strap of each net over every memory rather than by the drop, and there the rail path drops 0.3 + 1.2 = 1.5 mV. The outermost straps lie 0.6 um (VSS) and 3.96 um (VDD) from the west edge and 2.28 um (VSS) and 5.64 um (VDD) from the east edge, where a rail is fed from one side only and drops at most 0.9 + 1.0 = 1.9 mV.
 

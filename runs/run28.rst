@@ -58,7 +58,7 @@ hold, func and shift, FF               +6.8              engine 1: ``pixel_conte
 
 One margin is under 10 ps, hold at FF. The path runs from a flip-flop of engine 1's front end to one of its statistics stage with almost no logic between, and the capture leaf arrives later than the launch leaf. The ECO stage's hold swaps stop at 6 ps, which is about where such paths are left.
 
-The project's own checks on the final database all pass: ``make check`` (utilization 51.9%, SLVT 0.7% of 139,798 cells, 8 chains, pins on their edges in order), ``make scan-flush`` (8 chains), ``make trunk-layers`` (1,027.7 um on M6, 421.1 um on M7) and ``make clock-report`` with the views' SPEF.
+The project's own checks on the final database all pass: ``make check`` (utilization 51.9%, SLVT 0.7% of 139,798 cells, 8 chains, pins on their edges in order), ``make scan-flush`` (8 chains), ``make trunk-layers`` (1,027.7 um on M6, 421.1 um on M7) and ``make clock-report`` with the views' SPEF. ``make views`` passes (25 min at 8 threads beside the ECO's route): each constraint file gives every signal port its final-database slack within 0.0005 ps, and each Liberty model reads back with a port for every signal port and VDD and VSS as pg_pins.
 
 Clock tree
 ----------
