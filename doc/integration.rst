@@ -52,7 +52,7 @@ register port  west  M4     ``clk_reg`` y = 74.076      ``reg_rdata[31]`` y = 11
 stream         east  M4     ``axis_tready`` y = 1.020   ``axis_tdata[127]`` y = 65.388  150   0.432
 =============  ====  =====  ==========================  ==============================  ====  ==========
 
-In the ECO revision the 150 stream pins, ``axis_tready`` included, move to the eastern third of the south edge on M5, and every other pin stays. They keep their order up the east edge, taken from east to west round the corner, so ``axis_tready`` is the easternmost. Each pin stands on the M5 track nearest its equal share of the third, so the spacing varies by one track. The table is computed with ``REVISION=eco``, which runs the pin moves of ``flow/eco_io.tcl`` on the floorplan database in memory before the table is printed. The database of the ECO's edit stage on run 26 (run 27) prints the same table without it.
+In the ECO revision the 150 stream pins, ``axis_tready`` included, move to the eastern third of the south edge on M5, and every other pin stays. They keep their order up the east edge, taken from east to west round the corner, so ``axis_tready`` is the easternmost. Each pin stands on the M5 track nearest its equal share of the third, so the spacing varies by one track. The table is computed with ``REVISION=eco``, which runs the pin moves of ``flow/eco_io.tcl`` on the floorplan database in memory before the table is printed. The database of the ECO's edit stage on run 26 (run 27) and the final database of the ECO on run 28 (run 29) print the same table without it.
 
 ECO revision:
 
@@ -114,3 +114,17 @@ Late I/O revision
 The top-level revision moves the link framer into the eastern end of the frame-statistics block, below the slice. It awaits the package team's bump-map approval, so both revisions are delivered and the chip uses the one that matches the approved bump map.
 
 The ECO revision is made on the routed base database by ``make eco-io`` (``flow/eco_io.tcl``), into build/eco/. It moves every ``axis_*`` pin, ``axis_tready`` included, to the eastern third of the south edge (150 pins on M5, given under Pins), in their order up the east edge taken from east to west round the corner, and every other pin stays. The port buffers move to their pins, and only the port paths are repaired. Its budgets are the after-ECO column above (``eco/budgets.sdc``, read after the base constraints). The clock tree is frozen, cycle behavior is unchanged and compared with the frozen RTL by sign-off, and at most 1,500 instances are added or moved. ``build/eco/changes.txt`` lists every cell that the ECO added, moved or resized, and the ECO's sign-off configuration (``signoff/snipefly_enc_eco.toml``) compares its final database with the base's for the ports, the clock tree, the logic and the outline.
+
+In run 29, the ECO on run 28's final database, 125 cells were added, 177 moved and 63 resized, and sign-off's frozen check reads no change to the ports, the clock tree, the logic or the outline. The clock tree of the two revisions reads the same at every corner to within 1 ps (runs/run29.rst, Clock tree), so the base's clock figures above hold for both:
+
+=====================================  ======================  ======================
+``clk_pix``, final databases           base (run 28)           ECO (run 29)
+=====================================  ======================  ======================
+insertion delay, mean at SS / TT / FF  520 / 408 / 342 ps      521 / 408 / 343 ps
+skew, SS / TT / FF                     69 / 51 / 42 ps         69 / 51 / 42 ps
+memory lead on the register mean, FF   36 to 59 ps             36 to 59 ps
+static IR drop, VDD / VSS              0.99% / 1.00%           0.99% / 1.03%
+workload power at TT                   147.6 mW                147.7 mW
+=====================================  ======================  ======================
+
+The views of the ECO revision are written by ``make eco-io-views`` into ``build/eco/views/``, with the same file names as the base's.

@@ -16,3 +16,14 @@ So an entry after the locked ones still binds nothing, and the after-ECO budgets
    set_output_delay 0.580000 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_merger/gen_engine[1].gen_stripe[1].u_lane/entry[3]_reg/CLK}] [get_ports {axis_tdata[0]}]
 
 The pending row eco_port_budget stays. These lines come from run 24's database read with the ECO's constraints, not from an ECO database, which run 26 does not have yet.
+
+On the ECO database
+-------------------
+
+Run 29's sign-off run with ``--record`` (runs/run29.rst) read the ECO's own final database with ``constraints/func.sdc`` and ``eco/budgets.sdc``. Its constraints as read (``timing/func/SS/effective.sdc``) give the pixel inputs 535 ps and the stream 580 ps, and 445 ps only to the scan ports, which the base constraints keep in the functional mode::
+
+   set_input_delay 0.535000 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_engine2/u_write_queue/entries[980]_reg/CLK}] [get_ports {pix_data[0]}]
+   set_input_delay 0.580000 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_engine2/u_write_queue/entries[980]_reg/CLK}] [get_ports {axis_tready}]
+   set_output_delay 0.580000 -clock [get_clocks {clk_pix}] -max -add_delay -reference_pin [get_pins {u_engine2/u_write_queue/entries[980]_reg/CLK}] [get_ports {axis_tdata[0]}]
+
+The sdc check of that run still binds the locked 0.445 ns entries for ``pix_*`` and ``axis_*``, so the pending row stays.

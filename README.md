@@ -18,7 +18,7 @@ The RTL, the reference model and the testbench are complete, and the flow is scr
 
 `clk_pix` runs from the middle of the west edge along an M6 trunk to a balanced tree (1,028 um on M6 and 421 um on M7), with the memory clock gates on an early branch. The detailed router cleared its 39,823 first-pass violations in 7 passes (1 h 6 min at 14 threads, 37.3 GB peak), and an ECO stage swaps threshold voltages (19 for hold, 7 for slew) before fill and GDS. On the final database setup is met by +22.2 ps at SS and hold by +6.8 ps at FF, in both modes. LVS and DRC pass, and the static IR drop is 0.99% on VDD and 1.00% on VSS against 3%. Hold at FF is the one margin under 10 ps, the memory clocks lead the mean register by 36 to 59 ps at FF against the 37 to 47 ps that the memory inputs need, and utilization is 51.9% against the 54% target on the die that the specification's limits allow (signoff/pending).
 
-The I/O ECO revision (`make eco-io`) is applied to run 28's final database as run 29: 125 cells added, 177 moved and 63 resized (302 added or moved against 1,500), meeting the after-ECO budgets on placement parasitics (+23.7 ps setup at SS, +8.8 ps hold at FF). Its first detailed route stopped in its third pass on DRT-1231 at a scan-enable pin that no edit touched, whose kept wire ended on a gcell line that the first pass's seams missed; the seam query now takes every gcell line (flow/eco_routed.tcl), and the route runs again. The bench's late_drop run provokes a drop that is found after the next frame has started, and the views write constraint files with the port delays as numbers and Liberty models with supply pins.
+The I/O ECO revision (`make eco-io`, runs/run29.rst) is applied to run 28's final database as run 29. It moves the stream pins to the eastern third of the south edge and repairs the port paths at the after-ECO budgets (535 ps for the pixel inputs, 580 ps for the stream) with 125 cells added, 177 moved and 63 resized, 302 added or moved against the 1,500 allowed. Its detailed route ended clean in 7 passes (52 min at 14 threads, 37.4 GB peak), once every net whose kept wire ends on a gcell line at one of its pins had its wires removed as well: the first route stopped in its third pass on DRT-1231 at such a pin that the first pass's box boundaries had missed (flow/eco_routed.tcl). Sign-off of the ECO revision (`signoff run signoff/snipefly_enc_eco.toml`) passes every check but the record, which wants the revision's row in runs/signoff.csv, so it was run again with `--record`, which ends SIGNOFF PASS with 29 checks passed (58 min at 14 jobs). Both revisions are therefore signed off. Its frozen check reads no change to the ports, clock tree, logic or outline against run 28, the ECO netlist is proved equal to the frozen RTL's synthesized netlist, setup is met by +21.3 ps at SS and hold by +7.0 ps at FF, and the clock report is that of the base to within 1 ps at every corner. The bench's late_drop run provokes a drop that is found after the next frame has started, and the views of both revisions write constraint files with the port delays as numbers and Liberty models with supply pins.
 
 RTL freeze: the RTL is frozen at commit 3d9f4d2, the RTL of the placement runs and of run 16. A later change to rtl/ needs a reason from a report, a review or a failing test.
 
@@ -28,6 +28,7 @@ RTL freeze: the RTL is frozen at commit 3d9f4d2, the RTL of the placement runs a
 | hold at FF | +6.8 ps at FF (u_engine1/u_stats/context_18[2]_reg), +11.4 ps at SS, +13.3 ps at TT, in func and shift (sign-off) | runs/run28.rst, run 28 |
 | register clock 100 MHz, scan shift 100 MHz | shift setup +886.0 ps at SS; clk_reg met in both modes (sign-off) | runs/run28.rst, run 28 |
 | port delays of 445 ps (pixel and stream) and 5 ns (register port), counted from the mean clock arrival | port registers within the window at every corner: at most 30.7 ps from the mean at SS, 25.6 at TT, 23.3 at FF, against 55.6 (sign-off's clocks check) | runs/run28.rst, run 28 |
+| after the I/O ECO: 535 ps (pixel inputs) and 580 ps (stream), stream pins on the eastern third of the south edge, at most 1,500 cells added or moved | setup +21.3 ps at SS (`axis_tready`), stream outputs +81.5 ps at SS, hold +7.0 ps at FF; 302 cells added or moved (125 added, 177 moved, 63 resized); ports, clock tree, logic and outline frozen against run 28 (sign-off) | runs/run29.rst, run 29 |
 | clock pin slew at most 60 ps at TT | 51.8 ps at u_engine2/u_write_queue/entries[498]_reg/CLK, none of 24,868 clock pins over (sign-off and scripts/clock_report.tcl); run 26, without the leaf split: 62.6 ps, 4 pins over | runs/run28.rst, run 28; runs/run26.rst |
 | four pixels per cycle | 4.0 pixels per cycle in the workload run | `signoff run ... --only bench` |
 | about 50,000 cells (estimate); 125,000 planned after the trial synthesis | 131,562 cells after synthesis at PREDICTORS = 3 (sign-off), 121,480 of them not buffers (125,089 at 4, 130,820 at 5), 24,868 flip-flops; 139,798 cells on the final database, fill and taps aside | runs/signoff.csv, runs/run28.rst, run 28; runs/synth_full_rtl.rst |
@@ -39,7 +40,7 @@ RTL freeze: the RTL is frozen at commit 3d9f4d2, the RTL of the placement runs a
 | scan: 8 chains, 7 on `clk_pix` and 1 on `clk_reg` | 3,546 (chain 6: 3,547) and 41 flip-flops, a pattern shifted through every chain of the final netlist (scripts/scan_flush.sh) | runs/run28.rst, run 28 |
 | static IR drop at most 3% per rail | VDD 0.99% (6.94 mV) at a memory supply pin and VSS 1.00% (7.03 mV) at a clock buffer of the output stage (sign-off) | runs/run28.rst, run 28 |
 | routed clean on M1 to M7 | routing passes (sign-off: 0 opens, 0 shorts, 0 router markers, nothing above M7); LVS passes; DRC passes (258 rules) | runs/run28.rst, run 28 |
-| both revisions signed off (base and after the I/O ECO) | base: SIGNOFF PASS (28 checks, run 28; runs 21 and 24 before it); the ECO revision: run 29 on run 28, edit stage done, route running | runs/run28.rst, runs/signoff.csv, signoff/pending |
+| both revisions signed off (base and after the I/O ECO) | base: SIGNOFF PASS (28 checks, run 28; runs 21 and 24 before it); ECO revision: SIGNOFF PASS (29 checks, run 29 on run 28) | runs/run28.rst, runs/run29.rst, runs/signoff.csv |
 
 The engines and the merger are larger than the specification's estimate, and the engines carry most of the difference (about 27,000 cells each against 9,000): a 17-stage blend pipeline with a Booth product and a radix-4 divider, 256 context valid bits, and a 16-entry write queue of 77-bit words per engine. `PREDICTORS` moves the total by only 4% per predictor, so it is set to 3, the value nearest the estimate. The trial synthesis corrected the planned size to 125,000 cells, and the specification's limits set `cells` to 250,000, twice that, because synthesis settings alone move the count by about half. The reasons per unit are in doc/spec.rst (Size).
 
@@ -81,5 +82,18 @@ The tools are the machine's own: Yosys (with `read_slang`), OpenROAD, Verilator,
 | `make check`, `make clock-report`, `make scan-flush`, `make xcheck`, `make trunk-layers` | the checks of our own, one at a time |
 
 Each stage saves a database in build/flow/ and runs again only when the content of its inputs changes. OpenROAD runs at 8 threads, and the detailed route at `ROUTE_THREADS` (14 by default since run 28, 12 before; the router repeats exactly only at a fixed count). From an empty build folder `make gds` took 1 h 46 min on 15 cores in run 28: 29 minutes to the global route, 51 s for the leaf split, 1 h 6 min for the detailed route at 14 threads (37.3 GB peak) and 8 minutes for the ECO stage, final database and GDS. The machine of runs 24 and 26 was some 2.5 times slower per core, where the same route took 3 h 7 min at 12 threads and the whole build 5 h 27 min (run 24). The whole sign-off run took 50 minutes at 14 jobs on run 28 (1 h 51 min on run 26 on the older machine).
+
+`make signoff` has not been run whole. Its parts were run one by one in runs 28 and 29, from an empty build folder, on 15 cores:
+
+| part | time | run |
+|---|---|---|
+| base to GDS (`make gds`) | 1 h 46 min (29 min to the global route, 1 h 6 min of detailed route at 14 threads) | 28 |
+| base sign-off | 50 min at 14 jobs | 28 |
+| base views and checks (`make views`, then check, clock report, scan flush, trunk layers) | 25 min at 8 threads, then about 6 min | 28 |
+| I/O ECO to GDS (`make eco-io`) | about 1 h (edit stage 4 min, detailed route 52 min, ECO stage, fill and GDS 5 min) | 29 |
+| ECO sign-off | 54 min at 14 jobs | 29 |
+| ECO views and checks | about 35 min beside the ECO's sign-off, then about 8 min | 29 |
+
+Run one after the other, the parts add up to about 6 h. Several ran side by side here (the base's sign-off beside the ECO's route, with up to 10 GB of swap in use), and each part resumes from the stage whose inputs changed.
 
 build/ is a working folder and is not part of the repository.
