@@ -200,9 +200,9 @@ check:
 early: $(FLOW_DIR)/global_place.odb
 	signoff run $(SIGNOFF) --early $(FLOW_DIR)/global_place.odb
 
-# the bench runs beside the flow, which stops at global placement
+# the bench and the directed tests run beside the flow, which stops at global placement
 ci:
-	$(MAKE) -j2 ci-bench global_place
+	$(MAKE) -j3 ci-bench global_place directed
 	signoff run $(SIGNOFF) --early $(FLOW_DIR)/global_place.odb
 	$(MAKE) check PLACED=$(FLOW_DIR)/global_place.odb EARLY=1
 	$(MAKE) xcheck
@@ -256,5 +256,6 @@ clean:
 include model/model.mk
 include tests/cases/cases.mk
 include scripts/xcheck.mk
+include scripts/directed.mk
 include scripts/layout_checks.mk
 include scripts/scan_flush.mk

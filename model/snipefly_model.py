@@ -363,22 +363,32 @@ class SliceEncoder:
     def reset(self):
         self.stats = [Statistics() for _ in range(STRIPES)]
         self.was_enabled = [False] * STRIPES
+        self.reset_owed = [True] * STRIPES
         self.tainted = [False] * STRIPES
         self.late_taint = [False] * STRIPES
         self.frame_count = 0
         self.trace = {}
 
     def _start_stripe(self, stripe, control):
-        """Epoch decision at the frame start; returns True for a new epoch."""
-        new_epoch = control.stats_reset or not self.was_enabled[stripe] or self.tainted[stripe]
+        """Epoch decision at the stripe's first pixel of the frame; returns True for a new epoch."""
+        new_epoch = (control.stats_reset or not self.was_enabled[stripe] or self.reset_owed[stripe]
+                     or self.tainted[stripe])
         if new_epoch:
             self.stats[stripe].reset()
             self.tainted[stripe] = False
+            self.reset_owed[stripe] = False
         elif self.late_taint[stripe]:
             self.tainted[stripe] = True
         self.late_taint[stripe] = False
         self.was_enabled[stripe] = True
         return new_epoch
+
+    def _skip_stripe(self, stripe):
+        """An enabled stripe that receives no pixel in the frame starts no epoch, so what is owed stays owed."""
+        if self.late_taint[stripe]:
+            self.tainted[stripe] = True
+        self.late_taint[stripe] = False
+        self.was_enabled[stripe] = True
 
     def encode_frame(self, frame):
         P = self.predictors
@@ -404,6 +414,10 @@ class SliceEncoder:
             if not (control.stripe_enable >> stripe) & 1:
                 self.was_enabled[stripe] = False
                 self.late_taint[stripe] = False
+                continue
+            if cut == 0 and cut_pixels(frame.cut_beat, stripe) == 0:
+                self._skip_stripe(stripe)
+                packets[stripe] = []
                 continue
             epoch = self._start_stripe(stripe, control)
             stats = self.stats[stripe]

@@ -33,6 +33,7 @@ module enc_distributor (
     logic        frame_seen;
     logic [7:0]  enabled;
     logic [7:0]  epoch_due;
+    logic [7:0]  reset_owed;
 
     logic        marked;
     logic        row_complete;
@@ -56,6 +57,7 @@ module enc_distributor (
     logic [3:0]  word_row_first;
     logic [3:0]  word_frame_first;
     logic [3:0]  word_epoch;
+    logic [7:0]  frame_fed;
 
     logic        skid_full;
     logic        skid_beat;
@@ -96,7 +98,7 @@ module enc_distributor (
     assign first_column    = frame_go || row_go || (pixel_go && position == 9'd1);
     assign first_frame_row = frame_go || (pixel_go && position == 9'd1 && first_row);
 
-    assign epoch_now    = stripe_enable & ({8{stats_reset}} | ~enabled);
+    assign epoch_now    = stripe_enable & ({8{stats_reset}} | ~enabled | reset_owed);
     assign enable_now   = frame_go ? stripe_enable : enabled;
     assign epoch_select = frame_go ? epoch_now : epoch_due;
 
@@ -107,10 +109,22 @@ module enc_distributor (
             word_row_first[e]   = word_valid[e] && first_column;
             word_frame_first[e] = word_valid[e] && first_frame_row;
             word_epoch[e]       = word_frame_first[e] && epoch_select[2 * e + int'(parity)];
+            frame_fed[2 * e]     = word_frame_first[e] && !parity;
+            frame_fed[2 * e + 1] = word_frame_first[e] && parity;
         end
     end
 
     assign frame_next = frame_seen ? frame_count + 16'd1 : 16'd0;
+
+    // the reset emptied every stripe's statistics, so its epoch stays owed until the stripe's first pixel of a
+    // frame, even across frames that give the stripe none
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            reset_owed <= 8'hFF;
+        end else begin
+            reset_owed <= reset_owed & ~frame_fed;
+        end
+    end
 
     always_comb begin
         row_next = row_count;

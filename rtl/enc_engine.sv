@@ -99,9 +99,8 @@ module enc_engine #(
     logic [6:0]  length_22;
     logic [16:0] code_22;
 
-    logic        drop_valid;
-    logic        drop_stripe;
-    logic [1:0]  drop_epoch;
+    logic [1:0]  drop_valid;
+    logic [1:0]  drop_epoch [2];
 
     logic        pack_valid;
     logic        pack_stripe;
@@ -112,13 +111,12 @@ module enc_engine #(
     logic        pack_last;
     logic        pack_word;
     logic        pack_flush;
-    logic [1:0]  pack_tag;
+    logic [2:0]  pack_tag;
 
     logic        write_valid;
     logic        write_stripe;
     logic [6:0]  write_column;
     logic [15:0] write_value;
-    logic [1:0]  write_tag;
 
     logic        start_valid;
     logic        start_stripe;
@@ -128,7 +126,7 @@ module enc_engine #(
     logic [1:0]  cancel;
     logic [1:0]  purge_code;
     logic [1:0]  purge_replay;
-    logic [1:0]  purge_tag [2];
+    logic [2:0]  purge_tag [2];
 
     logic        word_valid;
     logic [63:0] word_data;
@@ -139,7 +137,7 @@ module enc_engine #(
     logic [6:0]  flush_address;
     logic [1:0]  force_drop;
     logic        word_stripe;
-    logic [1:0]  word_tag;
+    logic [2:0]  word_tag;
 
     logic [1:0]  port_busy;
     logic [1:0]  error_written;
@@ -161,7 +159,7 @@ module enc_engine #(
     logic [63:0] push_data [2];
     logic [6:0]  push_address [2];
     logic [1:0]  push_replay;
-    logic [1:0]  push_tag [2];
+    logic [2:0]  push_tag [2];
     logic [1:0]  push_seal;
 
     logic        sealed_valid;
@@ -301,7 +299,6 @@ module enc_engine #(
         .frame_first_17     (pixel_frame_first),
         .epoch_request_17   (pixel_epoch),
         .drop_valid         (drop_valid),
-        .drop_stripe        (drop_stripe),
         .drop_epoch         (drop_epoch),
         .stat_read_enable   (stat_read_enable),
         .stat_read_address  (stat_read_address),
@@ -382,6 +379,7 @@ module enc_engine #(
         .feed_valid        (feed_valid),
         .feed_stripe       (feed_stripe),
         .feed_row_first    (feed_row_first),
+        .feed_frame_first  (feed_frame_first),
         .row_number        (row_number),
         .frame_number      (frame_number),
         .stripe_21         (stripe_21),
@@ -419,7 +417,6 @@ module enc_engine #(
         .write_stripe      (write_stripe),
         .write_column      (write_column),
         .write_value       (write_value),
-        .write_tag         (write_tag),
         .start_valid       (start_valid),
         .start_stripe      (start_stripe),
         .start_base        (start_base),
@@ -430,7 +427,6 @@ module enc_engine #(
         .purge_replay      (purge_replay),
         .purge_tag         (purge_tag),
         .drop_valid        (drop_valid),
-        .drop_stripe       (drop_stripe),
         .drop_epoch        (drop_epoch),
         .overflow_event    (overflow_event),
         .desc_valid        (desc_valid),
@@ -478,10 +474,9 @@ module enc_engine #(
             .start_tag     (start_tag),
             .start_written (start_written),
             .cancel        (cancel[s]),
-            .cancel_tag    (purge_tag[s]),
+            .cancel_tag    (purge_tag[s][1:0]),
             .pixel_write   (write_valid && write_stripe == 1'(s)),
             .pixel_column  (write_column),
-            .pixel_tag     (write_tag),
             .error_write   (error_written[s]),
             .error_column  (error_written_column[s]),
             .port_busy     (port_busy[s]),
@@ -523,7 +518,7 @@ module enc_engine #(
     assign push_stripe[1] = flush_valid ? word_stripe : replay_pick;
     assign push_address[1] = flush_valid ? flush_address : replay_address[replay_pick];
     assign push_replay[1] = !flush_valid;
-    assign push_tag[1] = flush_valid ? word_tag : replay_tag[replay_pick];
+    assign push_tag[1] = flush_valid ? word_tag : {1'b0, replay_tag[replay_pick]};
     assign push_seal[1] = flush_valid || replay_seal[replay_pick];
 
     engine_write_queue #(

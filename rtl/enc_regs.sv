@@ -28,12 +28,14 @@ module enc_regs (
     logic [1:0] status;
     logic [1:0] status_event;
     logic [31:0] read_value;
+    logic        acknowledge;
+    logic [31:0] read_data;
 
     logic [3:0] overflow_seen;
     logic [8:0] control_copy;
 
     // register port
-    assign access           = reg_req && !reg_ack;
+    assign access           = reg_req && !acknowledge;
     assign control_selected = reg_addr == CONTROL_ADDRESS;
     assign status_selected  = reg_addr == STATUS_ADDRESS;
     assign control_written  = access && reg_write && control_selected;
@@ -51,13 +53,18 @@ module enc_regs (
 
     always_ff @(posedge clk_reg) begin
         if (reset_reg) begin
-            reg_ack   <= 1'b0;
-            reg_rdata <= 32'h0;
+            acknowledge <= 1'b0;
+            read_data   <= 32'h0;
         end else begin
-            reg_ack   <= access;
-            reg_rdata <= (access && !reg_write) ? read_value : 32'h0;
+            acknowledge <= access;
+            read_data   <= (access && !reg_write) ? read_value : 32'h0;
         end
     end
+
+    // the gates drop reg_ack and reg_rdata as soon as rst_reg_n falls, without waiting for
+    // a clock edge, as long as their reset is the synchronizer's own output
+    assign reg_ack   = acknowledge && !reset_reg;
+    assign reg_rdata = reset_reg ? 32'h0 : read_data;
 
     // control and status
     always_ff @(posedge clk_reg) begin

@@ -6,6 +6,7 @@ module engine_packets (
     input  logic        feed_valid,
     input  logic        feed_stripe,
     input  logic        feed_row_first,
+    input  logic        feed_frame_first,
     input  logic [11:0] row_number,
     input  logic [15:0] frame_number,
 
@@ -43,13 +44,12 @@ module engine_packets (
     output logic        pack_last,
     output logic        pack_word,
     output logic        pack_flush,
-    output logic [1:0]  pack_tag,
+    output logic [2:0]  pack_tag,
 
     output logic        write_valid,
     output logic        write_stripe,
     output logic [6:0]  write_column,
     output logic [15:0] write_value,
-    output logic [1:0]  write_tag,
 
     output logic        start_valid,
     output logic        start_stripe,
@@ -59,11 +59,10 @@ module engine_packets (
     output logic [1:0]  cancel,
     output logic [1:0]  purge_code,
     output logic [1:0]  purge_replay,
-    output logic [1:0]  purge_tag [2],
+    output logic [2:0]  purge_tag [2],
 
-    output logic        drop_valid,
-    output logic        drop_stripe,
-    output logic [1:0]  drop_epoch,
+    output logic [1:0]  drop_valid,
+    output logic [1:0]  drop_epoch [2],
     output logic        overflow_event,
 
     output logic        desc_valid,
@@ -78,10 +77,15 @@ module engine_packets (
 
     localparam int GRACE = 6;
 
+    // A stripe's rows start at least two cycles apart, so at most 11 of them lie between the first beat and
+    // stage 22. After the decision a stripe holds at most four rows with a credit, the row in progress and one
+    // dropped row that waits for a credit.
+    localparam int STARTS = 12;
+    localparam int ROWS = 6;
+
     localparam logic [1:0] KIND_CODED = 2'd0;
     localparam logic [1:0] KIND_RAW = 2'd1;
     localparam logic [1:0] KIND_DROPPED = 2'd2;
-    localparam logic [1:0] KIND_JOINED = 2'd3;
 
     localparam logic [1:0] MODE_CODED = 2'd0;
     localparam logic [1:0] MODE_RAW = 2'd1;
@@ -97,18 +101,27 @@ module engine_packets (
         logic        done;
     } entry_t;
 
-    // row information queue per stripe, from the row's first beat to its descriptor
-    entry_t      ring [2][4];
-    logic [15:0] ring_frame [2][4];
-    logic [11:0] ring_row [2][4];
-    logic [15:0] parked_frame [2];
-    logic [11:0] parked_row [2];
+    // row starts per stripe, from the first beat to stage 22. Fewer than 16 frames start in those 21 cycles,
+    // so the low bits of the frame number are enough.
+    logic        starts_first [2][STARTS];
+    logic [3:0]  starts_frame [2][STARTS];
+    logic [3:0]  starts_push [2];
+    logic [3:0]  starts_pop [2];
+    logic [11:0] later_row [2];
+    logic [15:0] newest_frame;
+    logic        begins_first;
+
+    // row queue per stripe, from the decision stage to the descriptor
+    entry_t      ring [2][ROWS];
+    logic [15:0] ring_frame [2][ROWS];
+    logic [11:0] ring_row [2][ROWS];
     logic [15:0] issue_frame_n;
     logic [11:0] issue_row_n;
-    logic [1:0]  ring_push [2];
-    logic [1:0]  ring_next [2];
-    logic [1:0]  ring_head [2];
+    logic [2:0]  ring_tail [2];
+    logic [2:0]  ring_head [2];
     logic [2:0]  ring_count [2];
+    logic [15:0] row_frame_22;
+    logic [11:0] row_row_22;
 
     // row state per stripe at the decision stage
     logic [1:0]  in_row;
@@ -116,42 +129,38 @@ module engine_packets (
     logic [11:0] count [2];
     logic [6:0]  start [2];
     logic [6:0]  base [2];
-    logic [1:0]  tags [2];
+    logic [2:0]  tags [2];
+    logic [1:0]  raw_tags [2];
     logic [1:0]  tainted;
     logic [1:0]  row_epoch [2];
-    logic [1:0]  current [2];
+    logic [2:0]  current [2];
     logic [2:0]  credits [2];
     logic [1:0]  waiting;
-    logic [1:0]  wait_index [2];
-    logic [1:0]  parked;
-    logic [1:0]  parked_credit;
-    entry_t      parked_entry [2];
-    logic [1:0]  seal_code_index [2];
-    logic [1:0]  seal_raw_index [2];
+    logic [2:0]  wait_index [2];
+    logic [2:0]  seal_code_index [2];
+    logic [2:0]  seal_raw_index [2];
     logic        issue_turn;
 
-    entry_t      ring_n [2][4];
-    logic [1:0]  ring_push_n [2];
-    logic [1:0]  ring_next_n [2];
-    logic [1:0]  ring_head_n [2];
+    entry_t      ring_n [2][ROWS];
+    logic [2:0]  ring_tail_n [2];
+    logic [2:0]  ring_head_n [2];
     logic [2:0]  ring_count_n [2];
     logic [1:0]  in_row_n;
     logic [1:0]  mode_n [2];
     logic [11:0] count_n [2];
     logic [6:0]  start_n [2];
     logic [6:0]  base_n [2];
-    logic [1:0]  tags_n [2];
+    logic [2:0]  tags_n [2];
+    logic [1:0]  raw_tags_n [2];
+    logic [2:0]  purge_tag_n [2];
     logic [1:0]  tainted_n;
     logic [1:0]  row_epoch_n [2];
-    logic [1:0]  current_n [2];
+    logic [2:0]  current_n [2];
     logic [2:0]  credits_n [2];
     logic [1:0]  waiting_n;
-    logic [1:0]  wait_index_n [2];
-    logic [1:0]  parked_n;
-    logic [1:0]  parked_credit_n;
-    entry_t      parked_entry_n [2];
-    logic [1:0]  seal_code_index_n [2];
-    logic [1:0]  seal_raw_index_n [2];
+    logic [2:0]  wait_index_n [2];
+    logic [2:0]  seal_code_index_n [2];
+    logic [2:0]  seal_raw_index_n [2];
     logic        issue_turn_n;
 
     logic        pack_n;
@@ -163,7 +172,7 @@ module engine_packets (
     logic [1:0]  cancel_n;
     logic [1:0]  purge_code_n;
     logic [1:0]  purge_replay_n;
-    logic        drop_n;
+    logic [1:0]  drop_n;
     logic        overflow_n;
     logic        issue_n;
     logic        issue_stripe_n;
@@ -172,7 +181,7 @@ module engine_packets (
     logic [6:0]  read_pointers [2];
     logic        last_22;
     logic [1:0]  row_begins;
-    logic [1:0]  park_stripe;
+    logic [1:0]  allocated;
 
     logic [11:0] count_21;
     logic [6:0]  low_21;
@@ -207,10 +216,23 @@ module engine_packets (
     assign read_pointers[1] = read_pointer1;
     assign last_22 = column_22 == 7'd127;
 
+    function automatic logic [2:0] next_row_slot(logic [2:0] index);
+        return index == 3'(ROWS - 1) ? 3'd0 : index + 3'd1;
+    endfunction
+
+    function automatic logic [3:0] next_start_slot(logic [3:0] index);
+        return index == 4'(STARTS - 1) ? 4'd0 : index + 4'd1;
+    endfunction
+
+    // the numbers of the row that begins at stage 22
+    assign row_frame_22 = newest_frame - 16'(4'(newest_frame[3:0] - starts_frame[stripe_22][starts_pop[stripe_22]]));
+    assign row_row_22 = starts_first[stripe_22][starts_pop[stripe_22]] ? 12'd0 : later_row[stripe_22];
+
     always_comb begin
         logic        pixel;
         logic        drop;
         logic        held;
+        logic        joined;
         logic        credit_ok;
         logic        over;
         logic        full;
@@ -218,7 +240,7 @@ module engine_packets (
         logic [1:0]  row_mode;
         logic [11:0] row_count;
         logic [6:0]  row_start;
-        logic [1:0]  index;
+        logic [2:0]  index;
         logic [11:0] finish;
         logic [5:0]  words;
         logic [1:0]  ready;
@@ -227,7 +249,6 @@ module engine_packets (
         logic        credit_back;
         logic        written_back;
         entry_t      entry;
-        logic [1:0]  park_now;
         logic [11:0] count_22;
         logic [6:0]  start_22;
         logic        over_22;
@@ -236,8 +257,7 @@ module engine_packets (
         logic        reserve_ok_22;
 
         ring_n = ring;
-        ring_push_n = ring_push;
-        ring_next_n = ring_next;
+        ring_tail_n = ring_tail;
         ring_head_n = ring_head;
         ring_count_n = ring_count;
         in_row_n = in_row;
@@ -246,15 +266,13 @@ module engine_packets (
         start_n = start;
         base_n = base;
         tags_n = tags;
+        raw_tags_n = raw_tags;
         tainted_n = tainted;
         row_epoch_n = row_epoch;
         current_n = current;
         credits_n = credits;
         waiting_n = waiting;
         wait_index_n = wait_index;
-        parked_n = parked;
-        parked_credit_n = parked_credit;
-        parked_entry_n = parked_entry;
         seal_code_index_n = seal_code_index;
         seal_raw_index_n = seal_raw_index;
         issue_turn_n = issue_turn;
@@ -268,14 +286,14 @@ module engine_packets (
         cancel_n = '0;
         purge_code_n = '0;
         purge_replay_n = '0;
-        drop_n = 1'b0;
+        drop_n = '0;
         overflow_n = 1'b0;
         issue_n = 1'b0;
         issue_stripe_n = 1'b0;
         issue_entry_n = '0;
         issue_frame_n = '0;
         issue_row_n = '0;
-        park_now = '0;
+        allocated = '0;
 
         // the pixel's row arithmetic, once for its stripe; the parts that need only the bit count come from stage 21
         count_22 = row_first_22 ? 12'd0 : count[stripe_22];
@@ -291,11 +309,7 @@ module engine_packets (
             credit_back = 1'b0;
             if (desc_release[s]) begin
                 if (waiting_n[s]) begin
-                    if (parked[s]) begin
-                        parked_credit_n[s] = 1'b1;
-                    end else begin
-                        credit_back = 1'b1;
-                    end
+                    credit_back = 1'b1;
                     waiting_n[s] = 1'b0;
                 end else begin
                     credits_n[s] = credits_n[s] + 3'd1;
@@ -305,34 +319,30 @@ module engine_packets (
             // a coded packet's last word has reached the FIFO
             written_back = sealed_valid && sealed_stripe == 1'(s);
 
-            // row numbers are taken at the row's first beat
-            if (row_begins[s] && ring_count[s] != 3'd4) begin
-                ring_push_n[s] = ring_push[s] + 2'd1;
-            end
-
-            // decision stage
+            // decision stage, where a row takes its queue entry with its first pixel
             pixel = valid_22 && stripe_22 == 1'(s);
             drop = 1'b0;
             held = 1'b0;
+            joined = 1'b0;
             credit_ok = credits_n[s] != 3'd0 && !waiting_n[s];
             row_mode = mode[s];
             row_count = count[s];
             row_start = start[s];
             index = current[s];
+            entry = ring[s][index];
 
             if (pixel && row_first_22) begin
-                index = ring_next[s];
-                ring_next_n[s] = ring_next[s] + 2'd1;
+                index = ring_tail[s];
+                ring_tail_n[s] = next_row_slot(ring_tail[s]);
+                allocated[s] = 1'b1;
                 current_n[s] = index;
                 row_mode = MODE_CODED;
                 row_count = '0;
                 row_start = base[s];
-                tags_n[s] = tags[s] + 2'd1;
+                tags_n[s] = tags[s] + 3'd1;
                 row_epoch_n[s] = epoch_22;
                 in_row_n[s] = 1'b1;
-            end
-            entry = ring[s][index];
-            if (pixel && row_first_22) begin
+                entry = '0;
                 entry.epoch = epoch_first_22;
             end
             if (pixel && epoch_first_22) begin
@@ -365,6 +375,7 @@ module engine_packets (
                         entry.credit = 1'b1;
                         base_n[s] = start_22 + 7'd32;
                         seal_raw_index_n[s] = index;
+                        raw_tags_n[s] = raw_tags[s] + 2'd1;
                         start_n_valid = 1'b1;
                         start_base_n = row_start;
                         start_written_n = column_22 != 7'd0;
@@ -412,19 +423,23 @@ module engine_packets (
                 end else if (row_mode == MODE_RAW) begin
                     cancel_n[s] = 1'b1;
                     purge_replay_n[s] = 1'b1;
+                    raw_tags_n[s] = raw_tags[s] - 2'd1;
                     held = 1'b1;
                     drop = 1'b1;
                 end
             end
 
-            // a dropped row becomes a header-only packet, or joins the one still waiting for a descriptor
+            // a dropped row becomes a header-only packet, or joins the one still waiting for a descriptor and
+            // gives its queue entry back. The row in progress is always the newest entry.
             if (drop) begin
                 entry.closed = 1'b1;
                 entry.length = 6'd0;
                 entry.kind = KIND_DROPPED;
                 if (!held) begin
                     if (waiting_n[s]) begin
-                        entry.kind = KIND_JOINED;
+                        joined = 1'b1;
+                        entry = '0;
+                        ring_tail_n[s] = index;
                     end else if (credits_n[s] != 3'd0) begin
                         credits_n[s] = credits_n[s] - 3'd1;
                         entry.credit = 1'b1;
@@ -437,7 +452,7 @@ module engine_packets (
                 base_n[s] = row_start;
                 tainted_n[s] = 1'b1;
                 if (!abort_22) begin
-                    drop_n = 1'b1;
+                    drop_n[s] = 1'b1;
                     overflow_n = 1'b1;
                 end
             end
@@ -445,85 +460,60 @@ module engine_packets (
             mode_n[s] = row_mode;
             count_n[s] = row_count;
             start_n[s] = row_start;
+            purge_tag_n[s] = purge_replay_n[s] ? {1'b0, raw_tags[s]} : tags_n[s];
 
-            // the row's entry once, then the flags that arrive on their own
-            for (int i = 0; i < 4; i++) begin
-                if (ring_push_n[s] != ring_push[s] && ring_push[s] == 2'(i)) begin
-                    ring_n[s][i] = '0;
-                end else if (index == 2'(i)) begin
+            // the row's entry, then the flags that arrive on their own
+            for (int i = 0; i < ROWS; i++) begin
+                if (index == 3'(i)) begin
                     ring_n[s][i] = entry;
                 end
-                if (credit_back && wait_index[s] == 2'(i)) begin
+                if (credit_back && wait_index[s] == 3'(i)) begin
                     ring_n[s][i].credit = 1'b1;
                 end
-                if (written_back && seal_code_index[s] == 2'(i)) begin
+                if (written_back && seal_code_index[s] == 3'(i)) begin
                     ring_n[s][i].written = 1'b1;
                 end
                 // a raw packet may leave once the commit pointer holds at its first word
-                if (replay_opened[s] && seal_raw_index[s] == 2'(i)) begin
+                if (replay_opened[s] && seal_raw_index[s] == 3'(i)) begin
                     ring_n[s][i].written = 1'b1;
                 end
             end
+            ring_count_n[s] = ring_count[s] + 3'(allocated[s]) - 3'(joined);
         end
 
-        // descriptors in row order per stripe, one per cycle for the engine; a dropped packet that waits
-        // for a credit leaves the queue for its own register, so that the rows joining it take no room
+        // descriptors in row order per stripe, one per cycle for the engine
         for (int s = 0; s < 2; s++) begin
             entry_t head;
             head = ring_n[s][ring_head[s]];
+            ready[s] = ring_count[s] != 3'd0 && head.closed && head.credit
+                       && (head.kind == KIND_DROPPED || (head.written && (head.kind == KIND_CODED || head.done)));
             pick[s] = 1'b0;
-            if (parked[s]) begin
-                ready[s] = parked_credit_n[s];
-                pick[s] = ring_count[s] != 3'd0 && head.closed && head.kind == KIND_JOINED;
-            end else begin
-                ready[s] = ring_count[s] != 3'd0 && head.closed && head.credit
-                           && (head.kind == KIND_DROPPED || (head.written && (head.kind == KIND_CODED || head.done)));
-                if (ring_count[s] != 3'd0 && head.closed && !head.credit && head.kind == KIND_DROPPED) begin
-                    parked_n[s] = 1'b1;
-                    parked_credit_n[s] = 1'b0;
-                    parked_entry_n[s] = head;
-                    park_now[s] = 1'b1;
-                    pick[s] = 1'b1;
-                end
-                if (ring_count[s] != 3'd0 && head.closed && head.kind == KIND_JOINED) begin
-                    pick[s] = 1'b1;
-                end
-            end
         end
         choose = ready[1] && (!ready[0] || issue_turn);
         if (ready[0] || ready[1]) begin
             issue_n = 1'b1;
             issue_stripe_n = choose;
-            if (parked[choose]) begin
-                issue_entry_n = parked_entry[choose];
-                issue_frame_n = parked_frame[choose];
-                issue_row_n = parked_row[choose];
-                parked_n[choose] = 1'b0;
-            end else begin
-                issue_entry_n = ring_n[choose][ring_head[choose]];
-                issue_frame_n = ring_frame[choose][ring_head[choose]];
-                issue_row_n = ring_row[choose][ring_head[choose]];
-                pick[choose] = 1'b1;
-            end
+            issue_entry_n = ring_n[choose][ring_head[choose]];
+            issue_frame_n = ring_frame[choose][ring_head[choose]];
+            issue_row_n = ring_row[choose][ring_head[choose]];
+            pick[choose] = 1'b1;
             issue_turn_n = !choose;
         end
-        park_stripe = park_now;
         for (int s = 0; s < 2; s++) begin
             if (pick[s]) begin
-                ring_head_n[s] = ring_head[s] + 2'd1;
+                ring_head_n[s] = next_row_slot(ring_head[s]);
             end
-            ring_count_n[s] = ring_count[s] + 3'(ring_push_n[s] != ring_push[s]) - 3'(pick[s]);
+            ring_count_n[s] = ring_count_n[s] - 3'(pick[s]);
         end
     end
 
     always_ff @(posedge clk) begin
         if (reset) begin
             for (int s = 0; s < 2; s++) begin
-                for (int i = 0; i < 4; i++) begin
+                for (int i = 0; i < ROWS; i++) begin
                     ring[s][i] <= '0;
                 end
-                ring_push[s] <= '0;
-                ring_next[s] <= '0;
+                ring_tail[s] <= '0;
                 ring_head[s] <= '0;
                 ring_count[s] <= '0;
                 mode[s] <= MODE_LOST;
@@ -537,17 +527,15 @@ module engine_packets (
                 seal_code_index[s] <= '0;
                 seal_raw_index[s] <= '0;
                 tags[s] <= '0;
+                raw_tags[s] <= '0;
             end
             in_row <= '0;
             tainted <= '0;
             waiting <= '0;
-            parked <= '0;
-            parked_credit <= '0;
             issue_turn <= 1'b0;
         end else begin
             ring <= ring_n;
-            ring_push <= ring_push_n;
-            ring_next <= ring_next_n;
+            ring_tail <= ring_tail_n;
             ring_head <= ring_head_n;
             ring_count <= ring_count_n;
             in_row <= in_row_n;
@@ -556,15 +544,13 @@ module engine_packets (
             start <= start_n;
             base <= base_n;
             tags <= tags_n;
+            raw_tags <= raw_tags_n;
             tainted <= tainted_n;
             row_epoch <= row_epoch_n;
             current <= current_n;
             credits <= credits_n;
             waiting <= waiting_n;
             wait_index <= wait_index_n;
-            parked <= parked_n;
-            parked_credit <= parked_credit_n;
-            parked_entry <= parked_entry_n;
             seal_code_index <= seal_code_index_n;
             seal_raw_index <= seal_raw_index_n;
             issue_turn <= issue_turn_n;
@@ -581,21 +567,59 @@ module engine_packets (
         end
     end
 
-    // row numbers, written once at the row's first beat
-    for (genvar s = 0; s < 2; s++) begin : g_numbers
-        for (genvar i = 0; i < 4; i++) begin : g_entry
+    always_ff @(posedge clk) begin
+        begins_first <= feed_frame_first;
+    end
+
+    // row starts: queued at the first beat, taken when the row's first pixel reaches stage 22
+    always_ff @(posedge clk) begin
+        for (int s = 0; s < 2; s++) begin
+            if (reset) begin
+                starts_push[s] <= '0;
+                starts_pop[s] <= '0;
+            end else begin
+                if (row_begins[s]) begin
+                    starts_push[s] <= next_start_slot(starts_push[s]);
+                end
+                if (valid_22 && row_first_22 && stripe_22 == 1'(s)) begin
+                    starts_pop[s] <= next_start_slot(starts_pop[s]);
+                end
+            end
+        end
+    end
+
+    for (genvar s = 0; s < 2; s++) begin : g_starts
+        for (genvar i = 0; i < STARTS; i++) begin : g_entry
             always_ff @(posedge clk) begin
-                if (row_begins[s] && ring_push[s] == 2'(i) && ring_count[s] != 3'd4) begin
-                    ring_frame[s][i] <= frame_number;
-                    ring_row[s][i] <= row_number;
+                if (row_begins[s] && starts_push[s] == 4'(i)) begin
+                    starts_first[s][i] <= begins_first;
+                    starts_frame[s][i] <= frame_number[3:0];
                 end
             end
         end
 
+        // only a frame's first row can follow another row start of the stripe within 21 cycles
         always_ff @(posedge clk) begin
-            if (park_stripe[s]) begin
-                parked_frame[s] <= ring_frame[s][ring_head[s]];
-                parked_row[s] <= ring_row[s][ring_head[s]];
+            if (row_begins[s] && !begins_first) begin
+                later_row[s] <= row_number;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (row_begins != '0) begin
+            newest_frame <= frame_number;
+        end
+    end
+
+    // row numbers, written once when the row takes its entry
+    for (genvar s = 0; s < 2; s++) begin : g_numbers
+        for (genvar i = 0; i < ROWS; i++) begin : g_entry
+            always_ff @(posedge clk) begin
+                if (allocated[s] && ring_tail[s] == 3'(i)) begin
+                    ring_frame[s][i] <= row_frame_22;
+                    ring_row[s][i] <= row_row_22;
+                end
             end
         end
     end
@@ -609,7 +633,7 @@ module engine_packets (
             cancel <= '0;
             purge_code <= '0;
             purge_replay <= '0;
-            drop_valid <= 1'b0;
+            drop_valid <= '0;
             overflow_event <= 1'b0;
             desc_valid <= 1'b0;
         end else begin
@@ -638,18 +662,24 @@ module engine_packets (
         write_stripe <= stripe_22;
         write_column <= column_22;
         write_value <= value_22;
-        write_tag <= tags_n[stripe_22];
         start_stripe <= stripe_22;
         start_base <= start_base_n;
-        start_tag <= tags_n[stripe_22];
+        start_tag <= raw_tags_n[stripe_22];
         start_written <= start_written_n;
-        drop_stripe <= stripe_22;
-        drop_epoch <= row_epoch_n[stripe_22];
     end
 
-    // a purge names its row by the row's tag
+    // Each stripe reports its own drop and the epoch of the row it lost, on the free-running clock, since a
+    // drop forced by the write queue comes with no pixel in the pipeline.
     always_ff @(posedge clk) begin
-        purge_tag <= tags_n;
+        drop_epoch <= row_epoch_n;
+    end
+
+    // A purge names its row by the row's tag. The words of a finished row leave the write queue within its
+    // 16 entries, while eight rows take at least 16 cycles, so three bits keep the rows apart. A replay is named
+    // by its raw row's own tag, which a cancel takes back. At most two raw rows of a stripe are open, and a
+    // cancel always closes the newest.
+    always_ff @(posedge clk) begin
+        purge_tag <= purge_tag_n;
     end
 
     always_ff @(posedge clk) begin
@@ -666,14 +696,25 @@ module engine_packets (
 
 `ifndef SYNTHESIS
     for (genvar s = 0; s < 2; s++) begin : g_check
+        logic [3:0] starts_held;
+
+        assign starts_held = starts_push[s] >= starts_pop[s] ? starts_push[s] - starts_pop[s]
+                                                             : 4'(STARTS) + starts_push[s] - starts_pop[s];
+
+        // every row start is taken by its first pixel at stage 22, and no queue runs over
+        starts_room : assert property (@(posedge clk) disable iff (reset)
+            row_begins[s] |-> starts_held != 4'(STARTS - 1));
+        start_taken : assert property (@(posedge clk) disable iff (reset)
+            (valid_22 && stripe_22 == 1'(s) && row_first_22) |-> starts_held != 4'd0);
         ring_room : assert property (@(posedge clk) disable iff (reset)
-            !(row_begins[s] && ring_count[s] == 3'd4));
+            (valid_22 && stripe_22 == 1'(s) && row_first_22) |-> ring_count[s] != 3'(ROWS));
+        ring_range : assert property (@(posedge clk) disable iff (reset) ring_count[s] <= 3'(ROWS));
         credit_range : assert property (@(posedge clk) disable iff (reset) credits[s] <= 3'd4);
-        row_entry : assert property (@(posedge clk) disable iff (reset)
-            (valid_22 && stripe_22 == 1'(s) && row_first_22) |-> ring_next[s] != ring_push[s] || ring_count[s] == 3'd4);
         // a raw row that a framing error closes has not sent its descriptor
         raw_abort_queued : assert property (@(posedge clk) disable iff (reset)
-            abort_22 && in_row[s] && mode[s] == MODE_RAW |-> 3'(2'(current[s] - ring_head[s])) < ring_count[s]);
+            abort_22 && in_row[s] && mode[s] == MODE_RAW |->
+            (current[s] >= ring_head[s] ? current[s] - ring_head[s] : 3'(ROWS) + current[s] - ring_head[s])
+            < ring_count[s]);
     end
 
     // a raw descriptor leaves after the row's last pixel and after the commit pointer holds at its start

@@ -11,7 +11,6 @@ module engine_replay (
 
     input  logic        pixel_write,
     input  logic [6:0]  pixel_column,
-    input  logic [1:0]  pixel_tag,
     input  logic        error_write,
     input  logic [6:0]  error_column,
     input  logic        port_busy,
@@ -31,15 +30,15 @@ module engine_replay (
     logic        active;
     logic [6:0]  base;
     logic [1:0]  row_tag;
-    logic        started;
+    logic        passed;
     logic [7:0]  column;
     logic        queued;
     logic [6:0]  queued_base;
     logic [1:0]  queued_tag;
-    logic        queued_written;
+    logic        queued_passed;
 
-    logic [1:0]  write_tag;
     logic [7:0]  written;
+    logic        row_begins;
 
     logic        arriving;
     logic [1:0]  arriving_tag;
@@ -55,7 +54,6 @@ module engine_replay (
     logic [7:0]  run_column;
     logic [1:0]  run_tag;
     logic [6:0]  run_base;
-    logic        run_started;
     logic        current_row;
     logic        next_row;
     logic        available;
@@ -67,27 +65,29 @@ module engine_replay (
     logic        keep;
     logic        complete;
 
-    // the row being written: its tag and how many of its columns hold the new pixel
+    // how many columns of the row being written hold the new pixel
     always_ff @(posedge clk) begin
         if (reset) begin
-            write_tag <= 2'd0;
             written <= 8'd0;
         end else if (pixel_write) begin
-            write_tag <= pixel_tag;
             written <= {1'b0, pixel_column} + 8'd1;
         end
     end
+
+    // A raw row starts with one of its own pixel writes, so a later write to column 0 belongs to a later row.
+    // Rows are told apart this way rather than by tag, since any number of rows cut by framing errors may be
+    // written during one replay.
+    assign row_begins = pixel_write && pixel_column == 7'd0;
 
     // a start is served in its own cycle, since a row that overflows at its last column has no slot to spare
     assign run = active || start_valid;
     assign run_column = active ? column : 8'd0;
     assign run_tag = active ? row_tag : start_tag;
     assign run_base = active ? base : start_base;
-    assign run_started = active ? started : start_written;
 
     // a column is read after this row's pixel write and before the next row's
-    assign current_row = write_tag == run_tag;
-    assign next_row = !current_row && run_started;
+    assign current_row = active ? !passed : start_written;
+    assign next_row = active && passed;
     assign available = current_row ? run_column < written : next_row;
     assign collides = (pixel_write && pixel_column == run_column[6:0]) || (error_write && error_column == run_column[6:0]);
     assign pending = gathered + 2'(arriving);
@@ -104,28 +104,28 @@ module engine_replay (
         if (reset) begin
             active <= 1'b0;
             queued <= 1'b0;
-            started <= 1'b0;
+            passed <= 1'b0;
             column <= 8'd0;
         end else if (!active) begin
             // idle: a start runs from this cycle on
             active <= start_valid && !cancel_active;
             column <= 8'(read_enable);
-            started <= start_written || current_row;
+            passed <= 1'b0;
             base <= start_base;
             row_tag <= start_tag;
         end else if (cancel_active || finish) begin
             active <= (queued && !cancel_queued) || start_valid;
             queued <= 1'b0;
             column <= 8'd0;
-            started <= queued ? queued_written : start_written;
+            passed <= queued && (queued_passed || row_begins);
             base <= queued ? queued_base : start_base;
             row_tag <= queued ? queued_tag : start_tag;
         end else begin
             if (read_enable) begin
                 column <= column + 8'd1;
             end
-            if (current_row) begin
-                started <= 1'b1;
+            if (row_begins) begin
+                passed <= 1'b1;
             end
             if (start_valid) begin
                 queued <= 1'b1;
@@ -139,7 +139,9 @@ module engine_replay (
         if (start_valid) begin
             queued_base <= start_base;
             queued_tag <= start_tag;
-            queued_written <= start_written;
+            queued_passed <= 1'b0;
+        end else if (row_begins) begin
+            queued_passed <= 1'b1;
         end
     end
 

@@ -15,9 +15,8 @@ module engine_stats (
     input  logic        frame_first_17,
     input  logic        epoch_request_17,
 
-    input  logic        drop_valid,
-    input  logic        drop_stripe,
-    input  logic [1:0]  drop_epoch,
+    input  logic [1:0]  drop_valid,
+    input  logic [1:0]  drop_epoch [2],
 
     output logic [1:0]  stat_read_enable,
     output logic [6:0]  stat_read_address,
@@ -281,7 +280,7 @@ module engine_stats (
         // a drop owes a reset only while its epoch is current, and so does a row cut by a framing error
         always_comb begin
             owed_next = owed[s];
-            if (drop_valid && drop_stripe == 1'(s) && drop_epoch == epoch_next) begin
+            if (drop_valid[s] && drop_epoch[s] == epoch_next) begin
                 owed_next = 1'b1;
             end
             if (abort_17 && in_row[s]) begin

@@ -11,12 +11,12 @@ module engine_write_queue #(
     input  logic [1:0]  push_stripe,
     input  logic [6:0]  push_address [2],
     input  logic [1:0]  push_replay,
-    input  logic [1:0]  push_tag [2],
+    input  logic [2:0]  push_tag [2],
     input  logic [1:0]  push_seal,
 
     input  logic [1:0]  purge_code,
     input  logic [1:0]  purge_replay,
-    input  logic [1:0]  purge_tag [2],
+    input  logic [2:0]  purge_tag [2],
     input  logic [6:0]  read_pointer0,
     input  logic [6:0]  read_pointer1,
     output logic [1:0]  force_drop,
@@ -44,7 +44,7 @@ module engine_write_queue #(
         logic        stripe;
         logic [6:0]  address;
         logic        replay;
-        logic [1:0]  tag;
+        logic [2:0]  tag;
         logic        seal;
     } entry_t;
 
@@ -92,7 +92,7 @@ module engine_write_queue #(
         return INDEX_BITS'(sum >= DEPTH ? sum - DEPTH : sum);
     endfunction
 
-    function automatic logic purge_hit(entry_t entry, logic [1:0] code, logic [1:0] replay, logic [1:0] tag0, logic [1:0] tag1);
+    function automatic logic purge_hit(entry_t entry, logic [1:0] code, logic [1:0] replay, logic [2:0] tag0, logic [2:0] tag1);
         logic stripe;
         stripe = entry.stripe;
         return (entry.replay ? replay[stripe] : code[stripe]) && entry.tag == (stripe ? tag1 : tag0);
@@ -307,6 +307,12 @@ module engine_write_queue #(
 `ifndef SYNTHESIS
     queue_room : assert property (@(posedge clk) disable iff (reset)
         count - popped + COUNT_BITS'(pushes) <= COUNT_BITS'(DEPTH));
+
+    // a purge names only a row still in progress, never one whose last word has come
+    for (genvar i = 0; i < DEPTH; i++) begin : g_purge_check
+        purge_unsealed : assert property (@(posedge clk) disable iff (reset)
+            live[i] && purged[i] && !select[i] |-> !entries[i].seal);
+    end
 
     // at most two raw rows per stripe owe replay words, and only a cancelled row's last word comes late
     for (genvar s = 0; s < 2; s++) begin : g_commit_check

@@ -25,6 +25,7 @@ module merger_output (
     logic [7:0]   mask_when_idle;
     logic         output_load;
     logic         output_clk;
+    logic         output_valid;
 
     logic [127:0] beat_data;
     logic         beat_half;
@@ -47,7 +48,7 @@ module merger_output (
     assign mask_when_idle  = ~((next_when_idle << 1) - 8'd1);
 
     // axis_tready reaches the output gate, the lane takes and the grant register
-    assign output_load = !axis_tvalid || axis_tready;
+    assign output_load = !output_valid || axis_tready;
     assign take        = output_load ? grant : 8'h00;
 
     always_ff @(posedge clk) begin
@@ -92,17 +93,21 @@ module merger_output (
 
     always_ff @(posedge output_clk) begin
         if (reset) begin
-            axis_tvalid <= 1'b0;
-            axis_tlast  <= 1'b0;
-            axis_tkeep  <= 16'h0;
-            axis_tid    <= 3'd0;
+            output_valid <= 1'b0;
+            axis_tlast   <= 1'b0;
+            axis_tkeep   <= 16'h0;
+            axis_tid     <= 3'd0;
         end else begin
-            axis_tvalid <= grant != 8'h00;
-            axis_tlast  <= beat_last;
-            axis_tkeep  <= {{8{!beat_half}}, 8'hFF};
-            axis_tid    <= beat_stripe;
+            output_valid <= grant != 8'h00;
+            axis_tlast   <= beat_last;
+            axis_tkeep   <= {{8{!beat_half}}, 8'hFF};
+            axis_tid     <= beat_stripe;
         end
     end
+
+    // the gate drops axis_tvalid as soon as rst_pix_n falls, without waiting for a clock
+    // edge, as long as its reset is the synchronizer's own output and not a registered copy
+    assign axis_tvalid = output_valid && !reset;
 
     always_ff @(posedge output_clk) begin
         axis_tdata <= beat_data;

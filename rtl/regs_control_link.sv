@@ -21,6 +21,7 @@ module regs_control_link (
     logic       acknowledge;
     logic       ask;
     logic       capture;
+    logic [1:0] pixel_settle;
 
     // register side
     sync_cell u_acknowledge_sync (
@@ -75,14 +76,18 @@ module regs_control_link (
 
     assign capture = request_seen && !acknowledge;
 
+    // the pixel side resets into the acknowledged phase and holds it until the synchronizer shows the request,
+    // so a copy started before the pixel logic left reset is retired without a capture
     always_ff @(posedge clk_pix) begin
         if (reset_pix) begin
-            acknowledge <= 1'b0;
-            arrived     <= 1'b0;
-            ask         <= 1'b0;
-            copy        <= 9'h1FF;
+            pixel_settle <= 2'b00;
+            acknowledge  <= 1'b1;
+            arrived      <= 1'b0;
+            ask          <= 1'b0;
+            copy         <= 9'h1FF;
         end else begin
-            acknowledge <= request_seen;
+            pixel_settle <= {pixel_settle[0], 1'b1};
+            acknowledge  <= request_seen || !pixel_settle[1];
 
             if (capture) begin
                 copy    <= held_control;
