@@ -29,6 +29,8 @@ Lines from the runs before the mends:
    FAIL [73084.357 ns] stripe 1: no epoch at frame 127 after a drop of frame 126 row 0: stripe 1 frame 127 row 0 length 32 raw 1 epoch 0 dropped 0
    [539000] %Error: engine_packets.sv:669: Assertion failed in row_queue_tb.dut.u_engine0.u_packets.g_check[0].ring_room: 'assert' failed.
 
+Two more testbenches answer mutants that survived sign-off's bench after the mends (runs/mutants.rst, mutants 11 and 106): waiting_words stalls the output from 13 beats of a frame of long coded rows and compares every row with the same frame sent unstalled, and replay_cancel cuts a raw row that a replay has just taken over and opens the next frame with a row that codes fast. Each fails with its mutant applied by hand and passes on the RTL.
+
 Mends
 -----
 
@@ -43,7 +45,7 @@ The reference model starts a stripe's epoch at its first pixel of a frame, as th
 Weaknesses
 ----------
 
-* The directed tests run outside sign-off's bench, so its mutants check does not see them.
+* The directed tests run outside sign-off's bench, so its mutants check does not see them, and mutants 11 and 106 stay survivors there.
 * drop_epoch accepts an epoch one frame late whenever the only lost row is a frame's last row and its dropped packet left after the next frame began, since the ports do not show when the drop was decided. Two drops in one cycle come from 4 of its 35 stalls on the old RTL, so a change of latency can move that window.
 * reset_outputs samples every 10 ps from 5 ps after the pins fall, at one clock phase, and needs its all-ones start (tb/reset_outputs_tb.args).
 * control_copy depends on the clock phase at the issue's 361 ns timing; the four cases at the copy's bound fail on the old RTL in every order.

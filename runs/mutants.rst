@@ -35,3 +35,14 @@ Survivor 93
 -----------
 
 Without its reset the abort shift register of engine 2's front end keeps shifting through a pixel-domain reset, so an abort of a framing error that the reset interrupted can leave the register after the reset ends. Every valid bit and every row-in-progress flag is reset, and a new pixel enters the shift register only after the reset, behind any leftover abort bit. The bit therefore reaches the statistics stage and the packet stage while no row is in progress there, where it closes nothing, owes no reset and sets no flag. Its only effect is to open the back-end pipeline clock gate for the few cycles that it takes to pass, with no pixel in flight. None of the twelve runs resets the pixel domain while an abort is in flight (probe in a scratch copy), and a run that did would show nothing at the ports by the same argument. The mutant does break the specification's rule that every flip-flop but the reset synchronizers' has a synchronous reset, which the bench cannot see at the ports. This is an argument from reading, not a proof.
+
+Mutants 11 and 106
+------------------
+
+After the RTL change that widened the row tags to 3 bits and lets each replay track its own row, the check drew two new survivors (numbers from the draw of commit 6c8efbd). Both change the ports, and each is now caught by a directed testbench (``make directed``), which the sign-off bench does not run, so the check still counts them as survivors.
+
+Mutant 11 inverts address bit 4 of entry 8 of engine 0's write queue on the hold path of the ``beyond`` flag. A code word that waits there beyond the unread region (64 to 69 words ahead of the read pointer) with that bit at 1 is then taken as inside it, written a cycle later over an unread word of an earlier packet, and the commit pointer passes the words behind it. In the bench runs only one waiting word landed in that entry, with bit 4 at 0 (probe in a scratch copy). The waiting_words testbench stalls the output for 700 cycles from 13 different beats of a frame of 22-word rows, for eight images, each frame from a pixel-domain reset, and compares every coded row with the same frame sent unstalled and every raw row with its pixels. With the mutant applied by hand the first failure is ``waiting_words_tb.dut.u_merger.gen_check[0].gen_stripe[0].commit_written``, and with assertions off five checks fail at the ports, the first ``image 3, stall of 700 cycles from beat 344: stripe 0 sent nothing for row 0``.
+
+Mutant 106 holds ``row_tag`` of stripe 7's replay when a replay finishes and hands over to the queued row or to a start in the same cycle. A framing error that then cuts the new row sends a cancel with the new row's tag, which the replay no longer matches. It goes on reading the cut row, waits for the next row's first pixel, and writes 32 words into the block that the cut row freed. The next row starts at that block, so if that row codes faster than the stale replay writes (more than 32 bits a pixel, since the replay writes a word every four cycles), some of its words are overwritten after they are written. The framing run of the bench reaches the missed cancel once, but its next rows code slowly and the stale words are overwritten before they are read. The replay_cancel testbench exhausts the descriptors under a stall, so the rows after the drop are raw from their first pixel, cuts row 7, 8 or 9 at beat 24, 28 or 32, and opens the next frame with a row whose first 21 pixels alternate between escapes and fresh contexts and which then stays coded. With the mutant applied by hand the assertion ``replay_owed`` in engine 3's write queue fails first, and with assertions off 21 of the 27 cases fail at the ports, the first ``stall 1300, row 7 cut at beat 24, gap 4: stripe 7 coded payload of stripe 7 frame 1 row 0 length 28 raw 0 epoch 1 dropped 0 differs from the same row sent whole``.
+
+Both testbenches pass on the RTL as it is. They were written against this draw's instances, so the stimulus sweeps are broad, but a later change of the queue's fill order or the replay's timing can move the cases that hit them.

@@ -58,7 +58,7 @@ The sign-off command makes every check that it names. These scripts cover what i
 | scripts/clock_report.tcl (`make clock-report`) | insertion delay, skew, memory lead and port register spread per clock at SS, FF and TT, one corner per session; clock pin slew at TT | runs/clock_checks.rst, runs/clock_tree.rst |
 | scripts/scan_flush.sh (`make scan-flush`) | a pattern shifted through every scan chain of a database's netlist, four-state | runs/scan_flush.rst |
 | scripts/xcheck.sh (`make xcheck`) | no control output unknown after reset, four-state Icarus | runs/xcheck.rst |
-| scripts/directed.sh (`make directed`) | five directed testbenches of single behaviours at the ports (listed in scripts/directed.mk): outputs low while a reset pin is low, the epoch after a pixel reset, the CONTROL copy after a pixel reset, the epoch of the stripe that lost a row, and frame starts two to nine cycles apart; each failed on the RTL before its mend | runs/directed.rst |
+| scripts/directed.sh (`make directed`) | seven directed testbenches of single behaviours at the ports (listed in scripts/directed.mk): outputs low while a reset pin is low, the epoch after a pixel reset, the CONTROL copy after a pixel reset, the epoch of the stripe that lost a row, frame starts two to nine cycles apart, and two that catch surviving mutants; the first five failed on the RTL before its mend | runs/directed.rst |
 | scripts/trunk_layers.py (`make trunk-layers`) | the `clk_pix` trunk and branch nets of the trunk tree routed on M6 and M7, with no run below M6 longer than 2 um; it fails on a database without their wires (the tree stage's) | runs/run22.rst |
 | scripts/pin_map.tcl | every port has a placed pin on the die edge; prints the pin tables of doc/integration.rst by interface, for the ECO revision too | runs/pin_map.rst |
 | scripts/congestion_map.tcl, scripts/cell_density.tcl | routing demand from the global router's guides against each layer's free tracks, and cell density, in tiles, with a heat map | runs/congestion.rst |
