@@ -23,16 +23,16 @@ file                            content
 ``snipefly_enc.chains``         scan chains in shift order, with their lengths
 ==============================  ==================================================================================================
 
-Each Liberty file is written in a session with only its own corner loaded, from the functional constraints without a driving cell on the ports and with the SPEF of the final layout, so that neither the slow clock-to-output nor the port driver enters the fast view. The Liberty models give VDD and VSS as pg_pin groups (primary_power and primary_ground) with a voltage_map at the kit's voltage of the corner, as the kit's Liberty files give it, and every signal pin names them as its related supplies. Each model is read back by OpenSTA, which must find a port for every signal port.
+Each Liberty file is written in a session with only its own corner loaded, from the functional constraints without a driving cell on the ports and with ``scan_en`` free, so that it carries the setup and hold arcs of ``scan_en`` for the chip's shift mode, and with the SPEF of the final layout, so that neither the slow clock-to-output nor the port driver enters the fast view. The Liberty models give VDD and VSS as pg_pin groups (primary_power and primary_ground) with a voltage_map at the kit's voltage of the corner, as the kit's Liberty files give it, and every signal pin names them as its related supplies. Each model is read back by OpenSTA, which must find a port for every signal port.
 
-The project's constraints count each port delay from the clock's arrival at a register near the mean of the tree (``at_mean_arrival`` of the sign-off command's SDC library). The written constraint files give that delay as a number from the clock edge instead, so there is one file for each mode and corner. An input delay is the budget plus the derated arrival at the reference register, the late arrival for ``-max`` and the early one for ``-min``, and an output delay is the budget less that arrival. The head of each file names the register and both arrivals, and the file ends with ``set_propagated_clock [all_clocks]``, since the numbers include the latency of the block's own tree. On run 28's final database at SS, for example, ``clk_pix`` reaches its reference register 556.2 ps late and 484.2 ps early, so the 445 ps budget of ``pix_*`` is written as an input delay of 1001.224 ps with ``-max`` and 484.155 ps with ``-min``. Each file must run with SDC commands alone, and OpenSTA, reading it with the kit's Liberty files and the netlist and SPEF of the views, must give every signal port the setup and hold slack that the project's constraints give it on the final database, to within 0.01 ps. In the shift mode OpenSTA passes no clock through the gates held open by ``scan_en``, so the shift files count from an ungated register, 0.9 to 2.3 ps later than the register that sign-off names in run 24 (not measured again on runs 26 and 28).
+The project's constraints count each port delay from the clock's arrival at a register near the mean of the tree (``at_mean_arrival`` of the sign-off command's SDC library). The written constraint files give that delay as a number from the clock edge instead, so there is one file for each mode and corner. An input delay is the budget plus the derated arrival at the reference register, the late arrival for ``-max`` and the early one for ``-min``, and an output delay is the budget less that arrival. The head of each file names the register and both arrivals, and the file ends with ``set_propagated_clock [all_clocks]``, since the numbers include the latency of the block's own tree. On run 28's final database at SS, for example, ``clk_pix`` reaches its reference register 556.2 ps late and 484.2 ps early, so the 445 ps budget of ``pix_*`` is written as an input delay of 1001.224 ps with ``-max`` and 484.155 ps with ``-min``. Each file must run with SDC commands alone, and OpenSTA, reading it with the kit's Liberty files and the netlist and SPEF of the views, must give every signal port the setup and hold slack that the project's constraints give it on the final database, to within 0.01 ps. The shift files leave ``scan_en`` free, as the shift constraints do, so OpenSTA passes the clock through every clock gate in both.
 
 Every path through the memories rests on the kit's typical-only memory view with a 10% derate, so its timing is an estimate. The memories are the kit's ``fakeregfile_128x64``, which has an abstract but no layout, so the GDS holds empty references to it. For hold across the block's edge, flat timing of the chip with the netlist and SPEF is the reference, not the Liberty model.
 
 Placement and abutment
 ----------------------
 
-The block is placed with its long edges running east-west. The adjacent slice abuts the north edge and the frame-statistics block abuts the south edge. The memory row is flush with the north edge and the standard cell rows reach the other edges, so the abutted edges must be checked with the kit's DRC deck on the merged GDS. The block uses every routing layer up to M7 for signals, M8 over its memory row and M9 across the whole block for its grid, so the chip routes nothing over it.
+The block is placed with its long edges running east-west. The adjacent slice abuts the north edge and the frame-statistics block abuts the south edge. The memory row is flush with the north edge and the standard cell rows reach the other edges, so the abutted edges must be checked with the kit's DRC deck on the merged GDS. The block uses every routing layer up to M7 for signals and M8 and M9 across the whole block for its grid, so the chip routes nothing over it.
 
 Pins
 ----
@@ -77,14 +77,14 @@ clock        edge  layer  position (um)
 Supply
 ------
 
-The supply pins are the block's VDD and VSS straps on M9, 0.6 um wide, running north-south over the full height. The straps of each net are 6.72 um apart, with VSS centred at x = 0.6 + 6.72 k um and VDD at 3.96 + 6.72 k um (70 VSS and 69 VDD straps), so a whole strap of each net lies over every memory. Identical slices stacked north-south line up strap for strap.
+The supply pins are the block's VDD and VSS straps on M9, 1.98 um wide, running north-south over the full height. The straps of each net are 6 um apart, with VSS centred at x = 1.0 + 6 k um and VDD at 4.0 + 6 k um (76 straps of each net), so a whole strap of each net lies over every memory. East-west M8 straps, 0.3 um wide, tie the M9 straps of each net together across the whole width. Identical slices stacked north-south line up strap for strap.
 
-The specification allows 3% of static drop per rail, and the block is held to the whole 3% from its M9 pins to its cells. Sign-off reads 0.99% (6.94 mV) on VDD, at a memory supply pin, and 1.00% (7.03 mV) on VSS, at a clock buffer of the output stage, at TT in run 28 (run 24: 0.99% and 0.96%), with the block fed over the whole length of every strap. The drop in the chip's bumps and grid down to the M9 pins adds to these figures. The straps cannot carry the block's current in from its edges, so the chip must feed them from above, at points no more than about 12 um apart along each strap over the memory row. The grid is sized for up to 257 mW at TT (367 mA per rail), 137 mW of it the memories' estimate and about 120 mW the logic's, scaled from the plan by the cell count. The block takes 147.6 mW at TT in its workload (run 28; 148.0 mW in run 24).
+The chip must hold both ends of every M9 strap at the supply, at the block's north and south edges (y = 0 and 114.48 um), and need not feed the block anywhere else. The specification allows 3% of static drop per rail, and the block is held to the whole 3% from those ends to its cells, so the drop in the chip's grid down to the block's edges adds to it. With that feed, OpenROAD's static drop analysis of a trial placement of the block (runs/grid_m8.rst) reads 2.76% (19.3 mV) on VDD and 2.93% (20.5 mV) on VSS at TT, an estimate until sign-off measures the routed layout with the same feed. The grid is sized for the block's workload power, 147.6 mW at TT in run 28 (148.0 mW in run 24), with the memories at the activities of the specification's Memory power section.
 
 Clocks and resets
 -----------------
 
-``clk_pix`` runs at 900 MHz (1.111 ns) and ``clk_reg`` at 100 MHz (10 ns). They are asynchronous to each other, and the block synchronizes every crossing. In the scan shift mode both run at 10 ns. Each clock is assumed to be driven at its pin by a BUFx4_ASAP7_75t_R. The block's clock insertion delay is part of its Liberty view, and the chip balances its own tree to it.
+``clk_pix`` is rated at 900 MHz (1.111 ns) and ``clk_reg`` at 100 MHz (10 ns). Either clock may run at any frequency up to its rated one, with any phase to the other, and ``clk_reg`` may stop while no register access is made. With ``clk_pix`` below about 50 MHz, a register-domain reset must be followed by a pixel-domain reset, since it can leave the CONTROL copy one handshake phase out of step. The block synchronizes every crossing. In the scan shift mode both run at 10 ns. Each clock is assumed to be driven at its pin by a BUFx4_ASAP7_75t_R. The block's clock insertion delay is part of its Liberty view, and the chip balances its own tree to it.
 
 ``rst_pix_n`` and ``rst_reg_n`` are active low with asynchronous assertion, and each may be asserted alone, at any time and in any order. Their release is synchronized inside the block. The number of cycles from release until the pixel bus and the register port accept a transfer is given in the interface description. ``test_mode`` and ``scan_en`` must be held at 0 in functional operation.
 
@@ -99,14 +99,15 @@ ports                                   clock     base    after ECO  minimum
 ``axis_tready`` (input delay)           clk_pix   445 ps  580 ps     0
 ``reg_*`` (input and output delay)      clk_reg   5 ns    5 ns       0
 ``scan_in``, ``scan_out`` (shift mode)  by chain  5 ns    5 ns       0
+``scan_en`` (shift mode)                each      5 ns    5 ns       0
 ======================================  ========  ======  =========  =======
 
-Each delay is the part of the period used outside the block, counted from the mean clock arrival at the block's port registers. The budgets assume a BUFx4_ASAP7_75t_R driving every input, 4 fF on every output, 35 ps of setup and 8 ps of hold uncertainty, and a 5% derate. A minimum of 0 means that data from the chip must not change before that clock arrival, and that the chip's capture registers need no hold time beyond it. After the ECO, ``axis_tready`` is given the stream's figure of 580 ps, the larger of the two after-ECO input figures, which leaves the chip more of the period. The resets are asynchronous inputs, and ``test_mode`` and ``scan_en`` are constant in each mode.
+Each delay is the part of the period used outside the block, counted from the mean clock arrival at the block's port registers. The budgets assume a BUFx4_ASAP7_75t_R driving every input, 4 fF on every output, 35 ps of setup and 8 ps of hold uncertainty, and a 5% derate. A minimum of 0 means that data from the chip must not change before that clock arrival, and that the chip's capture registers need no hold time beyond it. After the ECO, ``axis_tready`` is given the stream's figure of 580 ps, the larger of the two after-ECO input figures, which leaves the chip more of the period. The resets and ``test_mode`` are asynchronous inputs. ``scan_en`` is held at 0 in the functional mode, and in the shift mode it has an input delay on each clock, against which that clock's registers and clock gates time it.
 
 Test
 ----
 
-The block has full scan in 8 chains: chains 0 to 6 on ``clk_pix`` and chain 7 on ``clk_reg``, each from ``scan_in[i]`` to ``scan_out[i]``. The kit's scan flip-flop has only an inverting output, so the data inverts at every stage, and the chain listing gives each chain's length and hence its polarity. Shift runs at 100 MHz with ``scan_en`` at 1, which also opens every clock gate, and ``test_mode`` at 1, which makes the reset pins act directly on the logic instead of through the reset synchronizers. Capture is timed by the functional constraints. The memories have no built-in self-test and are reached only through the functional paths.
+The block has full scan in 8 chains: chains 0 to 6 on ``clk_pix`` and chain 7 on ``clk_reg``, each from ``scan_in[i]`` to ``scan_out[i]``. The kit's scan flip-flop has only an inverting output, so the data inverts at every stage, and the chain listing gives each chain's length and hence its polarity. Shift runs at 100 MHz with ``scan_en`` at 1, which also opens every clock gate, and ``test_mode`` at 1, which makes the reset pins act directly on the logic instead of through the reset synchronizers. ``scan_en`` switches between shift and capture while both clocks run, so the shift constraints time it to the scan enable of every scan flip-flop and the test enable of every clock gate, with the scan ports' 5 ns and a minimum of 0 on each clock. It reaches its 25,081 loads through a buffer tree of its own. Capture is timed by the functional constraints. The memories have no built-in self-test and are reached only through the functional paths.
 
 Late I/O revision
 -----------------

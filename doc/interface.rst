@@ -28,7 +28,7 @@ port                   dir    width   clock      edge  function
 ``reg_addr``           in     16      clk_reg    west  byte address
 ``reg_wdata``          in     32      clk_reg    west  write data
 ``reg_ack``            out    1       clk_reg    west  acknowledge, high for one cycle
-``reg_rdata``          out    32      clk_reg    west  read data, valid with ``reg_ack``, 0 otherwise
+``reg_rdata``          out    32      clk_reg    west  read data of a read, valid with ``reg_ack``, 0 otherwise (a write's acknowledge included)
 ``test_mode``          in     1                  west  1 in test: reset synchronizers pass their reset input
 ``scan_en``            in     1                  west  scan shift enable, also the clock gates' test enable
 ``scan_in``            in     8                  west  scan chain inputs (chains 0 to 6 on clk_pix, 7 on clk_reg)
@@ -49,12 +49,12 @@ Framing errors
 
 A beat with ``pix_row_start`` that is not beat 0 of a row (the row in progress is short), or a beat 256 of a row without ``pix_row_start`` (the row is long), is a framing error. The slice then closes the stripe rows in progress as dropped packets, sets FRAMING_ERROR, and discards input until the next frame start. A stripe row is in progress when it has received at least one but fewer than 128 of its pixels, so a row cut at beat 255 is complete in the even stripes and dropped in the odd ones, and a row cut after beat 0 is dropped in the even stripes only. A beat that shows a framing error and carries ``pix_frame_start`` is accepted as beat 0 of a new frame. A beat with ``pix_row_start`` but no ``pix_frame_start`` while input is being discarded is ignored, as is every beat before the first frame start after a reset.
 
-The abort of the cut row takes one cycle of the pixel feed, which the distributor borrows by holding the new frame's first beat for one cycle. The borrowed cycle is returned at the next cycle with ``pix_valid`` low. A second frame start that cuts a row before that cycle has come is treated as a plain framing error: the beat is discarded and the slice waits for the next frame start.
+The abort of the cut row takes one cycle of the pixel feed, which the distributor borrows by holding the new frame's first beat for one cycle. The borrowed cycle is returned at the next cycle with ``pix_valid`` low, or at the next beat that is ignored while the slice waits for a frame start. A second frame start that cuts a row before that cycle has come is treated as a plain framing error: the beat is discarded and the slice waits for the next frame start.
 
 Output packets
 --------------
 
-Every stripe row of an enabled stripe becomes one packet: a 64-bit header, then 0 to 32 payload words. Packets of one stripe leave in row order. Beats of packets of different stripes may interleave, and ``axis_tid`` gives each beat's stripe. A beat holds two words of one packet, the earlier one in ``axis_tdata[63:0]``. A packet with an odd number of words ends with a half beat, whose ``axis_tkeep`` is 16'h00FF and whose upper word is 0.
+Every stripe row of an enabled stripe becomes one packet: a 64-bit header, then 0 to 32 payload words. Packets of one stripe leave in row order. With ``axis_tready`` high, a row's packet leaves within 2,000 ``clk_pix`` cycles of the row's last pixel. Beats of packets of different stripes may interleave, and ``axis_tid`` gives each beat's stripe. A beat holds two words of one packet, the earlier one in ``axis_tdata[63:0]``. A packet with an odd number of words ends with a half beat, whose ``axis_tkeep`` is 16'h00FF and whose upper word is 0.
 
 Header
 ~~~~~~
@@ -77,21 +77,21 @@ A coded payload is the row's Golomb code, most significant bit first, padded wit
 Backpressure
 ~~~~~~~~~~~~
 
-``axis_tready`` may be low at any time. A stripe row is dropped when its FIFO region is full. With every row raw, no row is dropped while ``axis_tready`` is low for at most 120 cycles in every window of 256 cycles, including a single stall of 120 cycles. With coded rows the allowance is larger. The merger reads at most three payload words of a stripe beyond those that the sink has accepted.
+``axis_tready`` may be low at any time. A stripe row is dropped when its FIFO region is full. With every row raw, no row is dropped while ``axis_tready`` is low for at most 120 cycles in every window of 256 cycles, including a single stall of 120 cycles. With coded rows the allowance is larger. Beyond the allowance, any row that the slice holds or receives before its output has drained may be dropped. The merger reads at most three payload words of a stripe beyond those that the sink has accepted.
 
 Resets
 ------
 
 Each reset is asserted asynchronously and released through its own two-stage synchronizer. ``test_mode`` makes both synchronizers pass their reset input straight through.
 
-Pixel domain. The pixel logic leaves reset at the third rising edge of ``clk_pix`` after ``rst_pix_n`` rises. It then asks the register domain for a fresh copy of CONTROL and accepts no frame start until that copy has arrived. With ``clk_reg`` running and the register domain out of reset, the copy arrives within 3 ``clk_reg`` plus 6 ``clk_pix`` periods (34 ``clk_pix`` cycles at the nominal clocks), and never before the fifth edge. While the register domain is in reset, the copy follows the end of that reset. A pixel-domain reset alone empties the FIFOs, ends a packet in flight without ``axis_tlast``, holds ``axis_tvalid`` low, and leaves the registers as they are.
+Pixel domain. The pixel logic leaves reset at the third rising edge of ``clk_pix`` after ``rst_pix_n`` rises. It then asks the register domain for a fresh copy of CONTROL and accepts no frame start until that copy has arrived. The fresh copy holds every CONTROL write acknowledged before the pixel logic left reset. With ``clk_reg`` running and the register domain out of reset, the copy arrives within 3 ``clk_reg`` plus 8 ``clk_pix`` periods of ``rst_pix_n`` rising (35 ``clk_pix`` cycles at the nominal clocks) after a reset of at least 3 ``clk_reg`` periods, within 6 ``clk_reg`` plus 7 ``clk_pix`` periods (61 cycles) after a shorter one, and never before the fifth edge. While the register domain is in reset, the copy follows the end of that reset. A pixel-domain reset alone empties the FIFOs, ends a packet in flight without ``axis_tlast``, holds ``axis_tvalid`` low, and leaves the registers as they are.
 
-Register domain. ``reg_ack`` stays low while the register domain is in reset, and a request held across the end of the reset is acknowledged after the third ``clk_reg`` edge from ``rst_reg_n`` rising. A register-domain reset alone returns CONTROL and STATUS to their reset values. The register side then sends a fresh copy of CONTROL, which the pixel domain applies at its next frame start. A status event that the pixel domain found before or during the register reset, and that had not yet reached STATUS, is reported after the reset ends.
+Register domain. ``reg_ack`` stays low while the register domain is in reset, and a request held across the end of the reset is acknowledged after the third ``clk_reg`` edge from ``rst_reg_n`` rising. A register-domain reset alone returns CONTROL and STATUS to their reset values. The register side then sends a fresh copy of CONTROL, which the pixel domain applies like a CONTROL write acknowledged at the fourth ``clk_reg`` edge after ``rst_reg_n`` rises. A CONTROL write whose copy has not reached the pixel domain when ``rst_reg_n`` falls may be lost, and frame starts until the fresh copy applies use the value that the pixel domain held. A status event that the pixel domain found before or during the register reset, and that had not yet reached STATUS, is reported after the reset ends.
 
 Register port
 -------------
 
-A request is held with its address, ``reg_write`` and write data until ``reg_ack`` is high for one cycle, which also carries the read data. The next request may start in the cycle after the acknowledge. Accesses are whole 32-bit words. Unmapped addresses read zero and ignore writes.
+A request is held with its address, ``reg_write`` and write data until ``reg_ack`` is high for one cycle, which also carries the read data. The next request may start in the cycle after the acknowledge. Accesses are whole 32-bit words. Every address not in the table, 0x0001 to 0x0003 included, is unmapped. Unmapped addresses read zero and ignore writes.
 
 =========  ==========  ==========================  ========  =============================================
 address    register    field                       reset     function
@@ -110,6 +110,7 @@ Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
 * A CONTROL write applies to every frame start whose beat reaches the pins at least 6 ``clk_reg`` plus 10 ``clk_pix`` periods (about 71 ns at the nominal clocks) after the ``clk_reg`` edge that acknowledged the write. A frame start closer to the write than that uses either the old or the new value. A write made while an earlier copy is still crossing is followed by one more copy, so the newest value always arrives.
+* A framing error is readable in STATUS within 10 ``clk_reg`` plus 10 ``clk_pix`` periods of its beat at the pins, and OVERFLOW within the same time after the dropped packet's header has left. An event that has not reached STATUS when ``rst_pix_n`` falls may be lost.
 * A write of 1 to a STATUS bit in the same ``clk_reg`` cycle as a new event for that bit leaves the bit set.
 * Events that come closer together than one crossing of the status handshake merge into one.
 * Packets of different stripes interleave on the output beat by beat in round-robin order among the lanes that have a beat ready. Their relative order is free, and only the order within one stripe is defined.

@@ -55,7 +55,7 @@ For the current pixel the error sum of predictor i is
 
     S_i = e_i(a) + e_i(b) + e_i(c) + e_i(d)
 
-where e_i(a) is the error of the previous pixel of the same row (0 at x = 0), and e_i(b), e_i(c), e_i(d) are the errors stored for the row above at columns x, x-1 and x+1, with the same edge substitutions as the pixels (c and d take b's column at the edges, and all are 0 in row 0). S_i has SB = EB + 2 bits.
+where e_i(b), e_i(c), e_i(d) are the errors stored for the row above at columns x, x-1 and x+1, with the same edge substitutions as the pixels (c and d take b's column at the edges). e_i(b), e_i(c) and e_i(d) are 0 in row 0, while e_i(a) is the previous pixel's error in every row (0 at x = 0). S_i has SB = EB + 2 bits.
 
 Blend
 -----
@@ -121,10 +121,10 @@ Statistics epochs
 The statistics of a stripe are reset by starting a new epoch. An epoch starts at a stripe's first pixel of a frame when any of these holds:
 
 * STATS_RESET was 1 in the CONTROL copy that took effect at this frame start,
-* the stripe was disabled in the previous frame, or this is the first frame after a pixel-domain reset,
+* the stripe was disabled in the previous frame, or this is its first frame with a pixel after a pixel-domain reset,
 * a row of the stripe was dropped in the epoch that is current at this frame start.
 
-All 128 contexts then read as their initial values. No update from an older epoch reaches a pixel of a newer one, even when the frames follow each other with no idle cycle.
+All 128 contexts then read as their initial values. No update from an older epoch reaches a pixel of a newer one, even when the frames follow each other with no idle cycle. A drop of a frame's last row can be found after the stripe's next frame has begun. The epoch then starts one frame later, and the rows between are raw.
 
 Raw rows
 --------
@@ -142,7 +142,7 @@ A stripe row is dropped, and closed as a header-only packet with the dropped fla
 * more than six of its code words would have to wait in the engine's write queue for unread words of the region to be read, or the queue comes within six entries of full while such words wait, or
 * a framing error ends the input while the row has received at least one but fewer than 128 of its pixels.
 
-Rows that are lost while a dropped packet is still waiting for a free descriptor join that packet, so one dropped packet covers a run of consecutive lost rows. Its header carries the first lost row, and the next packet of the stripe shows where the run ended. A drop other than by a framing error sets the sticky OVERFLOW flag.
+Rows that are lost while a dropped packet is still waiting for a free descriptor join that packet, so one dropped packet covers a run of consecutive lost rows. Its header carries the first lost row, and the next packet of the stripe shows where the run ended. A dropped packet can leave before its row's last pixel has arrived. A drop other than by a framing error sets the sticky OVERFLOW flag.
 
 Reference model
 ---------------
@@ -184,7 +184,7 @@ signal                 width  meaning
 ``feed_pixel``         16     pixel value
 ``feed_row_first``     1      column 0 of a row
 ``feed_frame_first``   1      column 0 of row 0 of a frame
-``feed_epoch``         1      with ``feed_frame_first``: the frame control asks for a new statistics epoch for this stripe (STATS_RESET, newly enabled, or first frame after a pixel-domain reset)
+``feed_epoch``         1      with ``feed_frame_first``: the frame control asks for a new statistics epoch for this stripe (STATS_RESET, newly enabled, or first frame with a pixel after a pixel-domain reset)
 ``feed_abort``         1      with ``feed_valid`` low: a framing error, close both stripes' rows in progress as dropped
 ``row_number``         12     row of the frame in progress, stable from its first beat to the next row's first beat
 ``frame_number``       16     frame count since the pixel-domain reset (the first frame is 0), stable likewise
@@ -237,14 +237,14 @@ The merger keeps one lane per stripe. A lane holds its descriptor queue (four en
 Register block and crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-CONTROL crosses to ``clk_pix`` as a held bus under a four-phase request and acknowledge. The register side starts a copy after every write to CONTROL, after its own reset, and when the pixel side asks for one, and starts another after the current one if CONTROL changed in the meantime. The pixel side asks for a copy when its reset ends, and accepts no frame start until that copy has arrived. The distributor applies the newest copy at each accepted frame start. Status events cross back under a four-phase handshake whose request holds the pending event bits. Either domain's reset returns its side of both handshakes to idle. Events closer together than one handshake merge into one.
+CONTROL crosses to ``clk_pix`` as a held bus under a four-phase request and acknowledge. The register side starts a copy after every write to CONTROL, after its own reset, and when the pixel side asks for one, and starts another after the current one if CONTROL changed in the meantime. The pixel side asks for a copy when its reset ends, and accepts no frame start until that copy has arrived. The distributor applies the newest copy at each accepted frame start. Status events cross back under a four-phase handshake whose request holds the pending event bits. A register-domain reset returns its side of both handshakes to idle, and a pixel-domain reset its side of the status handshake. A pixel-domain reset leaves the pixel side of the CONTROL handshake acknowledging until its synchronizer shows the request, so a copy in flight is retired without a capture. Events closer together than one handshake merge into one.
 
 Every crossing bit goes through a ``sync_cell``, and every held bus is qualified by a synchronized request or acknowledge. Each reset goes through its own ``reset_sync``.
 
 Resets
 ~~~~~~
 
-A pixel-domain reset alone empties the FIFOs, ends any packet without ``axis_tlast``, holds ``axis_tvalid`` low, and makes the distributor ignore the pixel bus until the first frame start that it can accept. A register-domain reset alone returns the registers to their reset values, which the pixel domain applies at its next frame start, and holds ``reg_ack`` low until it ends. The exact latencies are in the interface description.
+A pixel-domain reset alone empties the FIFOs, ends any packet without ``axis_tlast``, holds ``axis_tvalid`` low, and makes the distributor ignore the pixel bus until the first frame start that it can accept. A register-domain reset alone returns the registers to their reset values, sends the pixel domain a fresh copy of CONTROL, and holds ``reg_ack`` low until it ends. The exact latencies are in the interface description.
 
 Size
 ----
@@ -412,9 +412,11 @@ Port delays count from the mean clock arrival at the port registers, and their m
 Power grid
 ----------
 
-Cells take power from the kit's M1 and M2 rails (0.018 um). The M9 straps run north-south over the full height, 0.6 um wide, with the straps of each net 6.72 um apart and a VDD strap 3.36 um east of each VSS strap (VSS centred at x = 0.6 + 6.72 k um, VDD at 3.96 + 6.72 k um). That gives 70 VSS and 69 VDD straps, which are the block's supply pins. The M9 straps cross the rails and are joined to every rail of their net by a via stack at each crossing. Because 6.72 + 0.6 um is less than a memory's 8.36 um width, a whole VDD and a whole VSS strap lie over every memory wherever it stands. Each of these straps is stacked down to all 44 of that net's M4 stripes in the memory.
+Cells take power from the kit's M1 and M2 rails (0.018 um). The M9 straps run north-south over the full height, 1.98 um wide, with the straps of each net 6 um apart and a VDD strap 3 um east of each VSS strap (VSS centred at x = 1.0 + 6 k um, VDD at 4.0 + 6 k um). That gives 76 straps of each net, which are the block's supply pins. The M9 straps cross the rails and are joined to every rail of their net by a via stack at each crossing. Because 6 + 1.98 um is less than a memory's 8.36 um width, a whole VDD and a whole VSS strap lie over every memory wherever it stands. Each of these straps is stacked down to all 44 of that net's M4 stripes in the memory, two cuts a level. The straps carry the block's current in from its north and south edges (Drop), so they are as wide as this rule and the 1 um that M9 needs between long wires of 1 um or more allow.
 
-The block has no M8 strap, though the plan allows straps on M8 and M9. Over the cell rows an M8 strap would lie across rails of the other net and cut their stacks to M9. Over the memories, M8 straps (1.2 um wide, 7.2 um apart per net) were asked for up to run 17, but the grid generator built none of them there and stacked only 7 of the 44 VDD and 5 of the 44 VSS stripes of each memory. Sign-off then read 6.27% and 7.98% of drop at the memories' supply pins. Without them, each M9 strap over a memory stacks down to all 44 stripes of its net, two cuts a level. The M9 straps are tied to each other only through the rails, the memories' stripes and the chip's grid above.
+The M8 straps run east-west over the whole width, 0.3 um wide, about 5.4 um apart for each net, with the VDD and VSS straps alternating (21 of each net). Each M8 strap lies on a rail of its own net, whose stacks pass through it, and keeps 0.1 um from the stacks of the other net on the rails 0.27 um to either side, so no rail loses a stack. Over the memory row, where no rail crosses a memory, a strap moves to the nearest rail of its net that also clears the stacks of the other net's memory stripes by 0.1 um. A V8 array of 2 by 17 cuts (0.114 um pitch) joins each M8 strap to every M9 strap of its net that it crosses. Without M8 the M9 straps are tied to each other only through the rails, which for one net act east-west as a sheet of 15.2 ohm per um x 0.54 um = 8.2 ohm per square (M1 and M2 together, Drop). An M8 strap of 0.3 um has 1.33 ohm per um (0.4 ohm per square), so the M8 straps of a net at 5.4 um act as a sheet of 7.2 ohm per square beside the rails. Over the memory row, where the rails stop at the channels, the M8 straps are the only such tie, and they share a memory's current with the straps of the channels beside it.
+
+A strap that covers a stack of the other net cuts it. The first grid's M8 straps (1.2 um) over the cell rows left whole rows without a stack, and the grid generator stopped (runs/grid_m8_over_rails.rst). M8 straps of 1.2 um, 7.2 um apart per net, over the memories (up to run 17) left only 7 of the 44 VDD and 5 of the 44 VSS stripes of each memory stacked, and sign-off read 6.27% and 7.98% of drop at the memories' supply pins. The grid generator also builds no rail stack through an M8 strap of the rail's own net, so the grid script draws the M8 straps and their V8 arrays itself once the generator has built the rest.
 
 Memory power
 ~~~~~~~~~~~~
@@ -434,15 +436,15 @@ During a raw replay the row memory reads in every cycle (6.8 mW). The 20 memorie
 Drop
 ~~~~
 
-The specification allows a static drop of 3% per rail, 18.9 mV at the slow corner's 0.63 V (sign-off computes the drop at the typical corner, where 3% of 0.7 V is 21 mV). The block is built flat as the only level, so it is held to the 3% itself, from its M9 pins to its cells. The drop in the chip's grid and bumps down to those pins adds to it. The estimate uses the kit's extraction figures (M1 31.3 and M2 29.7 ohm per um at 0.018 um, M4 0.43 ohm per square, M9 0.4 ohm per square as sign-off reads it) and the platform's single-cut via resistances of 17.2 ohm (V1 to V3), 11.8 ohm (V4, V5), 8.2 ohm (V6, V7) and 6.3 ohm (V8).
+The specification allows a static drop of 3% per rail, 18.9 mV at the slow corner's 0.63 V (sign-off computes the drop at the typical corner, where 3% of 0.7 V is 21 mV). The block is built flat as the only level, so it is held to the 3% itself, from the points where the chip feeds it to its cells. Only the pad layer lies above M9, so the chip can meet the block's grid only at the block's edges. Sign-off's power tables therefore feed each net at the north and south ends of its M9 straps alone, two points a strap 0.4 um inside the die, and the straps carry the block's whole current north-south. The drop in the chip's grid down to those points adds to the block's. The estimate uses the kit's extraction figures (M1 31.3 and M2 29.7 ohm per um at 0.018 um, M4 0.43 ohm per square, M8 and M9 0.4 ohm per square as sign-off reads them) and the platform's single-cut via resistances of 17.2 ohm (V1 to V3), 11.8 ohm (V4, V5), 8.2 ohm (V6, V7) and 6.3 ohm (V8).
 
-All drop figures below are estimates from the grid's geometry, made on the first outline (466.56 by 116.64 um). Sign-off computes the static drop itself on the routed database at the typical corner. In run 28, the signed-off base, it reads 0.99% (6.94 mV) on VDD at a memory supply pin and 1.00% (7.03 mV) on VSS at a clock buffer of the output stage.
+Straps. A strap fed at both ends drops most where its load divides between the two feeds. The block takes 147.6 mW at TT in run 28's workload, 211 mA a rail. Of this the memories take about 92.8 mW at the activities given under Memory power (132.6 mA), in the north 33.6 um, and the logic about 54.8 mW (78.3 mA) in the south band. Shared evenly over the 76 straps of a net (1.98 um, 0.2 ohm per um), a strap then drops 6.7 mV at most, at y = 72 um, where the memories' current from the north end meets the logic's from the south. A strap that alone carried a row memory's 8.0 mA (5.6 mW) would drop 21.9 mV, which the M8 straps avoid by sharing that current with the straps of the channels beside it. The first grid's 0.6 um straps, 6.72 um apart, drop 24.9 mV on the same basis, and 52 mV for the grid's sizing of 257 mW spread evenly.
 
-Pitch. The rails carry the cell current east-west to the nearest M9 strap of their net. Where the logic is densest, taken as twice the average (120 mW on the 48,676 um2 outside the macros), a rail that serves 0.54 um of rows draws 3.8 uA per um. M1 and M2 together give 15.2 ohm per um, so a rail between straps L um apart drops 3.8 uA x 15.2 x L^2 / 8. The stack from M2 to the strap has two cuts on every level but V5, which has one, so it is 46 ohm, and it adds 3.8 uA x L x 46 ohm. The two reach the 18.9 mV limit at about L = 40 um. The straps are 6.72 um apart, a pitch set by the rule of a whole strap of each net over every memory rather than by the drop, and there the rail path drops 0.3 + 1.2 = 1.5 mV. The outermost straps lie 0.6 um (VSS) and 3.96 um (VDD) from the west edge and 2.28 um (VSS) and 5.64 um (VDD) from the east edge, where a rail is fed from one side only and drops at most 0.9 + 1.0 = 1.9 mV.
+Rails. The rails carry the cell current east-west to the nearest M9 strap of their net. Where the logic is densest, taken as twice the average (120 mW on the 48,676 um2 outside the macros), a rail that serves 0.54 um of rows draws 3.8 uA per um. M1 and M2 together give 15.2 ohm per um, so a rail between straps L um apart drops 3.8 uA x 15.2 x L^2 / 8. The stack from M2 to the strap has two cuts on every level but V5, which has one, so it is 46 ohm, and it adds 3.8 uA x L x 46 ohm. The two reach the 18.9 mV limit at about L = 40 um. At the straps' pitch of 6 um, set by the width rather than by this path, the rail path drops 0.3 + 1.0 = 1.3 mV. The outermost straps lie 1.0 um (VSS) and 4.0 um (VDD) from the west edge and 6.92 um (VSS) and 3.92 um (VDD) from the east edge, where a rail is fed from one side only and drops at most 1.4 + 1.2 = 2.6 mV.
 
-Memory path. A memory at 6.84 mW draws 9.8 mA, about 0.22 mA on each of its 44 VDD stripes. The straps keep their pitch over the memory row, so a strap can stand anywhere across a memory, and where only one strap of a net lies over a memory it can be as close as 1.35 um to one end. A stripe fed there runs about 7 um to its far end and drops 0.22 mA / 8.26 um x 4.5 ohm per um x 7^2 / 2 = 2.9 mV (M4 at 4.5 ohm per um). With six cuts on each level (7.7 ohm) the stack from M4 to M9 adds 1.7 mV, so the path drops about 4.6 mV. With two cuts on each level and one on V5 (29 ohm) the stack adds 6.4 mV and the path about 9.3 mV, still within the limit.
+Memory path. A memory at 6.84 mW draws 9.8 mA, about 0.22 mA on each of its 44 VDD stripes. The straps keep their pitch over the memory row, so a strap can stand anywhere across a memory, and where only one strap of a net lies over a memory it can be as close as 0.99 um to one end. A stripe fed there runs about 7.3 um to its far end and drops 0.22 mA / 8.26 um x 4.5 ohm per um x 7.3^2 / 2 = 3.2 mV (M4 at 4.5 ohm per um). With two cuts on each level and one on V5 (29 ohm) the stack from M4 to M9 adds 6.4 mV, so the path drops about 9.6 mV.
 
-Width. The M9 straps are 0.6 um wide, below the 1.805 um at which the technology requires two cuts for every via. Within the block, sign-off feeds every strap over its whole length, so the block's own drop is the larger of the two paths above. The straps alone cannot bring the current in from the block's edges. Fed only at the north and south edges, the straps would drop 0.79 mA/um x 0.4 ohm x (6.72 / 0.6) x 116.64 um / 8 = 52 mV. A strap over a memory fed only at the north edge would drop 9.8 mA x 0.67 ohm/um x 33.6 um / 2 = 110 mV. The chip therefore feeds the straps from above (bumps or a redistribution layer on the pad layer) along their length. Over the macro row a strap carries 0.29 mA per um, so feed points at most 12 um apart keep the strap's drop between them within 3.5 mV, which adds to the block's own.
+The estimate adds these paths: 6.7 + 1.3 = 8.0 mV in the logic band and 6.7 + 9.6 = 16.3 mV at a memory pin, within the 21 mV at TT. OpenROAD's analysis of the static drop on the trial placement of runs/grid_m8.rst, with the same feed points and each instance's power at the default activity scaled to 147.6 mW (the memories at their Memory power figures), reads 19.3 mV (2.76%) on VDD at a cell of engine 1 and 20.5 mV (2.93%) on VSS at an output register on the east edge, within the limit by less than 1 mV. The same analysis reads 53.9 mV (7.7%) for the first grid with that feed, and 1.61% and 2.41% for the first grid fed along its whole length, where sign-off read 0.99% and 1.00% on run 28, so its spread of the power is the harsher of the two. Halving the M8 pitch took 0.4 to 0.5 mV off the drop. Sign-off computes the drop itself on the routed database at the typical corner.
 
 Test
 ----
@@ -456,7 +458,7 @@ chain    clock        registers
 7        ``clk_reg``  41, the register block and the ``clk_reg`` side of the crossings
 =======  ===========  ==========================================================================================
 
-Within its band a chain runs east along the lower half and back west along the upper half, with the flip-flops of each clock group (the gate above them, or the tap's eighth of the strip where ungated) kept together in the order of the group's mean position. On run 24, whose chains followed position alone, 9,013 of 9,430 hops between clock groups needed a hold cell against 788 of 8,298 hops inside one (runs/clock_study.rst). Every chain stays in one clock domain, so no lockup latch is needed. No chain ends on the first stage of a synchronizer. Scan shifts at 100 MHz in the mode ``shift``, with both clocks at 10 ns, ``scan_en`` at 1 and ``test_mode`` at 1. ``test_mode`` makes each reset synchronizer pass its reset pin directly, so that the reset pins act at once during test. In functional operation both are held at 0.
+Within its band a chain runs east along the lower half and back west along the upper half, with the flip-flops of each clock group (the gate above them, or the tap's eighth of the strip where ungated) kept together in the order of the group's mean position. On run 24, whose chains followed position alone, 9,013 of 9,430 hops between clock groups needed a hold cell against 788 of 8,298 hops inside one (runs/clock_study.rst). Every chain stays in one clock domain, so no lockup latch is needed. No chain ends on the first stage of a synchronizer. Scan shifts at 100 MHz in the mode ``shift``, with both clocks at 10 ns and ``test_mode`` at 1. ``scan_en`` is timed in that mode, from an input delay of 5 ns on each clock to every scan enable and clock gate test enable, so the switch between shift and capture is checked. ``test_mode`` makes each reset synchronizer pass its reset pin directly, so that the reset pins act at once during test. In functional operation both are held at 0.
 
 Clock-domain crossings
 ----------------------

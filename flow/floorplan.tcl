@@ -29,6 +29,13 @@ set core_area [expr {($cell_area * $growth + $macro_area) / ($utilization - $tap
 set row_height 0.27
 set step [expr {8 * $row_height}]
 set height [expr {ceil(sqrt($core_area / 4.0) / $step) * $step}]
+# the specification's limits hold the die at 52,423 um2 at most
+set die_limit 52423.0
+set height_limit [expr {floor(sqrt($die_limit / 4.0) / $step) * $step}]
+if {$height > $height_limit} {
+  puts [format "floorplan: %.2f um of height for 54%%, held at %.2f um by the die area limit" $height $height_limit]
+  set height $height_limit
+}
 set width [expr {4 * $height}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, outline %.2f x %.2f um" \
   $cell_area $macro_area $width $height]

@@ -49,9 +49,7 @@ proc read_libraries {} {
   read_liberty $macro_lib
 }
 
-# every mode at every corner. The flow leaves scan_en free in shift, timed
-# from clk_pix, since an ICG held open passes no clock edge in OpenSTA and its
-# registers would go untimed; the free enable also times both flop inputs.
+# every mode at every corner
 proc read_timing {} {
   global modes corners macro_lib platform
   read_libraries
@@ -69,9 +67,6 @@ proc read_timing {} {
       define_scene ${mode}_$corner -mode $mode -liberty [concat [corner_libs $corner] $macro_lib]
     }
   }
-  set_mode shift
-  unset_case_analysis [get_ports scan_en]
-  set_input_delay -clock clk_pix 0 [get_ports scan_en]
   source $platform/setRC.tcl
 }
 

@@ -22,14 +22,6 @@ proc read_timing_mode {mode parasitics} {
   if {[regexp -line {^.*(WARNING|ERROR).*$} $text line]} {
     error "check: constraints/$mode.sdc: $line"
   }
-  # scan_en is free while shifting, as before the tree, and its setup counts
-  # from the mean arrival. Its hold is not repaired: sign-off holds it at 1
-  # in shift and at 0 in func, so no path starts from it.
-  if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-    set_input_delay {*}[at_mean_arrival clk_pix] 0 [get_ports scan_en]
-    set_false_path -hold -from [get_ports scan_en]
-  }
 }
 
 # hold repair may use the kit's delay cells, which the rest of the flow bars

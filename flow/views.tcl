@@ -58,9 +58,12 @@ proc reference_arrival {clock pin side} {
 if {$mode eq ""} {
   # Functional constraints without the port drivers. write_timing_model would
   # count an input's driving cell into every arc from it, the clock ports' too.
+  # scan_en is left free, so that the model carries the setup and hold arcs
+  # that the chip's shift mode times it by.
   set constraints $flow_dir/views_[string tolower $corner].sdc
   set text ""
   set dropped 0
+  set freed 0
   foreach file [dict get $sdc_files func] {
     set stream [open $file]
     set part [read $stream]
@@ -69,12 +72,16 @@ if {$mode eq ""} {
       error "views: $file continues a set_driving_cell line: $line"
     }
     incr dropped [regsub -all -line {^\s*set_driving_cell\M.*$} $part {} part]
+    incr freed [regsub -all -line {^\s*set_case_analysis\s+0\s+\[get_ports scan_en\]\s*$} $part {} part]
     append text $part
+  }
+  if {$freed != 1} {
+    error "views: [join [dict get $sdc_files func] { and }] hold scan_en at 0 in $freed lines, 1 expected"
   }
   set stream [open $constraints w]
   puts -nonewline $stream $text
   close $stream
-  puts "views: $constraints, [join [dict get $sdc_files func] { and }] without their $dropped set_driving_cell lines"
+  puts "views: $constraints, [join [dict get $sdc_files func] { and }] without their $dropped set_driving_cell lines and with scan_en free"
   read_constraints $constraints
   report_worst_slack -max
   report_worst_slack -min
@@ -121,6 +128,7 @@ if {$mode eq ""} {
   puts -nonewline $stream $text
   close $stream
   check_liberty_ports $model $voltages
+  check_liberty_arcs $model scan_en {setup_rising hold_rising}
   check_liberty_read $model $library
 } else {
   # the mode's constraints as sign-off reads them, and the port slacks they give

@@ -32,6 +32,35 @@ proc compare_ports {file found expected} {
   puts "views: $file has a pin for each of the [llength $expected] ports"
 }
 
+# the pin's timing groups hold each of the timing types
+proc check_liberty_arcs {file pin types} {
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  set start [string first "pin(\"$pin\")" $text]
+  if {$start < 0} {
+    set start [string first "pin($pin)" $text]
+  }
+  if {$start < 0} {
+    error "views: $file has no pin $pin"
+  }
+  set depth 0
+  set end [string first "\{" $text $start]
+  for {set index $end} {$index < [string length $text]} {incr index} {
+    switch -- [string index $text $index] {
+      "\{" { incr depth }
+      "\}" { if {[incr depth -1] == 0} break }
+    }
+  }
+  set body [string range $text $start $index]
+  foreach type $types {
+    if {![regexp "timing_type\\s*:\\s*\"?$type\"?\\s*;" $body]} {
+      error "views: $file gives $pin no $type arc"
+    }
+  }
+  puts "views: $file gives $pin [join $types { and }] arcs"
+}
+
 # every signal port as a pin of the model, and every supply as a pg_pin at
 # the kit's voltage of the corner (voltage_map name to volts)
 proc check_liberty_ports {file voltages} {

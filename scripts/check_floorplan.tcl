@@ -237,12 +237,14 @@ if {[llength $misplaced]} {
     [expr {$eco ? "on the south edge's eastern third" : "below y = [um [expr {$memory_bottom - $keep_out}]] um"}]]
 }
 
-# routing layers: signals up to M7 in the flow, power straps on M8 and M9 only
+# routing layers: signals up to M7 in the flow; supply rails on M1 and M2,
+# straps east-west on M8 and north-south on M9, and no other long supply wire
 set settings [exec cat {*}[glob flow/*.tcl]]
 if {![regexp {set_routing_layers -signal M2-M7} $settings] || [regexp {set_routing_layers -signal \S*-M[89]} $settings]} {
   fail "the flow does not hold signals to M7"
 }
-set straps {}
+set wires [dict create]
+set crosswise {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
     continue
@@ -251,15 +253,19 @@ foreach net [$block getNets] {
     foreach wire [$swire getWires] {
       if {[$wire isVia]} continue
       if {max([$wire getDX], [$wire getDY]) < 5 * $dbu} continue
-      dict incr straps [[$wire getTechLayer] getName]
+      set layer [[$wire getTechLayer] getName]
+      dict incr wires $layer
+      if {($layer eq "M8" && [$wire getDY] > [$wire getDX]) || ($layer eq "M9" && [$wire getDX] > [$wire getDY])} {
+        lappend crosswise $layer
+      }
     }
   }
 }
-set bad_layers [lsearch -all -inline -not -regexp [dict keys $straps] {^M[1289]$}]
-if {[llength $bad_layers] || ![dict exists $straps M9]} {
-  fail "power straps on layers [dict keys $straps]"
+set layers [lsort [dict keys $wires]]
+if {$layers ne {M1 M2 M8 M9} || [llength $crosswise]} {
+  fail "supply wires on [join [lmap layer $layers {format "%s (%d)" $layer [dict get $wires $layer]}] {, }], rails on M1 and M2 and straps on M8 and M9 wanted[expr {[llength $crosswise] ? ", [llength $crosswise] straps across their layer's direction" : ""}]"
 } else {
-  pass "signals to M7, power straps on [dict keys $straps]"
+  pass "signals to M7, supply rails on M1 and M2, straps on M8 ([dict get $wires M8]) and M9 ([dict get $wires M9])"
 }
 
 # a whole VDD and VSS M9 strap over every memory

@@ -10,6 +10,11 @@ modes = ["func", "shift"]
 output_ns = [0.0, 0.445]
 
 [[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 0.445]
+
+[[timing.port]]
 name = "pix_*"
 modes = ["shift"]
 input_ns = [0.0, 0.445]
