@@ -8,6 +8,9 @@
 # at a pin that no edit had touched, and with 19 clock buffers moved on
 # run 19's (run 20) it stopped the same way 26 minutes into its first pass.
 #
+# Setup: cells on a path that misses the setup margin move to a faster Vt
+# (R to L, L to SL), from the endpoint backwards, while the hold slack
+# through the cell keeps its margin.
 # Hold: cells on a path that misses the hold margin move to a slower Vt
 # (SL to L, L to R), from the endpoint backwards, while the setup slack
 # through the cell keeps its margin. Slew: a driver whose pin slew is within
@@ -112,6 +115,73 @@ proc do_swap {inst name} {
   $inst swapMaster [[ord::get_db] findMaster $name]
   return $old
 }
+
+# setup: cells on a path that misses the setup margin move to a faster Vt
+# (R to L, L to SL), from the endpoint backwards, while the hold slack
+# through the cell keeps its margin with 10 ps to spare for the shift mode,
+# which this session does not read
+set setup_swaps 0
+for {set round 1} {$round <= $max_rounds} {incr round} {
+  set ends [find_timing_paths -path_delay max -slack_max $setup_margin \
+    -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack]
+  puts "eco: setup round $round: [llength $ends] endpoints under $setup_margin ps"
+  if {![llength $ends]} {
+    break
+  }
+  set work {}
+  foreach end $ends {
+    set end_pin [get_property $end endpoint]
+    set cells {}
+    set names {}
+    foreach point [get_property $end points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell ne "" && [get_full_name $cell] ni $names} {
+        lappend cells $cell
+        lappend names [get_full_name $cell]
+      }
+    }
+    lappend work [list $end_pin $cells]
+  }
+  set ends {}
+  set swaps_before $setup_swaps
+  foreach item $work {
+    lassign $item end_pin cells
+    if {[pin_slack $end_pin max] >= $setup_margin} {
+      continue
+    }
+    set end_cell [get_cells -quiet -of_objects $end_pin]
+    foreach cell [lreverse $cells] {
+      if {$end_cell ne "" && [get_full_name $cell] eq [get_full_name $end_cell]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst $cell]
+      if {![swappable $inst]} {
+        continue
+      }
+      set target [swap_target $inst faster]
+      if {$target eq "" || [output_slack $cell min] < $hold_margin + 10.0} {
+        continue
+      }
+      set before [pin_slack $end_pin max]
+      set old [do_swap $inst $target]
+      set after [pin_slack $end_pin max]
+      if {[output_slack $cell min] < $hold_margin + 10.0 || $after <= $before + 0.05} {
+        do_swap $inst $old
+        continue
+      }
+      puts $swap_log [format "%s %s %s setup %.1f to %.1f ps at %s" \
+        [$inst getName] $old $target $before $after [get_full_name $end_pin]]
+      incr setup_swaps
+      if {$after >= $setup_margin} {
+        break
+      }
+    }
+  }
+  if {$setup_swaps == $swaps_before} {
+    break
+  }
+}
+puts "eco: $setup_swaps swaps for setup"
 
 # hold: walk each failing path from its endpoint back to its startpoint
 set hold_swaps 0
