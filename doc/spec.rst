@@ -262,7 +262,7 @@ transport and test                                     2,500
 total                                                  50,000
 ==============================  =========  ==========  ======
 
-Transport and test holds the registers on long crossings, the clock gates and the scan logic outside the units. ``PREDICTORS`` was to be the sizing parameter. Synthesis of the frozen RTL (buffers and memories not counted) gives:
+Transport and test holds the registers on long crossings, the clock gates and the scan logic outside the units. ``PREDICTORS`` was to be the sizing parameter. Synthesis of the RTL of run 24 (buffers and memories not counted) gives:
 
 ==============================  ==========  ==========  ==========  ========
 unit                            P = 3       P = 4       P = 5       estimate
@@ -279,7 +279,7 @@ This trial synthesis corrected the planned size to 125,000 cells. The specificat
 
 The engines come to three times their estimate and carry most of the difference. The blend's weight reciprocals, products and normalizing divide are pipelined over 17 stages to meet 1.111 ns, and every stage carries the pixel and its flags. The 256 context valid bits, the packet state of each stripe and the 16 entries of the write queue are all flip-flops. In the first synthesis of the full RTL the largest engine modules at P = 4 were the write queue (4,985 cells, 1,629 of them flip-flops), the packet logic (4,839), the statistics loop (2,803), the divider (2,339) and the product (2,129). The merger is 2,062 cells over its estimate. Each of its eight lanes keeps a queue of four 37-bit descriptors and a buffer of two payload words in flip-flops, 2,208 bits in all. The distributor, the register block and the top come to 1,416 cells, under the 6,000 estimated for them with transport and test.
 
-Each predictor moves the total by about 4%, far less than the gap to the estimate, so ``PREDICTORS`` is 3, the value nearest 50,000. No logic is added or removed to bring the count nearer either figure. The gap is a finding of the design review (row B2). The throughput of four pixels per cycle does not depend on it. Run 24's synthesis gives 131,562 cells, the P = 3 total above and 10,082 buffers. The floorplan below is sized from the real cell area.
+Each predictor moves the total by about 4%, far less than the gap to the estimate, so ``PREDICTORS`` is 3, the value nearest 50,000. No logic is added or removed to bring the count nearer either figure. The gap is a finding of the design review (row B2). The throughput of four pixels per cycle does not depend on it. Run 24's synthesis gives 131,562 cells, the P = 3 total above and 10,082 buffers. The RTL as it stands (run 30) gives 138,027 cells at P = 3, 127,102 of them not buffers, and 26,070 flip-flops: each engine holds 5,613 flip-flops (28,714 cells in engine 0 and 28,962 in each of the others, buffers aside), 298 more than before for its row-start queue, its longer descriptor queue and wider row tags. The floorplan below is sized from the real cell area.
 
 Floorplan
 ---------
@@ -299,7 +299,7 @@ standard cells                                   22,285
 total                                            27,903
 ===============================================  ===========
 
-Taps are kept out of the sizing by lowering the target by 0.6 points, so the core needs 27,903 / 0.534 = 52,253 um2, which at 4:1 is 457.2 by 114.3 um. The height is rounded up to a whole number of 8-row steps (2.16 um), so that a memory flush with the north edge has its M4 pins on the M4 track grid. This gives 53 steps, 114.48 um, and a width of 457.92 um. The core is 457.92 by 114.21 um (52,299 um2), 423 rows of 8,480 sites. Tap cells stand every 25 um in each row, with an end cap at each row end, 6,189 cells (181 um2) in all. The final database of run 24 holds 22,282 um2 of cells, so it gives (22,282 + 181 + 5,618) / 52,299 = 53.7%. Every 100 um2 of cells moves the utilization by 0.19 points. The first outline, sized from the first full synthesis with a growth of 15%, was 466.56 by 116.64 um and measured 51.7% on its routed database, so the outline was sized again from the final cell area of the first full pass.
+Taps are kept out of the sizing by lowering the target by 0.6 points, so the core needs 27,903 / 0.534 = 52,253 um2, which at 4:1 is 457.2 by 114.3 um. The height is rounded up to a whole number of 8-row steps (2.16 um), so that a memory flush with the north edge has its M4 pins on the M4 track grid. This gives 53 steps, 114.48 um, and a width of 457.92 um. The core is 457.92 by 114.21 um (52,299 um2), 423 rows of 8,480 sites. The specification's limits hold the die at 52,423 um2 at most, and this outline gives 52,422.7 um2, so the floorplan script keeps it when a larger netlist would round the height up to the next step, as the RTL of run 30 does (116.64 um). Tap cells stand every 25 um in each row, with an end cap at each row end, 6,189 cells (181 um2) in all. The final database of run 24 holds 22,282 um2 of cells, so it gives (22,282 + 181 + 5,618) / 52,299 = 53.7%. Every 100 um2 of cells moves the utilization by 0.19 points. The first outline, sized from the first full synthesis with a growth of 15%, was 466.56 by 116.64 um and measured 51.7% on its routed database, so the outline was sized again from the final cell area of the first full pass.
 
 Data flows west to east, from the input and register block at the west end through engines 0 to 3 in order to the FIFOs, the merger and the output stage at the east end.
 

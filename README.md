@@ -8,7 +8,15 @@ The specification is doc/spec.rst, what is seen at the ports and registers is do
 
 ## Status
 
-The RTL, the reference model and the testbench are complete, and the flow is scripted from synthesis to GDS and the hand-off views. The base revision is signed off: run 28 (runs/run28.rst), `make gds` from an empty build folder with the flow's defaults, ends SIGNOFF PASS with 28 checks passed in a whole sign-off run (`signoff run signoff/snipefly_enc.toml -j 14 --record`, 50 min), and its figures are in runs/signoff.csv. It replaces run 24, the first signed-off pass (runs/run24.rst), with a closure build that takes run 24's open findings at their cause:
+The RTL, the reference model, the testbench and the flow from synthesis to GDS and the hand-off views are complete. Five faults found by driving the ports were mended in the RTL, each with a directed testbench that failed before its mend and passes after it (runs/directed.rst). The flow now builds the grid on M8 and M9, sign-off takes the static drop with the block fed only at the north and south ends of its M9 straps, and `scan_en` is timed in the shift mode (runs/grid_m8.rst). The block is therefore being laid out again. Run 30 (runs/run30.rst), `make gds` of the mended RTL from an empty build folder, reached its detailed route and was stopped there, so the current RTL has no routed layout, and neither of its revisions is signed off (signoff/pending, relayout).
+
+RTL freeze: the RTL is frozen at commit 6c8efbd, the mended RTL of run 30. A later change to rtl/ needs a reason from a report, a review or a failing test.
+
+### Runs 28 and 29, before the mends
+
+Runs 28 and 29 are the last signed-off layouts. They are of the RTL and flow of commit b66fd9f, before the mends, with no M8 strap, with the static drop taken with every M9 strap fed along its whole length, and with `scan_en` held constant in both sign-off modes. The figures of this section and of the targets table come from them unless a row says otherwise.
+
+The base revision of that commit is signed off: run 28 (runs/run28.rst), `make gds` from an empty build folder with the flow's defaults, ends SIGNOFF PASS with 28 checks passed in a whole sign-off run (`signoff run signoff/snipefly_enc.toml -j 14 --record`, 50 min), and its figures are in runs/signoff.csv. It replaces run 24, the first signed-off pass (runs/run24.rst), with a closure build that takes run 24's open findings at their cause:
 
 * every pin placed by script, grouped by interface and in bit order, the stream on the east edge below the memories (doc/integration.rst, Pins), held by scripts/check_floorplan.tcl;
 * the units started in their slices before global placement, so that they stay in data-flow order beneath their memories through the route (runs/route_units.png, runs/placement_regions.rst);
@@ -18,29 +26,28 @@ The RTL, the reference model and the testbench are complete, and the flow is scr
 
 `clk_pix` runs from the middle of the west edge along an M6 trunk to a balanced tree (1,028 um on M6 and 421 um on M7), with the memory clock gates on an early branch. The detailed router cleared its 39,823 first-pass violations in 7 passes (1 h 6 min at 14 threads, 37.3 GB peak), and an ECO stage swaps threshold voltages (19 for hold, 7 for slew) before fill and GDS. On the final database setup is met by +22.2 ps at SS and hold by +6.8 ps at FF, in both modes. LVS and DRC pass, and the static IR drop is 0.99% on VDD and 1.00% on VSS against 3%. Hold at FF is the one margin under 10 ps, the memory clocks lead the mean register by 36 to 59 ps at FF against the 37 to 47 ps that the memory inputs need, and utilization is 51.9% against the 54% target on the die that the specification's limits allow (signoff/pending).
 
-The I/O ECO revision (`make eco-io`, runs/run29.rst) is applied to run 28's final database as run 29. It moves the stream pins to the eastern third of the south edge and repairs the port paths at the after-ECO budgets (535 ps for the pixel inputs, 580 ps for the stream) with 125 cells added, 177 moved and 63 resized, 302 added or moved against the 1,500 allowed. Its detailed route ended clean in 7 passes (52 min at 14 threads, 37.4 GB peak), once every net whose kept wire ends on a gcell line at one of its pins had its wires removed as well: the first route stopped in its third pass on DRT-1231 at such a pin that the first pass's box boundaries had missed (flow/eco_routed.tcl). Sign-off of the ECO revision (`signoff run signoff/snipefly_enc_eco.toml`) passes every check but the record, which wants the revision's row in runs/signoff.csv, so it was run again with `--record`, which ends SIGNOFF PASS with 29 checks passed (58 min at 14 jobs). Both revisions are therefore signed off. Its frozen check reads no change to the ports, clock tree, logic or outline against run 28, the ECO netlist is proved equal to the frozen RTL's synthesized netlist, setup is met by +21.3 ps at SS and hold by +7.0 ps at FF, and the clock report is that of the base to within 1 ps at every corner. The bench's late_drop run provokes a drop that is found after the next frame has started, and the views of both revisions write constraint files with the port delays as numbers and Liberty models with supply pins.
-
-RTL freeze: the RTL is frozen at commit 3d9f4d2, the RTL of the placement runs and of run 16. A later change to rtl/ needs a reason from a report, a review or a failing test.
+The I/O ECO revision (`make eco-io`, runs/run29.rst) is applied to run 28's final database as run 29. It moves the stream pins to the eastern third of the south edge and repairs the port paths at the after-ECO budgets (535 ps for the pixel inputs, 580 ps for the stream) with 125 cells added, 177 moved and 63 resized, 302 added or moved against the 1,500 allowed. Its detailed route ended clean in 7 passes (52 min at 14 threads, 37.4 GB peak), once every net whose kept wire ends on a gcell line at one of its pins had its wires removed as well: the first route stopped in its third pass on DRT-1231 at such a pin that the first pass's box boundaries had missed (flow/eco_routed.tcl). Sign-off of the ECO revision (`signoff run signoff/snipefly_enc_eco.toml`) passes every check but the record, which wants the revision's row in runs/signoff.csv, so it was run again with `--record`, which ends SIGNOFF PASS with 29 checks passed (58 min at 14 jobs). Both revisions of that commit are therefore signed off. Its frozen check reads no change to the ports, clock tree, logic or outline against run 28, the ECO netlist is proved equal to the frozen RTL's synthesized netlist, setup is met by +21.3 ps at SS and hold by +7.0 ps at FF, and the clock report is that of the base to within 1 ps at every corner. The bench's late_drop run provokes a drop that is found after the next frame has started, and the views of both revisions write constraint files with the port delays as numbers and Liberty models with supply pins.
 
 | target (specification) | measured | source |
 |---|---|---|
 | pixel clock 900 MHz (1.111 ns) at SS, 35 ps setup and 8 ps hold uncertainty, 5% OCV | func WNS +22.2 ps at SS, TNS 0 (sign-off, extracted clean route); +194.6 ps at TT, +287.9 ps at FF | runs/run28.rst, run 28 |
 | hold at FF | +6.8 ps at FF (u_engine1/u_stats/context_18[2]_reg), +11.4 ps at SS, +13.3 ps at TT, in func and shift (sign-off) | runs/run28.rst, run 28 |
+| setup and hold of `scan_en` in the shift mode | runs 28 and 29: `scan_en` held at 1 in shift and at 0 in func, so timed in no sign-off mode, a miss. The shift constraints now give it 5 ns on each clock and the flow buffers it as a tree; on a trial tree +3,981 ps setup at SS and +73.1 ps hold at FF (flow timing, not sign-off) | runs/grid_m8.rst |
 | register clock 100 MHz, scan shift 100 MHz | shift setup +886.0 ps at SS; clk_reg met in both modes (sign-off) | runs/run28.rst, run 28 |
 | port delays of 445 ps (pixel and stream) and 5 ns (register port), counted from the mean clock arrival | port registers within the window at every corner: at most 30.7 ps from the mean at SS, 25.6 at TT, 23.3 at FF, against 55.6 (sign-off's clocks check) | runs/run28.rst, run 28 |
 | after the I/O ECO: 535 ps (pixel inputs) and 580 ps (stream), stream pins on the eastern third of the south edge, at most 1,500 cells added or moved | setup +21.3 ps at SS (`axis_tready`), stream outputs +81.5 ps at SS, hold +7.0 ps at FF; 302 cells added or moved (125 added, 177 moved, 63 resized); ports, clock tree, logic and outline frozen against run 28 (sign-off) | runs/run29.rst, run 29 |
 | clock pin slew at most 60 ps at TT | 51.8 ps at u_engine2/u_write_queue/entries[498]_reg/CLK, none of 24,868 clock pins over (sign-off and scripts/clock_report.tcl); run 26, without the leaf split: 62.6 ps, 4 pins over | runs/run28.rst, run 28; runs/run26.rst |
 | four pixels per cycle | 4.0 pixels per cycle in the workload run | `signoff run ... --only bench` |
-| about 50,000 cells (estimate); 125,000 planned after the trial synthesis | 131,562 cells after synthesis at PREDICTORS = 3 (sign-off), 121,480 of them not buffers (125,089 at 4, 130,820 at 5), 24,868 flip-flops; 139,798 cells on the final database, fill and taps aside | runs/signoff.csv, runs/run28.rst, run 28; runs/synth_full_rtl.rst |
+| about 50,000 cells (estimate); 125,000 planned after the trial synthesis | mended RTL: 138,027 cells and 26,070 flip-flops after synthesis (run 30). Run 28: 131,562 cells after synthesis at PREDICTORS = 3 (sign-off), 121,480 of them not buffers (125,089 at 4, 130,820 at 5), 24,868 flip-flops; 139,798 cells on the final database, fill and taps aside | runs/signoff.csv, runs/run28.rst, run 28; runs/synth_full_rtl.rst |
 | 20 memories | 20 `fakeregfile_128x64` behind `sram_1r1w_128x64` | |
 | 4:1 outline, long edges east-west, 54% utilization | 457.92 by 114.48 um, 51.9% on the final database (cells 21,328 um2 by sign-off, memories 5,618 um2, on a 52,299 um2 core; 53.7% in run 24 with 9,535 hold buffers), open | scripts/check_floorplan.tcl and sign-off on the final database of run 28; signoff/pending |
 | pins: pixel, clock and register port west, output east | placed by script in interface groups and bit order, the stream below the memories, held by scripts/check_floorplan.tcl; pin map in doc/integration.rst | runs/check_floorplan_moved_pin.rst, runs/pin_map.rst, runs/run28.rst |
-| signals on M1 to M7, power on M8 and M9 | routed on M2 to M7 (M6 74,303 um and M7 3,272 um of 963,680 um); grid on M8 and M9 only | runs/run28.rst, run 28 |
+| signals on M1 to M7, power on M8 and M9 | run 28: signals routed on M2 to M7 (M6 74,303 um and M7 3,272 um of 963,680 um), grid on M9 alone with no M8 strap, a miss. The flow now adds east-west M8 straps joined to every M9 strap of their net, and the floorplan check wants both; not yet routed (run 30) | runs/run28.rst, run 28; runs/grid_m8.rst |
 | SLVT at most 32% of cells | 0.7% of 139,798 cells (LVT 135,136, RVT 3,725, SLVT 937) | scripts/check_floorplan.tcl on the final database of run 28 |
 | scan: 8 chains, 7 on `clk_pix` and 1 on `clk_reg` | 3,546 (chain 6: 3,547) and 41 flip-flops, a pattern shifted through every chain of the final netlist (scripts/scan_flush.sh) | runs/run28.rst, run 28 |
-| static IR drop at most 3% per rail | VDD 0.99% (6.94 mV) at a memory supply pin and VSS 1.00% (7.03 mV) at a clock buffer of the output stage (sign-off) | runs/run28.rst, run 28 |
+| static IR drop at most 3% per rail, from a feed the chip can give | run 28: VDD 0.99% and VSS 1.00% (sign-off) with every M9 strap fed along its whole length, a feed the chip cannot give, so a miss of the basis. Fed at the north and south edges only, OpenROAD's analysis of a trial placement reads 7.71% and 7.64% on run 28's grid and 2.76% and 2.93% on the new grid, within 3% by under 1 mV; sign-off has not measured it | runs/run28.rst, run 28; runs/grid_m8.rst |
 | routed clean on M1 to M7 | routing passes (sign-off: 0 opens, 0 shorts, 0 router markers, nothing above M7); LVS passes; DRC passes (258 rules) | runs/run28.rst, run 28 |
-| both revisions signed off (base and after the I/O ECO) | base: SIGNOFF PASS (28 checks, run 28; runs 21 and 24 before it); ECO revision: SIGNOFF PASS (29 checks, run 29 on run 28) | runs/run28.rst, runs/run29.rst, runs/signoff.csv |
+| both revisions signed off (base and after the I/O ECO) | RTL of commit b66fd9f: base SIGNOFF PASS (28 checks, run 28) and ECO revision SIGNOFF PASS (29 checks, run 29 on run 28). Mended RTL: neither revision laid out to the end (run 30 stopped in its detailed route), open | runs/run28.rst, runs/run29.rst, runs/run30.rst, runs/signoff.csv |
 
 The engines and the merger are larger than the specification's estimate, and the engines carry most of the difference (about 27,000 cells each against 9,000): a 17-stage blend pipeline with a Booth product and a radix-4 divider, 256 context valid bits, and a 16-entry write queue of 77-bit words per engine. `PREDICTORS` moves the total by only 4% per predictor, so it is set to 3, the value nearest the estimate. The trial synthesis corrected the planned size to 125,000 cells, and the specification's limits set `cells` to 250,000, twice that, because synthesis settings alone move the count by about half. The reasons per unit are in doc/spec.rst (Size).
 
