@@ -42,7 +42,7 @@ Detailed route
 
 The detailed route started at 19:35 at 14 threads. Its first pass ended with 42,389 violations after about 58 min (run 28: 39,823 after 17.5 min), using about 12.8 cores on average, so this machine is much slower than run 28's per core.
 
-The route was in its second pass when it was stopped.
+Its second pass stood at 80% with 11,953 violations at 21:25, 2 h 0 min after the start, with a peak of 37.8 GB, when the session's end stopped it. At run 28's pace relative to this run (pass 0 took 3.3 times as long) the route would have needed about 2 h more.
 
 Not done
 --------
