@@ -13,7 +13,7 @@
 # through the cell keeps its margin.
 # Hold: cells on a path that misses the hold margin move to a slower Vt
 # (SL to L, L to R), from the endpoint backwards, while the setup slack
-# through the cell keeps its margin. Slew: a driver whose pin slew is within
+# through the cell keeps its margin; then the endpoint's flip-flop itself. Slew: a driver whose pin slew is within
 # the slew margin of Liberty's limit moves to a faster Vt (R to L, L to SL),
 # while the hold slack through it keeps its margin. Each swap is undone when
 # it does not help. The ECO reads the func mode at SS and FF, with the SPEF
@@ -243,6 +243,30 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         break
       }
     }
+    # a flip-flop of a slower Vt has a shorter hold time at its data pins:
+    # the endpoint's own cell is the last resort, as on a port path with no
+    # other cell than the input buffer
+    if {$end_cell eq "" || [pin_slack $end_pin min] >= $hold_margin} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $end_cell]
+    if {![swappable $inst] || ![[$inst getMaster] isSequential]} {
+      continue
+    }
+    set target [swap_target $inst slower]
+    if {$target eq "" || [output_slack $end_cell max] < $setup_margin + 20.0} {
+      continue
+    }
+    set before [pin_slack $end_pin min]
+    set old [do_swap $inst $target]
+    set after [pin_slack $end_pin min]
+    if {[output_slack $end_cell max] < $setup_margin || $after <= $before + 0.05} {
+      do_swap $inst $old
+      continue
+    }
+    puts $swap_log [format "%s %s %s hold %.1f to %.1f ps at %s (endpoint)" \
+      [$inst getName] $old $target $before $after [get_full_name $end_pin]]
+    incr hold_swaps
   }
   if {$hold_swaps == $swaps_before} {
     break

@@ -3,6 +3,13 @@ source flow/checks.tcl
 set routed [expr {[info exists ::env(ROUTED)] ? $::env(ROUTED) : "eco"}]
 read_db $flow_dir/$routed.odb
 
+source flow/grid_joints.tcl
+set block [ord::get_db_block]
+clear_joint_cuts $block
+if {[clear_joint_cuts $block] != 0} {
+  error "final: V8 stack cuts left under the M8 strap joints"
+}
+
 # fill in every gap of the rows, the placer matching each gap's Vt; no decap,
 # since decap added after routing can break spacing to the wires
 set fill_cells {}

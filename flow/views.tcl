@@ -150,6 +150,10 @@ if {$mode eq ""} {
   set copy $views_dir/snipefly_enc_${mode}_[string tolower $corner].sdc
   set references {}
   set body ""
+  # output ports by the clock of their -max delay, and the maximum delays
+  # from input ports that ignore clock latency (see below)
+  set output_clock [dict create]
+  set port_limits {}
   foreach file $files {
     set stream [open $file]
     set lines [split [string trimright [read $stream]] "\n"]
@@ -181,9 +185,48 @@ if {$mode eq ""} {
         }
         set clock [dict get $clocks $variable]
         lassign [dict get $references $clock] pin late early
+        if {$command eq "set_output_delay" && $side eq "max"} {
+          if {![regexp {\[get_ports\s+(\{[^\}]*\}|\S+)\]} $rest -> patterns]} {
+            error "views: $file: no ports in: $line"
+          }
+          foreach port [get_ports [string trim $patterns "{}"]] {
+            set name [get_full_name $port]
+            if {[dict exists $output_clock $name] && [dict get $output_clock $name] ne $clock} {
+              error "views: $name has output delays on two clocks"
+            }
+            dict set output_clock $name $clock
+          }
+        }
         set latency [expr {$side eq "max" ? $late : $early}]
         set delay [expr {$command eq "set_input_delay" ? $delay + $latency : $delay - $latency}]
         append body "$indent$command -clock $clock -$side [format %.3f $delay] $rest\n"
+        continue
+      }
+      # A maximum delay that ignores clock latency, from input ports: at an
+      # output port it also ignores the reference register's arrival that
+      # the original output delay counts from, which the copy's numeric
+      # delay includes. Each pair of such an input and an output with a
+      # delay gets its own limit, less that arrival, at the end of the copy;
+      # a line with -to ports is replaced by them.
+      if {[regexp {^\s*set_max_delay\s+-ignore_clock_latency\s+(\S+)\s+-from\s+\[get_ports\s+(\{[^\}]*\}|\S+)\](?:\s+-to\s+\[get_ports\s+(\{[^\}]*\}|\S+)\])?\s*$} \
+            $line -> limit from to]} {
+        if {![string is double -strict $limit]} {
+          error "views: $file: no limit in: $line"
+        }
+        set from_ports {}
+        foreach port [get_ports [string trim $from "{}"]] {
+          lappend from_ports [get_full_name $port]
+        }
+        set to_ports {}
+        if {$to ne ""} {
+          foreach port [get_ports [string trim $to "{}"]] {
+            lappend to_ports [get_full_name $port]
+          }
+        }
+        lappend port_limits [list $limit $from_ports $to_ports]
+        if {$to eq ""} {
+          append body "$line\n"
+        }
         continue
       }
       if {[regexp {\$|at_mean_arrival|mean_clock_arrival} $line]} {
@@ -192,6 +235,38 @@ if {$mode eq ""} {
       append body "$line\n"
     }
     append body "\n"
+  }
+  # the limit of each input and output pair: one given with -to before one
+  # without; two different limits of the same kind stop the view
+  set pairs [dict create]
+  foreach output [dict keys $output_clock] {
+    set inputs [dict create]
+    foreach item $port_limits {
+      lassign $item limit from_ports to_ports
+      if {[llength $to_ports] && $output ni $to_ports} {
+        continue
+      }
+      set kind [expr {[llength $to_ports] ? "to" : "any"}]
+      foreach input $from_ports {
+        if {[dict exists $inputs $input $kind] && [dict get $inputs $input $kind] != $limit} {
+          error "views: limits [dict get $inputs $input $kind] and $limit from $input to $output"
+        }
+        dict set inputs $input $kind $limit
+      }
+    }
+    set clock [dict get $output_clock $output]
+    set late [lindex [dict get $references $clock] 1]
+    dict for {input kinds} $inputs {
+      set limit [expr {[dict exists $kinds to] ? [dict get $kinds to] : [dict get $kinds any]}]
+      dict lappend pairs [list [format %.3f [expr {$limit - $late}]] $input] $output
+    }
+  }
+  if {[dict size $pairs]} {
+    append body "# maximum delays from the inputs above to outputs, less the reference arrival\n"
+  }
+  dict for {key outputs} $pairs {
+    lassign $key limit input
+    append body "set_max_delay -ignore_clock_latency $limit -from \[get_ports {$input}\] -to \[get_ports {[lsort $outputs]}\]\n"
   }
   regsub {^\n+} $body {} body
   set stream [open $copy w]
