@@ -35,7 +35,7 @@ run       netlist                     stage reached     WNS func SS     TNS func
 27        I/O ECO on run 26           global route      +23.7           0                +8.9        n/a       n/a     n/a         run27.rst
 28        full RTL, P = 3             sign-off          +22.2           0                +6.8        0         0       21,328      run28.rst, route.png
 29        I/O ECO on run 28           sign-off          +21.3           0                +7.0        0         0       21,345      run29.rst
-30        mended RTL, P = 3           global route      -11.3           -11.3            +10.0       0         n/a     n/a         run30.rst, directed.rst, grid_m8.rst
+30        mended RTL, P = 3           sign-off stopped  +5.5            0                +6.0        0         0       n/a         run30.rst, route_run30.png, directed.rst, grid_m8.rst
 ========  ==========================  ================  ==============  ===============  ==========  ========  ======  ==========  ====================================
 
 Cell area is in um2, standard cells with taps and memories aside, after the scan swap or at the stage reached. runs/signoff.csv holds the figures of the last whole sign-off run, written by ``signoff run signoff/snipefly_enc.toml --record`` (run 28); the sign-off command's record check compares later runs with it.

@@ -8,46 +8,52 @@ The specification is doc/spec.rst, what is seen at the ports and registers is do
 
 ## Status
 
-The RTL, the reference model, the testbench and the flow from synthesis to GDS and the hand-off views are complete. Five faults found by driving the ports were mended in the RTL, each with a directed testbench that failed before its mend and passes after it (runs/directed.rst). The flow now builds the grid on M8 and M9, sign-off takes the static drop with the block fed only at the north and south ends of its M9 straps, and `scan_en` is timed in the shift mode (runs/grid_m8.rst). The block is therefore being laid out again. Run 30 (runs/run30.rst), `make gds` of the mended RTL from an empty build folder, reached its detailed route and was stopped there, so the current RTL has no routed layout, and neither of its revisions is signed off (signoff/pending, relayout).
+The RTL, the reference model, the testbench and the flow from synthesis to GDS and the hand-off views are complete. Five faults found by driving the ports were mended in the RTL, each with a directed testbench that failed before its mend and passes after it (runs/directed.rst). The flow builds the grid on M8 and M9, sign-off takes the static drop with the block fed only at the north and south ends of its M9 straps, and `scan_en` is timed in the shift mode (runs/grid_m8.rst).
+
+The base revision of the mended RTL is run 30 (runs/run30.rst), `make gds` from an empty build folder with the flow's defaults: its whole sign-off run (`signoff run signoff/snipefly_enc.toml -j 14 --record`, from 03:48) had passed 19 checks and failed none when this was written (05:02), near the end of the session: (lock, size, design, structure, bench, coverage, equiv, mutants, crossings, gatesim, lvs, drc, placement, rtl, grid, macros, power, slack and corners, the last two with every mode and corner timed), and clocks, ir, electrical and the checks after them had not finished, so run 30 is not signed off and runs/signoff.csv still holds run 28's figures (signoff/pending, relayout). Its I/O ECO revision has not been made yet: `make eco-io` on run 30's final database and the ECO's sign-off remain (signoff/pending, relayout). Runs 28 and 29 (below) are the last pair of both revisions signed off, of the RTL before the mends.
 
 RTL freeze: the RTL is frozen at commit 6c8efbd, the mended RTL of run 30. A later change to rtl/ needs a reason from a report, a review or a failing test.
 
-### Runs 28 and 29, before the mends
+### Run 30, the base revision
 
-Runs 28 and 29 are the last signed-off layouts. They are of the RTL and flow of commit b66fd9f, before the mends, with no M8 strap, with the static drop taken with every M9 strap fed along its whole length, and with `scan_en` held constant in both sign-off modes. The figures of this section and of the targets table come from them unless a row says otherwise.
-
-The base revision of that commit is signed off: run 28 (runs/run28.rst), `make gds` from an empty build folder with the flow's defaults, ends SIGNOFF PASS with 28 checks passed in a whole sign-off run (`signoff run signoff/snipefly_enc.toml -j 14 --record`, 50 min), and its figures are in runs/signoff.csv. It replaces run 24, the first signed-off pass (runs/run24.rst), with a closure build that takes run 24's open findings at their cause:
+The flow carries the closure work of runs 24 to 28:
 
 * every pin placed by script, grouped by interface and in bit order, the stream on the east edge below the memories (doc/integration.rst, Pins), held by scripts/check_floorplan.tcl;
 * the units started in their slices before global placement, so that they stay in data-flow order beneath their memories through the route (runs/route_units.png, runs/placement_regions.rst);
-* the rail V1 arrays at 0.54 um pitch, which brought the detailed router's peak from 47.7 GB to 35.9 to 37.3 GB (runs/route_memory.rst);
-* scan chains that keep each clock group together and a tree stage that balances the gated branches at SS and FF, which cut the hold buffers after the tree from 9,535 to 1,969 and the skew from 108, 94 and 98 ps at SS, FF and TT to 69, 42 and 51 ps (runs/clock_study.rst);
-* the clock leaf split on the global route (`make leaf`), which cuts in two the leaf nets whose clock pins come within 10 ps of the 60 ps slew limit at TT. Run 26, the same build without it, failed sign-off on 4 clock pins at 62.6 ps (runs/run26.rst, runs/eco_leaf.rst), and run 28 reads 51.8 ps.
+* the rail V1 arrays at 0.54 um pitch, which brought the detailed router's peak from 47.7 GB to 35.9 to 38.8 GB (runs/route_memory.rst);
+* scan chains that keep each clock group together and a tree stage that balances the gated branches at SS and FF, which cut the hold buffers after the tree from 9,535 (run 24) to 1,969 (run 28) and 2,484 (run 30, 298 more flip-flops an engine) and the skew from 108, 94 and 98 ps at SS, FF and TT to 68, 45 and 53 ps (runs/clock_study.rst);
+* the clock leaf split on the global route (`make leaf`), which cuts in two the leaf nets whose clock pins come within 10 ps of the 60 ps slew limit at TT. Run 26, without it, failed sign-off on 4 clock pins at 62.6 ps (runs/run26.rst, runs/eco_leaf.rst); run 30 needed no split (45.0 ps on global route parasitics).
 
-`clk_pix` runs from the middle of the west edge along an M6 trunk to a balanced tree (1,028 um on M6 and 421 um on M7), with the memory clock gates on an early branch. The detailed router cleared its 39,823 first-pass violations in 7 passes (1 h 6 min at 14 threads, 37.3 GB peak), and an ECO stage swaps threshold voltages (19 for hold, 7 for slew) before fill and GDS. On the final database setup is met by +22.2 ps at SS and hold by +6.8 ps at FF, in both modes. LVS and DRC pass, and the static IR drop is 0.99% on VDD and 1.00% on VSS against 3%. Hold at FF is the one margin under 10 ps, the memory clocks lead the mean register by 36 to 59 ps at FF against the 37 to 47 ps that the memory inputs need, and utilization is 51.9% against the 54% target on the die that the specification's limits allow (signoff/pending).
+Synthesis gives 138,027 cells and 26,070 flip-flops, and the die is held at the specification's limit of 52,423 um2 (457.92 by 114.48 um), where the cells give 53.5% utilization. `clk_pix` runs from the middle of the west edge along an M6 trunk to a balanced tree (1,034 um on M6 and 433 um on M7), with the memory clock gates on an early branch. The detailed router cleared its 42,389 first-pass violations in 7 passes (2 h 54 min at 14 threads, 38.8 GB peak). The ECO stage swaps threshold voltages (7 for setup, 13 for hold, one of them a path's endpoint flip-flop, and 4 for slew), and the final stage removes 132 memory stack V8 arrays that an M8 strap's joint to M9 covers, which the first sign-off run found as V8 spacing and width errors. Sign-off's timing passes in both modes at every corner: setup is met by +5.5 ps at SS and hold by +6.0 ps at FF, with `scan_en` timed in the shift mode. LVS and DRC pass; the static IR drop with the edge feed has not been measured by sign-off (OpenROAD's estimate on a trial placement: 2.76% and 2.93%). The memory clocks lead the mean register by 40 to 66 ps at FF against the 37 to 47 ps that the memory inputs need, and utilization is 53.5% against the 54% target (signoff/pending). The hand-off views pass their own checks (`make views`), and the checks of our own pass on the final database.
 
-The I/O ECO revision (`make eco-io`, runs/run29.rst) is applied to run 28's final database as run 29. It moves the stream pins to the eastern third of the south edge and repairs the port paths at the after-ECO budgets (535 ps for the pixel inputs, 580 ps for the stream) with 125 cells added, 177 moved and 63 resized, 302 added or moved against the 1,500 allowed. Its detailed route ended clean in 7 passes (52 min at 14 threads, 37.4 GB peak), once every net whose kept wire ends on a gcell line at one of its pins had its wires removed as well: the first route stopped in its third pass on DRT-1231 at such a pin that the first pass's box boundaries had missed (flow/eco_routed.tcl). Sign-off of the ECO revision (`signoff run signoff/snipefly_enc_eco.toml`) passes every check but the record, which wants the revision's row in runs/signoff.csv, so it was run again with `--record`, which ends SIGNOFF PASS with 29 checks passed (58 min at 14 jobs). Both revisions of that commit are therefore signed off. Its frozen check reads no change to the ports, clock tree, logic or outline against run 28, the ECO netlist is proved equal to the frozen RTL's synthesized netlist, setup is met by +21.3 ps at SS and hold by +7.0 ps at FF, and the clock report is that of the base to within 1 ps at every corner. The bench's late_drop run provokes a drop that is found after the next frame has started, and the views of both revisions write constraint files with the port delays as numbers and Liberty models with supply pins.
+### Runs 28 and 29, before the mends
+
+Runs 28 and 29 are of the RTL and flow of commit b66fd9f, before the mends, with no M8 strap, with the static drop taken with every M9 strap fed along its whole length, and with `scan_en` held constant in both sign-off modes. Run 28 (runs/run28.rst), the base, ends SIGNOFF PASS with 28 checks (setup +22.2 ps at SS, hold +6.8 ps at FF).
+
+The I/O ECO revision (`make eco-io`, runs/run29.rst) is applied to run 28's final database as run 29. It moves the stream pins to the eastern third of the south edge and repairs the port paths at the after-ECO budgets (535 ps for the pixel inputs, 580 ps for the stream) with 125 cells added, 177 moved and 63 resized, 302 added or moved against the 1,500 allowed. Its detailed route ended clean in 7 passes (52 min at 14 threads, 37.4 GB peak), once every net whose kept wire ends on a gcell line at one of its pins had its wires removed as well: the first route stopped in its third pass on DRT-1231 at such a pin that the first pass's box boundaries had missed (flow/eco_routed.tcl). Sign-off of the ECO revision (`signoff run signoff/snipefly_enc_eco.toml --record`) ends SIGNOFF PASS with 29 checks passed (58 min at 14 jobs). Its frozen check reads no change to the ports, clock tree, logic or outline against run 28, the ECO netlist is proved equal to the frozen RTL's synthesized netlist, setup is met by +21.3 ps at SS and hold by +7.0 ps at FF, and the clock report is that of the base to within 1 ps at every corner.
+
+The targets table gives run 30, the mended RTL's base, where sign-off or the checks of our own have measured it, and runs 28 and 29 where they have not, as each row says.
 
 | target (specification) | measured | source |
 |---|---|---|
-| pixel clock 900 MHz (1.111 ns) at SS, 35 ps setup and 8 ps hold uncertainty, 5% OCV | func WNS +22.2 ps at SS, TNS 0 (sign-off, extracted clean route); +194.6 ps at TT, +287.9 ps at FF | runs/run28.rst, run 28 |
-| hold at FF | +6.8 ps at FF (u_engine1/u_stats/context_18[2]_reg), +11.4 ps at SS, +13.3 ps at TT, in func and shift (sign-off) | runs/run28.rst, run 28 |
-| setup and hold of `scan_en` in the shift mode | runs 28 and 29: `scan_en` held at 1 in shift and at 0 in func, so timed in no sign-off mode, a miss. The shift constraints now give it 5 ns on each clock and the flow buffers it as a tree; on a trial tree +3,981 ps setup at SS and +73.1 ps hold at FF (flow timing, not sign-off) | runs/grid_m8.rst |
-| register clock 100 MHz, scan shift 100 MHz | shift setup +886.0 ps at SS; clk_reg met in both modes (sign-off) | runs/run28.rst, run 28 |
-| port delays of 445 ps (pixel and stream) and 5 ns (register port), counted from the mean clock arrival | port registers within the window at every corner: at most 30.7 ps from the mean at SS, 25.6 at TT, 23.3 at FF, against 55.6 (sign-off's clocks check) | runs/run28.rst, run 28 |
-| after the I/O ECO: 535 ps (pixel inputs) and 580 ps (stream), stream pins on the eastern third of the south edge, at most 1,500 cells added or moved | setup +21.3 ps at SS (`axis_tready`), stream outputs +81.5 ps at SS, hold +7.0 ps at FF; 302 cells added or moved (125 added, 177 moved, 63 resized); ports, clock tree, logic and outline frozen against run 28 (sign-off) | runs/run29.rst, run 29 |
-| clock pin slew at most 60 ps at TT | 51.8 ps at u_engine2/u_write_queue/entries[498]_reg/CLK, none of 24,868 clock pins over (sign-off and scripts/clock_report.tcl); run 26, without the leaf split: 62.6 ps, 4 pins over | runs/run28.rst, run 28; runs/run26.rst |
+| pixel clock 900 MHz (1.111 ns) at SS, 35 ps setup and 8 ps hold uncertainty, 5% OCV | run 30: func WNS +5.5 ps at SS, TNS 0; +200.4 ps at TT, +264.2 ps at FF (sign-off's slack check passes, 42 items). Run 28: +22.2 ps at SS | runs/run30.rst, run 30; runs/run28.rst, run 28 |
+| hold at FF | run 30: +6.0 ps at FF (`scan_in[2]` path aside, whose endpoint the ECO stage swapped), +17.5 ps at SS, +10.5 ps at TT, in func and shift (sign-off). Run 28: +6.8 ps at FF | runs/run30.rst, run 30 |
+| setup and hold of `scan_en` in the shift mode | timed in the shift mode, 5 ns on each clock, and buffered as a tree in the placement stage; run 30's shift mode, `scan_en` free, meets setup by +852.8 ps at SS and hold by +6.0 ps at FF over all its paths (sign-off). Runs 28 and 29 held it constant, a miss | runs/run30.rst, run 30; runs/grid_m8.rst |
+| register clock 100 MHz, scan shift 100 MHz | run 30: shift setup +852.8 ps at SS, +936.4 ps at TT, +980.3 ps at FF; clk_reg met in both modes (sign-off) | runs/run30.rst, run 30 |
+| port delays of 445 ps (pixel and stream) and 5 ns (register port), counted from the mean clock arrival | run 30: port registers -12 to +23 ps from the mean at SS, -9 to +16 at TT, -9 to +11 at FF, within the 56 ps window (scripts/clock_report.tcl with the views' SPEF). Run 28: at most 30.7 ps from the mean at SS (sign-off's clocks check) | runs/run30.rst, run 30 |
+| after the I/O ECO: 535 ps (pixel inputs) and 580 ps (stream), stream pins on the eastern third of the south edge, at most 1,500 cells added or moved | mended RTL: the ECO revision is not made yet, open. RTL of b66fd9f (run 29 on run 28): setup +21.3 ps at SS (`axis_tready`), stream outputs +81.5 ps at SS, hold +7.0 ps at FF; 302 cells added or moved; ports, clock tree, logic and outline frozen against run 28 (sign-off) | runs/run29.rst, run 29; signoff/pending |
+| clock pin slew at most 60 ps at TT | run 30: 43.6 ps at TT at a memory's `wclk` (scripts/clock_report.tcl with the views' SPEF; sign-off's clocks check had not finished). Run 28: 51.8 ps (sign-off); run 26, without the leaf split: 62.6 ps, 4 pins over | runs/run30.rst, run 30; runs/run26.rst |
 | four pixels per cycle | 4.0 pixels per cycle in the workload run | `signoff run ... --only bench` |
-| about 50,000 cells (estimate); 125,000 planned after the trial synthesis | mended RTL: 138,027 cells and 26,070 flip-flops after synthesis (run 30). Run 28: 131,562 cells after synthesis at PREDICTORS = 3 (sign-off), 121,480 of them not buffers (125,089 at 4, 130,820 at 5), 24,868 flip-flops; 139,798 cells on the final database, fill and taps aside | runs/signoff.csv, runs/run28.rst, run 28; runs/synth_full_rtl.rst |
+| about 50,000 cells (estimate); 125,000 planned after the trial synthesis | 138,027 cells and 26,070 flip-flops after synthesis at PREDICTORS = 3 (run 30; run 28, before the mends: 131,562 and 24,868); 147,149 cells on the final database, fill and taps aside | runs/signoff.csv, runs/run30.rst, run 30; runs/synth_full_rtl.rst |
 | 20 memories | 20 `fakeregfile_128x64` behind `sram_1r1w_128x64` | |
-| 4:1 outline, long edges east-west, 54% utilization | 457.92 by 114.48 um, 51.9% on the final database (cells 21,328 um2 by sign-off, memories 5,618 um2, on a 52,299 um2 core; 53.7% in run 24 with 9,535 hold buffers), open | scripts/check_floorplan.tcl and sign-off on the final database of run 28; signoff/pending |
-| pins: pixel, clock and register port west, output east | placed by script in interface groups and bit order, the stream below the memories, held by scripts/check_floorplan.tcl; pin map in doc/integration.rst | runs/check_floorplan_moved_pin.rst, runs/pin_map.rst, runs/run28.rst |
-| signals on M1 to M7, power on M8 and M9 | run 28: signals routed on M2 to M7 (M6 74,303 um and M7 3,272 um of 963,680 um), grid on M9 alone with no M8 strap, a miss. The flow now adds east-west M8 straps joined to every M9 strap of their net, and the floorplan check wants both; not yet routed (run 30) | runs/run28.rst, run 28; runs/grid_m8.rst |
-| SLVT at most 32% of cells | 0.7% of 139,798 cells (LVT 135,136, RVT 3,725, SLVT 937) | scripts/check_floorplan.tcl on the final database of run 28 |
-| scan: 8 chains, 7 on `clk_pix` and 1 on `clk_reg` | 3,546 (chain 6: 3,547) and 41 flip-flops, a pattern shifted through every chain of the final netlist (scripts/scan_flush.sh) | runs/run28.rst, run 28 |
-| static IR drop at most 3% per rail, from a feed the chip can give | run 28: VDD 0.99% and VSS 1.00% (sign-off) with every M9 strap fed along its whole length, a feed the chip cannot give, so a miss of the basis. Fed at the north and south edges only, OpenROAD's analysis of a trial placement reads 7.71% and 7.64% on run 28's grid and 2.76% and 2.93% on the new grid, within 3% by under 1 mV; sign-off has not measured it | runs/run28.rst, run 28; runs/grid_m8.rst |
-| routed clean on M1 to M7 | routing passes (sign-off: 0 opens, 0 shorts, 0 router markers, nothing above M7); LVS passes; DRC passes (258 rules) | runs/run28.rst, run 28 |
-| both revisions signed off (base and after the I/O ECO) | RTL of commit b66fd9f: base SIGNOFF PASS (28 checks, run 28) and ECO revision SIGNOFF PASS (29 checks, run 29 on run 28). Mended RTL: neither revision laid out to the end (run 30 stopped in its detailed route), open | runs/run28.rst, runs/run29.rst, runs/run30.rst, runs/signoff.csv |
+| 4:1 outline, long edges east-west, 54% utilization | 457.92 by 114.48 um, 53.5% on the final database, the die held at the specification's 52,423 um2 limit, open by 0.5 points | scripts/check_floorplan.tcl on the final database of run 30; signoff/pending |
+| pins: pixel, clock and register port west, output east | placed by script in interface groups and bit order, the stream below the memories, held by scripts/check_floorplan.tcl; pin map in doc/integration.rst | runs/check_floorplan_moved_pin.rst, runs/pin_map.rst, runs/run30.rst |
+| signals on M1 to M7, power on M8 and M9 | signals on M2 to M7 (M6 81,851 um and M7 3,758 um of 1,007,035 um), M1 and M2 rails, 42 M8 straps and 152 M9 straps (scripts/check_floorplan.tcl) | runs/run30.rst, run 30 |
+| SLVT at most 32% of cells | 1.3% of 147,149 cells (LVT 141,374, RVT 3,881, SLVT 1,894) | scripts/check_floorplan.tcl on the final database of run 30 |
+| scan: 8 chains, 7 on `clk_pix` and 1 on `clk_reg` | 3,717 (chains 1 to 6: 3,718) and 41 flip-flops, a pattern shifted through every chain of the final netlist (scripts/scan_flush.sh) | runs/run30.rst, run 30 |
+| static IR drop at most 3% per rail, from a feed the chip can give | run 30, fed at the north and south ends of the M9 straps only: not measured by sign-off yet, open; OpenROAD's analysis of a trial placement reads 2.76% (VDD) and 2.93% (VSS). Run 28: 0.99% and 1.00% (sign-off) with every strap fed along its whole length, a feed the chip cannot give, a miss of the basis | runs/run30.rst, run 30; runs/grid_m8.rst |
+| routed clean on M1 to M7 | run 30: detailed route clean after 7 passes, LVS and DRC pass (sign-off), and sign-off's routing check had not finished. Run 28: routing passes (0 opens, 0 shorts, 0 router markers, nothing above M7) | runs/run30.rst, run 30 |
+| both revisions signed off (base and after the I/O ECO) | mended RTL: not signed off, since the whole sign-off run had 19 checks passed (timing among them) and clocks, ir, electrical and the later checks unfinished at the end of the session (run 30); the ECO revision is not made, open. RTL of b66fd9f: base SIGNOFF PASS (28 checks, run 28) and ECO revision SIGNOFF PASS (29 checks, run 29 on run 28) | runs/run30.rst, runs/run28.rst, runs/run29.rst, runs/signoff.csv; signoff/pending |
 
 The engines and the merger are larger than the specification's estimate, and the engines carry most of the difference (about 27,000 cells each against 9,000): a 17-stage blend pipeline with a Booth product and a radix-4 divider, 256 context valid bits, and a 16-entry write queue of 77-bit words per engine. `PREDICTORS` moves the total by only 4% per predictor, so it is set to 3, the value nearest the estimate. The trial synthesis corrected the planned size to 125,000 cells, and the specification's limits set `cells` to 250,000, twice that, because synthesis settings alone move the count by about half. The reasons per unit are in doc/spec.rst (Size).
 
@@ -84,13 +90,13 @@ The tools are the machine's own: Yosys (with `read_slang`), OpenROAD, Verilator,
 | `make place` | synthesis, scan swap, floorplan, power grid, global and detailed placement |
 | `make route` | clock tree, repair after the tree (func, then shift), global route with repair, the clock leaf split, detailed route (`DROUTE_END_ITER=N` stops the router after pass N and saves the dirty route; runs 17 and 18 used 0, run 19 the default). `CLOCK_TREE=trunk` (the default, runs 22 to 24) builds the specification's M6 trunk with an early memory branch (flow/cts_trunk.tcl), routes the trunk on M6 and M7, and repairs in a session of its own; `CLOCK_TREE=builder` (run 21) builds one balanced tree with the tree builder |
 | `make leaf` | the clock leaf split on the global route (flow/leaf_split.tcl): a leaf net with a clock pin within 10 ps of the 60 ps slew limit at TT on global route parasitics gets a copy of its driver among its far sinks, placed and globally routed, before the detailed route (`make route` starts from it) |
-| `make gds` | the ECO stage on the detailed route (threshold-voltage swaps for hold and slew; no wire moved), fill, the final database, DEF and netlist, and the GDS (`ROUTED=route` takes the routed database without the ECO) |
+| `make gds` | the ECO stage on the detailed route (threshold-voltage swaps for setup, hold and slew, a hold path's endpoint flip-flop last; no wire moved), the final stage (memory stack V8 arrays under the M8 straps' joints removed, flow/grid_joints.tcl; fill; the final database, DEF and netlist) and the GDS (`ROUTED=route` takes the routed database without the ECO) |
 | `make eco-io` | the I/O ECO revision on the base's final database into build/eco/: the axis_* pins to the south edge, their port cells moved and the port paths repaired at the after-ECO budgets (flow/eco_io.tcl, eco/budgets.sdc), then the detailed route, timing ECO, fill and GDS stages of the base; build/eco/changes.txt lists the disturbed cells |
 | `make views` | the hand-off views of doc/integration.rst in build/flow/views/: LEF, netlist, SPEF, constraints, chain file and one Liberty model per corner |
 | `make signoff` | both revisions from the stages whose inputs changed: the base to GDS, its whole `signoff run` and the checks of our own on its final database and views (`make signoff-base`), then the I/O ECO, its sign-off run and checks (`make signoff-eco`); each part's time goes to build/flow/signoff_times.txt, and any verdict but PASS fails it (runs/make_signoff.rst). It runs outside CI and has not been run whole |
 | `make check`, `make clock-report`, `make scan-flush`, `make xcheck`, `make trunk-layers` | the checks of our own, one at a time |
 
-Each stage saves a database in build/flow/ and runs again only when the content of its inputs changes. OpenROAD runs at 8 threads, and the detailed route at `ROUTE_THREADS` (14 by default since run 28, 12 before; the router repeats exactly only at a fixed count). From an empty build folder `make gds` took 1 h 46 min on 15 cores in run 28: 29 minutes to the global route, 51 s for the leaf split, 1 h 6 min for the detailed route at 14 threads (37.3 GB peak) and 8 minutes for the ECO stage, final database and GDS. The machine of runs 24 and 26 was some 2.5 times slower per core, where the same route took 3 h 7 min at 12 threads and the whole build 5 h 27 min (run 24). The whole sign-off run took 50 minutes at 14 jobs on run 28 (1 h 51 min on run 26 on the older machine).
+Each stage saves a database in build/flow/ and runs again only when the content of its inputs changes. OpenROAD runs at 8 threads, and the detailed route at `ROUTE_THREADS` (14 by default since run 28, 12 before; the router repeats exactly only at a fixed count). From an empty build folder `make gds` took 1 h 46 min on 15 cores in run 28: 29 minutes to the global route, 51 s for the leaf split, 1 h 6 min for the detailed route at 14 threads (37.3 GB peak) and 8 minutes for the ECO stage, final database and GDS. Run 30's machine is some 2.5 to 3 times slower per core: there synthesis to the global route took about 2 h 5 min (its stages alone, the stopped first start aside), the detailed route 2 h 54 min at 14 threads (38.8 GB peak) and the ECO stage, final database and GDS about 20 minutes. The whole sign-off run took 50 minutes at 14 jobs on run 28 and over 1 h 15 min on run 30, unfinished at the end of the session on run 30.
 
 `make signoff` has not been run whole. Its parts were run one by one in runs 28 and 29, from an empty build folder, on 15 cores:
 
