@@ -79,7 +79,7 @@ Supply
 
 The supply pins are the block's VDD and VSS straps on M9, 1.98 um wide, running north-south over the full height. The straps of each net are 6 um apart, with VSS centred at x = 1.0 + 6 k um and VDD at 4.0 + 6 k um (76 straps of each net), so a whole strap of each net lies over every memory. East-west M8 straps, 0.3 um wide, tie the M9 straps of each net together across the whole width. Identical slices stacked north-south line up strap for strap.
 
-The chip must hold both ends of every M9 strap at the supply, at the block's north and south edges (y = 0 and 114.48 um), and need not feed the block anywhere else. The specification allows 3% of static drop per rail, and the block is held to the whole 3% from those ends to its cells, so the drop in the chip's grid down to the block's edges adds to it. With that feed, OpenROAD's static drop analysis of a trial placement of the block (runs/grid_m8.rst) reads 2.76% (19.3 mV) on VDD and 2.93% (20.5 mV) on VSS at TT, an estimate until sign-off measures the routed layout with the same feed. The grid is sized for the block's workload power, 147.6 mW at TT in run 28 (148.0 mW in run 24), with the memories at the activities of the specification's Memory power section.
+The chip must hold both ends of every M9 strap at the supply, at the block's north and south edges (y = 0 and 114.48 um), and need not feed the block anywhere else. The specification allows 3% of static drop per rail, and the block is held to the whole 3% from those ends to its cells, so the drop in the chip's grid down to the block's edges adds to it. With that feed, sign-off's static drop analysis of run 30's routed layout reads 1.48% (10.4 mV) on VDD and 1.53% (10.7 mV) on VSS; OpenROAD's analysis of a trial placement (runs/grid_m8.rst) had estimated 2.76% and 2.93% at TT. The grid is sized for the block's workload power, 147.6 mW at TT in run 28 (148.0 mW in run 24), with the memories at the activities of the specification's Memory power section.
 
 Clocks and resets
 -----------------

@@ -444,7 +444,7 @@ Rails. The rails carry the cell current east-west to the nearest M9 strap of the
 
 Memory path. A memory at 6.84 mW draws 9.8 mA, about 0.22 mA on each of its 44 VDD stripes. The straps keep their pitch over the memory row, so a strap can stand anywhere across a memory, and where only one strap of a net lies over a memory it can be as close as 0.99 um to one end. A stripe fed there runs about 7.3 um to its far end and drops 0.22 mA / 8.26 um x 4.5 ohm per um x 7.3^2 / 2 = 3.2 mV (M4 at 4.5 ohm per um). With two cuts on each level and one on V5 (29 ohm) the stack from M4 to M9 adds 6.4 mV, so the path drops about 9.6 mV.
 
-The estimate adds these paths: 6.7 + 1.3 = 8.0 mV in the logic band and 6.7 + 9.6 = 16.3 mV at a memory pin, within the 21 mV at TT. OpenROAD's analysis of the static drop on the trial placement of runs/grid_m8.rst, with the same feed points and each instance's power at the default activity scaled to 147.6 mW (the memories at their Memory power figures), reads 19.3 mV (2.76%) on VDD at a cell of engine 1 and 20.5 mV (2.93%) on VSS at an output register on the east edge, within the limit by less than 1 mV. The same analysis reads 53.9 mV (7.7%) for the first grid with that feed, and 1.61% and 2.41% for the first grid fed along its whole length, where sign-off read 0.99% and 1.00% on run 28, so its spread of the power is the harsher of the two. Halving the M8 pitch took 0.4 to 0.5 mV off the drop. Sign-off computes the drop itself on the routed database at the typical corner.
+The estimate adds these paths: 6.7 + 1.3 = 8.0 mV in the logic band and 6.7 + 9.6 = 16.3 mV at a memory pin, within the 21 mV at TT. OpenROAD's analysis of the static drop on the trial placement of runs/grid_m8.rst, with the same feed points and each instance's power at the default activity scaled to 147.6 mW (the memories at their Memory power figures), reads 19.3 mV (2.76%) on VDD at a cell of engine 1 and 20.5 mV (2.93%) on VSS at an output register on the east edge, within the limit by less than 1 mV. The same analysis reads 53.9 mV (7.7%) for the first grid with that feed, and 1.61% and 2.41% for the first grid fed along its whole length, where sign-off read 0.99% and 1.00% on run 28, so its spread of the power is the harsher of the two. Halving the M8 pitch took 0.4 to 0.5 mV off the drop. Sign-off computes the drop itself on the routed database at the typical corner, and reads 1.48% on VDD and 1.53% on VSS on run 30 with the same feed.
 
 Test
 ----

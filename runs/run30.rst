@@ -90,7 +90,7 @@ Sign-off
 
 The test mode's crossings had not been searched before: with ``scan_en`` held at 1 in the shift mode of runs 28 and 29, no functional path was. With ``scan_en`` timed, the crossings check takes it as 0 and found each handshake synchronizer's first stage behind a gate that joins ``test_mode`` (the first stage's synchronous clear is its domain's reset, whose source ``test_mode`` selects), which it took as a possible glitch. ``test_mode`` is static in each mode, so it is now a ``gated_by`` signal of the handshake entry in signoff/snipefly_enc.block.toml; ``signoff run ... --only crossings`` then passed (8 of 8). The first run with ``[[retimed]]`` and the new final stage had passed drc and rtl and failed crossings, and was stopped for this.
 
-``signoff run signoff/snipefly_enc.toml -j 14 --record`` started at 03:48, with the views, the clock reports and the checks of our own beside it. At 05:02, when this record was written, 19 checks had passed and none had failed; clocks, ir, electrical, routing, sdc, constrained, exceptions and record had not finished, so run 30 is not signed off and runs/signoff.csv is not rewritten:
+``signoff run signoff/snipefly_enc.toml -j 14 --record`` started at 03:48, with the views, the clock reports and the checks of our own beside it. At 05:10, when this record was written, 20 checks had passed and none had failed; clocks, electrical, routing, sdc, constrained, exceptions and record had not finished, so run 30 is not signed off and runs/signoff.csv is not rewritten:
 
 .. code-block:: none
 
@@ -106,6 +106,7 @@ The test mode's crossings had not been searched before: with ``scan_en`` held at
    PASS  power        4 of 4 items passed, 3953 s
    PASS  slack        42 of 42 items passed, 4372 s
    PASS  corners      11 of 11 items passed, 4372 s
+   PASS  ir           2 of 2 items passed, 4845 s   (static, VDD and VSS each fed at the 152 points of power.sources)
 
 Worst slack from the timing check's reports:
 
@@ -118,7 +119,7 @@ shift setup            +852.8 ps         +936.4 ps         +980.3 ps
 shift hold             +17.5 ps          +10.5 ps          +6.0 ps
 =====================  ================  ================  ================
 
-Setup at SS is held by engine 2's write queue (``fifo_data[52]``), where the ECO stage's setup swaps stopped at their 5 ps margin. The shift mode times ``scan_en`` on both clocks, and its worst path meets setup by 852.8 ps. ``signoff run ... --only ir --out`` of its own was started beside it at 05:01 and had not finished either, so the static drop with the edge feed has no sign-off figure.
+Setup at SS is held by engine 2's write queue (``fifo_data[52]``), where the ECO stage's setup swaps stopped at their 5 ps margin. The shift mode times ``scan_en`` on both clocks, and its worst path meets setup by 852.8 ps. The ir check feeds each net only at the north and south ends of its M9 straps (152 points) and reads a worst static drop of 10.4 mV (1.48%) on VDD and 10.7 mV (1.53%) on VSS, against 3%; OpenROAD's analysis of a trial placement had estimated 2.76% and 2.93% (runs/grid_m8.rst).
 
 Views and checks
 ----------------
@@ -149,7 +150,7 @@ The tree drives 26,027 register clock pins (run 28: 24,868 flip-flops) with 164 
 Not done
 --------
 
-- Sign-off's clocks, ir, electrical, routing, sdc, constrained, exceptions and record checks were not finished, so run 30 is not signed off; they need a whole run again (``signoff run signoff/snipefly_enc.toml -j 14 --record``, over 1 h 30 min on this machine). The static drop with the edge feed has no sign-off figure.
+- Sign-off's clocks, electrical, routing, sdc, constrained, exceptions and record checks were not finished, so run 30 is not signed off; they need a whole run again (``signoff run signoff/snipefly_enc.toml -j 14 --record``, over 1 h 30 min on this machine).
 - The I/O ECO revision of the mended RTL is not made: ``make eco-io`` on this final database, its sign-off with ``--record``, its views and checks remain. Its edit stage has run once on this database (build/eco/global_route.odb), and its route has not.
 - Hold at FF is +6.0 ps, under the 10 ps that a margin should keep, and setup at SS +5.5 ps.
 - The memory lead at FF spreads from 40 to 66 ps, above the 37 to 47 ps that the memory inputs need.
