@@ -35,7 +35,7 @@ The ECO stage swapped threshold voltages only for hold and slew, so it now also 
    u_merger/_1423_ TIEHIx1_ASAP7_75t_L TIEHIx1_ASAP7_75t_SL slew 496.0 ps on u_merger/_0711_
    slack: func   SS  setup worst      5.4 ps  total        0.0 ps
 
-Two tie cells drive the write masks of a memory pair each (129 pins over about 50 by 30 um), and one ``scan_en`` buffer drives 52 scan enables. Whether their slews stay under the 320 ps limit after the swaps is for sign-off's electrical check on the routed layout.
+Two tie cells drive the write masks of a memory pair each (129 pins over about 50 by 30 um), and one ``scan_en`` buffer drives 52 scan enables. Sign-off's electrical check passes on the final database (13 of 13 items).
 
 Detailed route
 --------------
@@ -90,7 +90,7 @@ Sign-off
 
 The test mode's crossings had not been searched before: with ``scan_en`` held at 1 in the shift mode of runs 28 and 29, no functional path was. With ``scan_en`` timed, the crossings check takes it as 0 and found each handshake synchronizer's first stage behind a gate that joins ``test_mode`` (the first stage's synchronous clear is its domain's reset, whose source ``test_mode`` selects), which it took as a possible glitch. ``test_mode`` is static in each mode, so it is now a ``gated_by`` signal of the handshake entry in signoff/snipefly_enc.block.toml; ``signoff run ... --only crossings`` then passed (8 of 8). The first run with ``[[retimed]]`` and the new final stage had passed drc and rtl and failed crossings, and was stopped for this.
 
-``signoff run signoff/snipefly_enc.toml -j 14 --record`` started at 03:48, with the views, the clock reports and the checks of our own beside it. At 05:10, when this record was written, 20 checks had passed and none had failed; clocks, electrical, routing, sdc, constrained, exceptions and record had not finished, so run 30 is not signed off and runs/signoff.csv is not rewritten:
+``signoff run signoff/snipefly_enc.toml -j 14 --record`` started at 03:48, with the views, the clock reports and the checks of our own beside it. At 05:25, when this record was written, 22 checks had passed and none had failed; clocks, routing, sdc, constrained, exceptions and record had not finished (its timing audit of func at SS had run for 16 minutes), so run 30 is not signed off and runs/signoff.csv is not rewritten:
 
 .. code-block:: none
 
@@ -104,6 +104,8 @@ The test mode's crossings had not been searched before: with ``scan_en`` held at
    PASS  grid         7 of 7 items passed, 3017 s
    PASS  macros       7 of 7 items passed, 3184 s
    PASS  power        4 of 4 items passed, 3953 s
+   PASS  electrical   13 of 13 items passed, 4356 s
+   PASS  parasitics   3 of 3 items passed, 4363 s
    PASS  slack        42 of 42 items passed, 4372 s
    PASS  corners      11 of 11 items passed, 4372 s
    PASS  ir           2 of 2 items passed, 4845 s   (static, VDD and VSS each fed at the 152 points of power.sources)
@@ -150,7 +152,7 @@ The tree drives 26,027 register clock pins (run 28: 24,868 flip-flops) with 164 
 Not done
 --------
 
-- Sign-off's clocks, electrical, routing, sdc, constrained, exceptions and record checks were not finished, so run 30 is not signed off; they need a whole run again (``signoff run signoff/snipefly_enc.toml -j 14 --record``, over 1 h 30 min on this machine).
+- Sign-off's clocks, routing, sdc, constrained, exceptions and record checks were not finished, so run 30 is not signed off; they need a whole run again (``signoff run signoff/snipefly_enc.toml -j 14 --record``, over 1 h 30 min on this machine).
 - The I/O ECO revision of the mended RTL is not made: ``make eco-io`` on this final database, its sign-off with ``--record``, its views and checks remain. Its edit stage has run once on this database (build/eco/global_route.odb), and its route has not.
 - Hold at FF is +6.0 ps, under the 10 ps that a margin should keep, and setup at SS +5.5 ps.
 - The memory lead at FF spreads from 40 to 66 ps, above the 37 to 47 ps that the memory inputs need.

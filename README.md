@@ -10,7 +10,7 @@ The specification is doc/spec.rst, what is seen at the ports and registers is do
 
 The RTL, the reference model, the testbench and the flow from synthesis to GDS and the hand-off views are complete. Five faults found by driving the ports were mended in the RTL, each with a directed testbench that failed before its mend and passes after it (runs/directed.rst). The flow builds the grid on M8 and M9, sign-off takes the static drop with the block fed only at the north and south ends of its M9 straps, and `scan_en` is timed in the shift mode (runs/grid_m8.rst).
 
-The base revision of the mended RTL is run 30 (runs/run30.rst), `make gds` from an empty build folder with the flow's defaults: its whole sign-off run (`signoff run signoff/snipefly_enc.toml -j 14 --record`, from 03:48) had passed 20 checks and failed none when this was written (05:10), near the end of the session (lock, size, design, structure, bench, coverage, equiv, mutants, crossings, gatesim, lvs, drc, placement, rtl, grid, macros, power, slack, corners and ir, with every mode and corner timed), and clocks, electrical and the checks after them had not finished, so run 30 is not signed off and runs/signoff.csv still holds run 28's figures (signoff/pending, relayout). Its I/O ECO revision has not been made yet: `make eco-io` on run 30's final database and the ECO's sign-off remain (signoff/pending, relayout). Runs 28 and 29 (below) are the last pair of both revisions signed off, of the RTL before the mends.
+The base revision of the mended RTL is run 30 (runs/run30.rst), `make gds` from an empty build folder with the flow's defaults: its whole sign-off run (`signoff run signoff/snipefly_enc.toml -j 14 --record`, from 03:48) had passed 22 checks and failed none when this was written (05:25), near the end of the session (lock, size, design, structure, bench, coverage, equiv, mutants, crossings, gatesim, lvs, drc, placement, rtl, grid, macros, power, electrical, parasitics, slack, corners and ir, with every mode and corner timed), and clocks, routing, sdc, constrained, exceptions and record had not finished, so run 30 is not signed off and runs/signoff.csv still holds run 28's figures (signoff/pending, relayout). Its I/O ECO revision has not been made yet: `make eco-io` on run 30's final database and the ECO's sign-off remain (signoff/pending, relayout). Runs 28 and 29 (below) are the last pair of both revisions signed off, of the RTL before the mends.
 
 RTL freeze: the RTL is frozen at commit 6c8efbd, the mended RTL of run 30. A later change to rtl/ needs a reason from a report, a review or a failing test.
 
@@ -53,7 +53,7 @@ The targets table gives run 30, the mended RTL's base, where sign-off or the che
 | scan: 8 chains, 7 on `clk_pix` and 1 on `clk_reg` | 3,717 (chains 1 to 6: 3,718) and 41 flip-flops, a pattern shifted through every chain of the final netlist (scripts/scan_flush.sh) | runs/run30.rst, run 30 |
 | static IR drop at most 3% per rail, from a feed the chip can give | run 30, fed at the north and south ends of the M9 straps only (152 points a net): VDD 1.48% (10.4 mV) and VSS 1.53% (10.7 mV) (sign-off); OpenROAD's analysis of a trial placement had estimated 2.76% and 2.93%. Run 28: 0.99% and 1.00% with every strap fed along its whole length, a feed the chip cannot give | runs/run30.rst, run 30; runs/grid_m8.rst |
 | routed clean on M1 to M7 | run 30: detailed route clean after 7 passes, LVS and DRC pass (sign-off), and sign-off's routing check had not finished. Run 28: routing passes (0 opens, 0 shorts, 0 router markers, nothing above M7) | runs/run30.rst, run 30 |
-| both revisions signed off (base and after the I/O ECO) | mended RTL: not signed off, since the whole sign-off run had 20 checks passed (timing and ir among them) and clocks, electrical and the later checks unfinished at the end of the session (run 30); the ECO revision is not made, open. RTL of b66fd9f: base SIGNOFF PASS (28 checks, run 28) and ECO revision SIGNOFF PASS (29 checks, run 29 on run 28) | runs/run30.rst, runs/run28.rst, runs/run29.rst, runs/signoff.csv; signoff/pending |
+| both revisions signed off (base and after the I/O ECO) | mended RTL: not signed off, since the whole sign-off run had 22 checks passed (timing, electrical and ir among them) and clocks, routing, sdc, constrained, exceptions and record unfinished at the end of the session (run 30); the ECO revision is not made, open. RTL of b66fd9f: base SIGNOFF PASS (28 checks, run 28) and ECO revision SIGNOFF PASS (29 checks, run 29 on run 28) | runs/run30.rst, runs/run28.rst, runs/run29.rst, runs/signoff.csv; signoff/pending |
 
 The engines and the merger are larger than the specification's estimate, and the engines carry most of the difference (about 27,000 cells each against 9,000): a 17-stage blend pipeline with a Booth product and a radix-4 divider, 256 context valid bits, and a 16-entry write queue of 77-bit words per engine. `PREDICTORS` moves the total by only 4% per predictor, so it is set to 3, the value nearest the estimate. The trial synthesis corrected the planned size to 125,000 cells, and the specification's limits set `cells` to 250,000, twice that, because synthesis settings alone move the count by about half. The reasons per unit are in doc/spec.rst (Size).
 
