@@ -84,7 +84,7 @@ The chip must hold both ends of every M9 strap at the supply, at the block's nor
 Clocks and resets
 -----------------
 
-``clk_pix`` is rated at 900 MHz (1.111 ns) and ``clk_reg`` at 100 MHz (10 ns). Either clock may run at any frequency up to its rated one, with any phase to the other, and ``clk_reg`` may stop while no register access is made. With ``clk_pix`` below about 50 MHz, a register-domain reset must be followed by a pixel-domain reset, since it can leave the CONTROL copy one handshake phase out of step. The block synchronizes every crossing. In the scan shift mode both run at 10 ns. Each clock is assumed to be driven at its pin by a BUFx4_ASAP7_75t_R. The block's clock insertion delay is part of its Liberty view, and the chip balances its own tree to it.
+``clk_pix`` is rated at 900 MHz (1.111 ns) and ``clk_reg`` at 100 MHz (10 ns). Either clock may run at any frequency up to its rated one, with any phase to the other, and ``clk_reg`` may stop while no register access is made. With ``clk_pix`` below 150 MHz, a register-domain reset must be followed by a pixel-domain reset, since it can leave the CONTROL copy one handshake phase out of step. The block synchronizes every crossing. In the scan shift mode both run at 10 ns. Each clock is assumed to be driven at its pin by a BUFx4_ASAP7_75t_R. The block's clock insertion delay is part of its Liberty view, and the chip balances its own tree to it.
 
 ``rst_pix_n`` and ``rst_reg_n`` are active low with asynchronous assertion, and each may be asserted alone, at any time and in any order. Their release is synchronized inside the block. The number of cycles from release until the pixel bus and the register port accept a transfer is given in the interface description. ``test_mode`` and ``scan_en`` must be held at 0 in functional operation.
 

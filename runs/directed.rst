@@ -50,5 +50,5 @@ Weaknesses
 * reset_outputs samples every 10 ps from 5 ps after the pins fall, at one clock phase, and needs its all-ones start (tb/reset_outputs_tb.args).
 * control_copy depends on the clock phase at the issue's 361 ns timing; the four cases at the copy's bound fail on the old RTL in every order.
 * row_queue has no raw row before a burst of frame starts, so the replay's own-row tracking is not exercised by it.
-* With ``clk_pix`` slower than about 20 ns and ``clk_reg`` at 10 ns, a register-domain reset can leave the CONTROL handshake one phase out of step until the next pixel reset (seen in the probe, before and after the mend). The nominal clocks do not show it.
+* With ``clk_pix`` below 150 MHz and ``clk_reg`` at 100 MHz, a register-domain reset can leave the CONTROL handshake one phase out of step until the next pixel reset. The pixel side's acknowledge of a copy that the reset cut short can arrive after the register side has started the fresh copy, which then takes it for the fresh copy's acknowledge, so the fresh copy is never captured. This needs a ``clk_pix`` period somewhat longer than the ``clk_reg`` period, and the rated clocks do not show it. The limit of 150 MHz leaves a third of a ``clk_reg`` period of margin.
 * The model's decoder (model/snipefly_decode.py) rejects a stripe that skipped a frame and starts no epoch, which the specification allows when a cut frame gives an enabled stripe no pixel.
