@@ -102,5 +102,5 @@ A finding is serious when the failing case corrupts coded data or misses a sign-
    * - B2
      - Found by the first synthesis, not by reading. The plan's size estimate assumed about 9,000 cells and 2,000 flip-flops per engine. The engines came out at about 27,000 cells and 5,500 flip-flops each, and the slice at 122,227 cells at PREDICTORS = 3. The blend pipeline carries the pixel and its flags through 17 stages, the kit's flip-flop has only an inverted output, and the write queue, the 256 context valid bits and the per-stripe packet state are all flip-flops. The number of predictors moves the total by only 4% each.
      - serious
-     - None in this revision. PREDICTORS is 3, the value nearest the plan, the outline is sized from the real cell area, and the miss stands in the pending list. Candidates for a later revision are a shorter blend (fewer carried fields), register-file storage for the write queue and the valid bits, and narrower queue entries.
+     - None in this revision, so the size target is missed. The RTL as it stands synthesizes to 138,027 cells at PREDICTORS = 3 (run 30), 127,102 of them not buffers, 10% over the 125,000 cells planned after the trial synthesis, since the mends of the reset outputs, drop epochs and row queue added 298 flip-flops per engine. PREDICTORS is 3, the value nearest the plan, the outline is sized from the real cell area, and the miss is the row cell_count of signoff/pending. Candidates for a later revision are a shorter blend (fewer carried fields), register-file storage for the write queue and the valid bits, and narrower queue entries.
      - synthesis record

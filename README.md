@@ -44,7 +44,7 @@ The targets table gives run 30, the mended RTL's base, where sign-off or the che
 | after the I/O ECO: 535 ps (pixel inputs) and 580 ps (stream), stream pins on the eastern third of the south edge, at most 1,500 cells added or moved | mended RTL: the ECO revision is not made yet, open. RTL of b66fd9f (run 29 on run 28): setup +21.3 ps at SS (`axis_tready`), stream outputs +81.5 ps at SS, hold +7.0 ps at FF; 302 cells added or moved; ports, clock tree, logic and outline frozen against run 28 (sign-off) | runs/run29.rst, run 29; signoff/pending |
 | clock pin slew at most 60 ps at TT | run 30: 43.6 ps at TT at a memory's `wclk` (scripts/clock_report.tcl with the views' SPEF; sign-off's clocks check had not finished). Run 28: 51.8 ps (sign-off); run 26, without the leaf split: 62.6 ps, 4 pins over | runs/run30.rst, run 30; runs/run26.rst |
 | four pixels per cycle | 4.0 pixels per cycle in the workload run | `signoff run ... --only bench` |
-| about 50,000 cells (estimate); 125,000 planned after the trial synthesis | 138,027 cells and 26,070 flip-flops after synthesis at PREDICTORS = 3 (run 30; run 28, before the mends: 131,562 and 24,868); 147,149 cells on the final database, fill and taps aside | runs/signoff.csv, runs/run30.rst, run 30; runs/synth_full_rtl.rst |
+| about 50,000 cells (estimate); 125,000 planned after the trial synthesis | missed: 138,027 cells (127,102 of them not buffers) and 26,070 flip-flops after synthesis at PREDICTORS = 3 (run 30), 10% over the 125,000 planned and 2.8 times the estimate. The engines' blend pipeline, write queue, context valid bits and packet state are flip-flops, and the RTL mends added 298 flip-flops per engine (run 28, before them: 131,562 cells and 24,868 flip-flops). 147,149 cells on the final database, fill and taps aside | runs/run30.rst, run 30; runs/synth_full_rtl.rst; signoff/pending (cell_count) |
 | 20 memories | 20 `fakeregfile_128x64` behind `sram_1r1w_128x64` | |
 | 4:1 outline, long edges east-west, 54% utilization | 457.92 by 114.48 um, 53.5% on the final database, the die held at the specification's 52,423 um2 limit, open by 0.5 points | scripts/check_floorplan.tcl on the final database of run 30; signoff/pending |
 | pins: pixel, clock and register port west, output east | placed by script in interface groups and bit order, the stream below the memories, held by scripts/check_floorplan.tcl; pin map in doc/integration.rst | runs/check_floorplan_moved_pin.rst, runs/pin_map.rst, runs/run30.rst |
