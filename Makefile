@@ -79,7 +79,7 @@ $(eval $(call stamp,global_route,$(FLOW_DIR)/cts_repair.stamp flow/setup.tcl flo
 $(eval $(call stamp,leaf,$(FLOW_DIR)/global_route.stamp flow/setup.tcl flow/checks.tcl flow/tree_timing.tcl flow/eco_routed.tcl flow/leaf_split.tcl constraints/func.sdc))
 $(eval $(call stamp,route,$(FLOW_DIR)/leaf.stamp flow/setup.tcl flow/checks.tcl flow/detail_route.tcl,end_iter=$(DROUTE_END_ITER) threads=$(ROUTE_THREADS)))
 $(eval $(call stamp,eco,$(FLOW_DIR)/route.stamp flow/setup.tcl flow/checks.tcl flow/tree_timing.tcl flow/net_names.tcl flow/eco_extract.tcl flow/eco.tcl constraints/func.sdc))
-$(eval $(call stamp,final,$(FLOW_DIR)/$(ROUTED).stamp flow/setup.tcl flow/checks.tcl flow/final.tcl,routed=$(ROUTED)))
+$(eval $(call stamp,final,$(FLOW_DIR)/$(ROUTED).stamp flow/setup.tcl flow/checks.tcl flow/final.tcl flow/grid_joints.tcl flow/register_names.tcl,routed=$(ROUTED)))
 $(eval $(call stamp,gds,$(FLOW_DIR)/final.stamp scripts/stream_gds.sh scripts/check_stream.py))
 $(eval $(call stamp,views,$(FLOW_DIR)/gds.stamp flow/setup.tcl flow/views_checks.tcl flow/views_abstract.tcl flow/views.tcl constraints/func.sdc constraints/shift.sdc))
 
@@ -163,7 +163,7 @@ eco-io: $(ECO_DIR)/final.gds
 $(eval $(call stamp,eco_io_edit,$(FLOW_DIR)/gds.stamp flow/setup.tcl flow/checks.tcl flow/tree_timing.tcl flow/eco_routed.tcl flow/eco_io.tcl constraints/func.sdc eco/budgets.sdc))
 $(eval $(call stamp,eco_io_route,$(FLOW_DIR)/eco_io_edit.stamp flow/setup.tcl flow/checks.tcl flow/detail_route.tcl,end_iter=$(DROUTE_END_ITER) threads=$(ROUTE_THREADS)))
 $(eval $(call stamp,eco_io_eco,$(FLOW_DIR)/eco_io_route.stamp flow/setup.tcl flow/checks.tcl flow/tree_timing.tcl flow/net_names.tcl flow/eco_extract.tcl flow/eco.tcl flow/eco_io_swaps.tcl constraints/func.sdc eco/budgets.sdc))
-$(eval $(call stamp,eco_io_final,$(FLOW_DIR)/eco_io_eco.stamp flow/setup.tcl flow/checks.tcl flow/final.tcl))
+$(eval $(call stamp,eco_io_final,$(FLOW_DIR)/eco_io_eco.stamp flow/setup.tcl flow/checks.tcl flow/final.tcl flow/grid_joints.tcl flow/register_names.tcl))
 $(eval $(call stamp,eco_io_gds,$(FLOW_DIR)/eco_io_final.stamp scripts/stream_gds.sh scripts/check_stream.py))
 $(eval $(call stamp,eco_io_views,$(FLOW_DIR)/eco_io_gds.stamp flow/setup.tcl flow/views_checks.tcl flow/views_abstract.tcl flow/views.tcl constraints/func.sdc constraints/shift.sdc eco/budgets.sdc))
 eco-io-views: $(ECO_DIR)/views/snipefly_enc.gds

@@ -10,6 +10,9 @@ if {[clear_joint_cuts $block] != 0} {
   error "final: V8 stack cuts left under the M8 strap joints"
 }
 
+source flow/register_names.tcl
+puts "final: [restore_array_names $block {u_packets ring_row 2 72}] row ring flip-flops take the RTL's names"
+
 # fill in every gap of the rows, the placer matching each gap's Vt; no decap,
 # since decap added after routing can break spacing to the wires
 set fill_cells {}

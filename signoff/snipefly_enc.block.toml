@@ -43,15 +43,6 @@ reason = "the scan chains are stitched after placement; scan_en and test_mode ar
 registers = ["u_engine*.u_front.u_blend.u_weights.weights_7"]
 reason = "synthesis moves the exponent register of the reciprocal table (engine_weights) to the table's output, ahead of weights_7"
 
-# synthesis writes each engine's row ring (engine_packets, 2 stripes by 6 rows
-# of 12 bits) as 144 flip-flops of flat names, ring_row[0] to ring_row[143];
-# sign-off's rtl check of run 30 paired all but one bit: ring_row[1][14] of
-# engine 0 and the netlist's ring_row[14] stayed without a partner, and
-# desc_row[2], which reads the ring, was left unproved
-[[retimed]]
-registers = ["u_engine0.u_packets.ring_row"]
-reason = "synthesis names the row ring's bits by flat index (ring_row[0] to ring_row[143]), and one bit of engine 0 is not paired with the RTL's two-dimensional name; what the ring feeds rests on the random runs"
-
 # test mode first: its reset synchronizers pass the reset pins straight to the flops
 [[crossing]]
 scheme = "other"
