@@ -1,7 +1,7 @@
 Run 30: the mended RTL, the grid on M8 and M9 and scan_en timed
 ===============================================================
 
-Run 30 lays the block out again after the RTL mends of runs/directed.rst and the flow and constraint changes of runs/grid_m8.rst (M8 and M9 straps with an edge feed, ``scan_en`` timed in shift). It is ``make gds`` from an empty build folder at commit e4fe93e, on a new machine of the same kind (15 cores, 47 GB, a 40 GB swap file made by hand), with the ECO stage's setup swaps of commit 9444661. The first detailed route was stopped at the end of a session; ``make gds`` then ran the route again from the leaf split's database, and the ECO, fill and GDS stages after it. Two stages changed on the way to sign-off: the ECO stage may swap a hold path's endpoint flip-flop, and the final stage removes memory stack cuts under the M8 strap joints (below).
+Run 30 lays the block out again after the RTL mends of runs/directed.rst and the flow and constraint changes of runs/grid_m8.rst (M8 and M9 straps with an edge feed, ``scan_en`` timed in shift). It is ``make gds`` from an empty build folder at commit e4fe93e, on a new machine of the same kind (15 cores, 47 GB, a 40 GB swap file made by hand), with the ECO stage's setup swaps of commit 9444661. The first detailed route was stopped at the end of a session; ``make gds`` then ran the route again from the leaf split's database, and the ECO, fill and GDS stages after it. Two stages changed on the way to sign-off: the ECO stage may swap a hold path's endpoint flip-flop, and the final stage removes memory stack cuts under the M8 strap joints and gives the row rings' flip-flops the RTL's names (below).
 
 Synthesis and floorplan
 -----------------------
@@ -83,32 +83,36 @@ The first whole sign-off (``signoff run signoff/snipefly_enc.toml -j 14 --record
 
 The V8 markers lie over the memories. Read from the GDS, each is a two-cut V8 array of a memory pin's M4 to M9 stack (``via8_9_1714_96``, ``via8_9_160_96``, ``via8_9_1426_96``) between the cuts of an M8 strap's joint to M9 (``V8_joint_1980``). flow/pdn.tcl removes the stack cuts centred on the M9 strap where it draws a joint; a memory pin narrower than the strap gets a stack off the strap's centre, which it kept. Such a stack's M8 shape lies inside the M8 strap of its own net, so the joint's cuts already carry it to M9. The final stage now removes those stack arrays (flow/grid_joints.tcl) and stops if one lies next to a joint of the other net or leaves the strap; a second pass must find none. On run 30's ECO database it removed 132 arrays, and the second pass found 0. The grid stage is unchanged, since a change there would start the whole flow again; the final stage's removal is the fix for this layout.
 
-The rtl check left the RTL's ``ring_row[1][14]`` of engine 0 and the netlist's ``ring_row[14]_reg`` without partners, and ``desc_row[2]``, which reads the ring, unproved. Synthesis writes each engine's row ring (2 stripes by 6 rows of 12 bits) as 144 flip-flops with flat names, the same in all four engines, and equiv proves the final netlist equal to the synthesized one. The 84 other unpaired registers are the reciprocal table's, which the existing ``[[retimed]]`` entry for ``weights_7`` already covers. The ring of engine 0 is now listed in ``[[retimed]]`` (signoff/snipefly_enc.block.toml), so what it feeds rests on the check's random runs instead of a proof; the cause in the check's pairing was not found (signoff/pending, rtl_ring_row).
+The rtl check left the RTL's ``ring_row[1][14]`` of engine 0 and the netlist's ``ring_row[14]_reg`` without partners, and ``desc_row[2]``, which reads the ring, unproved. The synthesis read flattens each engine's row ring (2 stripes by 6 rows of 12 bits) into one vector, so its 144 flip-flops take flat names, while the rtl check reads the RTL with one 72-bit word per stripe. A small module with the same array, read both ways by Yosys, shows the flat index to be the word's bit plus 72 times (1 - stripe), so the two unpaired names are the same bit. The check had paired the ring's other bits by function and missed this one. The 84 other unpaired registers are the reciprocal table's, which the ``[[retimed]]`` entry for ``weights_7`` covers, since synthesis does move that register.
+
+For this first run the ring of engine 0 was listed in ``[[retimed]]``, which left what it feeds to the check's random runs. The entry is gone. The final stage now gives the 576 ring flip-flops of the four engines the RTL's names (flow/register_names.tcl) and stops unless each engine holds all 144. The rtl check alone (``--only rtl``) on run 30's final database so renamed passed with the ring listed nowhere (7 of 7 items, 1381 s), the ring and ``desc_row`` proved. The final stage and GDS were run again with the rename (4.5 min), and every figure below is of that final database.
 
 Sign-off
 --------
 
 The test mode's crossings had not been searched before: with ``scan_en`` held at 1 in the shift mode of runs 28 and 29, no functional path was. With ``scan_en`` timed, the crossings check takes it as 0 and found each handshake synchronizer's first stage behind a gate that joins ``test_mode`` (the first stage's synchronous clear is its domain's reset, whose source ``test_mode`` selects), which it took as a possible glitch. ``test_mode`` is static in each mode, so it is now a ``gated_by`` signal of the handshake entry in signoff/snipefly_enc.block.toml; ``signoff run ... --only crossings`` then passed (8 of 8). The first run with ``[[retimed]]`` and the new final stage had passed drc and rtl and failed crossings, and was stopped for this.
 
-``signoff run signoff/snipefly_enc.toml -j 14 --record`` started at 03:48, with the views, the clock reports and the checks of our own beside it. At 05:25, when this record was written, 22 checks had passed and none had failed; clocks, routing, sdc, constrained, exceptions and record had not finished (its timing audit of func at SS had run for 16 minutes), so run 30 is not signed off and runs/signoff.csv is not rewritten:
+A whole run with ``[[retimed]]`` for the ring and the new final stage reached 22 passed checks and none failed before the end of a session stopped it, with clocks, routing, sdc, constrained, exceptions and record unfinished. After the ring rename the run was started again (``signoff run signoff/snipefly_enc.toml -j 14 --record``, 07:10, beside the ECO revision's detailed route at 14 threads, with up to 15 GB of swap in use) and ends SIGNOFF PASS in 2 h 21 min:
 
 .. code-block:: none
 
-   PASS  lock, size, design, structure, bench, coverage, equiv, mutants (survivors 11, 26, 93, 106)
-   PASS  crossings    8 of 8 items passed, 695 s
-   PASS  gatesim      24 of 24 items passed, 912 s
-   PASS  lvs          7 of 7 items passed, 1006 s
-   PASS  drc          3 of 3 items passed, 1343 s   (111 of 552 windows)
-   PASS  placement    4 of 4 items passed, 1865 s
-   PASS  rtl          7 of 7 items passed, 2186 s   (197 of 81,447 points on random runs)
-   PASS  grid         7 of 7 items passed, 3017 s
-   PASS  macros       7 of 7 items passed, 3184 s
-   PASS  power        4 of 4 items passed, 3953 s
-   PASS  electrical   13 of 13 items passed, 4356 s
-   PASS  parasitics   3 of 3 items passed, 4363 s
-   PASS  slack        42 of 42 items passed, 4372 s
-   PASS  corners      11 of 11 items passed, 4372 s
-   PASS  ir           2 of 2 items passed, 4845 s   (static, VDD and VSS each fed at the 152 points of power.sources)
+   PASS  lock, design, size, bench, structure, coverage, placement, equiv
+   PASS  mutants      2 of 2 items passed, 490 s    (survivors 11, 26, 93)
+   PASS  crossings    8 of 8 items passed, 513 s
+   PASS  gatesim      24 of 24 items passed, 1099 s
+   PASS  lvs          7 of 7 items passed, 1230 s
+   PASS  drc          3 of 3 items passed, 2114 s   (111 of 552 windows)
+   PASS  rtl          7 of 7 items passed, 2929 s   (186 of 81,450 points on random runs)
+   PASS  grid, macros, electrical, parasitics, corners, slack, power
+   PASS  ir           2 of 2 items passed, 5769 s   (static, VDD and VSS each fed at the 152 points of power.sources)
+   PASS  exceptions   3 of 3 items passed, 7992 s
+   PASS  constrained  19 of 19 items passed, 7994 s
+   PASS  clocks       16 of 16 items passed, 7994 s
+   PASS  sdc          21 of 21 items passed, 7994 s
+   PASS  routing      6 of 6 items passed, 8475 s
+   SIGNOFF PASS snipefly_enc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+runs/signoff.csv now holds run 30's figures (cell area 22,201 um2, 149.3 mW at TT on the workload, 1,007,035 um of wire). The 186 points on random runs are the divider's remainder bits and a few packet-state registers, and what stays unpaired is the reciprocal table that synthesis moves (``weights_7``). The exceptions cover 86,501 endpoints against run 28's 7,136: in the shift mode ``test_mode`` and the reset pins reach the reset pin of every flip-flop directly, under their maximum delay of 5 ns. The constrained check notes that ``rst_pix_n``, ``rst_reg_n`` and ``test_mode`` are timed by that maximum delay alone, with no port budget. The clocks check reads a worst register clock pin slew of 38.7 ps at TT (26,070 pins, none over 60 ps) and the 271 ``clk_pix`` port registers within 22.8 ps of the mean at SS, against 55.6 ps.
 
 Worst slack from the timing check's reports:
 
@@ -152,9 +156,8 @@ The tree drives 26,027 register clock pins (run 28: 24,868 flip-flops) with 164 
 Not done
 --------
 
-- Sign-off's clocks, routing, sdc, constrained, exceptions and record checks were not finished, so run 30 is not signed off; they need a whole run again (``signoff run signoff/snipefly_enc.toml -j 14 --record``, over 1 h 30 min on this machine).
 - The I/O ECO revision of the mended RTL is not made: ``make eco-io`` on this final database, its sign-off with ``--record``, its views and checks remain. Its edit stage has run once on this database (build/eco/global_route.odb), and its route has not.
 - Hold at FF is +6.0 ps, under the 10 ps that a margin should keep, and setup at SS +5.5 ps.
 - The memory lead at FF spreads from 40 to 66 ps, above the 37 to 47 ps that the memory inputs need.
 - Utilization is 53.5% against the 54% target, with the die held at the specification's limit.
-- runs/route_run30.png is the final GDS before the V8 clean-up (``scripts/routed_image.py``); at its scale the M9 straps, 1.98 um at 3 um, cover most of the block.
+- runs/route_run30.png is the final GDS (``scripts/routed_image.py``); at its scale the M9 straps, 1.98 um at 3 um, cover most of the block.

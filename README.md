@@ -2,7 +2,7 @@
 
 Snipefly-ENC is one of the four encoder slices of a camera readout ASIC. It takes 1,024 columns of a 16-bit scientific CMOS sensor as four pixels per cycle of a 900 MHz pixel clock and codes them losslessly, as eight independent 128-column stripes, into one AXI4-Stream packet per stripe row. Four engines each code two interleaved stripes with a blend of causal predictors, JPEG-LS context modeling and bias correction, and a length-limited Golomb code, and a row whose code would be larger than its pixels is sent raw. The block is built flat in ASAP7 at the SS corner with 20 register-file macros.
 
-![Run 28, routed clean and signed off on the 457.92 by 114.48 um outline: memories along the north edge, M2 blue, M3 green, M4 red, M5 purple, M6 orange, M7 cyan, M9 straps pink](runs/route.png)
+![Run 30, the mended RTL's base, routed clean and signed off on the 457.92 by 114.48 um outline: memories along the north edge, M2 blue, M3 green, M4 red, M5 purple, M6 orange, M7 cyan, M8 straps olive, M9 straps pink](runs/route_run30.png)
 
 The specification is doc/spec.rst, what is seen at the ports and registers is doc/interface.rst, and the integration notes are doc/integration.rst. doc/design_review.rst holds the review of the plan and the test or run that covers each finding.
 
@@ -10,7 +10,7 @@ The specification is doc/spec.rst, what is seen at the ports and registers is do
 
 The RTL, the reference model, the testbench and the flow from synthesis to GDS and the hand-off views are complete. Five faults found by driving the ports were mended in the RTL, each with a directed testbench that failed before its mend and passes after it (runs/directed.rst). The flow builds the grid on M8 and M9, sign-off takes the static drop with the block fed only at the north and south ends of its M9 straps, and `scan_en` is timed in the shift mode (runs/grid_m8.rst).
 
-The base revision of the mended RTL is run 30 (runs/run30.rst), `make gds` from an empty build folder with the flow's defaults: its whole sign-off run (`signoff run signoff/snipefly_enc.toml -j 14 --record`, from 03:48) had passed 22 checks and failed none when this was written (05:25), near the end of the session (lock, size, design, structure, bench, coverage, equiv, mutants, crossings, gatesim, lvs, drc, placement, rtl, grid, macros, power, electrical, parasitics, slack, corners and ir, with every mode and corner timed), and clocks, routing, sdc, constrained, exceptions and record had not finished, so run 30 is not signed off and runs/signoff.csv still holds run 28's figures (signoff/pending, relayout). Its I/O ECO revision has not been made yet: `make eco-io` on run 30's final database and the ECO's sign-off remain (signoff/pending, relayout). Runs 28 and 29 (below) are the last pair of both revisions signed off, of the RTL before the mends.
+The base revision of the mended RTL is run 30 (runs/run30.rst), `make gds` from an empty build folder with the flow's defaults. It ends SIGNOFF PASS with 28 checks passed (`signoff run signoff/snipefly_enc.toml -j 14 --record`, 2 h 21 min beside the ECO revision's route), and runs/signoff.csv holds its figures. Its I/O ECO revision (`make eco-io` on run 30's final database) and that revision's sign-off are not finished (signoff/pending, relayout). Runs 28 and 29 (below) are the last pair of both revisions signed off, of the RTL before the mends.
 
 RTL freeze: the RTL is frozen at commit 6c8efbd, the mended RTL of run 30. A later change to rtl/ needs a reason from a report, a review or a failing test.
 
@@ -24,7 +24,7 @@ The flow carries the closure work of runs 24 to 28:
 * scan chains that keep each clock group together and a tree stage that balances the gated branches at SS and FF, which cut the hold buffers after the tree from 9,535 (run 24) to 1,969 (run 28) and 2,484 (run 30, 298 more flip-flops an engine) and the skew from 108, 94 and 98 ps at SS, FF and TT to 68, 45 and 53 ps (runs/clock_study.rst);
 * the clock leaf split on the global route (`make leaf`), which cuts in two the leaf nets whose clock pins come within 10 ps of the 60 ps slew limit at TT. Run 26, without it, failed sign-off on 4 clock pins at 62.6 ps (runs/run26.rst, runs/eco_leaf.rst); run 30 needed no split (45.0 ps on global route parasitics).
 
-Synthesis gives 138,027 cells and 26,070 flip-flops, and the die is held at the specification's limit of 52,423 um2 (457.92 by 114.48 um), where the cells give 53.5% utilization. `clk_pix` runs from the middle of the west edge along an M6 trunk to a balanced tree (1,034 um on M6 and 433 um on M7), with the memory clock gates on an early branch. The detailed router cleared its 42,389 first-pass violations in 7 passes (2 h 54 min at 14 threads, 38.8 GB peak). The ECO stage swaps threshold voltages (7 for setup, 13 for hold, one of them a path's endpoint flip-flop, and 4 for slew), and the final stage removes 132 memory stack V8 arrays that an M8 strap's joint to M9 covers, which the first sign-off run found as V8 spacing and width errors. Sign-off's timing passes in both modes at every corner: setup is met by +5.5 ps at SS and hold by +6.0 ps at FF, with `scan_en` timed in the shift mode. LVS and DRC pass, and the static IR drop with the block fed only at the north and south ends of its M9 straps is 1.48% on VDD and 1.53% on VSS against 3% (sign-off). The memory clocks lead the mean register by 40 to 66 ps at FF against the 37 to 47 ps that the memory inputs need, and utilization is 53.5% against the 54% target (signoff/pending). The hand-off views pass their own checks (`make views`), and the checks of our own pass on the final database.
+Synthesis gives 138,027 cells and 26,070 flip-flops, and the die is held at the specification's limit of 52,423 um2 (457.92 by 114.48 um), where the cells give 53.5% utilization. `clk_pix` runs from the middle of the west edge along an M6 trunk to a balanced tree (1,034 um on M6 and 433 um on M7), with the memory clock gates on an early branch. The detailed router cleared its 42,389 first-pass violations in 7 passes (2 h 54 min at 14 threads, 38.8 GB peak). The ECO stage swaps threshold voltages (7 for setup, 13 for hold, one of them a path's endpoint flip-flop, and 4 for slew), and the final stage removes 132 memory stack V8 arrays that an M8 strap's joint to M9 covers, which the first sign-off run found as V8 spacing and width errors, and gives the engines' row ring flip-flops the RTL's names, so that the rtl check proves them. Sign-off's timing passes in both modes at every corner: setup is met by +5.5 ps at SS and hold by +6.0 ps at FF, with `scan_en` timed in the shift mode. LVS and DRC pass, and the static IR drop with the block fed only at the north and south ends of its M9 straps is 1.48% on VDD and 1.53% on VSS against 3% (sign-off). The memory clocks lead the mean register by 40 to 66 ps at FF against the 37 to 47 ps that the memory inputs need, and utilization is 53.5% against the 54% target (signoff/pending). The base ends SIGNOFF PASS (28 checks). The hand-off views pass their own checks (`make views`), and the checks of our own pass on the final database.
 
 ### Runs 28 and 29, before the mends
 
@@ -40,9 +40,9 @@ The targets table gives run 30, the mended RTL's base, where sign-off or the che
 | hold at FF | run 30: +6.0 ps at FF (`scan_in[2]` path aside, whose endpoint the ECO stage swapped), +17.5 ps at SS, +10.5 ps at TT, in func and shift (sign-off). Run 28: +6.8 ps at FF | runs/run30.rst, run 30 |
 | setup and hold of `scan_en` in the shift mode | timed in the shift mode, 5 ns on each clock, and buffered as a tree in the placement stage; run 30's shift mode, `scan_en` free, meets setup by +852.8 ps at SS and hold by +6.0 ps at FF over all its paths (sign-off). Runs 28 and 29 held it constant, a miss | runs/run30.rst, run 30; runs/grid_m8.rst |
 | register clock 100 MHz, scan shift 100 MHz | run 30: shift setup +852.8 ps at SS, +936.4 ps at TT, +980.3 ps at FF; clk_reg met in both modes (sign-off) | runs/run30.rst, run 30 |
-| port delays of 445 ps (pixel and stream) and 5 ns (register port), counted from the mean clock arrival | run 30: port registers -12 to +23 ps from the mean at SS, -9 to +16 at TT, -9 to +11 at FF, within the 56 ps window (scripts/clock_report.tcl with the views' SPEF). Run 28: at most 30.7 ps from the mean at SS (sign-off's clocks check) | runs/run30.rst, run 30 |
+| port delays of 445 ps (pixel and stream) and 5 ns (register port), counted from the mean clock arrival | run 30: the 271 `clk_pix` port registers within 22.8 ps of the mean at SS, 15.6 ps at TT and 10.9 ps at FF, against 55.6 ps (sign-off's clocks check); -12 to +23 ps from the mean at SS (scripts/clock_report.tcl with the views' SPEF). Run 28: at most 30.7 ps from the mean at SS (sign-off) | runs/run30.rst, run 30 |
 | after the I/O ECO: 535 ps (pixel inputs) and 580 ps (stream), stream pins on the eastern third of the south edge, at most 1,500 cells added or moved | mended RTL: the ECO revision is not made yet, open. RTL of b66fd9f (run 29 on run 28): setup +21.3 ps at SS (`axis_tready`), stream outputs +81.5 ps at SS, hold +7.0 ps at FF; 302 cells added or moved; ports, clock tree, logic and outline frozen against run 28 (sign-off) | runs/run29.rst, run 29; signoff/pending |
-| clock pin slew at most 60 ps at TT | run 30: 43.6 ps at TT at a memory's `wclk` (scripts/clock_report.tcl with the views' SPEF; sign-off's clocks check had not finished). Run 28: 51.8 ps (sign-off); run 26, without the leaf split: 62.6 ps, 4 pins over | runs/run30.rst, run 30; runs/run26.rst |
+| clock pin slew at most 60 ps at TT | run 30: 38.7 ps at TT over the 26,070 register clock pins (sign-off), 43.6 ps at a memory's `wclk` (scripts/clock_report.tcl with the views' SPEF). Run 28: 51.8 ps (sign-off); run 26, without the leaf split: 62.6 ps, 4 pins over | runs/run30.rst, run 30; runs/run26.rst |
 | four pixels per cycle | 4.0 pixels per cycle in the workload run | `signoff run ... --only bench` |
 | about 50,000 cells (estimate); 125,000 planned after the trial synthesis | missed: 138,027 cells (127,102 of them not buffers) and 26,070 flip-flops after synthesis at PREDICTORS = 3 (run 30), 10% over the 125,000 planned and 2.8 times the estimate. The engines' blend pipeline, write queue, context valid bits and packet state are flip-flops, and the RTL mends added 298 flip-flops per engine (run 28, before them: 131,562 cells and 24,868 flip-flops). 147,149 cells on the final database, fill and taps aside | runs/run30.rst, run 30; runs/synth_full_rtl.rst; signoff/pending (cell_count) |
 | 20 memories | 20 `fakeregfile_128x64` behind `sram_1r1w_128x64` | |
@@ -52,8 +52,8 @@ The targets table gives run 30, the mended RTL's base, where sign-off or the che
 | SLVT at most 32% of cells | 1.3% of 147,149 cells (LVT 141,374, RVT 3,881, SLVT 1,894) | scripts/check_floorplan.tcl on the final database of run 30 |
 | scan: 8 chains, 7 on `clk_pix` and 1 on `clk_reg` | 3,717 (chains 1 to 6: 3,718) and 41 flip-flops, a pattern shifted through every chain of the final netlist (scripts/scan_flush.sh) | runs/run30.rst, run 30 |
 | static IR drop at most 3% per rail, from a feed the chip can give | run 30, fed at the north and south ends of the M9 straps only (152 points a net): VDD 1.48% (10.4 mV) and VSS 1.53% (10.7 mV) (sign-off); OpenROAD's analysis of a trial placement had estimated 2.76% and 2.93%. Run 28: 0.99% and 1.00% with every strap fed along its whole length, a feed the chip cannot give | runs/run30.rst, run 30; runs/grid_m8.rst |
-| routed clean on M1 to M7 | run 30: detailed route clean after 7 passes, LVS and DRC pass (sign-off), and sign-off's routing check had not finished. Run 28: routing passes (0 opens, 0 shorts, 0 router markers, nothing above M7) | runs/run30.rst, run 30 |
-| both revisions signed off (base and after the I/O ECO) | mended RTL: not signed off, since the whole sign-off run had 22 checks passed (timing, electrical and ir among them) and clocks, routing, sdc, constrained, exceptions and record unfinished at the end of the session (run 30); the ECO revision is not made, open. RTL of b66fd9f: base SIGNOFF PASS (28 checks, run 28) and ECO revision SIGNOFF PASS (29 checks, run 29 on run 28) | runs/run30.rst, runs/run28.rst, runs/run29.rst, runs/signoff.csv; signoff/pending |
+| routed clean on M1 to M7 | run 30: detailed route clean after 7 passes; routing, LVS and DRC pass (sign-off) | runs/run30.rst, run 30 |
+| both revisions signed off (base and after the I/O ECO) | mended RTL: base SIGNOFF PASS (28 checks, run 30); the ECO revision is not finished, open. RTL of b66fd9f: base SIGNOFF PASS (28 checks, run 28) and ECO revision SIGNOFF PASS (29 checks, run 29 on run 28) | runs/run30.rst, runs/run28.rst, runs/run29.rst, runs/signoff.csv; signoff/pending |
 
 The engines and the merger are larger than the specification's estimate, and the engines carry most of the difference (about 27,000 cells each against 9,000): a 17-stage blend pipeline with a Booth product and a radix-4 divider, 256 context valid bits, and a 16-entry write queue of 77-bit words per engine. `PREDICTORS` moves the total by only 4% per predictor, so it is set to 3, the value nearest the estimate. The trial synthesis corrected the planned size to 125,000 cells, and the specification's limits set `cells` to 250,000, twice that, because synthesis settings alone move the count by about half. The reasons per unit are in doc/spec.rst (Size).
 
@@ -96,7 +96,7 @@ The tools are the machine's own: Yosys (with `read_slang`), OpenROAD, Verilator,
 | `make signoff` | both revisions from the stages whose inputs changed: the base to GDS, its whole `signoff run` and the checks of our own on its final database and views (`make signoff-base`), then the I/O ECO, its sign-off run and checks (`make signoff-eco`); each part's time goes to build/flow/signoff_times.txt, and any verdict but PASS fails it (runs/make_signoff.rst). It runs outside CI and has not been run whole |
 | `make check`, `make clock-report`, `make scan-flush`, `make xcheck`, `make trunk-layers` | the checks of our own, one at a time |
 
-Each stage saves a database in build/flow/ and runs again only when the content of its inputs changes. OpenROAD runs at 8 threads, and the detailed route at `ROUTE_THREADS` (14 by default since run 28, 12 before; the router repeats exactly only at a fixed count). From an empty build folder `make gds` took 1 h 46 min on 15 cores in run 28: 29 minutes to the global route, 51 s for the leaf split, 1 h 6 min for the detailed route at 14 threads (37.3 GB peak) and 8 minutes for the ECO stage, final database and GDS. Run 30's machine is some 2.5 to 3 times slower per core: there synthesis to the global route took about 2 h 5 min (its stages alone, the stopped first start aside), the detailed route 2 h 54 min at 14 threads (38.8 GB peak) and the ECO stage, final database and GDS about 20 minutes. The whole sign-off run took 50 minutes at 14 jobs on run 28 and was unfinished after more than 1 h 15 min on run 30.
+Each stage saves a database in build/flow/ and runs again only when the content of its inputs changes. OpenROAD runs at 8 threads, and the detailed route at `ROUTE_THREADS` (14 by default since run 28, 12 before; the router repeats exactly only at a fixed count). From an empty build folder `make gds` took 1 h 46 min on 15 cores in run 28: 29 minutes to the global route, 51 s for the leaf split, 1 h 6 min for the detailed route at 14 threads (37.3 GB peak) and 8 minutes for the ECO stage, final database and GDS. Run 30's machine is some 2.5 to 3 times slower per core: there synthesis to the global route took about 2 h 5 min (its stages alone, the stopped first start aside), the detailed route 2 h 54 min at 14 threads (38.8 GB peak) and the ECO stage, final database and GDS about 20 minutes. The whole sign-off run took 50 minutes at 14 jobs on run 28 and 2 h 21 min on run 30, beside the ECO revision's detailed route.
 
 `make signoff` has not been run whole. Its parts were run one by one in runs 28 and 29, from an empty build folder, on 15 cores:
 
