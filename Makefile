@@ -162,13 +162,13 @@ eco-io: $(ECO_DIR)/final.gds
 
 $(eval $(call stamp,eco_io_edit,$(FLOW_DIR)/gds.stamp flow/setup.tcl flow/checks.tcl flow/tree_timing.tcl flow/eco_routed.tcl flow/eco_io.tcl constraints/func.sdc eco/budgets.sdc))
 $(eval $(call stamp,eco_io_route,$(FLOW_DIR)/eco_io_edit.stamp flow/setup.tcl flow/checks.tcl flow/detail_route.tcl,end_iter=$(DROUTE_END_ITER) threads=$(ROUTE_THREADS)))
-$(eval $(call stamp,eco_io_eco,$(FLOW_DIR)/eco_io_route.stamp flow/setup.tcl flow/checks.tcl flow/tree_timing.tcl flow/net_names.tcl flow/eco_extract.tcl flow/eco.tcl flow/eco_io_swaps.tcl constraints/func.sdc eco/budgets.sdc))
+$(eval $(call stamp,eco_io_eco,$(FLOW_DIR)/eco_io_route.stamp flow/setup.tcl flow/checks.tcl flow/tree_timing.tcl flow/net_names.tcl flow/eco_extract.tcl flow/eco.tcl flow/eco_io_swaps.tcl constraints/func.sdc eco/budgets.sdc eco/reset_release.sdc))
 $(eval $(call stamp,eco_io_final,$(FLOW_DIR)/eco_io_eco.stamp flow/setup.tcl flow/checks.tcl flow/final.tcl flow/grid_joints.tcl flow/register_names.tcl))
 $(eval $(call stamp,eco_io_gds,$(FLOW_DIR)/eco_io_final.stamp scripts/stream_gds.sh scripts/check_stream.py))
-$(eval $(call stamp,eco_io_views,$(FLOW_DIR)/eco_io_gds.stamp flow/setup.tcl flow/views_checks.tcl flow/views_abstract.tcl flow/views.tcl constraints/func.sdc constraints/shift.sdc eco/budgets.sdc))
+$(eval $(call stamp,eco_io_views,$(FLOW_DIR)/eco_io_gds.stamp flow/setup.tcl flow/views_checks.tcl flow/views_abstract.tcl flow/views.tcl constraints/func.sdc constraints/shift.sdc eco/budgets.sdc eco/reset_release.sdc))
 eco-io-views: $(ECO_DIR)/views/snipefly_enc.gds
 $(ECO_DIR)/views/snipefly_enc.gds: $(FLOW_DIR)/eco_io_views.stamp
-$(ECO_DIR)/views/snipefly_enc.gds: VIEW_FUNC_SDC := constraints/func.sdc eco/budgets.sdc
+$(ECO_DIR)/views/snipefly_enc.gds: VIEW_FUNC_SDC := constraints/func.sdc eco/budgets.sdc eco/reset_release.sdc
 
 $(ECO_DIR)/global_route.odb: $(FLOW_DIR)/eco_io_edit.stamp | $(FLOW_DIR)/final.odb
 	@mkdir -p $(ECO_DIR)

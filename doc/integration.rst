@@ -6,7 +6,7 @@ Snipefly-ENC is a flat hard block of 457.92 by 114.48 um in ASAP7, with its core
 Views
 -----
 
-``make views`` writes the hand-off views below into ``build/flow/views/`` from the final database. ``flow/views_abstract.tcl`` writes the abstract, the netlist, the chain file and the SPEF, and ``flow/views.tcl`` then runs three times at each corner: once for the timing model and once for the constraints of each mode. The same rule writes the views of any build folder that holds a ``final.odb`` and a ``final.gds`` into that folder's ``views/``, with the same file names. For the ECO revision this is ``make build/eco/views/snipefly_enc.gds VIEW_FUNC_SDC="constraints/func.sdc eco/budgets.sdc"``, since its functional constraints add the after-ECO budgets. Each file is checked as it is written: the LEF model has a pin for every port, the LEF's supply pins are the M9 straps alone, the netlist and SPEF name every signal port, and the chain file holds every scan flip-flop once.
+``make views`` writes the hand-off views below into ``build/flow/views/`` from the final database. ``flow/views_abstract.tcl`` writes the abstract, the netlist, the chain file and the SPEF, and ``flow/views.tcl`` then runs three times at each corner: once for the timing model and once for the constraints of each mode. The same rule writes the views of any build folder that holds a ``final.odb`` and a ``final.gds`` into that folder's ``views/``, with the same file names. For the ECO revision this is ``make eco-io-views``, since its functional constraints add the after-ECO budgets and the ECO's exception (``eco/budgets.sdc``, ``eco/reset_release.sdc``). Each file is checked as it is written: the LEF model has a pin for every port, the LEF's supply pins are the M9 straps alone, the netlist and SPEF name every signal port, and the chain file holds every scan flip-flop once.
 
 ==============================  ==================================================================================================
 file                            content
@@ -114,7 +114,7 @@ Late I/O revision
 
 The top-level revision moves the link framer into the eastern end of the frame-statistics block, below the slice. It awaits the package team's bump-map approval, so both revisions are delivered and the chip uses the one that matches the approved bump map.
 
-The ECO revision is made on the routed base database by ``make eco-io`` (``flow/eco_io.tcl``), into build/eco/. It moves every ``axis_*`` pin, ``axis_tready`` included, to the eastern third of the south edge (150 pins on M5, given under Pins), in their order up the east edge taken from east to west round the corner, and every other pin stays. The port buffers move to their pins, and only the port paths are repaired. Its budgets are the after-ECO column above (``eco/budgets.sdc``, read after the base constraints). The clock tree is frozen, cycle behavior is unchanged and compared with the frozen RTL by sign-off, and at most 1,500 instances are added or moved. ``build/eco/changes.txt`` lists every cell that the ECO added, moved or resized, and the ECO's sign-off configuration (``signoff/snipefly_enc_eco.toml``) compares its final database with the base's for the ports, the clock tree, the logic and the outline.
+The ECO revision is made on the routed base database by ``make eco-io`` (``flow/eco_io.tcl``), into build/eco/. It moves every ``axis_*`` pin, ``axis_tready`` included, to the eastern third of the south edge (150 pins on M5, given under Pins), in their order up the east edge taken from east to west round the corner, and every other pin stays. The port buffers move to their pins, and only the port paths are repaired. Its budgets are the after-ECO column above (``eco/budgets.sdc``, read after the base constraints). Under them the pixel reset's release, which crosses the block from the west edge to the gate on ``axis_tvalid``, does not fit in one cycle, and ``eco/reset_release.sdc`` gives that path two: the release also clears the output stage, so ``axis_tvalid`` stays low for two cycles after it (checked by the directed testbench reset_release). The clock tree is frozen, cycle behavior is unchanged and compared with the frozen RTL by sign-off, and at most 1,500 instances are added or moved. ``build/eco/changes.txt`` lists every cell that the ECO added, moved or resized, and the ECO's sign-off configuration (``signoff/snipefly_enc_eco.toml``) compares its final database with the base's for the ports, the clock tree, the logic and the outline.
 
 In run 29, the ECO on run 28's final database, 125 cells were added, 177 moved and 63 resized, and sign-off's frozen check reads no change to the ports, the clock tree, the logic or the outline. The clock tree of the two revisions reads the same at every corner to within 1 ps (runs/run29.rst, Clock tree), so the base's clock figures above hold for both:
 

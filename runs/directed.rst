@@ -31,10 +31,15 @@ Lines from the runs before the mends:
 
 Two more testbenches answer mutants that survived sign-off's bench after the mends (runs/mutants.rst, mutants 11 and 106): waiting_words stalls the output from 13 beats of a frame of long coded rows and compares every row with the same frame sent unstalled, and replay_cancel cuts a raw row that a replay has just taken over and opens the next frame with a row that codes fast. Each fails with its mutant applied by hand and passes on the RTL.
 
+reset_release checks the timing exception of the I/O ECO revision (eco/reset_release.sdc), which gives the path from the pixel reset synchronizer's release to ``axis_tvalid`` two cycles. Unlike the others it reads the design's own signals: at every release of the synchronized pixel reset it requires the output stage's ``output_valid`` to read 0 in both cycles after the release edge, so that the gate on ``axis_tvalid`` holds the port low whatever the release's arrival. It resets the pixel domain 24 times, each during a frame at a different cycle and clock phase, with the output stalled in every other frame. The run passes (25 releases, 24 of the resets with ``output_valid`` high when the pin fell, 89 checks). With ``+break_valid``, which forces ``output_valid`` high at the third release, it fails::
+
+   FAIL [1622.616 ns] release 3: output_valid is 1 in the first cycle after the reset's release
+   FAIL [1623.727 ns] release 3: output_valid is 1 in the second cycle after the reset's release
+
 Mends
 -----
 
-* Outputs in reset: ``axis_tvalid``, ``reg_ack`` and ``reg_rdata`` are gated by the synchronized reset, which is asserted asynchronously, so they fall with the pin and are low at power-up. The gate is timed as part of each port's output path. The other stream outputs are not gated, since a sink reads them only with ``axis_tvalid``.
+* Outputs in reset: ``axis_tvalid``, ``reg_ack`` and ``reg_rdata`` are gated by the synchronized reset, which is asserted asynchronously, so they fall with the pin and are low at power-up. The gate is timed as part of each port's output path, and the I/O ECO revision gives the pixel reset's release two cycles to ``axis_tvalid`` (reset_release, above). The other stream outputs are not gated, since a sink reads them only with ``axis_tvalid``.
 * Drop epochs: the packet stage reports each stripe's drop and its epoch on their own, on the free-running clock, and the statistics owe the reset to that stripe.
 * Row queue: the row-start queue holds 12 entries per stripe (at most 11 rows start between a row's first beat and its decision at stage 22 when frame starts come two cycles apart), the queue to the descriptor 6, a row that joins a waiting dropped packet gives its entry back, and row tags are 3 bits wide. The replay tracks its own row rather than comparing tags, since two-bit tags wrapped once the queue no longer overflowed.
 * Reset epoch: the distributor keeps the epoch owed by a pixel reset per stripe until the stripe's first pixel of a frame.

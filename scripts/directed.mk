@@ -1,5 +1,5 @@
 # directed testbenches of single behaviours, beside the bench's generated runs
-DIRECTED_TESTS ?= reset_outputs reset_epoch control_copy drop_epoch row_queue waiting_words replay_cancel
+DIRECTED_TESTS ?= reset_outputs reset_epoch control_copy drop_epoch row_queue waiting_words replay_cancel reset_release
 
 .PHONY: directed
 directed:

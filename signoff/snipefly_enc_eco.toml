@@ -26,7 +26,7 @@ max = 1500
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc", "eco/budgets.sdc"]
+sdc = ["constraints/func.sdc", "eco/budgets.sdc", "eco/reset_release.sdc"]
 
 [[mode]]
 name = "shift"

@@ -71,7 +71,7 @@ The sign-off command makes every check that it names. These scripts cover what i
 | scripts/clock_report.tcl (`make clock-report`) | insertion delay, skew, memory lead and port register spread per clock at SS, FF and TT, one corner per session; clock pin slew at TT | runs/clock_checks.rst, runs/clock_tree.rst |
 | scripts/scan_flush.sh (`make scan-flush`) | a pattern shifted through every scan chain of a database's netlist, four-state | runs/scan_flush.rst |
 | scripts/xcheck.sh (`make xcheck`) | no control output unknown after reset, four-state Icarus | runs/xcheck.rst |
-| scripts/directed.sh (`make directed`) | seven directed testbenches of single behaviours at the ports (listed in scripts/directed.mk): outputs low while a reset pin is low, the epoch after a pixel reset, the CONTROL copy after a pixel reset, the epoch of the stripe that lost a row, frame starts two to nine cycles apart, and two that catch surviving mutants; the first five failed on the RTL before its mend | runs/directed.rst |
+| scripts/directed.sh (`make directed`) | eight directed testbenches of single behaviours (listed in scripts/directed.mk): outputs low while a reset pin is low, the epoch after a pixel reset, the CONTROL copy after a pixel reset, the epoch of the stripe that lost a row, frame starts two to nine cycles apart, two that catch surviving mutants, and the output stage cleared for two cycles after each pixel reset's release, which the I/O ECO's exception rests on; the first five failed on the RTL before its mend | runs/directed.rst |
 | scripts/trunk_layers.py (`make trunk-layers`) | the `clk_pix` trunk and branch nets of the trunk tree routed on M6 and M7, with no run below M6 longer than 2 um; it fails on a database without their wires (the tree stage's) | runs/run22.rst |
 | scripts/pin_map.tcl | every port has a placed pin on the die edge; prints the pin tables of doc/integration.rst by interface, for the ECO revision too | runs/pin_map.rst |
 | scripts/congestion_map.tcl, scripts/cell_density.tcl | routing demand from the global router's guides against each layer's free tracks, and cell density, in tiles, with a heat map | runs/congestion.rst |
@@ -91,7 +91,7 @@ The tools are the machine's own: Yosys (with `read_slang`), OpenROAD, Verilator,
 | `make route` | clock tree, repair after the tree (func, then shift), global route with repair, the clock leaf split, detailed route (`DROUTE_END_ITER=N` stops the router after pass N and saves the dirty route; runs 17 and 18 used 0, run 19 the default). `CLOCK_TREE=trunk` (the default, runs 22 to 24) builds the specification's M6 trunk with an early memory branch (flow/cts_trunk.tcl), routes the trunk on M6 and M7, and repairs in a session of its own; `CLOCK_TREE=builder` (run 21) builds one balanced tree with the tree builder |
 | `make leaf` | the clock leaf split on the global route (flow/leaf_split.tcl): a leaf net with a clock pin within 10 ps of the 60 ps slew limit at TT on global route parasitics gets a copy of its driver among its far sinks, placed and globally routed, before the detailed route (`make route` starts from it) |
 | `make gds` | the ECO stage on the detailed route (threshold-voltage swaps for setup, hold and slew, a hold path's endpoint flip-flop last; no wire moved), the final stage (memory stack V8 arrays under the M8 straps' joints removed, flow/grid_joints.tcl; fill; the final database, DEF and netlist) and the GDS (`ROUTED=route` takes the routed database without the ECO) |
-| `make eco-io` | the I/O ECO revision on the base's final database into build/eco/: the axis_* pins to the south edge, their port cells moved and the port paths repaired at the after-ECO budgets (flow/eco_io.tcl, eco/budgets.sdc), then the detailed route, timing ECO, fill and GDS stages of the base; build/eco/changes.txt lists the disturbed cells |
+| `make eco-io` | the I/O ECO revision on the base's final database into build/eco/: the axis_* pins to the south edge, their port cells moved and the port paths repaired at the after-ECO budgets (flow/eco_io.tcl, eco/budgets.sdc, and eco/reset_release.sdc from the timing ECO on), then the detailed route, timing ECO, fill and GDS stages of the base; build/eco/changes.txt lists the disturbed cells |
 | `make views` | the hand-off views of doc/integration.rst in build/flow/views/: LEF, netlist, SPEF, constraints, chain file and one Liberty model per corner |
 | `make signoff` | both revisions from the stages whose inputs changed: the base to GDS, its whole `signoff run` and the checks of our own on its final database and views (`make signoff-base`), then the I/O ECO, its sign-off run and checks (`make signoff-eco`); each part's time goes to build/flow/signoff_times.txt, and any verdict but PASS fails it (runs/make_signoff.rst). It runs outside CI and has not been run whole |
 | `make check`, `make clock-report`, `make scan-flush`, `make xcheck`, `make trunk-layers` | the checks of our own, one at a time |
