@@ -130,9 +130,9 @@ Setup at SS is held by engine 2's write queue (``fifo_data[52]``), where the ECO
 Views and checks
 ----------------
 
-``make views`` passes (02:41 to 03:47 at 8 threads, beside the sign-off runs): each constraint file gives every signal port its final-database slack within 0.0010 ps, each Liberty model reads back with a port for every signal port, VDD and VSS as pg_pins and ``scan_en`` setup and hold arcs. Its first run stopped in the shift mode at SS, where four ports (``axis_tvalid``, ``rst_pix_n``, ``rst_reg_n``, ``test_mode``) read up to 540 ps more slack from the written file than on the final database: the reset pins' maximum delays ignore clock latency, and at an output port that also drops the reference register's arrival that the output delay counts from, which the written file's numeric delay includes. flow/views.tcl now gives each such input and output pair its own limit, less that arrival.
+``make views`` passes on the final database with the ring rename (09:37 to 10:49 at 8 threads, beside the ECO revision's stages and sign-off): each constraint file gives every signal port its final-database slack within 0.0010 ps, each Liberty model reads back with a port for every signal port, VDD and VSS as pg_pins and ``scan_en`` setup and hold arcs. Its first run stopped in the shift mode at SS, where four ports (``axis_tvalid``, ``rst_pix_n``, ``rst_reg_n``, ``test_mode``) read up to 540 ps more slack from the written file than on the final database: the reset pins' maximum delays ignore clock latency, and at an output port that also drops the reference register's arrival that the output delay counts from, which the written file's numeric delay includes. flow/views.tcl now gives each such input and output pair its own limit, less that arrival.
 
-The checks of our own pass on the final database: ``make check`` (utilization 53.5%, SLVT 1.3% of 147,149 cells, straps on M8 (42) and M9 (152), 8 chains holding all 26,066 scan flip-flops, pins on their edges in order), ``make scan-flush`` (8 chains), ``make trunk-layers`` (1,033.6 um on M6, 433.4 um on M7) and ``make clock-report`` with the views' SPEF.
+The checks of our own (``make checks-base``) pass on the same final database: ``make check`` (utilization 53.5%, SLVT 1.3% of 147,149 cells, straps on M8 (42) and M9 (152), 8 chains holding all 26,066 scan flip-flops, pins on their edges in order), ``make scan-flush`` (8 chains), ``make trunk-layers`` (1,033.6 um on M6, 433.4 um on M7) and ``make clock-report`` with the views' SPEF.
 
 Clock tree
 ----------
@@ -156,7 +156,7 @@ The tree drives 26,027 register clock pins (run 28: 24,868 flip-flops) with 164 
 Not done
 --------
 
-- The I/O ECO revision of the mended RTL is not made: ``make eco-io`` on this final database, its sign-off with ``--record``, its views and checks remain. Its edit stage has run once on this database (build/eco/global_route.odb), and its route has not.
+- The I/O ECO revision of the mended RTL is run 31 (runs/run31.rst).
 - Hold at FF is +6.0 ps, under the 10 ps that a margin should keep, and setup at SS +5.5 ps.
 - The memory lead at FF spreads from 40 to 66 ps, above the 37 to 47 ps that the memory inputs need.
 - Utilization is 53.5% against the 54% target, with the die held at the specification's limit.
