@@ -79,7 +79,7 @@ Supply
 
 The supply pins are the block's VDD and VSS straps on M9, 1.98 um wide, running north-south over the full height. The straps of each net are 6 um apart, with VSS centred at x = 1.0 + 6 k um and VDD at 4.0 + 6 k um (76 straps of each net), so a whole strap of each net lies over every memory. East-west M8 straps, 0.3 um wide, tie the M9 straps of each net together across the whole width. Identical slices stacked north-south line up strap for strap.
 
-The chip must hold both ends of every M9 strap at the supply, at the block's north and south edges (y = 0 and 114.48 um), and need not feed the block anywhere else. The specification allows 3% of static drop per rail, and the block is held to the whole 3% from those ends to its cells, so the drop in the chip's grid down to the block's edges adds to it. With that feed, sign-off's static drop analysis of run 30's routed layout reads 1.48% (10.4 mV) on VDD and 1.53% (10.7 mV) on VSS; OpenROAD's analysis of a trial placement (runs/grid_m8.rst) had estimated 2.76% and 2.93% at TT. The grid is sized for the block's workload power, 147.6 mW at TT in run 28 (148.0 mW in run 24), with the memories at the activities of the specification's Memory power section.
+The chip must hold both ends of every M9 strap at the supply, at the block's north and south edges (y = 0 and 114.48 um), and need not feed the block anywhere else. The specification allows 3% of static drop per rail, and the block is held to the whole 3% from those ends to its cells, so the drop in the chip's grid down to the block's edges adds to it. With that feed, sign-off's static drop analysis of run 30's routed layout reads 1.48% (10.4 mV) on VDD and 1.53% (10.7 mV) on VSS; OpenROAD's analysis of a trial placement (runs/grid_m8.rst) had estimated 2.76% and 2.93% at TT. The grid is sized for the block's workload power, 149.3 mW at TT in run 30 (147.6 mW in run 28, before the RTL mends), with the memories at the activities of the specification's Memory power section.
 
 Clocks and resets
 -----------------
@@ -116,16 +116,16 @@ The top-level revision moves the link framer into the eastern end of the frame-s
 
 The ECO revision is made on the routed base database by ``make eco-io`` (``flow/eco_io.tcl``), into build/eco/. It moves every ``axis_*`` pin, ``axis_tready`` included, to the eastern third of the south edge (150 pins on M5, given under Pins), in their order up the east edge taken from east to west round the corner, and every other pin stays. The port buffers move to their pins, and only the port paths are repaired. Its budgets are the after-ECO column above (``eco/budgets.sdc``, read after the base constraints). Under them the pixel reset's release, which crosses the block from the west edge to the gate on ``axis_tvalid``, does not fit in one cycle, and ``eco/reset_release.sdc`` gives that path two: the release also clears the output stage, so ``axis_tvalid`` stays low for two cycles after it (checked by the directed testbench reset_release). The clock tree is frozen, cycle behavior is unchanged and compared with the frozen RTL by sign-off, and at most 1,500 instances are added or moved. ``build/eco/changes.txt`` lists every cell that the ECO added, moved or resized, and the ECO's sign-off configuration (``signoff/snipefly_enc_eco.toml``) compares its final database with the base's for the ports, the clock tree, the logic and the outline.
 
-In run 29, the ECO on run 28's final database, 125 cells were added, 177 moved and 63 resized, and sign-off's frozen check reads no change to the ports, the clock tree, the logic or the outline. The clock tree of the two revisions reads the same at every corner to within 1 ps (runs/run29.rst, Clock tree), so the base's clock figures above hold for both:
+In run 31, the ECO on run 30's final database, 126 cells were added, 161 moved and 103 resized, and the frozen check of its sign-off run read no change to the ports, the clock tree, the logic or the outline. That run was cut off before its verdict, so the ECO revision of this RTL is not signed off yet. The clock tree of the two revisions reads the same at every corner to within 1 ps (runs/run31.rst, Clock tree), so the base's clock figures above hold for both:
 
 =====================================  ======================  ======================
-``clk_pix``, final databases           base (run 28)           ECO (run 29)
+``clk_pix``, final databases           base (run 30)           ECO (run 31)
 =====================================  ======================  ======================
-insertion delay, mean at SS / TT / FF  520 / 408 / 342 ps      521 / 408 / 343 ps
-skew, SS / TT / FF                     69 / 51 / 42 ps         69 / 51 / 42 ps
-memory lead on the register mean, FF   36 to 59 ps             36 to 59 ps
-static IR drop, VDD / VSS              0.99% / 1.00%           0.99% / 1.03%
-workload power at TT                   147.6 mW                147.7 mW
+insertion delay, mean at SS / TT / FF  505 / 395 / 331 ps      505 / 395 / 331 ps
+skew, SS / TT / FF                     68 / 53 / 45 ps         68 / 53 / 45 ps
+memory lead on the register mean, FF   40 to 66 ps             40 to 66 ps
+static IR drop, VDD / VSS              1.48% / 1.53%           not read
+workload power at TT                   149.3 mW                not read
 =====================================  ======================  ======================
 
 The views of the ECO revision are written by ``make eco-io-views`` into ``build/eco/views/``, with the same file names as the base's.
