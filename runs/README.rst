@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run that decided something has a record in this folder. Slack figures are in ps at the named corner, with ideal clocks and placement parasitics unless a record says otherwise. Figures through a memory rest on its typical-only view with the 10% derate, so they are estimates. From run 12 on, clocks are propagated through the built tree. Global route figures are on the router's estimate of the parasitics. Run 17's and run 18's figures are sign-off's, on the extracted route after one pass of the detailed router, whose violations stand in the DRC column. Run 19's are sign-off's on run 18's global route taken through every pass of the router (0 violations), run 20's on the same route with the grid's V8 arrays redrawn by the ECO stage, and run 21's on run 18's placement taken again through the tree (leaf clock buffers moved to their registers), the route and the ECO stage. Runs 22 to 24 build the trunk tree (``CLOCK_TREE=trunk``). The figures of runs 22 and 23 marked ECO are the ECO stage's, on the routed SPEF, since neither has a whole sign-off run to its verdict, and run 24's are sign-off's. Run 25's and run 27's are the I/O ECO's edit stage, on placement parasitics at the after-ECO budgets, run 26's are sign-off's, whose run fails only on the clock pin slew at TT, and run 28's, run 29's (the I/O ECO on run 28) and run 30's are sign-off's. Run 31's (the I/O ECO on run 30) are the timing checks of a sign-off run that the machine's shutdown cut off before its verdict.
+Each run that decided something has a record in this folder. Slack figures are in ps at the named corner, with ideal clocks and placement parasitics unless a record says otherwise. Figures through a memory rest on its typical-only view with the 10% derate, so they are estimates. From run 12 on, clocks are propagated through the built tree. Global route figures are on the router's estimate of the parasitics. Run 17's and run 18's figures are sign-off's, on the extracted route after one pass of the detailed router, whose violations stand in the DRC column. Run 19's are sign-off's on run 18's global route taken through every pass of the router (0 violations), run 20's on the same route with the grid's V8 arrays redrawn by the ECO stage, and run 21's on run 18's placement taken again through the tree (leaf clock buffers moved to their registers), the route and the ECO stage. Runs 22 to 24 build the trunk tree (``CLOCK_TREE=trunk``). The figures of runs 22 and 23 marked ECO are the ECO stage's, on the routed SPEF, since neither has a whole sign-off run to its verdict, and run 24's are sign-off's. Run 25's and run 27's are the I/O ECO's edit stage, on placement parasitics at the after-ECO budgets, run 26's are sign-off's, whose run fails only on the clock pin slew at TT, and run 28's, run 29's (the I/O ECO on run 28) and run 30's are sign-off's. Run 31's (the I/O ECO on run 30) are sign-off's.
 
 ========  ==========================  ================  ==============  ===============  ==========  ========  ======  ==========  ====================================
 run       netlist                     stage reached     WNS func SS     TNS func SS      hold FF     overflow  DRC     cell area   record
@@ -36,8 +36,8 @@ run       netlist                     stage reached     WNS func SS     TNS func
 28        full RTL, P = 3             sign-off          +22.2           0                +6.8        0         0       21,328      run28.rst, route.png
 29        I/O ECO on run 28           sign-off          +21.3           0                +7.0        0         0       21,345      run29.rst
 30        mended RTL, P = 3           sign-off          +5.5            0                +6.0        0         0       22,201      run30.rst, route_run30.png, directed.rst, grid_m8.rst
-31        I/O ECO on run 30           sign-off cut      +5.9            0                +6.0        0         0       n/a         run31.rst
+31        I/O ECO on run 30           sign-off          +5.9            0                +6.0        0         0       22,218      run31.rst
 ========  ==========================  ================  ==============  ===============  ==========  ========  ======  ==========  ====================================
 
-Cell area is in um2, standard cells with taps and memories aside, after the scan swap or at the stage reached. runs/signoff.csv holds the figures of the last whole sign-off run, written by ``signoff run signoff/snipefly_enc.toml --record`` (run 30); the sign-off command's record check compares later runs with it.
+Cell area is in um2, standard cells with taps and memories aside, after the scan swap or at the stage reached. runs/signoff.csv holds the figures of the last whole sign-off run of each revision, written by ``signoff run signoff/snipefly_enc.toml --record`` (run 30) and ``signoff run signoff/snipefly_enc_eco.toml --record`` (run 31); the sign-off command's record check compares later runs with it.
 

@@ -78,7 +78,11 @@ Views and checks
 Sign-off
 --------
 
-The whole sign-off run (``signoff run signoff/snipefly_enc_eco.toml -j 14 --record``, from 10:13) was cut off by the machine's shutdown at about 12:30. By then lock, design, size, bench, structure, coverage, mutants, equiv, frozen (ports, clock tree, logic and outline against run 30), gatesim, crossings, lvs, drc, placement, rtl, grid, power, electrical, parasitics, slack, corners and ir had passed and none had failed; exceptions, constrained, clocks, sdc, routing and record had not ended, so the run has no verdict and runs/signoff.csv has no row of it. The slack check's reports gave:
+The first whole sign-off run (``signoff run signoff/snipefly_enc_eco.toml -j 14 --record``, from 10:13) was cut off by the machine's shutdown at about 12:30, with every check that had ended passed and exceptions, constrained, clocks, sdc, routing and record running, and the build folder went with the machine.
+
+On a new machine of the same kind, ``make gds`` made the base again from an empty build folder (2 h 31 min: 48 minutes to the global route, 1 min for the leaf split, 1 h 34 min of detailed route at 14 threads with nothing beside it, 38.2 GB peak, and 7 minutes for the ECO stage, final database and GDS), and ``make eco-io`` made run 31 again on it (1 h 37 min: edit stage 5 minutes, detailed route 1 h 24 min, 40.8 GB peak, ECO stage, final database and GDS 8 minutes). Every figure read on the way is that of the first make: global placement HPWL 645,381 um, global route 1,282,001 um, the base route's passes (42,389, 4,967, 3,045, 69, 1, 1, 0) and its 1,007,035 um, the base ECO stage's slack (+5.5 ps setup at SS, +3.2 ps hold at FF), the ECO's edit counts and slack above, its route's passes and its 1,023,687 um and 1,549,005 vias, and its ECO stage's swaps and slack. The rebuilt base's route has 1,540,476 vias where run 30's record gives 1,540,471; the base's sign-off was not run again.
+
+The whole sign-off run on these databases (16:55 to 18:25, 1 h 30 min at 14 jobs with nothing beside it) ends SIGNOFF PASS: 29 checks passed; not applicable: antenna, rebuilt, levels, faults, record. The frozen check reads no change to the ports, the clock tree, the logic or the outline against the base, and runs/signoff.csv now holds run 31's figures (cell area 22,218 um2, 149.5 mW at TT on the workload, 1,023,687 um of wire, 287 cells disturbed, 19 exceptions covering 86,503 endpoints). The static drop is 1.48% on VDD and 1.53% on VSS (10.4 and 10.7 mV) with the edge feed, and the clocks check reads 38.8 ps of register clock pin slew at TT. Worst slack from the timing check:
 
 ==========================  ==========  ==========  ==========
 func                        SS          TT          FF
@@ -87,11 +91,11 @@ setup                       +5.9        +143.9      +203.9
 hold                        +15.0       +8.7        +6.0
 ==========================  ==========  ==========  ==========
 
-The worst setup path at SS ends at ``u_engine2/u_write_queue/fifo_data[52]``, and ``axis_tready`` to the grant meets its 580 ps budget by +17.8 ps at SS. The shift mode reads as in run 30 (+852.8 ps of setup at SS).
+The worst setup path at SS ends at ``u_engine2/u_write_queue/fifo_data[52]``, and ``axis_tready`` to the grant meets its 580 ps budget by +17.8 ps at SS. The shift mode reads +852.8 ps of setup at SS, +936.4 at TT and +980.3 at FF, as in run 30.
 
 Not done
 --------
 
-- Sign-off to its verdict. The machine that held the build folder was replaced, so run 30's final database and run 31 are gone; ``make gds`` and ``make eco-io`` make them again from the committed files, and the ECO revision's whole sign-off with ``--record`` follows.
+- ``make eco-io-views`` and ``make checks-eco`` were run on the first make of run 31 (above), not on the rebuilt one.
 - Hold at FF is met by +6.0 ps, no more than the ECO stage's 6 ps margin; the memory clocks lead the mean register by 40 to 66 ps at FF (signoff/pending, memory_lead); utilization 53.6%.
 - The stale figure that the ECO stage prints after its swaps (signoff/pending, eco_swap_report).

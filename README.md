@@ -10,7 +10,7 @@ The specification is doc/spec.rst, what is seen at the ports and registers is do
 
 The RTL, the reference model, the testbench and the flow from synthesis to GDS and the hand-off views are complete. Five faults found by driving the ports were mended in the RTL, each with a directed testbench that failed before its mend and passes after it (runs/directed.rst). The flow builds the grid on M8 and M9, sign-off takes the static drop with the block fed only at the north and south ends of its M9 straps, and `scan_en` is timed in the shift mode (runs/grid_m8.rst).
 
-The base revision of the mended RTL is run 30 (runs/run30.rst), `make gds` from an empty build folder with the flow's defaults. It ends SIGNOFF PASS with 28 checks passed (`signoff run signoff/snipefly_enc.toml -j 14 --record`, 2 h 21 min beside the ECO revision's route), and runs/signoff.csv holds its figures. Its I/O ECO revision is run 31 (runs/run31.rst), `make eco-io` on run 30's final database: routed clean and through the ECO stage, with its views and the checks of our own passing, but not signed off. Its whole sign-off run (`signoff run signoff/snipefly_enc_eco.toml -j 14 --record`) was cut off by the machine's shutdown after every check that had ended had passed, with exceptions, constrained, clocks, sdc, routing and record not ended, and the build folder was lost with the machine (signoff/pending, relayout). Runs 28 and 29 (below) are the last pair of both revisions signed off, of the RTL before the mends.
+The base revision of the mended RTL is run 30 (runs/run30.rst), `make gds` from an empty build folder with the flow's defaults. It ends SIGNOFF PASS with 28 checks passed (`signoff run signoff/snipefly_enc.toml -j 14 --record`, 2 h 21 min beside the ECO revision's route), and runs/signoff.csv holds its figures. Its I/O ECO revision is run 31 (runs/run31.rst), `make eco-io` on run 30's final database, and ends SIGNOFF PASS with 29 checks passed (`signoff run signoff/snipefly_enc_eco.toml -j 14 --record`, 1 h 30 min with nothing beside it). For that sign-off both revisions were made again from an empty build folder on a new machine (`make gds`, then `make eco-io`), and every figure read on the way matches the first make of each. Runs 28 and 29 (below) are the pair of both revisions of the RTL before the mends.
 
 RTL freeze: the RTL is frozen at commit 6c8efbd, the mended RTL of run 30. A later change to rtl/ needs a reason from a report, a review or a failing test.
 
@@ -28,7 +28,7 @@ Synthesis gives 138,027 cells and 26,070 flip-flops, and the die is held at the 
 
 ### Run 31, the I/O ECO revision
 
-`make eco-io` (runs/run31.rst) moves the 150 stream pins of run 30's final database to the eastern third of the south edge and repairs the port paths at the after-ECO budgets with 126 cells added, 161 moved and 103 resized (287 added or moved against 1,500). The mended RTL gates `axis_tvalid` with the synchronized pixel reset, whose release crosses the block from the west edge and misses the 580 ps budget in one cycle (-108.6 ps at SS after the edit). The release also clears the output stage, so `eco/reset_release.sdc` gives that path two cycles, and the directed testbench reset_release checks the condition this rests on. The detailed route ended clean in 7 passes (2 h 23 min at 14 threads, 38.2 GB peak, 1,023,687 um of wire). In its sign-off run, which the machine's shutdown cut off before its verdict, the frozen check read no change to the ports, the clock tree, the logic or the outline against run 30, and the timing checks passed with setup met by +5.9 ps at SS and hold by +6.0 ps at FF. The views (`make eco-io-views`) pass their checks, and of the checks of our own (`make checks-eco`) the floorplan check and the clock report passed; the scan flush and the trunk layers were not seen to end.
+`make eco-io` (runs/run31.rst) moves the 150 stream pins of run 30's final database to the eastern third of the south edge and repairs the port paths at the after-ECO budgets with 126 cells added, 161 moved and 103 resized (287 added or moved against 1,500). The mended RTL gates `axis_tvalid` with the synchronized pixel reset, whose release crosses the block from the west edge and misses the 580 ps budget in one cycle (-108.6 ps at SS after the edit). The release also clears the output stage, so `eco/reset_release.sdc` gives that path two cycles, and the directed testbench reset_release checks the condition this rests on. The detailed route ended clean in 7 passes (2 h 23 min at 14 threads, 38.2 GB peak, 1,023,687 um of wire). Sign-off's frozen check reads no change to the ports, the clock tree, the logic or the outline against run 30, setup is met by +5.9 ps at SS and hold by +6.0 ps at FF, the static drop is 1.48% on VDD and 1.53% on VSS, and the revision ends SIGNOFF PASS (29 checks). The views (`make eco-io-views`) passed their checks on the first make of run 31, and of the checks of our own (`make checks-eco`) the floorplan check and the clock report passed there; the scan flush and the trunk layers were not seen to end.
 
 ### Runs 28 and 29, before the mends
 
@@ -36,7 +36,7 @@ Runs 28 and 29 are of the RTL and flow of commit b66fd9f, before the mends, with
 
 The I/O ECO revision (`make eco-io`, runs/run29.rst) is applied to run 28's final database as run 29. It moves the stream pins to the eastern third of the south edge and repairs the port paths at the after-ECO budgets (535 ps for the pixel inputs, 580 ps for the stream) with 125 cells added, 177 moved and 63 resized, 302 added or moved against the 1,500 allowed. Its detailed route ended clean in 7 passes (52 min at 14 threads, 37.4 GB peak), once every net whose kept wire ends on a gcell line at one of its pins had its wires removed as well: the first route stopped in its third pass on DRT-1231 at such a pin that the first pass's box boundaries had missed (flow/eco_routed.tcl). Sign-off of the ECO revision (`signoff run signoff/snipefly_enc_eco.toml --record`) ends SIGNOFF PASS with 29 checks passed (58 min at 14 jobs). Its frozen check reads no change to the ports, clock tree, logic or outline against run 28, the ECO netlist is proved equal to the frozen RTL's synthesized netlist, setup is met by +21.3 ps at SS and hold by +7.0 ps at FF, and the clock report is that of the base to within 1 ps at every corner.
 
-The targets table gives run 30, the mended RTL's base, and run 31, its ECO revision, where sign-off, a sign-off run's checks or the checks of our own have measured them, and runs 28 and 29 where they have not, as each row says.
+The targets table gives run 30, the mended RTL's base, and run 31, its ECO revision, where sign-off or the checks of our own have measured them, and runs 28 and 29 where they have not, as each row says.
 
 | target (specification) | measured | source |
 |---|---|---|
@@ -45,7 +45,7 @@ The targets table gives run 30, the mended RTL's base, and run 31, its ECO revis
 | setup and hold of `scan_en` in the shift mode | timed in the shift mode, 5 ns on each clock, and buffered as a tree in the placement stage; run 30's shift mode, `scan_en` free, meets setup by +852.8 ps at SS and hold by +6.0 ps at FF over all its paths (sign-off). Runs 28 and 29 held it constant, a miss | runs/run30.rst, run 30; runs/grid_m8.rst |
 | register clock 100 MHz, scan shift 100 MHz | run 30: shift setup +852.8 ps at SS, +936.4 ps at TT, +980.3 ps at FF; clk_reg met in both modes (sign-off) | runs/run30.rst, run 30 |
 | port delays of 445 ps (pixel and stream) and 5 ns (register port), counted from the mean clock arrival | run 30: the 271 `clk_pix` port registers within 22.8 ps of the mean at SS, 15.6 ps at TT and 10.9 ps at FF, against 55.6 ps (sign-off's clocks check); -12 to +23 ps from the mean at SS (scripts/clock_report.tcl with the views' SPEF). Run 28: at most 30.7 ps from the mean at SS (sign-off) | runs/run30.rst, run 30 |
-| after the I/O ECO: 535 ps (pixel inputs) and 580 ps (stream), stream pins on the eastern third of the south edge, at most 1,500 cells added or moved | run 31 on run 30, not signed off: setup +5.9 ps at SS (engine 2's write queue), `axis_tready` +17.8 ps at SS, hold +6.0 ps at FF; 287 cells added or moved; ports, clock tree, logic and outline frozen against run 30 (checks of a sign-off run cut off before its verdict). The pixel reset's release to `axis_tvalid` has two cycles (eco/reset_release.sdc). RTL of b66fd9f (run 29 on run 28): setup +21.3 ps at SS (`axis_tready`), stream outputs +81.5 ps at SS, hold +7.0 ps at FF; 302 cells added or moved; ports, clock tree, logic and outline frozen against run 28 (sign-off) | runs/run31.rst, run 31; runs/run29.rst, run 29 |
+| after the I/O ECO: 535 ps (pixel inputs) and 580 ps (stream), stream pins on the eastern third of the south edge, at most 1,500 cells added or moved | run 31 on run 30: setup +5.9 ps at SS (engine 2's write queue), `axis_tready` +17.8 ps at SS, hold +6.0 ps at FF; 287 cells added or moved; ports, clock tree, logic and outline frozen against run 30 (sign-off). The pixel reset's release to `axis_tvalid` has two cycles (eco/reset_release.sdc). RTL of b66fd9f (run 29 on run 28): setup +21.3 ps at SS (`axis_tready`), stream outputs +81.5 ps at SS, hold +7.0 ps at FF; 302 cells added or moved; ports, clock tree, logic and outline frozen against run 28 (sign-off) | runs/run31.rst, run 31; runs/run29.rst, run 29 |
 | clock pin slew at most 60 ps at TT | run 30: 38.7 ps at TT over the 26,070 register clock pins (sign-off), 43.6 ps at a memory's `wclk` (scripts/clock_report.tcl with the views' SPEF). Run 28: 51.8 ps (sign-off); run 26, without the leaf split: 62.6 ps, 4 pins over | runs/run30.rst, run 30; runs/run26.rst |
 | four pixels per cycle | 4.0 pixels per cycle in the workload run | `signoff run ... --only bench` |
 | about 50,000 cells (estimate); 125,000 planned after the trial synthesis | missed: 138,027 cells (127,102 of them not buffers) and 26,070 flip-flops after synthesis at PREDICTORS = 3 (run 30), 10% over the 125,000 planned and 2.8 times the estimate. The engines' blend pipeline, write queue, context valid bits and packet state are flip-flops, and the RTL mends added 298 flip-flops per engine (run 28, before them: 131,562 cells and 24,868 flip-flops). 147,149 cells on the final database, fill and taps aside | runs/run30.rst, run 30; runs/synth_full_rtl.rst; signoff/pending (cell_count) |
@@ -57,7 +57,7 @@ The targets table gives run 30, the mended RTL's base, and run 31, its ECO revis
 | scan: 8 chains, 7 on `clk_pix` and 1 on `clk_reg` | 3,717 (chains 1 to 6: 3,718) and 41 flip-flops, a pattern shifted through every chain of the final netlist (scripts/scan_flush.sh) | runs/run30.rst, run 30 |
 | static IR drop at most 3% per rail, from a feed the chip can give | run 30, fed at the north and south ends of the M9 straps only (152 points a net): VDD 1.48% (10.4 mV) and VSS 1.53% (10.7 mV) (sign-off); OpenROAD's analysis of a trial placement had estimated 2.76% and 2.93%. Run 28: 0.99% and 1.00% with every strap fed along its whole length, a feed the chip cannot give | runs/run30.rst, run 30; runs/grid_m8.rst |
 | routed clean on M1 to M7 | run 30: detailed route clean after 7 passes; routing, LVS and DRC pass (sign-off) | runs/run30.rst, run 30 |
-| both revisions signed off (base and after the I/O ECO) | mended RTL: base SIGNOFF PASS (28 checks, run 30); the ECO revision (run 31 on run 30) has no verdict, since its sign-off run was cut off, open. RTL of b66fd9f: base SIGNOFF PASS (28 checks, run 28) and ECO revision SIGNOFF PASS (29 checks, run 29 on run 28) | runs/run30.rst, runs/run31.rst, runs/run28.rst, runs/run29.rst, runs/signoff.csv; signoff/pending (relayout) |
+| both revisions signed off (base and after the I/O ECO) | mended RTL: base SIGNOFF PASS (28 checks, run 30) and ECO revision SIGNOFF PASS (29 checks, run 31 on run 30). RTL of b66fd9f: base SIGNOFF PASS (28 checks, run 28) and ECO revision SIGNOFF PASS (29 checks, run 29 on run 28) | runs/run30.rst, runs/run31.rst, runs/run28.rst, runs/run29.rst, runs/signoff.csv |
 
 The engines and the merger are larger than the specification's estimate, and the engines carry most of the difference (about 27,000 cells each against 9,000): a 17-stage blend pipeline with a Booth product and a radix-4 divider, 256 context valid bits, and a 16-entry write queue of 77-bit words per engine. `PREDICTORS` moves the total by only 4% per predictor, so it is set to 3, the value nearest the estimate. The trial synthesis corrected the planned size to 125,000 cells, and the specification's limits set `cells` to 250,000, twice that, because synthesis settings alone move the count by about half. The reasons per unit are in doc/spec.rst (Size).
 
@@ -100,7 +100,7 @@ The tools are the machine's own: Yosys (with `read_slang`), OpenROAD, Verilator,
 | `make signoff` | both revisions from the stages whose inputs changed: the base to GDS, its whole `signoff run` and the checks of our own on its final database and views (`make signoff-base`), then the I/O ECO, its sign-off run and checks (`make signoff-eco`); each part's time goes to build/flow/signoff_times.txt, and any verdict but PASS fails it (runs/make_signoff.rst). It runs outside CI and has not been run whole |
 | `make check`, `make clock-report`, `make scan-flush`, `make xcheck`, `make trunk-layers` | the checks of our own, one at a time |
 
-Each stage saves a database in build/flow/ and runs again only when the content of its inputs changes. OpenROAD runs at 8 threads, and the detailed route at `ROUTE_THREADS` (14 by default since run 28, 12 before; the router repeats exactly only at a fixed count). From an empty build folder `make gds` took 1 h 46 min on 15 cores in run 28: 29 minutes to the global route, 51 s for the leaf split, 1 h 6 min for the detailed route at 14 threads (37.3 GB peak) and 8 minutes for the ECO stage, final database and GDS. Run 30's machine is some 2.5 to 3 times slower per core: there synthesis to the global route took about 2 h 5 min (its stages alone, the stopped first start aside), the detailed route 2 h 54 min at 14 threads (38.8 GB peak) and the ECO stage, final database and GDS about 20 minutes. The whole sign-off run took 50 minutes at 14 jobs on run 28 and 2 h 21 min on run 30, beside the ECO revision's detailed route.
+Each stage saves a database in build/flow/ and runs again only when the content of its inputs changes. OpenROAD runs at 8 threads, and the detailed route at `ROUTE_THREADS` (14 by default since run 28, 12 before; the router repeats exactly only at a fixed count). From an empty build folder `make gds` took 1 h 46 min on 15 cores in run 28: 29 minutes to the global route, 51 s for the leaf split, 1 h 6 min for the detailed route at 14 threads (37.3 GB peak) and 8 minutes for the ECO stage, final database and GDS. Run 30's machine is some 2.5 to 3 times slower per core: there synthesis to the global route took about 2 h 5 min (its stages alone, the stopped first start aside), the detailed route 2 h 54 min at 14 threads (38.8 GB peak) and the ECO stage, final database and GDS about 20 minutes. The whole sign-off run took 50 minutes at 14 jobs on run 28 and 2 h 21 min on run 30, beside the ECO revision's detailed route. On the machine that made runs 30 and 31 again for run 31's sign-off, each part with nothing beside it, `make gds` took 2 h 31 min from an empty build folder (1 h 34 min of detailed route), `make eco-io` 1 h 37 min (1 h 24 min of detailed route) and the ECO revision's whole sign-off 1 h 30 min at 14 jobs (runs/run31.rst).
 
 `make signoff` has not been run whole. Its parts were run one by one in runs 28 and 29, from an empty build folder, on 15 cores:
 
