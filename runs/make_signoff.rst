@@ -14,4 +14,4 @@ make signoff
    $ scripts/verdict.sh $RUN24/signoff/snipefly_enc/report.json
    verdict: .../report.json gives SIGNOFF PASS               (exit status 0)
 
-The whole target has not been run from a clean checkout. The parts' times on this machine are those of runs 24 and 26 (runs/run24.rst, runs/run26.rst).
+The whole target has not been run in one command. Its parts were run one by one in one build folder for runs 30 and 31, and the README (Use) gives their times.

@@ -153,10 +153,33 @@ clock buffers                             3,056                   3,220
 
 The tree drives 26,027 register clock pins (run 28: 24,868 flip-flops) with 164 more buffers, and its worst pin is now a memory's clock at 43.6 ps at TT. The memory lead spreads further than run 28's, from 40 to 66 ps at FF, against the 37 to 47 ps that runs/clock_study.rst derives.
 
+Second make
+-----------
+
+The first make's build folder went with its machine. On a new machine of the same kind, ``make gds`` made run 30 again from an empty build folder, with base stages whose inputs are those of commit 8df60d1 (2 h 31 min: 48 minutes to the global route, 1 min for the leaf split, 1 h 34 min of detailed route at 14 threads with nothing beside it, 38.2 GB peak, 7 minutes for the ECO stage, final database and GDS). Every figure read on the way is the first make's (HPWL 645,381 um, global route 1,282,001 um, the route's passes and its 1,007,035 um, the ECO stage's swaps and slack), save the route's vias: 1,540,476 against 1,540,471. Its final database is the base that is handed over, and run 31's second make was made on it (runs/run31.rst).
+
+In the same build folder, the whole sign-off run on it (``signoff run signoff/snipefly_enc.toml -j 8 --record``, 19:17 to 20:25, 68 minutes beside the checks below) ends SIGNOFF PASS:
+
+.. code-block:: none
+
+   PASS  lock, size, design, structure, bench, coverage, placement, equiv, grid
+   PASS  crossings    8 of 8 items passed, 369 s
+   PASS  mutants      2 of 2 items passed, 459 s    (survivors 11, 26, 93)
+   PASS  lvs          7 of 7 items passed, 506 s
+   PASS  gatesim      24 of 24 items passed, 696 s
+   PASS  drc          3 of 3 items passed, 953 s
+   PASS  rtl          7 of 7 items passed, 1208 s
+   PASS  power, macros, ir, electrical, parasitics, slack, corners
+   PASS  exceptions, constrained, clocks, sdc
+   PASS  routing      6 of 6 items passed, 4044 s
+   SIGNOFF PASS snipefly_enc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its 15 figures in runs/signoff.csv are those of the first make to the last digit, and so is each slack of the table above; the report gives 1,540,476 vias. ``make checks-base`` passed on the same final database in 40 minutes (the views, each constraint file within 0.0010 ps of the final database's port slack; the floorplan check with the figures above; the clock report as in the table below; the scan flush through the 8 chains; the trunk layers, 1,033.6 um on M6 and 433.4 um on M7), and ``make xcheck`` passed. runs/route_run30.png, drawn again from this make's GDS, is the same file to the byte.
+
 Not done
 --------
 
-- The I/O ECO revision of the mended RTL is run 31 (runs/run31.rst).
+- ``make signoff`` has not been run whole in one command; its parts were run one by one in the build folder of the second make (README, Use).
 - Hold at FF is +6.0 ps, under the 10 ps that a margin should keep, and setup at SS +5.5 ps.
 - The memory lead at FF spreads from 40 to 66 ps, above the 37 to 47 ps that the memory inputs need.
 - Utilization is 53.5% against the 54% target, with the die held at the specification's limit.

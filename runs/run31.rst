@@ -1,7 +1,7 @@
 Run 31: the I/O ECO on run 30's database
 ========================================
 
-Run 31 is ``make eco-io`` on run 30's final database, the signed-off base of the mended RTL (runs/run30.rst). The script is that of run 29: the stream pins move to the eastern third of the south edge, the pixel input and stream budgets tighten to 535 and 580 ps (``eco/budgets.sdc``), and only the port paths may change. A first start of the route on run 30's database before the ring rename (runs/run30.rst, first sign-off) was stopped after 37 minutes, since the rename changed the base.
+Run 31 is ``make eco-io`` on run 30's final database, the base of the mended RTL (runs/run30.rst). The databases handed over are those of the second make of both runs, made one after the other in one build folder, in which both revisions' whole sign-off runs and checks passed (Sign-off, below); the first make of each was lost with its machine. The edit, route and ECO stage figures below were read on both makes alike, and the route's times are the first make's. The script is that of run 29: the stream pins move to the eastern third of the south edge, the pixel input and stream budgets tighten to 535 and 580 ps (``eco/budgets.sdc``), and only the port paths may change. A first start of the route on run 30's database before the ring rename (runs/run30.rst, first sign-off) was stopped after 37 minutes, since the rename changed the base.
 
 Edits
 -----
@@ -73,14 +73,14 @@ The port registers lie -12 to +22 ps from the mean at SS, -9 to +15 ps at TT and
 Views and checks
 ----------------
 
-``make eco-io-views`` passed: each constraint file gives every signal port its final-database slack within 0.0005 ps. Of ``make checks-eco``, the floorplan check passed (utilization 53.6%; 147,275 cells, 141,325 LVT, 4,001 RVT and 1,949 SLVT, 1.3%; the stream pins on the eastern third of the south edge) and so did the clock report above; the scan flush and the trunk layers were not seen to end before the session's end.
+On the databases of the second make (Sign-off, below), in the build folder of both revisions' sign-off runs, ``make checks-eco`` passed in 42 minutes (19:17 to 19:59, beside the base's sign-off run): ``make eco-io-views`` (each constraint file gives every signal port its final-database slack within 0.0010 ps; the Liberty models read back with a port for every signal port, VDD and VSS as pg_pins and ``scan_en`` setup and hold arcs), the floorplan check (utilization 53.6%; 147,275 cells, 141,325 LVT, 4,001 RVT and 1,949 SLVT, 1.3%; the stream pins on the eastern third of the south edge; 8 chains holding all 26,066 scan flip-flops), the clock report above, the scan flush (a pattern shifted through each of the 8 chains of the final netlist, 0 mismatched and 0 unknown bits) and the trunk layers (1,033.6 um on M6 and 433.4 um on M7, no run below M6 longer than 2 um). On the first make of run 31 the views, the floorplan check and the clock report had passed with the same figures, save 0.0005 ps for the views' largest slack difference.
 
 Sign-off
 --------
 
 The first whole sign-off run (``signoff run signoff/snipefly_enc_eco.toml -j 14 --record``, from 10:13) was cut off by the machine's shutdown at about 12:30, with every check that had ended passed and exceptions, constrained, clocks, sdc, routing and record running, and the build folder went with the machine.
 
-On a new machine of the same kind, ``make gds`` made the base again from an empty build folder (2 h 31 min: 48 minutes to the global route, 1 min for the leaf split, 1 h 34 min of detailed route at 14 threads with nothing beside it, 38.2 GB peak, and 7 minutes for the ECO stage, final database and GDS), and ``make eco-io`` made run 31 again on it (1 h 37 min: edit stage 5 minutes, detailed route 1 h 24 min, 40.8 GB peak, ECO stage, final database and GDS 8 minutes). Every figure read on the way is that of the first make: global placement HPWL 645,381 um, global route 1,282,001 um, the base route's passes (42,389, 4,967, 3,045, 69, 1, 1, 0) and its 1,007,035 um, the base ECO stage's slack (+5.5 ps setup at SS, +3.2 ps hold at FF), the ECO's edit counts and slack above, its route's passes and its 1,023,687 um and 1,549,005 vias, and its ECO stage's swaps and slack. The rebuilt base's route has 1,540,476 vias where run 30's record gives 1,540,471; the base's sign-off was not run again.
+On a new machine of the same kind, ``make gds`` made the base again from an empty build folder (2 h 31 min: 48 minutes to the global route, 1 min for the leaf split, 1 h 34 min of detailed route at 14 threads with nothing beside it, 38.2 GB peak, and 7 minutes for the ECO stage, final database and GDS), and ``make eco-io`` made run 31 again on it (1 h 37 min: edit stage 5 minutes, detailed route 1 h 24 min, 40.8 GB peak, ECO stage, final database and GDS 8 minutes). Every figure read on the way is that of the first make: global placement HPWL 645,381 um, global route 1,282,001 um, the base route's passes (42,389, 4,967, 3,045, 69, 1, 1, 0) and its 1,007,035 um, the base ECO stage's slack (+5.5 ps setup at SS, +3.2 ps hold at FF), the ECO's edit counts and slack above, its route's passes and its 1,023,687 um and 1,549,005 vias, and its ECO stage's swaps and slack. The rebuilt base's route has 1,540,476 vias where the first make gives 1,540,471, and the base's whole sign-off run, ``make checks-base`` and ``make xcheck`` then passed on it in the same build folder (runs/run30.rst, Second make).
 
 The whole sign-off run on these databases (16:55 to 18:25, 1 h 30 min at 14 jobs with nothing beside it) ends SIGNOFF PASS: 29 checks passed; not applicable: antenna, rebuilt, levels, faults, record. The frozen check reads no change to the ports, the clock tree, the logic or the outline against the base, and runs/signoff.csv now holds run 31's figures (cell area 22,218 um2, 149.5 mW at TT on the workload, 1,023,687 um of wire, 287 cells disturbed, 19 exceptions covering 86,503 endpoints). The static drop is 1.48% on VDD and 1.53% on VSS (10.4 and 10.7 mV) with the edge feed, and the clocks check reads 38.8 ps of register clock pin slew at TT. Worst slack from the timing check:
 
@@ -96,6 +96,6 @@ The worst setup path at SS ends at ``u_engine2/u_write_queue/fifo_data[52]``, an
 Not done
 --------
 
-- ``make eco-io-views`` and ``make checks-eco`` were run on the first make of run 31 (above), not on the rebuilt one.
+- ``make signoff`` has not been run whole in one command; its parts were run one by one in the build folder of the second make (README, Use).
 - Hold at FF is met by +6.0 ps, no more than the ECO stage's 6 ps margin; the memory clocks lead the mean register by 40 to 66 ps at FF (signoff/pending, memory_lead); utilization 53.6%.
 - The stale figure that the ECO stage prints after its swaps (signoff/pending, eco_swap_report).

@@ -10,7 +10,7 @@ The specification is doc/spec.rst, what is seen at the ports and registers is do
 
 The RTL, the reference model, the testbench and the flow from synthesis to GDS and the hand-off views are complete. Five faults found by driving the ports were mended in the RTL, each with a directed testbench that failed before its mend and passes after it (runs/directed.rst). The flow builds the grid on M8 and M9, sign-off takes the static drop with the block fed only at the north and south ends of its M9 straps, and `scan_en` is timed in the shift mode (runs/grid_m8.rst).
 
-The base revision of the mended RTL is run 30 (runs/run30.rst), `make gds` from an empty build folder with the flow's defaults. It ends SIGNOFF PASS with 28 checks passed (`signoff run signoff/snipefly_enc.toml -j 14 --record`, 2 h 21 min beside the ECO revision's route), and runs/signoff.csv holds its figures. Its I/O ECO revision is run 31 (runs/run31.rst), `make eco-io` on run 30's final database, and ends SIGNOFF PASS with 29 checks passed (`signoff run signoff/snipefly_enc_eco.toml -j 14 --record`, 1 h 30 min with nothing beside it). For that sign-off both revisions were made again from an empty build folder on a new machine (`make gds`, then `make eco-io`), and every figure read on the way matches the first make of each. Runs 28 and 29 (below) are the pair of both revisions of the RTL before the mends.
+The base revision of the mended RTL is run 30 (runs/run30.rst), `make gds` from an empty build folder with the flow's defaults, and its I/O ECO revision is run 31 (runs/run31.rst), `make eco-io` on run 30's final database. The databases handed over were made in that order in one build folder, and there each part of `make signoff` passed on them: the base's whole sign-off run ends SIGNOFF PASS with 28 checks passed (`signoff run signoff/snipefly_enc.toml -j 8 --record`), the ECO revision's ends SIGNOFF PASS with 29 checks passed (`signoff run signoff/snipefly_enc_eco.toml -j 14 --record`), and `make checks-base`, `make checks-eco` (the views, the floorplan check, the clock report, the scan flush through every chain and the trunk layers of each revision) and `make xcheck` pass. runs/signoff.csv holds both revisions' figures. `make signoff` itself has not been run whole in one command (Use, below). Runs 28 and 29 (below) are the pair of both revisions of the RTL before the mends.
 
 RTL freeze: the RTL is frozen at commit 6c8efbd, the mended RTL of run 30. A later change to rtl/ needs a reason from a report, a review or a failing test.
 
@@ -24,11 +24,11 @@ The flow carries the closure work of runs 24 to 28:
 * scan chains that keep each clock group together and a tree stage that balances the gated branches at SS and FF, which cut the hold buffers after the tree from 9,535 (run 24) to 1,969 (run 28) and 2,484 (run 30, 298 more flip-flops an engine) and the skew from 108, 94 and 98 ps at SS, FF and TT to 68, 45 and 53 ps (runs/clock_study.rst);
 * the clock leaf split on the global route (`make leaf`), which cuts in two the leaf nets whose clock pins come within 10 ps of the 60 ps slew limit at TT. Run 26, without it, failed sign-off on 4 clock pins at 62.6 ps (runs/run26.rst, runs/eco_leaf.rst); run 30 needed no split (45.0 ps on global route parasitics).
 
-Synthesis gives 138,027 cells and 26,070 flip-flops, and the die is held at the specification's limit of 52,423 um2 (457.92 by 114.48 um), where the cells give 53.5% utilization. `clk_pix` runs from the middle of the west edge along an M6 trunk to a balanced tree (1,034 um on M6 and 433 um on M7), with the memory clock gates on an early branch. The detailed router cleared its 42,389 first-pass violations in 7 passes (2 h 54 min at 14 threads, 38.8 GB peak). The ECO stage swaps threshold voltages (7 for setup, 13 for hold, one of them a path's endpoint flip-flop, and 4 for slew), and the final stage removes 132 memory stack V8 arrays that an M8 strap's joint to M9 covers, which the first sign-off run found as V8 spacing and width errors, and gives the engines' row ring flip-flops the RTL's names, so that the rtl check proves them. Sign-off's timing passes in both modes at every corner: setup is met by +5.5 ps at SS and hold by +6.0 ps at FF, with `scan_en` timed in the shift mode. LVS and DRC pass, and the static IR drop with the block fed only at the north and south ends of its M9 straps is 1.48% on VDD and 1.53% on VSS against 3% (sign-off). The memory clocks lead the mean register by 40 to 66 ps at FF against the 37 to 47 ps that the memory inputs need, and utilization is 53.5% against the 54% target (signoff/pending). The base ends SIGNOFF PASS (28 checks). The hand-off views pass their own checks (`make views`), and the checks of our own pass on the final database.
+Synthesis gives 138,027 cells and 26,070 flip-flops, and the die is held at the specification's limit of 52,423 um2 (457.92 by 114.48 um), where the cells give 53.5% utilization. `clk_pix` runs from the middle of the west edge along an M6 trunk to a balanced tree (1,034 um on M6 and 433 um on M7), with the memory clock gates on an early branch. The detailed router cleared its 42,389 first-pass violations in 7 passes (1 h 34 min at 14 threads, 38.2 GB peak). The ECO stage swaps threshold voltages (7 for setup, 13 for hold, one of them a path's endpoint flip-flop, and 4 for slew), and the final stage removes 132 memory stack V8 arrays that an M8 strap's joint to M9 covers, which the first sign-off run found as V8 spacing and width errors, and gives the engines' row ring flip-flops the RTL's names, so that the rtl check proves them. Sign-off's timing passes in both modes at every corner: setup is met by +5.5 ps at SS and hold by +6.0 ps at FF, with `scan_en` timed in the shift mode. LVS and DRC pass, and the static IR drop with the block fed only at the north and south ends of its M9 straps is 1.48% on VDD and 1.53% on VSS against 3% (sign-off). The memory clocks lead the mean register by 40 to 66 ps at FF against the 37 to 47 ps that the memory inputs need, and utilization is 53.5% against the 54% target (signoff/pending). The base ends SIGNOFF PASS (28 checks). The hand-off views pass their own checks (`make views`), and the checks of our own pass on the final database.
 
 ### Run 31, the I/O ECO revision
 
-`make eco-io` (runs/run31.rst) moves the 150 stream pins of run 30's final database to the eastern third of the south edge and repairs the port paths at the after-ECO budgets with 126 cells added, 161 moved and 103 resized (287 added or moved against 1,500). The mended RTL gates `axis_tvalid` with the synchronized pixel reset, whose release crosses the block from the west edge and misses the 580 ps budget in one cycle (-108.6 ps at SS after the edit). The release also clears the output stage, so `eco/reset_release.sdc` gives that path two cycles, and the directed testbench reset_release checks the condition this rests on. The detailed route ended clean in 7 passes (2 h 23 min at 14 threads, 38.2 GB peak, 1,023,687 um of wire). Sign-off's frozen check reads no change to the ports, the clock tree, the logic or the outline against run 30, setup is met by +5.9 ps at SS and hold by +6.0 ps at FF, the static drop is 1.48% on VDD and 1.53% on VSS, and the revision ends SIGNOFF PASS (29 checks). The views (`make eco-io-views`) passed their checks on the first make of run 31, and of the checks of our own (`make checks-eco`) the floorplan check and the clock report passed there; the scan flush and the trunk layers were not seen to end.
+`make eco-io` (runs/run31.rst) moves the 150 stream pins of run 30's final database to the eastern third of the south edge and repairs the port paths at the after-ECO budgets with 126 cells added, 161 moved and 103 resized (287 added or moved against 1,500). The mended RTL gates `axis_tvalid` with the synchronized pixel reset, whose release crosses the block from the west edge and misses the 580 ps budget in one cycle (-108.6 ps at SS after the edit). The release also clears the output stage, so `eco/reset_release.sdc` gives that path two cycles, and the directed testbench reset_release checks the condition this rests on. The detailed route ended clean in 7 passes (1 h 24 min at 14 threads, 40.8 GB peak, 1,023,687 um of wire). Sign-off's frozen check reads no change to the ports, the clock tree, the logic or the outline against run 30, setup is met by +5.9 ps at SS and hold by +6.0 ps at FF, the static drop is 1.48% on VDD and 1.53% on VSS, and the revision ends SIGNOFF PASS (29 checks). The views and the checks of our own pass on its final database (`make checks-eco`), and the clock report reads the base's tree to within 1 ps at SS, TT and FF.
 
 ### Runs 28 and 29, before the mends
 
@@ -57,7 +57,7 @@ The targets table gives run 30, the mended RTL's base, and run 31, its ECO revis
 | scan: 8 chains, 7 on `clk_pix` and 1 on `clk_reg` | 3,717 (chains 1 to 6: 3,718) and 41 flip-flops, a pattern shifted through every chain of the final netlist (scripts/scan_flush.sh) | runs/run30.rst, run 30 |
 | static IR drop at most 3% per rail, from a feed the chip can give | run 30, fed at the north and south ends of the M9 straps only (152 points a net): VDD 1.48% (10.4 mV) and VSS 1.53% (10.7 mV) (sign-off); OpenROAD's analysis of a trial placement had estimated 2.76% and 2.93%. Run 28: 0.99% and 1.00% with every strap fed along its whole length, a feed the chip cannot give | runs/run30.rst, run 30; runs/grid_m8.rst |
 | routed clean on M1 to M7 | run 30: detailed route clean after 7 passes; routing, LVS and DRC pass (sign-off) | runs/run30.rst, run 30 |
-| both revisions signed off (base and after the I/O ECO) | mended RTL: base SIGNOFF PASS (28 checks, run 30) and ECO revision SIGNOFF PASS (29 checks, run 31 on run 30). RTL of b66fd9f: base SIGNOFF PASS (28 checks, run 28) and ECO revision SIGNOFF PASS (29 checks, run 29 on run 28) | runs/run30.rst, runs/run31.rst, runs/run28.rst, runs/run29.rst, runs/signoff.csv |
+| both revisions signed off (base and after the I/O ECO) | mended RTL: base SIGNOFF PASS (28 checks, run 30) and ECO revision SIGNOFF PASS (29 checks, run 31 on run 30), on the databases handed over, with `make checks-base`, `make checks-eco` and `make xcheck` passing in the same build folder. RTL of b66fd9f: base SIGNOFF PASS (28 checks, run 28) and ECO revision SIGNOFF PASS (29 checks, run 29 on run 28) | runs/run30.rst, runs/run31.rst, runs/run28.rst, runs/run29.rst, runs/signoff.csv |
 
 The engines and the merger are larger than the specification's estimate, and the engines carry most of the difference (about 27,000 cells each against 9,000): a 17-stage blend pipeline with a Booth product and a radix-4 divider, 256 context valid bits, and a 16-entry write queue of 77-bit words per engine. `PREDICTORS` moves the total by only 4% per predictor, so it is set to 3, the value nearest the estimate. The trial synthesis corrected the planned size to 125,000 cells, and the specification's limits set `cells` to 250,000, twice that, because synthesis settings alone move the count by about half. The reasons per unit are in doc/spec.rst (Size).
 
@@ -100,19 +100,20 @@ The tools are the machine's own: Yosys (with `read_slang`), OpenROAD, Verilator,
 | `make signoff` | both revisions from the stages whose inputs changed: the base to GDS, its whole `signoff run` and the checks of our own on its final database and views (`make signoff-base`), then the I/O ECO, its sign-off run and checks (`make signoff-eco`); each part's time goes to build/flow/signoff_times.txt, and any verdict but PASS fails it (runs/make_signoff.rst). It runs outside CI and has not been run whole |
 | `make check`, `make clock-report`, `make scan-flush`, `make xcheck`, `make trunk-layers` | the checks of our own, one at a time |
 
-Each stage saves a database in build/flow/ and runs again only when the content of its inputs changes. OpenROAD runs at 8 threads, and the detailed route at `ROUTE_THREADS` (14 by default since run 28, 12 before; the router repeats exactly only at a fixed count). From an empty build folder `make gds` took 1 h 46 min on 15 cores in run 28: 29 minutes to the global route, 51 s for the leaf split, 1 h 6 min for the detailed route at 14 threads (37.3 GB peak) and 8 minutes for the ECO stage, final database and GDS. Run 30's machine is some 2.5 to 3 times slower per core: there synthesis to the global route took about 2 h 5 min (its stages alone, the stopped first start aside), the detailed route 2 h 54 min at 14 threads (38.8 GB peak) and the ECO stage, final database and GDS about 20 minutes. The whole sign-off run took 50 minutes at 14 jobs on run 28 and 2 h 21 min on run 30, beside the ECO revision's detailed route. On the machine that made runs 30 and 31 again for run 31's sign-off, each part with nothing beside it, `make gds` took 2 h 31 min from an empty build folder (1 h 34 min of detailed route), `make eco-io` 1 h 37 min (1 h 24 min of detailed route) and the ECO revision's whole sign-off 1 h 30 min at 14 jobs (runs/run31.rst).
+Each stage saves a database in build/flow/ and runs again only when the content of its inputs changes. OpenROAD runs at 8 threads, and the detailed route at `ROUTE_THREADS` (14 by default since run 28, 12 before; the router repeats exactly only at a fixed count). On the machine of run 28, also 15 cores, `make gds` took 1 h 46 min from an empty build folder and the base's sign-off run 50 minutes at 14 jobs.
 
-`make signoff` has not been run whole. Its parts were run one by one in runs 28 and 29, from an empty build folder, on 15 cores:
+`make signoff` has not been run whole in one command. Its parts were run one by one in the one build folder of the databases handed over (runs 30 and 31), on 15 cores:
 
-| part | time | run |
+| part | time | beside it |
 |---|---|---|
-| base to GDS (`make gds`) | 1 h 46 min (29 min to the global route, 1 h 6 min of detailed route at 14 threads) | 28 |
-| base sign-off | 50 min at 14 jobs | 28 |
-| base views and checks (`make views`, then check, clock report, scan flush, trunk layers) | 25 min at 8 threads, then about 6 min | 28 |
-| I/O ECO to GDS (`make eco-io`) | about 1 h (edit stage 4 min, detailed route 52 min, ECO stage, fill and GDS 5 min) | 29 |
-| ECO sign-off | 54 min at 14 jobs | 29 |
-| ECO views and checks | about 35 min beside the ECO's sign-off, then about 8 min | 29 |
+| base to GDS (`make gds`, from an empty build folder) | 2 h 31 min (48 min to the global route, 1 h 34 min of detailed route at 14 threads, 38.2 GB peak) | nothing |
+| I/O ECO to GDS (`make eco-io`) | 1 h 37 min (edit stage 5 min, detailed route 1 h 24 min at 14 threads, 40.8 GB peak) | nothing |
+| ECO sign-off | 1 h 30 min at 14 jobs | nothing |
+| base sign-off | 1 h 8 min at 8 jobs | the three parts below |
+| ECO views and checks (`make checks-eco`) | 42 min | the base's sign-off |
+| base views and checks (`make checks-base`) | 40 min | the base's sign-off |
+| four-state reset check (`make xcheck`) | 24 s | the base's sign-off |
 
-Run one after the other, the parts add up to about 6 h. Several ran side by side here (the base's sign-off beside the ECO's route, with up to 10 GB of swap in use), and each part resumes from the stage whose inputs changed.
+One after the other, the parts add up to about 8 h 10 min; as they were run here, about 6 h 50 min. Each part resumes from the stage whose inputs changed.
 
 build/ is a working folder and is not part of the repository.
