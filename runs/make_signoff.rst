@@ -14,4 +14,4 @@ make signoff
    $ scripts/verdict.sh $RUN24/signoff/snipefly_enc/report.json
    verdict: .../report.json gives SIGNOFF PASS               (exit status 0)
 
-The whole target has not been run in one command. Its parts were run one by one in one build folder for runs 30 and 31, and the README (Use) gives their times.
+The whole target was run once, at commit 8016adb, on the build folder of runs 30 and 31, where both revisions' stages and views were up to date: it ran both sign-off runs (SIGNOFF PASS, 29 and 30 checks passed), both revisions' checks and the four-state reset check, and passed in 2 h 34 min (runs/run30.rst, Second make). It has not been run from an empty build folder; the README (Use) gives each part's time.

@@ -174,12 +174,11 @@ In the same build folder, the whole sign-off run on it (``signoff run signoff/sn
    PASS  routing      6 of 6 items passed, 4044 s
    SIGNOFF PASS snipefly_enc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Its 15 figures in runs/signoff.csv are those of the first make to the last digit, and so is each slack of the table above; the report gives 1,540,476 vias. ``make checks-base`` passed on the same final database in 40 minutes (the views, each constraint file within 0.0010 ps of the final database's port slack; the floorplan check with the figures above; the clock report as in the table below; the scan flush through the 8 chains; the trunk layers, 1,033.6 um on M6 and 433.4 um on M7), and ``make xcheck`` passed. runs/route_run30.png, drawn again from this make's GDS, is the same file to the byte.
+Its 15 figures in runs/signoff.csv are those of the first make to the last digit, and so is each slack of the table above; the report gives 1,540,476 vias. ``make checks-base`` passed on the same final database in 40 minutes (the views, each constraint file within 0.0010 ps of the final database's port slack; the floorplan check with the figures above; the clock report as in the table below; the scan flush through the 8 chains; the trunk layers, 1,033.6 um on M6 and 433.4 um on M7), and ``make xcheck`` passed. ``make signoff`` was then run whole on the same build folder (commit 8016adb, 20:45 to 23:19): with both revisions' stages and views up to date it ran this sign-off again at 14 jobs (SIGNOFF PASS, 29 checks passed, the record check among them, 1 h 8 min), ``make checks-base`` (9 min), run 31's sign-off and checks (runs/run31.rst) and ``make xcheck``, and passed. runs/route_run30.png, drawn again from this make's GDS, is the same file to the byte.
 
 Not done
 --------
 
-- ``make signoff`` has not been run whole in one command; its parts were run one by one in the build folder of the second make (README, Use).
 - Hold at FF is +6.0 ps, under the 10 ps that a margin should keep, and setup at SS +5.5 ps.
 - The memory lead at FF spreads from 40 to 66 ps, above the 37 to 47 ps that the memory inputs need.
 - Utilization is 53.5% against the 54% target, with the die held at the specification's limit.

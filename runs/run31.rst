@@ -93,9 +93,10 @@ hold                        +15.0       +8.7        +6.0
 
 The worst setup path at SS ends at ``u_engine2/u_write_queue/fifo_data[52]``, and ``axis_tready`` to the grant meets its 580 ps budget by +17.8 ps at SS. The shift mode reads +852.8 ps of setup at SS, +936.4 at TT and +980.3 at FF, as in run 30.
 
+``make signoff``, run whole on the same build folder (commit 8016adb, 20:45 to 23:19), ran this sign-off again at 14 jobs (SIGNOFF PASS, 30 checks passed, the record check comparing with runs/signoff.csv among them, 1 h 7 min) and ``make checks-eco`` (9 min, the views up to date), after the base's, and passed.
+
 Not done
 --------
 
-- ``make signoff`` has not been run whole in one command; its parts were run one by one in the build folder of the second make (README, Use).
 - Hold at FF is met by +6.0 ps, no more than the ECO stage's 6 ps margin; the memory clocks lead the mean register by 40 to 66 ps at FF (signoff/pending, memory_lead); utilization 53.6%.
 - The stale figure that the ECO stage prints after its swaps (signoff/pending, eco_swap_report).

@@ -10,7 +10,7 @@ The specification is doc/spec.rst, what is seen at the ports and registers is do
 
 The RTL, the reference model, the testbench and the flow from synthesis to GDS and the hand-off views are complete. Five faults found by driving the ports were mended in the RTL, each with a directed testbench that failed before its mend and passes after it (runs/directed.rst). The flow builds the grid on M8 and M9, sign-off takes the static drop with the block fed only at the north and south ends of its M9 straps, and `scan_en` is timed in the shift mode (runs/grid_m8.rst).
 
-The base revision of the mended RTL is run 30 (runs/run30.rst), `make gds` from an empty build folder with the flow's defaults, and its I/O ECO revision is run 31 (runs/run31.rst), `make eco-io` on run 30's final database. The databases handed over were made in that order in one build folder, and there each part of `make signoff` passed on them: the base's whole sign-off run ends SIGNOFF PASS with 28 checks passed (`signoff run signoff/snipefly_enc.toml -j 8 --record`), the ECO revision's ends SIGNOFF PASS with 29 checks passed (`signoff run signoff/snipefly_enc_eco.toml -j 14 --record`), and `make checks-base`, `make checks-eco` (the views, the floorplan check, the clock report, the scan flush through every chain and the trunk layers of each revision) and `make xcheck` pass. runs/signoff.csv holds both revisions' figures. `make signoff` itself has not been run whole in one command (Use, below). Runs 28 and 29 (below) are the pair of both revisions of the RTL before the mends.
+The base revision of the mended RTL is run 30 (runs/run30.rst), `make gds` from an empty build folder with the flow's defaults, and its I/O ECO revision is run 31 (runs/run31.rst), `make eco-io` on run 30's final database. The databases handed over were made in that order in one build folder, and `make signoff`, run whole in one command on that folder at commit 8016adb, passes on them in 2 h 34 min: with both revisions' stages up to date, it ran the base's whole sign-off run (SIGNOFF PASS, 29 checks passed, the record check among them), `make checks-base`, the ECO revision's whole sign-off run (SIGNOFF PASS, 30 checks passed), `make checks-eco` (for each revision the views, the floorplan check, the clock report, the scan flush through every chain and the trunk layers) and `make xcheck`. runs/signoff.csv holds both revisions' figures from their `--record` runs on the same databases (28 and 29 checks passed, the record check not applicable). Runs 28 and 29 (below) are the pair of both revisions of the RTL before the mends.
 
 RTL freeze: the RTL is frozen at commit 6c8efbd, the mended RTL of run 30. A later change to rtl/ needs a reason from a report, a review or a failing test.
 
@@ -57,7 +57,7 @@ The targets table gives run 30, the mended RTL's base, and run 31, its ECO revis
 | scan: 8 chains, 7 on `clk_pix` and 1 on `clk_reg` | 3,717 (chains 1 to 6: 3,718) and 41 flip-flops, a pattern shifted through every chain of the final netlist (scripts/scan_flush.sh) | runs/run30.rst, run 30 |
 | static IR drop at most 3% per rail, from a feed the chip can give | run 30, fed at the north and south ends of the M9 straps only (152 points a net): VDD 1.48% (10.4 mV) and VSS 1.53% (10.7 mV) (sign-off); OpenROAD's analysis of a trial placement had estimated 2.76% and 2.93%. Run 28: 0.99% and 1.00% with every strap fed along its whole length, a feed the chip cannot give | runs/run30.rst, run 30; runs/grid_m8.rst |
 | routed clean on M1 to M7 | run 30: detailed route clean after 7 passes; routing, LVS and DRC pass (sign-off) | runs/run30.rst, run 30 |
-| both revisions signed off (base and after the I/O ECO) | mended RTL: base SIGNOFF PASS (28 checks, run 30) and ECO revision SIGNOFF PASS (29 checks, run 31 on run 30), on the databases handed over, with `make checks-base`, `make checks-eco` and `make xcheck` passing in the same build folder. RTL of b66fd9f: base SIGNOFF PASS (28 checks, run 28) and ECO revision SIGNOFF PASS (29 checks, run 29 on run 28) | runs/run30.rst, runs/run31.rst, runs/run28.rst, runs/run29.rst, runs/signoff.csv |
+| both revisions signed off (base and after the I/O ECO) | mended RTL: base SIGNOFF PASS (28 checks, run 30) and ECO revision SIGNOFF PASS (29 checks, run 31 on run 30), on the databases handed over, where `make signoff` passes whole (commit 8016adb), with both sign-off runs, `make checks-base`, `make checks-eco` and `make xcheck`. RTL of b66fd9f: base SIGNOFF PASS (28 checks, run 28) and ECO revision SIGNOFF PASS (29 checks, run 29 on run 28) | runs/run30.rst, runs/run31.rst, runs/run28.rst, runs/run29.rst, runs/signoff.csv |
 
 The engines and the merger are larger than the specification's estimate, and the engines carry most of the difference (about 27,000 cells each against 9,000): a 17-stage blend pipeline with a Booth product and a radix-4 divider, 256 context valid bits, and a 16-entry write queue of 77-bit words per engine. `PREDICTORS` moves the total by only 4% per predictor, so it is set to 3, the value nearest the estimate. The trial synthesis corrected the planned size to 125,000 cells, and the specification's limits set `cells` to 250,000, twice that, because synthesis settings alone move the count by about half. The reasons per unit are in doc/spec.rst (Size).
 
@@ -97,23 +97,23 @@ The tools are the machine's own: Yosys (with `read_slang`), OpenROAD, Verilator,
 | `make gds` | the ECO stage on the detailed route (threshold-voltage swaps for setup, hold and slew, a hold path's endpoint flip-flop last; no wire moved), the final stage (memory stack V8 arrays under the M8 straps' joints removed, flow/grid_joints.tcl; fill; the final database, DEF and netlist) and the GDS (`ROUTED=route` takes the routed database without the ECO) |
 | `make eco-io` | the I/O ECO revision on the base's final database into build/eco/: the axis_* pins to the south edge, their port cells moved and the port paths repaired at the after-ECO budgets (flow/eco_io.tcl, eco/budgets.sdc, and eco/reset_release.sdc from the timing ECO on), then the detailed route, timing ECO, fill and GDS stages of the base; build/eco/changes.txt lists the disturbed cells |
 | `make views` | the hand-off views of doc/integration.rst in build/flow/views/: LEF, netlist, SPEF, constraints, chain file and one Liberty model per corner |
-| `make signoff` | both revisions from the stages whose inputs changed: the base to GDS, its whole `signoff run` and the checks of our own on its final database and views (`make signoff-base`), then the I/O ECO, its sign-off run and checks (`make signoff-eco`); each part's time goes to build/flow/signoff_times.txt, and any verdict but PASS fails it (runs/make_signoff.rst). It runs outside CI and has not been run whole |
+| `make signoff` | both revisions from the stages whose inputs changed: the base to GDS, its whole `signoff run` and the checks of our own on its final database and views (`make signoff-base`), then the I/O ECO, its sign-off run and checks (`make signoff-eco`); each part's time goes to build/flow/signoff_times.txt, and any verdict but PASS fails it (runs/make_signoff.rst). It runs outside CI; on the build folder of runs 30 and 31 it passed whole in 2 h 34 min (below) |
 | `make check`, `make clock-report`, `make scan-flush`, `make xcheck`, `make trunk-layers` | the checks of our own, one at a time |
 
 Each stage saves a database in build/flow/ and runs again only when the content of its inputs changes. OpenROAD runs at 8 threads, and the detailed route at `ROUTE_THREADS` (14 by default since run 28, 12 before; the router repeats exactly only at a fixed count). On the machine of run 28, also 15 cores, `make gds` took 1 h 46 min from an empty build folder and the base's sign-off run 50 minutes at 14 jobs.
 
-`make signoff` has not been run whole in one command. Its parts were run one by one in the one build folder of the databases handed over (runs 30 and 31), on 15 cores:
+`make signoff` was run whole once, on the build folder of the databases handed over (runs 30 and 31), where `make gds` and `make eco-io` had made both revisions and the views were up to date; before it, each part had been run by itself in the same folder. On 15 cores:
 
-| part | time | beside it |
+| part | by itself | in `make signoff` |
 |---|---|---|
-| base to GDS (`make gds`, from an empty build folder) | 2 h 31 min (48 min to the global route, 1 h 34 min of detailed route at 14 threads, 38.2 GB peak) | nothing |
-| I/O ECO to GDS (`make eco-io`) | 1 h 37 min (edit stage 5 min, detailed route 1 h 24 min at 14 threads, 40.8 GB peak) | nothing |
-| ECO sign-off | 1 h 30 min at 14 jobs | nothing |
-| base sign-off | 1 h 8 min at 8 jobs | the three parts below |
-| ECO views and checks (`make checks-eco`) | 42 min | the base's sign-off |
-| base views and checks (`make checks-base`) | 40 min | the base's sign-off |
-| four-state reset check (`make xcheck`) | 24 s | the base's sign-off |
+| base to GDS (`make gds`, from an empty build folder) | 2 h 31 min (48 min to the global route, 1 h 34 min of detailed route at 14 threads, 38.2 GB peak), nothing beside it | up to date, 0 s |
+| base sign-off | 1 h 8 min at 8 jobs, beside the checks | 1 h 8 min at 14 jobs |
+| base views and checks (`make checks-base`) | 40 min, beside the base's sign-off | 9 min, the views up to date |
+| I/O ECO to GDS (`make eco-io`) | 1 h 37 min (edit stage 5 min, detailed route 1 h 24 min at 14 threads, 40.8 GB peak), nothing beside it | up to date, 0 s |
+| ECO sign-off | 1 h 30 min at 14 jobs, nothing beside it | 1 h 7 min at 14 jobs |
+| ECO views and checks (`make checks-eco`) | 42 min, beside the base's sign-off | 9 min, the views up to date |
+| four-state reset check (`make xcheck`) | 24 s | 21 s |
 
-One after the other, the parts add up to about 8 h 10 min; as they were run here, about 6 h 50 min. Each part resumes from the stage whose inputs changed.
+The whole target has not been run from an empty build folder; by these parts' times it would take about 7 h 45 min on this machine. Each part resumes from the stage whose inputs changed.
 
 build/ is a working folder and is not part of the repository.
